@@ -1,0 +1,82 @@
+# Hanley-RSP top: the specification's limits (requirements 1 to 4, 6 and 9, and the drain rate).
+kind = "block"
+kit = "asap7"
+
+# Ceiling: twice the planned 20,000 cells of the top's own logic.
+cells = 40000
+
+[limits]
+# The top's share of static IR drop at peak power on every rail. 3% at 1.25 times peak is 2.4% at peak: 1.8% here, 0.6% in a partition.
+ir_drop_pct = 1.8
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.5
+
+[timing]
+# Crossings and asynchronous inputs settle within one L2 period.
+max_delay_ns = 0.892
+
+[[timing.clock]]
+name = ["clk_l2"]
+modes = ["func", "peer_off"]
+period_ns = 0.892
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["clk_fab"]
+modes = ["func", "peer_off"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.port]]
+name = ["slc_*"]
+modes = ["func", "peer_off"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["sync_*"]
+modes = ["func", "peer_off"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["peer_*"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["func", "peer_off"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Ports that no interface names (scan, power handshake), and every port in shift: 30% of the clock period.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Drain rate: 32 x FLUSH_ENTRIES / 320 lines a cycle is FLUSH_ENTRIES x 100 lines per 1,000 cycles.
+[[goal]]
+figure = "drain_per_entry_pct"
+value = "bench_drain_lines_per_kcycle / bench_flush_entries"
+min = 97
+
+# Requirement 4: a local fence without contention is granted within 4 cycles.
+[[goal]]
+figure = "bench_fence_grant_cycles_max"
+max = 4

@@ -1,0 +1,29 @@
+# Hanley-RSP partition: the specification's limits (requirements 1, 2, 6 and 9).
+kind = "block"
+kit = "asap7"
+
+# Ceiling: twice the planned 72,000 cells of one partition.
+cells = 144000
+
+[limits]
+# The partition's share of static IR drop at peak power. 3% at 1.25 times peak is 2.4% at peak: 0.6% here, 1.8% at the top.
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.5
+
+[[timing.clock]]
+name = ["clk_l2"]
+modes = ["func"]
+period_ns = 0.892
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
