@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by working concrete cases
+through it. Findings R1 to R14 come from the first review and S1 to S6 from a
+second one. Each row gives the failing case, its severity, the fix that the
+specification now carries (or why there is none) and the test or run that
+covers it. Testbench runs are given by their run names. The message model
+and the slice pipeline model run with ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Stores and completions to different rows arrive every cycle. Two rows
+       enter the write buffer per cycle and one leaves, and the four events
+       already past the ports cannot stall, so a set write is lost and a
+       dirty line is never flushed.
+     - serious
+     - Six rows, with both ready outputs low at three or more.
+     - pipeline model, ``store_storm``
+   * - R2
+     - With one pass waiting for its flushes and none walking, background
+       flushes take the waiting pass's epoch. Under steady stores one of
+       them is always in flight, so that pass and every promotion behind it
+       hang.
+     - serious
+     - Background flushes only while no pass is outstanding and no start is
+       waiting.
+     - pipeline model with pre-cleaning on, ``preclean``
+   * - R3
+     - Five back-to-back remote requests send five REQs to a peer that has
+       four inbound slots for us, and the fifth is lost or blocks its RX
+       queue.
+     - serious
+     - The broadcast engine holds a REQ while four are unanswered to that
+       peer, and the RX queue has a ready towards the collector.
+     - message model, ``remote_burst``
+   * - R4
+     - A slot waits on a slow peer while inbound requests from the other
+       peers use up more than 32 start numbers. The 6-bit compare then reads
+       "not reached" and the slot hangs.
+     - serious
+     - The collector latches a local phase as done in the first cycle the
+       compare holds.
+     - ``late_peer``
+   * - R5
+     - A store to a clean row is in E1 in the cycle in which a pass copies
+       the summary row. The row misses the pass, and the promotion is
+       answered with the line dirty. A background entry of that line is also
+       not marked stale.
+     - serious
+     - Bypass B5 adds that store's row to the copy and its matches to the
+       stale marking.
+     - pipeline model, ``store_storm``
+   * - R6
+     - With all 16 slots taken, ready was low for every request, so a local
+       fence waited hundreds of cycles though nothing matched it. A fence
+       that matched a slot also held up unrelated fences behind it.
+     - serious
+     - A parking queue of 16 promotions, a fence wait table of 8, and the
+       fence figure counted from the first cycle of ``sync_req_valid``.
+     - ``fence_contention``
+   * - R7
+     - On a remote release a clean peer invalidates and answers at once, then
+       refills one of our dirty lines from memory before our flush reaches
+       it, and later reads the stale line after acquiring the flag.
+     - serious
+     - Phases in order: a release flushes locally before the peers, an
+       acquire has the peers flush before a local flush-and-invalidate pass.
+     - message model, ``fast_peer``
+   * - R8
+     - Power-up released the clamps before any clock edge under reset, so
+       unknown valids left the region through open clamps.
+     - serious
+     - Open the clock gate with the reset held and the clamps on, hold the
+       reset 16 cycles, release the clamps, then the reset.
+     - four-state power-off simulation, ``power_cycle``
+   * - R9
+     - Power-down with a REQ in the RX queue or an inbound slot still
+       flushing lost it. A slot that had not sent its REQs ran to the
+       time-out, and the adapter kept stale credit counts after power-up.
+     - serious
+     - ``peer_link_en``, a drain before the clamps close, ``local_only`` for
+       peers not yet sent to, and a credit restart when ``peer_link_en``
+       rises.
+     - message model, ``power_cycle``
+   * - R10
+     - Under round-robin, a promotion answer that wins in the fence's
+       response cycle pushes the fence to cycle 5.
+     - minor
+     - Fence answers have priority. A promotion answer that has waited 16
+       cycles goes first once, which counts as contention.
+     - ``workload`` (fence figure), ``fence_contention``
+   * - R11
+     - A write's toggle reaches the L2 side, then ``rst_l2_n`` alone is
+       asserted, and after it the held toggle looks new and the write is
+       repeated. ``rst_fab_n`` alone does the same the other way.
+     - minor
+     - Each bridge half synchronizes the other's reset and holds its toggles
+       while either domain is in reset.
+     - ``resets``
+   * - R12
+     - After reset the summary row is zero but the SRAM holds unknown bits,
+       so the first store to a row makes the walker flush lines that were
+       never stored.
+     - minor
+     - The tracker writes zeros to all 64 rows before its ports become ready.
+     - ``resets``, four-state reset simulation
+   * - R13
+     - With W = 307 um and a bump grid from the die origin, the region held
+       one VDD_PEER site or none.
+     - minor
+     - The grid is anchored at the notch corner and the region's edges follow
+       it, with at least two VDD_PEER sites inside, counted by query.
+     - floorplan check in CI
+   * - R14
+     - Taking port budgets from the clock pin, about 335 ps of clock latency
+       to the slice port registers left 35 ps for slice outputs.
+     - not a fault
+     - No change. Budgets count from the mean clock arrival at the port
+       registers, so insertion delay cancels. The spread around the mean is
+       held by the clock check and the skew between levels by flat timing.
+     - sign-off clock check, flat timing
+   * - S1
+     - On a flush-and-invalidate pass, a store made after the summary copy
+       is not flushed, and the closing ``invalidate all`` drops the line
+       with its only copy of the data.
+     - serious
+     - The L2 contract: ``invalidate all`` writes back every line still
+       dirty before dropping the lines, and completes after that.
+     - pipeline model, ``store_storm``
+   * - S2
+     - The L2 writes a line back by itself, a store hits it during the
+       writeback, and the clean event then clears the bit of the newer
+       store, so the next release skips the line.
+     - serious
+     - The L2 contract: a clean event only after the writeback reached
+       memory, and only if no store hit the line since it began.
+     - pipeline model, ``store_storm``
+   * - S3
+     - A chiplet lowers ``peer_link_en`` with a peer's REQ still undelivered.
+       The peer waits forever, and the chiplet's own drain cannot receive the
+       ACKs it waits for, since the adapter's credits are held at zero.
+     - serious
+     - Drain with the link up and credits running, lower ``peer_link_en``
+       last, and bound every peer wait by ``PEER_TIMEOUT`` with
+       ``peer_lost``.
+     - message model, ``late_peer``, ``power_cycle``
+   * - S4
+     - A slot ends ``peer_lost`` on a power-down, is used again after
+       power-up with the same generation, and the peer's late ACK for the
+       old REQ completes the new promotion before the peer has flushed.
+     - serious
+     - MARK and MARK_ACK after every power-up and every peer wait
+       time-out, answered by the peer only after the ACKs of all earlier
+       REQs. ACKs from that peer are dropped and REQs to it held until
+       then.
+     - message model, ``power_cycle``
+   * - S5
+     - Power-down lowers the request without waiting for the acknowledge to
+       fall. A quick power-up sees the old acknowledge and opens the clamps
+       while the regulator removes the rail.
+     - serious
+     - Four-phase handshake: the region counts as off, and may power up
+       again, only once the synchronized acknowledge is low, also after an
+       L2 reset.
+     - four-state power-off simulation, ``power_cycle``
+   * - S6
+     - In scan shift the power controller's flops carry pattern data, so
+       ``pwr_peer_req`` toggles and the regulator can remove VDD_PEER while
+       chain 18 shifts.
+     - serious
+     - While ``scan_mode`` is high the pin forces ``pwr_peer_req`` high, the
+       clamps transparent and the region's clock gate open. Shifting starts
+       after ``pwr_peer_ack`` is high.
+     - ``scan_override``

@@ -1,0 +1,848 @@
+Hanley-RSP specification
+========================
+
+Hanley-RSP is the remote-scope promotion controller that sits beside the L2
+of one chiplet in a four-chiplet GPU. Local-scope synchronization only has to
+be ordered within this L2. A remote-scope acquire or release, however, must
+see every dirty line written back and every stale copy dropped in all four
+chiplets. Hanley-RSP keeps one dirty bit for each of the chiplet's L2 lines,
+so that it can flush exactly the dirty lines of its own L2. For a promotion
+it runs such a pass over its own L2, asks each of the three peer chiplets to
+flush and invalidate theirs, and answers the SM when all of this is done. A
+local-scope fence only has to wait for promotions of its own requester that
+are still running, and is answered within four cycles.
+
+Here is a remote release on chiplet 1, as an example. The SM sends a
+release with remote scope on the sync port. The fence-ordering unit gives it
+a promotion slot, and the completion collector sends a flush pass start to
+the four partitions. Each of the 32 slices copies its summary of dirty rows,
+walks the marked rows of its tracker, and sends a ``flush`` for each dirty
+line. Once the L2 has answered every one of them, all partitions report the
+start as done. The collector then sends a REQ flit to chiplets 0, 2 and 3.
+Each runs a flush-and-invalidate pass over its own L2 and answers with an
+ACK. After the third ACK the SM gets its response with status ``done``.
+
+The block is built in ASAP7 and signed off at SS (0.63 V, 100 C) for setup
+and at FF for hold, with ``clk_l2`` at 1.12 GHz. The ports, the word layouts
+and the registers are given in the interface document. The tools that run
+each step are listed in ``tools/README.rst``.
+
+
+Levels and units
+----------------
+
+The design has two levels. The partition ``rsp_partition`` is hardened once
+and placed four times (``u_part0`` to ``u_part3``). Partition p serves L2
+slices 8p to 8p+7. The top ``hanley_rsp`` holds the four partitions and
+everything that the chiplet shares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Domain
+     - Place
+   * - slice (eight per partition)
+     - ``rsp_slice``
+     - clk_l2
+     - partition column
+   * - partition pass control
+     - ``rsp_part_ctrl``
+     - clk_l2
+     - partition, north centre
+   * - sync interface
+     - ``rsp_sync_if``
+     - clk_l2, always on
+     - west edge
+   * - fence-ordering unit and promotion slots
+     - ``rsp_fence``
+     - clk_l2, always on
+     - west, beside the sync port
+   * - completion collector
+     - ``rsp_collector``
+     - clk_l2, always on
+     - quadrant, south middle
+   * - register file and AHB bridge
+     - ``rsp_regs``, ``rsp_ahb_bridge``
+     - clk_fab and clk_l2
+     - west edge
+   * - peer power controller
+     - ``rsp_peer_pwr``
+     - clk_l2, always on
+     - beside the peer region
+   * - clamps
+     - ``rsp_iso_clamp``
+     - always on
+     - around the peer region
+   * - broadcast engine
+     - ``rsp_bcast``
+     - clk_l2, VDD_PEER
+     - peer region
+   * - peer queues (TX and RX)
+     - ``rsp_peer_queue``, each on two ``fakeregfile_128x64`` behind
+       ``rsp_queue_ram``
+     - clk_l2, VDD_PEER
+     - peer region
+   * - flit staging and credits
+     - ``rsp_flit_stage``
+     - clk_l2, VDD_PEER
+     - peer region, notch side
+   * - partition link pipeline
+     - ``rsp_band_pipe``
+     - clk_l2, always on
+     - band
+
+The peer region is the instance ``u_peer`` of ``rsp_peer_region``, which
+holds the last three units in the table. SRAMs, clock gates, synchronizers
+and clamps are used only through their wrappers.
+
+The sizing parameter is ``FLUSH_ENTRIES`` in ``rsp_pkg``, the number of
+in-flight flushes per slice. It is 40 now and may lie between 20 and 48. It
+is set once, from the first synthesis, so that the placed chiplet comes
+nearest 310,000 cells.
+
+
+Slice
+-----
+
+Each slice has three units.
+
+**Tracker** (``rsp_tracker``). A 64x64 two-clock 1R1W SRAM
+(``fakeregfile_64x64`` behind ``rsp_tracker_ram``) holds one bit for each
+128-byte line of the slice. Line L is row L[11:6], column L[5:0]. Both clock
+pins are driven from ``clk_l2``. Every write is masked, so one write sets or
+clears any set of bits of one row. The summary row is 64 flops. Summary bit r
+is set whenever a bit of row r is set, and is cleared only when the walker
+reads row r and finds it all zero. A store event sets a line's bit. A clean
+event clears it, and so does a flush completion.
+
+**Flush table** (``rsp_flush_table``). FLUSH_ENTRIES entries, each with
+valid, line, op, pass epoch, a redirty flag and a stale flag. A flush request
+carries its entry index and the completion returns it, so a completion needs
+no search. Every new store is compared with every valid entry, and a match
+sets that entry's redirty flag, because the writeback in flight may not
+contain the new data.
+
+**Walker** (``rsp_walker``). A pass starts when a start is waiting and no
+other pass is walking. It copies the summary row into its pass mask in one
+cycle, reads each marked row once, sends a flush for every dirty line that is
+not already in flight, and clears the row's mask bit.
+
+
+Slice pipeline
+~~~~~~~~~~~~~~
+
+The table lists every stage. The stalls and bypasses after it are the only
+ones, and the pipeline model checks exactly these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Stores (dirty events)
+     - Completions
+     - Walker
+   * - 0
+     - E0: port register
+     - C0: port register
+     - W0: pick the lowest marked row, start the SRAM read
+   * - 1
+     - E1: compare with all entries, set redirty, set the summary bit,
+       queue a set write
+     - C1: read the entry by index, free it, queue a clear write unless
+       redirty is set
+     - W1: register the SRAM data
+   * - 2
+     -
+     -
+     - W2: merge the pending writes of the row (B2), remove lines in the
+       table (B3), load the candidate register
+   * - 3
+     -
+     -
+     - W3: give one candidate per cycle a free entry and load the flush
+       output register
+
+Bypasses:
+
+B1
+   C1 sees a redirty flag that an E1 match sets in the same cycle, so a store
+   and a completion to one line in one cycle leave the line dirty.
+B2
+   W2 applies, in order, every write to its row that is still in the write
+   buffer or has reached the SRAM since the read began. The walker never
+   sees an old row.
+B3
+   A line whose entry is valid and not stale is removed from the candidates.
+B4
+   When W2 finds the merged row all zero, it clears the summary bit, unless a
+   set of the same row is in E1 in that cycle.
+B5
+   In the cycle in which a pass copies the summary row, the copy also takes
+   the row of a store in E1, and the stale marking also takes that store's
+   matches.
+
+The store match is resolved in E1, the cycle after the store is registered.
+This compare of 12 line bits against every entry, with its fan-out to all
+entries, sets the partition's critical paths.
+
+**Write buffer.** Writes to the tracker SRAM go through a buffer of six rows,
+each with a set mask and a clear mask. A write to a row already held merges
+into it, and for each bit the later operation wins. The oldest row is written
+to the SRAM in every cycle. ``slc_dirty_ready`` and ``slc_wbc_ready`` are low
+while three or more rows are held. Up to four writes (E0, E1, C0 and C1) are
+already past the ports and cannot stall, so the buffer never needs more than
+six rows.
+
+**Clearing after reset.** The SRAM powers up with unknown contents. After
+reset the tracker writes zeros to all 64 rows, one per cycle, before its
+ports become ready.
+
+**Stalls.** W3 waits for a free entry and for the flush output register. A
+new pass waits while another pass is walking. Nothing else stalls.
+
+**Pass start.** A store whose E1 is in or before the cycle in which the pass
+copies the summary row belongs to that pass.
+
+**Stale entries.** When a pass starts, every valid entry with redirty set is
+marked stale, since its flush does not cover a store that came before the
+pass. B3 does not hide a stale entry's line, so the walker flushes that line
+again in the pass. Stores after the pass start set redirty but not stale. A
+line that is stored to without pause is therefore flushed once more by each
+pass, not forever.
+
+**Passes and epochs.** Each entry carries a one-bit pass epoch. A pass is
+done when its mask is empty, the walker holds nothing of it, no valid entry
+of its epoch remains and the pass before it is done. At most two passes
+overlap, one walking and one waiting for its flushes. Background flushes
+(pre-cleaning, below) are sent only while no pass is outstanding and no start
+is waiting, and take the epoch of the next pass. They therefore never hold up
+a pass that is already running.
+
+**Pass kinds.** A pass is a flush pass or a flush-and-invalidate pass. A
+flush-and-invalidate pass sends ``flush and invalidate`` for each line and
+ends with one ``invalidate all`` request, whose completion it waits for. A
+pass that covers starts of both kinds is a flush-and-invalidate pass.
+
+The closing ``invalidate all`` relies on the L2 contract in the interface
+document. The L2 writes back every line that is still dirty before it drops
+the lines, so a store made while the pass runs, and not covered by it, is
+written back rather than lost. A clean event, in turn, is only sent once the
+L2's own writeback has reached memory and no store has hit the line since it
+began. Without that rule a clean event could clear the bit of a newer store,
+or mark a line clean before its data was in memory, and the tracker has no
+entry that could catch either case.
+
+
+Pre-cleaning and the summary check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker follows the divergence mask described in the reference on the
+register sets of the auto-memoization processor. There, each core keeps a
+second register set for speculative threads, and a mask (RegMask) has one bit
+for each register whose copy differs from the main thread's value. Section
+4.3.1 (main thread) clears a bit whenever an ordinary write of the main
+thread makes the copies equal again, and checks every bit of the mask at each
+synchronization point (the detection of an instruction region whose inputs
+are to be searched), where each bit still set costs a copy before execution
+can go on. Section 4.3.2 (speculative and normal-execution threads) also
+clears bits during idle cycles of the register write port, such as a cache
+miss or a multi-cycle operation, so that fewer copies are left for the
+synchronization point.
+
+We use the same model for dirty lines. A dirty bit is a mask bit, set by a
+store. Clean events and completions are the ordinary writes that clear bits
+on the way. The summary copy at a pass start is the full check at the
+synchronization point, done in one cycle on 64 summary flops instead of
+4,096 bits. Every line still dirty then costs a flush and a 320-cycle round
+trip before the promotion can be answered. Pre-cleaning is the use of idle
+cycles: when ``PRECLEAN.enable`` is set, no pass is outstanding and no start
+is waiting, the walker walks the rows in order in the background and flushes
+dirty lines with at most ``PRECLEAN.limit`` entries. The limit keeps entries
+free for the next pass, and the epoch rule above keeps background flushes
+from delaying one. Pre-cleaning is off after reset.
+
+
+Partition
+---------
+
+``rsp_partition`` holds eight slices and ``rsp_part_ctrl``. The collector
+numbers every start it sends to the partitions (6 bits, wrapping), starting
+at 1 after reset. Each slice keeps the newest start number it has received
+and whether any start since its last pass began asked for invalidation. A
+pass takes both when it begins, and when it is done the slice reports that
+number. ``rsp_part_ctrl`` reports on ``prm_done_num`` the oldest of its eight
+slices' numbers, judged by the distance behind the newest start received.
+
+These numbers only move forward, because a pass covers every start received
+before it began. At most 28 starts are in the partitions at once (16
+promotion slots and 12 inbound slots, each with one start at a time), so a
+6-bit compare modulo 64 can tell finished from unfinished starts. The
+collector also latches a slot's partition share as done in the first cycle
+in which the compare holds, so later starts cannot wrap past it.
+
+Slice ports are packed by slice and lie on the south edge in slice order,
+west to east. Each slice has a column one eighth of the partition's width,
+with its ports at the foot and its SRAM at the head. The eight SRAMs sit
+against the north edge in four back-to-back pairs. The SRAM of slice 2k is
+placed R0 with its pins facing west, and that of slice 2k+1 is mirrored (MY)
+with its pins facing east, so each faces its own column. The control pins
+(``prm_``, ``cfg_``, clock, reset and scan enables) sit at the north edge
+centre, between the second and third pairs. The 16 scan chains run west to
+east in horizontal bands, entering on the west edge and leaving on the east
+edge. The partition routes on M1 to M6 and brings VDD and VSS out as pins on
+M6 over its whole area.
+
+
+Top
+---
+
+Sync interface and fence unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sync request is a fence, acquire, release or acquire-release, with a scope,
+a requester id and a tag. A local-scope request of any kind is a local fence.
+A remote-scope request of any kind takes one of 16 promotion slots and is
+started in the collector. ``sync_req_ready`` is registered and does not
+depend on the kind of request. Remote requests that find every slot taken
+wait in a parking queue of 16, and ready falls only when that queue or the
+fence wait table fills, so a full slot table does not hold up local
+fences.
+
+A local fence is compared in one cycle with the requester id of every busy
+slot and every parked request. If none matches, it is answered at the latest
+in the fourth cycle after ``sync_req_valid`` first rose: the request is
+registered, compared, granted and put into the response register. If one
+matches, the fence moves to a fence wait table of 8 entries, each with the
+mask of slots it waits for, and the requests behind it go on. Fence answers
+have priority on the response port over promotion answers, except that an
+answer that has waited 16 cycles (a promotion's, or that of a fence from the
+wait table) goes first once.
+
+
+Completion collector
+~~~~~~~~~~~~~~~~~~~~
+
+Each slot runs its phases in order, so that no chiplet can refill a line
+from memory before the data it depends on has been written back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Remote-scope request
+     - Phase 1
+     - Phase 2
+     - Phase 3
+   * - release
+     - local flush pass
+     - peers flush and invalidate
+     -
+   * - acquire
+     - peers flush and invalidate
+     - local flush-and-invalidate pass
+     -
+   * - acquire-release, or fence
+     - local flush pass
+     - peers flush and invalidate
+     - local flush-and-invalidate pass
+
+A local phase sends one start to the partitions and is done when all four
+``prm_done_num`` values have reached its start number. A peer phase is done
+when every expected peer has answered. The collector also keeps four inbound
+slots for each peer. Each inbound REQ is started in the partitions as a
+flush-and-invalidate pass and answered with an ACK when the four partitions
+are done.
+
+Each promotion slot carries a generation bit, which flips each time the slot
+is used. A peer wait is bounded by ``PEER_TIMEOUT``, counted from the start
+of the peer phase. When it expires, every slot still waiting for that peer
+gives it up and ends with ``peer_lost``, and the link to that peer is
+synchronized again (below). Giving up only the one slot would not be enough.
+Its REQ is still at the peer, and the late ACK could meet the same slot two
+uses later, with the same generation, and count as the answer to a newer
+REQ.
+
+
+Broadcast engine, queues and the peer protocol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A peer phase sends one REQ flit to each expected peer, and an inbound REQ is
+answered with one ACK flit. Each queue holds 128 flits of 128 bits, in two
+128x64 macros side by side. The broadcast engine counts unanswered REQs per
+peer and holds a REQ while four are out to that peer, so the peer's four
+inbound slots for us always take what arrives. The path from the RX queue to
+the collector still has a ready, so a REQ that finds its peer's slots busy
+waits at the head of the queue instead of being lost.
+
+The RX queue returns one credit on ``peer_rx_credit`` for every flit it
+frees, and the TX side sends only while it holds credits from
+``peer_tx_credit``. ``peer_link_en``, driven from the always-on side, tells
+the adapter whether the link is usable. While it is low the adapter keeps its
+credit counts at zero. When it rises, the RX side returns its 128 credits one
+per cycle, the TX count starts at zero, and the adapter returns its own
+buffer depth.
+
+**Link synchronization.** After every power-up of the region, and so after
+every L2 reset, the region sends each peer a MARK with a new link epoch. It
+does the same for one peer after a peer wait time-out on that peer. The epoch
+counter sits on the always-on side and advances at every synchronization. A
+peer answers with a MARK_ACK of the same epoch. Until that MARK_ACK has
+arrived from a peer, ACKs from that peer are dropped and REQs to it are held,
+and when it arrives the count of unanswered REQs to that peer restarts at
+zero. Flits from one peer arrive in the order it sent them, so every ACK that
+belongs to a REQ given up before the synchronization arrives before the
+MARK_ACK and is dropped. This is what makes the one-bit generation safe.
+
+A peer answers a MARK only after it has sent the ACK of every REQ that it
+received from us before the MARK. It is not enough to queue the MARK_ACK
+behind the ACKs already queued. A REQ from before our power-down that is
+still being flushed at the peer would otherwise be answered after the
+MARK_ACK, and its ACK could match a new REQ with the same slot and
+generation. Our own RX side follows the same rule, so the collector sends a
+MARK_ACK to a peer only when none of that peer's four inbound slots holds a
+REQ that arrived before the MARK.
+
+A REQ from a peer that reaches the head of our RX queue while our region is
+draining is dropped without an ACK and sets ``ERROR`` bit 0, and the peer's
+wait ends with its own time-out. Software on the other chiplets should clear
+this chiplet from their ``CTRL.peer_mask`` before it powers down, so that
+this is rare.
+
+
+Peer power controller
+~~~~~~~~~~~~~~~~~~~~~
+
+The region is off after reset: clamps enabled, region reset held, clock gate
+closed, ``peer_link_en`` low and ``pwr_peer_req`` low. This is also the
+state of a chiplet that ships standalone. Software asks for power through
+``PEER_CTRL.power``. A sequence that has begun runs to its end before the
+bit is looked at again, except that clearing it while step 2 below still
+waits withdraws the request and goes to step 4 of the power-down.
+
+Power-up:
+
+1. Raise ``pwr_peer_req``, which is allowed only while the synchronized
+   ``pwr_peer_ack`` is low.
+2. Wait until the synchronized ``pwr_peer_ack`` is high.
+3. Open the region's clock gate, with the region reset held and the clamps
+   still enabled.
+4. Hold the reset for 16 cycles.
+5. Release the clamps. The reset still holds the region's outputs at their
+   reset values, so no unknown value passes.
+6. Release the region reset and raise ``peer_link_en``.
+7. Send a MARK to each peer. The region is now on.
+
+Power-down:
+
+1. Stop sending new REQs. Peer phases that start from now on, and REQs not
+   yet sent, leave their peers out and complete ``local_only``. Drop every
+   REQ that reaches the head of the RX queue from now on.
+2. Drain with ``peer_link_en`` still high and credits still flowing, until
+   the RX queue is empty, every inbound slot has finished and its ACK has
+   been sent, every expected ACK has arrived or its slot has timed out, and
+   the TX queue is empty. If the drain time-out (``PEER_CTRL``) expires
+   first, set ``ERROR`` bit 1 and go on.
+3. Lower ``peer_link_en``, enable the clamps, assert the region reset, close
+   the clock gate and lower ``pwr_peer_req``. A slot still waiting for a peer
+   completes with ``peer_lost``.
+4. Wait until the synchronized ``pwr_peer_ack`` is low. Only then is the
+   region off, and only then may a new power-up start.
+
+Step 4 is the second half of a four-phase handshake. Without it, a power-up
+soon after a power-down could take the old acknowledge as new and open the
+clamps while the regulator is still removing the rail. An L2 reset puts the
+controller straight into step 3 without a drain, and step 4 then still
+applies.
+
+While ``scan_mode`` is high, ``pwr_peer_req`` is forced high, the clamps are
+held transparent and the region's clock gate is open, all directly from the
+pin. The controller's own flops are on the always-on chains and carry pattern
+data in shift, so they must not drive the rail then. The test procedure
+starts shifting only once ``pwr_peer_ack`` is high.
+
+
+Registers and the AHB bridge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file is in the ``clk_l2`` domain. The AHB slave on ``clk_fab``
+sends each access across as one request, with its address and data held
+steady, marked by a toggle through a two-flop synchronizer. The answer
+returns the same way. Each half of the bridge also synchronizes the other
+half's reset and holds its toggles at their reset value while either domain
+is in reset, so a half-done access is never replayed. While the L2 domain is
+in reset an access ends with an AHB ERROR response instead of waiting. The
+register map is in the interface document.
+
+
+Clocks and modes
+----------------
+
+============  ===========  =======  ================================================
+Clock         Port         Period   Clocks
+============  ===========  =======  ================================================
+clk_l2        clk_l2       892 ps   partitions, sync port, fence unit, collector,
+                                    register file, power controller, peer region
+clk_fab       clk_fab      2.0 ns   AHB slave and the fabric half of the bridge
+============  ===========  =======  ================================================
+
+892 ps is 1.12 GHz rounded to a whole picosecond in the safe direction. The
+two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty
+8 ps in every mode, with 5% OCV on cells and nets. In scan shift both clocks
+run at 10 ns. The crossings (bridge toggles and held words, ``pwr_peer_ack``
+and the resets) are each bounded to one L2 period, 892 ps.
+
+=========  ====================================================================
+Mode       Case analysis
+=========  ====================================================================
+func       peers on, ``scan_en`` = 0, ``scan_mode`` = 0
+peer_off   as func, with the clamps enabled and the region's clock gate closed
+shift      ``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 10 ns
+=========  ====================================================================
+
+The partition has only ``func`` and ``shift``.
+
+Clock gates (``rsp_clock_gate``) are used throughout, with their test enable
+driven from ``scan_en``. ``clk_l2`` enters the top on the south edge, in the
+channel between partitions 1 and 2. Its tree runs up the channel into the
+band, along the band to the four partitions' clock pins at their north edge
+centres and to the band flops, and up into the quadrant to the top's
+registers, the region's clock gate and the queue macros. The top's branches
+are balanced against the partitions' own insertion delay, as their timing
+views give it. ``clk_fab`` enters on the west edge and only reaches the AHB
+slave and the fabric half of the bridge beside it.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay cancels. What remains is the spread of the port registers
+around the mean, which the sign-off clock check holds to 5% of the period,
+and the skew between levels, which the flat timing script measures.
+
+
+Resets
+------
+
+There is one reset per clock, ``rst_l2_n`` and ``rst_fab_n``, both active
+low. Each is asserted asynchronously and released through a two-flop reset
+synchronizer (``rsp_reset_sync``) in its own domain. ASAP7 has no scan flop
+with an asynchronous reset, so every other flop takes the synchronized reset
+as a synchronous reset. The L2 reset reaches the partitions through two band
+flops and enters each partition as a synchronous input, which the partition
+may pipeline further. The peer region has a third reset, which the power
+controller holds whenever the region's rail is off.
+
+A flop behind a closed clock gate never sees a synchronous reset. So a
+gated flop either holds only data that a reset flop marks as valid (the
+flush table's line and epoch fields, for example), or its gate is open while
+its reset is asserted.
+
+=================  ============================  ==========================================
+Reset              Minimum length                Clears
+=================  ============================  ==========================================
+``rst_l2_n``       16 cycles of ``clk_l2``       all L2 logic, registers, the L2 half of the
+                   (14.3 ns)                     bridge, and the peer region (powered off)
+``rst_fab_n``      8 cycles of ``clk_fab``       the AHB slave and the fabric half of the
+                   (16 ns)                       bridge
+region reset       16 cycles of ``clk_l2``,      the peer region's logic
+                   held by the power controller
+=================  ============================  ==========================================
+
+A synchronous reset needs only one clock edge at each flop. The L2 reset
+passes its synchronizer, the two band flops and up to two further stages
+inside the partition, which delay its start and its end alike, so every flop
+of the domain sees it for the full 16 cycles. The length is set by what else
+must see it. The valid and ready outputs of the slices fall within 8 cycles
+of the assertion, so the ports are quiet for at least the second half of the
+reset. The fabric half of the bridge must see the L2 reset through its own
+two flops to end an access with ERROR. 14.3 ns covers at least seven edges of
+``clk_fab``, so the fabric side sees it for at least five cycles. The power
+controller lowers ``pwr_peer_req`` on the first edge, and the four-phase rule
+then keeps the region off after the reset until the acknowledge has fallen,
+however short the reset was.
+
+The fabric reset clears a few hundred flops, one edge each, and its
+synchronizer takes two cycles. 16 ns covers at least 17 edges of ``clk_l2``,
+so the L2 half of the bridge sees it for at least 15 cycles and can hold its
+toggles for the whole of it.
+
+The region reset comes from a flop of the power controller and reaches the
+region's flops, queue pointers and credit counters as a synchronous input.
+The controller holds it 16 cycles with the region's clock running, so every
+flop has been reset, through any pipeline stage in its fan-out, well before
+the clamps open. The queue SRAMs need no clearing, since nothing is read
+before it is written.
+
+**A reset of one domain alone.**
+
+* ``rst_l2_n`` alone: every L2-domain flop clears, the registers return to
+  their reset values, and the region is switched off without a drain.
+  Requests accepted before the reset get no response, and dirty lines
+  recorded before it are forgotten. The L2 and the SM fabric are expected to
+  be reset with it, and the L2 sends no completion for a flush accepted
+  before the reset. AHB accesses end with ERROR until the fabric side sees
+  the reset end. Peers that wait on our ACKs end their waits by time-out.
+* ``rst_fab_n`` alone: only the AHB slave and the fabric half of the bridge
+  clear. An access in flight is dropped. A write in it has been performed
+  once or not at all, and is never performed again. Promotions, fences and
+  peer traffic go on.
+* Region reset alone (a power-down): the region's queues and staging are
+  lost. The drain makes sure that nothing in them is still needed, unless it
+  ends by time-out, in which case waiting slots complete ``peer_lost`` and
+  ACKs not yet sent are lost, so the peers end their waits by time-out.
+
+No port accepts a transfer while the logic behind it is in reset. Ready
+outputs are low in reset and until the unit can take a word (the slices
+until their 64 clearing writes are done). The AHB port answers ERROR while
+the L2 domain is in reset. The peer RX side returns no credit while the
+region is off, so the adapter cannot send to it.
+
+
+Power domains
+-------------
+
+VDD and VSS are always on. VDD_PEER feeds only the peer region, and is
+switched off by the package regulator, not on the chip, when the chiplet
+ships standalone or its links sleep. The UPF describes both domains, the
+clamps and the region's reset. VSS is one net, joined in metal across the
+region's edge.
+
+Every signal that leaves the region passes ``rsp_iso_clamp``, an AND gate
+from the kit that forces it to 0 while the clamp enable from the always-on
+side is asserted. The clamps stand in always-on rows in the two 6 um strips
+on the east and south sides of the region, between it and the notch edges,
+where the peer pins and the collector links leave it. Signals into the region, including its
+reset, need no clamp. The region's flops form scan chain 18 alone.
+
+The partitions have followpins and straps up to M6, with their supply pins on
+M6. The top adds M7 straps and carries power on M8 and M9 under the bumps.
+The always-on straps stop at the region's edge, which is where the collector
+and broadcast traffic cross, so the collector links run below the region in
+the band.
+
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, 2W by W, less its northeast quarter (x at
+least W, y at least W/2), which belongs to the die-to-die PHY. The die is the
+bounding rectangle. The notch is covered by a blockage on every layer with no
+rows, so no cell, wire or pin of ours lies in it except the peer pins on its
+two inner edges.
+
+The four partitions stand in a row 4 um from the south edge, in slice order
+from west to east, placed R0, with 10 um channels. A band of top rows runs
+the full width between the partition row and y = W/2. It holds the clock
+trunk, the reset pipeline and the flops of the partition links, which need
+two stages to cross the die in one period. The top-left quadrant holds the
+sync interface, the fence unit and the register bridge at the west edge, and
+the collector at its south middle, where the four partition links meet. The
+peer region, 100 by 100 um, sits in the quadrant's southeast corner, 6 um
+inside the two notch edges, so that the clamps and port buffers stand in
+always-on rows between the region and the peer pins. The TX queue macros face
+the notch's west edge and the RX macros face its south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``slc_*``
+     - south, over the partitions, in slice order
+   * - ``clk_l2``, ``rst_l2_n``
+     - south, in the channel between partitions 1 and 2
+   * - ``sync_*``, ``ahb_*``, ``clk_fab``, ``rst_fab_n``, ``pwr_*``,
+       ``scan_en``, ``scan_mode``
+     - west
+   * - ``scan_in`` and ``scan_out`` [15:0]
+     - west beside partition 0, and east beside partition 3
+   * - ``scan_in`` and ``scan_out`` [18:16]
+     - west
+   * - ``peer_tx_*``, ``peer_link_en``
+     - notch west edge
+   * - ``peer_rx_*``
+     - notch south edge, near the corner
+
+Chains 0 to 15 run through the four partitions in order, with a lockup latch
+between partitions. Chains 16 and 17 hold the always-on top flops and chain
+18 holds the region's flops.
+
+
+Sizes and margins
+-----------------
+
+Figures that rest on the SRAM models, which have only a typical-corner view,
+are marked *(estimate)*. These are the macro outlines and every area, power
+and timing figure derived from them.
+
+Drain rate
+~~~~~~~~~~
+
+Each slice keeps FLUSH_ENTRIES flushes in flight, and each takes a 320-cycle
+round trip, so a slice issues one flush every 320 / FLUSH_ENTRIES cycles
+(8 at 40). The chiplet drains 32 x FLUSH_ENTRIES / 320 lines per cycle: four
+at 40 entries, two at 20. Per 1,000 cycles that is 100 lines for each entry,
+so the limit of 97 per entry leaves 3%, about 10 cycles per round trip. The
+cycles an entry spends outside the round trip must fit in that: C0 and C1
+(2 cycles), W3 and the flush output register (2 cycles), and any cycles a
+completion waits for ``slc_wbc_ready`` while the write buffer is busy with
+stores. The walker is not the limit, since one row read gives up to 64
+candidates and W3 hands out one per cycle.
+
+Cell estimate
+~~~~~~~~~~~~~
+
+This is the first estimate from the plan. The row for the first synthesis is
+filled in from that run.
+
+===================  ==============  ===========  ==============  ===========================
+Source               Slice           Partition    Top             Chiplet
+===================  ==============  ===========  ==============  ===========================
+first estimate       8,500           72,000       20,000          308,000 and 36 SRAM macros
+first synthesis
+===================  ==============  ===========  ==============  ===========================
+
+The slice figure is for 40 entries. About 1,900 of its cells are flops: the
+flush table (about 760), the write buffer (about 810), the summary row, pass
+mask and candidate register (about 190), and the port and control registers.
+The chiplet is 4 x 72,000 + 20,000 = 308,000 cells, against the 310,000 that
+the requirements give. The 36 macros are 32 tracker SRAMs and four queue
+macros. At most 35% of the cells may be SLVT, at each level and in total.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+We take about 22% of the cells as scan flops (SDFHx1, 0.365 um²) and the rest
+at an average of 0.07 um², which gives 0.135 um² per cell. The partition then
+needs:
+
+* cells: 72,000 x 0.135 = 9,720 um²
+* macros: 8 x 8.36 x 28.0 = 1,873 um² *(estimate)*
+* total: 11,593 um², and at 62% utilization 18,698 um² *(estimate)*
+
+The columns are 18 um wide, which leaves room beside each 8.36 um macro for
+its row logic, so the partition is 8 x 18 = 144 um wide. The height follows
+from the area: 18,698 / 144 = 129.8 um, rounded to 130 um in whole rows. The
+final outline is the placed cell and macro area divided by 0.62, once the
+first synthesis gives it.
+
+The south edge carries 62 pins per slice (dirty 18, flush 26, completion
+18), 496 in all, which is one pin every 0.29 um, several routing tracks
+apart.
+
+Die outline
+~~~~~~~~~~~
+
+The die width is set by the partition row: four partitions, three channels
+and a 4 um margin at each end.
+
+    2W = 4 x 144 + 3 x 10 + 2 x 4 = 614 um, so W = 307 um
+
+The die is 614 by 307 um with the notch from (307, 153.5) to (614, 307). The
+partition row runs from y = 4 to y = 134, the band from 134 to 153.5, and the
+quadrant from 153.5 to 307. The top's own 20,000 cells take about 2,700 um²
+and its four queue macros 4 x 8.36 x 33.6 = 1,124 um² *(estimate)*, a small
+part of the band and quadrant, so the top's size is set by the partitions and
+the pins, not by its logic. The 1,984 slice pins of the top cross its south
+edge over 576 um of partitions, again one every 0.29 um.
+
+Bump grid and VDD_PEER sites
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply bumps lie on a 50 um grid anchored at the notch corner
+(307, 153.5), with VDD and VSS alternating in both directions. Anchoring at
+the corner, rather than at the die origin, ties the sites to the region,
+whose position is fixed against the same corner. Over the region the VDD
+sites are VDD_PEER.
+
+The region spans x from 201 to 301 um and y from 159.5 to 259.5 um. The grid
+lines inside it are x = 207 and 257 and y = 203.5 and 253.5, each at least
+6 um from the region's edge. Of these four sites, two are VDD sites and
+become VDD_PEER, whichever site type the anchor takes. The flow counts them
+by query, and the floorplan check holds the count to at least two.
+
+Outside the notch the die holds 63 sites of the grid (13 columns by 7 rows,
+less the 28 in or on the notch), about half of them VDD and half VSS.
+
+IR drop
+~~~~~~~
+
+Static IR drop is linear in the load current. The requirement of 3% at 1.25
+times peak power is therefore 3 / 1.25 = 2.4% at peak power, 15.1 mV on a
+0.63 V rail. The drops of the two levels add, so we share the 2.4% out:
+
+=============  =========  ========
+Level          Share      At 0.63 V
+=============  =========  ========
+partition      0.6%       3.8 mV
+top            1.8%       11.3 mV
+total          2.4%       15.1 mV
+=============  =========  ========
+
+The partition's share is small because its current runs only from its M6
+pins through short straps to the cells. The top carries the current of the
+whole chiplet from the bumps down through M9, M8 and M7 to the partitions'
+pins. Sign-off measures at the peak workload's power, with 1.5 mW added to
+each 64x64 macro and 2.5 mW to each 128x64 macro *(estimate)*. The peak
+workload runs back-to-back promotions with every slice storing at the rate
+the tracker accepts and flushing with all entries busy, and with both peer
+queues written and read: the peers keep four requests each outstanding and
+the adapter returns credits at once.
+
+Timing budgets across the partition boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets are in the limits: 360 ps for ``slc_*``, 450 ps for
+``sync_*`` (half the L2 period, as the AHB's 1.0 ns is half the fabric
+period) and 320 ps for ``peer_*``. The partition's input and output delays
+are derived from them, with these figures for ASAP7 RVT at SS:
+
+* flop clock-to-output into a buffer: 110 ps
+* one buffer with a short wire: 50 ps
+* flop setup: 40 ps
+* skew between a band flop and the partition's mean clock arrival: 45 ps,
+  the 5% of the period that the clock check allows
+
+=================================  =========  =========================================
+Partition port                     Delay      Derivation
+=================================  =========  =========================================
+``slc_*`` inputs and outputs       420 ps     top budget 360 ps, plus the top's port
+                                              buffer and about 6 um of wire from the
+                                              south-edge pin to the partition pin, 60 ps
+``prm_start_*``, ``cfg_*`` inputs  220 ps     band flop 110 ps, route to the north-centre
+                                              pin 60 ps, skew 45 ps, rounded up
+``rst_l2_n`` input                 220 ps     as ``prm_start_*``: it comes from the
+                                              second band flop
+``prm_done_num`` output            150 ps     route to the band flop 60 ps, setup 40 ps,
+                                              skew 45 ps, rounded up
+``scan_*``                         30%        of the clock period in each mode, as at the
+                                              top
+=================================  =========  =========================================
+
+At 420 ps the partition keeps 892 - 420 - 27 = 445 ps between a slice port
+and its port register, which holds a port buffer and a short route. The
+minimum delays are 0. These figures go into the partition's constraints.
+
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/`` check the protocols beside the RTL, and run
+with ``make model``. Both are cut to the smallest size at which requests
+collide, and check ownership, data, order and deadlock.
+
+The message model covers two chiplets, each with two promotion slots, two
+inbound slots, a limit of two unanswered REQs and queues of two flits. It
+has REQ, ACK, MARK, MARK_ACK and credits, power-down and power-up of the
+region, and an adapter that holds flits while the far side is off. A message
+that a state does not expect is an error, and so is a late ACK or MARK_ACK
+that is accepted. The peer wait time-out may expire at any time, which stands
+for every ``PEER_TIMEOUT`` value. A local pass is one step that writes back
+the chiplet's data, so the model leaves out the slice pipeline, start
+numbers and the drain time-out's length. Six of the review's fixes can be
+turned off in the model, one at a time, to show the counterexample that each
+answers.
+
+The slice pipeline model runs one slice cycle by cycle, with the tracker,
+summary row, write buffer, walker stages, flush table, stale and redirty
+flags and pass epochs, and only the stalls and bypasses listed above. It
+checks that no line dirty at a pass start is left unflushed when the pass
+reports done, and that no pass waits forever.
