@@ -1,0 +1,78 @@
+# hanley_rsp layout settings
+
+# Outline: W is set by the partition row, rounded up to two rows so that the notch corner
+# (W, W/2) falls on a row boundary and on the site grid
+set partition_cell rsp_partition
+set partition_count 4
+set partition_south 4.0
+set channel_width 10.0
+set side_margin 4.0
+set outline_step 0.54
+set core_margin 1.08
+set site_width 0.054
+set row_height 0.27
+
+# Partitions sit on the M4 and M5 track pitch so that their pins land on the top's tracks
+set partition_grid 0.048
+set partition_halo 2.0
+
+# Band of top rows between the partition row and y = W/2, and the port clamps beside the notch
+set band_instance u_band
+set port_clamp_instance u_clamp_port
+set band_fanout_limit 16
+
+# Peer region and its voltage domain
+set region_instance u_peer
+set region_domain PEER
+set region_supply VDD_PEER
+set notch_clearance 6.0
+set domain_gap 1.08
+# The domain reaches this far past its outer rows, so that its straps cover the outer rails and
+# the vias on them are kept
+set domain_overhang 0.7
+
+# Bumps on a grid anchored at the notch corner, VDD and VSS alternating. The region spans
+# region_sites pitches of that grid and reaches site_margin beyond its outermost sites.
+set bump_pitch 50.0
+set bump_pad 16.0
+set region_sites 2
+set site_margin 6.0
+set site_margin_min 5.0
+set region_supply_sites_min 2
+
+# Queue macros: pin side channel, and the gap between macros of one column
+set queue_cell fakeregfile_128x64
+set queue_channel 10.0
+set queue_gap 2.0
+set macro_halo 2.0
+
+# Pins
+set slice_pin_layer M5
+set edge_pin_layer M4
+set notch_pin_layer_west M4
+set notch_pin_layer_south M5
+set pin_pitch_tracks 2
+
+# Power grid
+set tap_distance 25
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4}
+set m6_strap {0.288 0.096 5.4}
+set m7_strap {0.544 2.0 10.8}
+set m8_strap {1.6 4.8 25.0}
+set m9_strap {1.6 4.8 25.0}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Scan: chains 0 to 15 run through the partitions, 16 and 17 hold the always-on flops, 18 the region's
+set partition_chains 16
+set always_on_chains {16 17}
+set region_chain 18
+set lockup_cell DLLx1_ASAP7_75t_R
+set synchronizer_first_stage {*_sync.stage1*}
+
+# Placement and repair
+set placement_density 0.60
+set max_wire_length 180
