@@ -25,6 +25,7 @@ $(TOP_BUILD)/%: RTL_FILES := $(TOP_RTL)
 $(TOP_BUILD)/%: LIBS_SS += $(PARTITION_LIB)
 $(TOP_BUILD)/%: MACRO_LEFS += $(PARTITION_LEF)
 $(TOP_BUILD)/%: THREADS := 6
+$(TOP_BUILD)/%: KEEP_MODULES := rsp_peer_region
 
 # The reset synchronizers of both clocks need the flop with an asynchronous clear, which has no scan twin
 $(TOP_BUILD)/%: SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))

@@ -1,0 +1,59 @@
+# hanley_rsp, scan shift (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk_l2 -period 10000 [get_ports clk_l2]
+create_clock -name clk_fab -period 10000 [get_ports clk_fab]
+set_clock_uncertainty -setup 27 [get_clocks {clk_l2 clk_fab}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_l2 clk_fab}]
+
+# Shift mode holds the scan enable and the test mode on
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The register files have a typical view only, so they take 10%
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Every port: 30% of the shift period, the AHB on the fabric clock
+set l2 [at_mean_arrival clk_l2]
+set fabric [at_mean_arrival clk_fab]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set asynchronous [get_ports {rst_l2_n rst_fab_n pwr_peer_ack}]
+set l2_inputs [all_inputs -no_clocks]
+foreach port [concat $fabric_inputs $asynchronous] {
+  set l2_inputs [delete_from_list $l2_inputs $port]
+}
+set l2_outputs [all_outputs]
+foreach port $fabric_outputs {
+  set l2_outputs [delete_from_list $l2_outputs $port]
+}
+set_input_delay {*}$l2 -max 3000 $l2_inputs
+set_input_delay {*}$l2 -min 0 $l2_inputs
+set_output_delay {*}$l2 -max 3000 $l2_outputs
+set_output_delay {*}$l2 -min 0 $l2_outputs
+set_input_delay {*}$fabric -max 3000 $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+set_output_delay {*}$fabric -max 3000 $fabric_outputs
+set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# Asynchronous inputs: the resets enter reset synchronizers and pwr_peer_ack a two-flop synchronizer,
+# so each is bounded by one L2 period and has no hold check.
+set_max_delay -ignore_clock_latency 892 -from $asynchronous
+set_false_path -hold -from $asynchronous
+
+# The register bridge crosses between the clocks by toggles through two-flop synchronizers, with the
+# request and the answer held until the toggle is seen, so each direction is bounded by one L2 period.
+set_max_delay -ignore_clock_latency 892 -from [get_clocks clk_fab] -to [get_clocks clk_l2]
+set_max_delay -ignore_clock_latency 892 -from [get_clocks clk_l2] -to [get_clocks clk_fab]
+# Hold has no meaning between asynchronous clocks; the bound above stays
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_l2]
+# Hold has no meaning between asynchronous clocks; the bound above stays
+set_false_path -hold -from [get_clocks clk_l2] -to [get_clocks clk_fab]

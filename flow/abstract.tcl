@@ -1,0 +1,5 @@
+# Abstract of the placed level for the floorplan of the level above: outline, pins and blocked layers
+source flow/common.tcl
+open_stage 7_detail_place
+
+write_abstract_lef -bloat_occupied_layers $build/$level.lef
