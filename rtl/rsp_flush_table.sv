@@ -4,7 +4,9 @@
 // A store in E1 is compared with every valid entry in that cycle, and a match sets the entry's
 // redirty flag, because the writeback may not hold the new data. A completion names its entry, so
 // C0 reads the entry by index and C1 frees it, seeing any match made in that same cycle (B1).
-// The walker takes the free entry that was chosen in the cycle before.
+// The walker takes the free entry that was chosen in the cycle before. Its picked line is compared
+// with every valid entry that is not stale (B3), the row when the line is picked and the column
+// in the cycle of the allocation.
 module rsp_flush_table
   import rsp_pkg::*;
 (
@@ -28,16 +30,15 @@ module rsp_flush_table
   // Pass start
   input  logic               mark_stale,
 
-  // Lines of one row with a valid, current entry (B3)
-  input  logic [ROW_W-1:0]   b3_row,
-  output logic [(1<<COL_W)-1:0] b3_mask,
-
-  // Allocation by W3
+  // Allocation by W4, and the B3 check of its line
   output logic               alloc_ready,
   output logic [ENTRY_W-1:0] alloc_entry,
   input  logic               alloc,
   input  logic [LINE_W-1:0]  alloc_line,
   input  logic               alloc_epoch,
+  input  logic               pick_load,
+  input  logic [ROW_W-1:0]   pick_row,
+  output logic               alloc_in_flight,
 
   output logic [1:0]         epoch_busy,
   output logic [ENTRY_W-1:0] used
@@ -234,38 +235,28 @@ module rsp_flush_table
   assign epoch_busy[0] = |(valid & ~epoch);
   assign epoch_busy[1] = |(valid & epoch);
 
-  // B3: lines of the row with a valid entry that is not stale
+  // B3: the row is compared in W3 and the column in W4. An entry that matches the row in W3 keeps
+  // its line while the pick waits in W4, because only that pick can fill an entry. If the entry
+  // completes meanwhile the line is still dropped, which is safe because an entry that was not
+  // stale after the pass began holds every store of the pass in its writeback.
   logic [ENTRIES-1:0] row_hit;
+  logic [ENTRIES-1:0] pick_hit;
 
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      row_hit[entry] = valid[entry] && !stale[entry] && (line[entry][LINE_W-1:COL_W] == b3_row);
-    end
-  end
-
-  // Columns are decoded in two groups of three bits, and each line is an OR over the entries
-  localparam int GROUP = 1 << (COL_W / 2);
-
-  logic [GROUP-1:0] col_high [ENTRIES];
-  logic [GROUP-1:0] col_low  [ENTRIES];
-
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      col_high[entry] = row_hit[entry] ? (GROUP'(1) << line[entry][COL_W-1:COL_W/2]) : '0;
-      col_low[entry] = GROUP'(1) << line[entry][COL_W/2-1:0];
-    end
-  end
-
-  always_comb begin
-    for (int high = 0; high < GROUP; high++) begin
-      for (int low = 0; low < GROUP; low++) begin
-        b3_mask[high*GROUP+low] = 1'b0;
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          b3_mask[high*GROUP+low] = b3_mask[high*GROUP+low] | (col_high[entry][high] & col_low[entry][low]);
-        end
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        row_hit[entry] <= valid[entry] && !stale[entry] && (line[entry][LINE_W-1:COL_W] == pick_row);
       end
     end
   end
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      pick_hit[entry] = row_hit[entry] && (line[entry][COL_W-1:0] == alloc_line[COL_W-1:0]);
+    end
+  end
+
+  assign alloc_in_flight = |pick_hit;
 
   // Checks
   always_ff @(posedge clk) begin

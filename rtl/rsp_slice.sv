@@ -131,13 +131,15 @@ module rsp_slice
   logic               w2_valid;
   logic [ROW_W-1:0]   w2_row;
   logic [COLS-1:0]    w2_data;
-  logic [COLS-1:0]    b3_mask;
   logic               mark_stale;
   logic               alloc_ready;
   logic [ENTRY_W-1:0] alloc_entry;
   logic               alloc;
   logic [LINE_W-1:0]  alloc_line;
   logic               alloc_epoch;
+  logic               alloc_in_flight;
+  logic               pick_load;
+  logic [ROW_W-1:0]   candidate_row;
   logic [1:0]         epoch_busy;
   logic [ENTRY_W-1:0] used;
 
@@ -178,13 +180,14 @@ module rsp_slice
     .c1_column    (c1_column),
     .c1_inval_all (c1_inval_all),
     .mark_stale   (mark_stale),
-    .b3_row       (w2_row),
-    .b3_mask      (b3_mask),
     .alloc_ready  (alloc_ready),
     .alloc_entry  (alloc_entry),
     .alloc        (alloc),
     .alloc_line   (alloc_line),
     .alloc_epoch  (alloc_epoch),
+    .pick_load    (pick_load),
+    .pick_row     (candidate_row),
+    .alloc_in_flight (alloc_in_flight),
     .epoch_busy   (epoch_busy),
     .used         (used)
   );
@@ -209,13 +212,15 @@ module rsp_slice
     .w2_valid       (w2_valid),
     .w2_row         (w2_row),
     .w2_data        (w2_data),
-    .b3_mask        (b3_mask),
     .mark_stale     (mark_stale),
     .alloc_ready    (alloc_ready),
     .alloc_entry    (alloc_entry),
     .alloc          (alloc),
     .alloc_line     (alloc_line),
     .alloc_epoch    (alloc_epoch),
+    .pick_load      (pick_load),
+    .candidate_row  (candidate_row),
+    .alloc_in_flight (alloc_in_flight),
     .epoch_busy     (epoch_busy),
     .used           (used),
     .inval_all_done (c1_inval_all),

@@ -1,10 +1,11 @@
 // Walker of one slice: promotion passes, pre-cleaning and flush requests
 //
 // A pass starts when a promotion start is waiting and no pass is walking. It copies the summary
-// row into the row mask, reads each marked row once through the tracker (W0 to W2), drops the
-// lines already in flight (B3) and gives each remaining line a table entry and a flush request
-// (W3). Entries carry the pass's one-bit epoch, and a pass is done when it has walked, no entry of
-// its epoch is left, its closing `invalidate all` has completed and the pass before it is done.
+// row into the row mask and reads each marked row once through the tracker (W0 to W2). W3 picks
+// the row's dirty lines one per cycle, and W4 drops a picked line that is already in flight (B3)
+// and gives every other one a table entry and a flush request. Entries carry the pass's one-bit
+// epoch, and a pass is done when it has walked, no entry of its epoch is left, its closing
+// `invalidate all` has completed and the pass before it is done.
 // While no pass is open and no start waits, the same pipeline flushes dirty lines in the
 // background, using at most the configured number of entries.
 module rsp_walker
@@ -38,13 +39,15 @@ module rsp_walker
   input  logic [(1<<COL_W)-1:0] w2_data,
 
   // Flush table
-  input  logic [(1<<COL_W)-1:0] b3_mask,
   output logic                 mark_stale,
   input  logic                 alloc_ready,
   input  logic [ENTRY_W-1:0]   alloc_entry,
   output logic                 alloc,
   output logic [LINE_W-1:0]    alloc_line,
   output logic                 alloc_epoch,
+  output logic                 pick_load,
+  output logic [ROW_W-1:0]     candidate_row,
+  input  logic                 alloc_in_flight,
   input  logic [1:0]           epoch_busy,
   input  logic [ENTRY_W-1:0]   used,
   input  logic                 inval_all_done,
@@ -72,10 +75,11 @@ module rsp_walker
   logic               inval_all_wait;
   logic               inval_all_epoch;
 
-  // Row mask and candidate register
+  // Row mask, candidate register and pick register
   logic [ROWS-1:0]    row_mask;
   logic [COLS-1:0]    candidates;
-  logic [ROW_W-1:0]   candidate_row;
+  logic               pick_valid;
+  logic [LINE_W-1:0]  pick_line;
 
   logic preclean_run;
   logic abort;
@@ -85,7 +89,7 @@ module rsp_walker
   assign preclean_run = preclean_en && !start_pending && !(|pass_open) && !walking;
   assign abort = !walking && !preclean_run;
   assign candidates_empty = !(|candidates);
-  assign pipe_empty = !w1_valid && !w2_valid && candidates_empty;
+  assign pipe_empty = !w1_valid && !w2_valid && candidates_empty && !pick_valid;
 
   // W0: lowest marked row
   logic             pick_any;
@@ -137,11 +141,12 @@ module rsp_walker
     end
   end
 
-  // W2 loads the candidates; W3 sends the lowest one per cycle
+  // W2 loads the candidates, W3 picks the lowest one, W4 sends or drops it
   logic             pick_col_any;
   logic [COL_W-1:0] pick_col;
   logic [COLS-1:0]  pick_col_onehot;
   logic             limit_ok;
+  logic             drop;
 
   rsp_first_one #(
     .WIDTH   (COLS),
@@ -153,9 +158,13 @@ module rsp_walker
     .onehot (pick_col_onehot)
   );
 
+  // A line whose entry completes between the row read and W3 is no longer in flight when it is
+  // picked, so it is flushed once more. That flush is redundant and never misses a store.
   assign limit_ok = used < preclean_limit;
-  assign alloc = pick_col_any && alloc_ready && request_free && (walking || (preclean_run && limit_ok));
-  assign alloc_line = {candidate_row, pick_col};
+  assign drop = pick_valid && alloc_in_flight;
+  assign alloc = pick_valid && !alloc_in_flight && alloc_ready && request_free && (walking || (preclean_run && limit_ok));
+  assign pick_load = pick_col_any && (!pick_valid || alloc || drop);
+  assign alloc_line = pick_line;
   assign alloc_epoch = walking ? epoch : !epoch;
 
   always_ff @(posedge clk) begin
@@ -164,8 +173,8 @@ module rsp_walker
     end else if (abort) begin
       candidates <= '0;
     end else if (w2_valid && candidates_empty) begin
-      candidates <= w2_data & ~b3_mask;
-    end else if (alloc) begin
+      candidates <= w2_data;
+    end else if (pick_load) begin
       candidates <= candidates & ~pick_col_onehot;
     end
   end
@@ -173,6 +182,24 @@ module rsp_walker
   always_ff @(posedge clk) begin
     if (w2_valid && candidates_empty) begin
       candidate_row <= w2_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+    end else if (abort) begin
+      pick_valid <= 1'b0;
+    end else if (pick_load) begin
+      pick_valid <= 1'b1;
+    end else if (alloc || drop) begin
+      pick_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      pick_line <= {candidate_row, pick_col};
     end
   end
 
