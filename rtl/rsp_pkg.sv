@@ -2,7 +2,7 @@
 package rsp_pkg;
 
   // Sizing
-  localparam int FLUSH_ENTRIES = 40;
+  localparam int FLUSH_ENTRIES = 20;
   localparam int ENTRY_W = 6;
   localparam int PARTS = 4;
   localparam int SLICES_PER_PART = 8;
