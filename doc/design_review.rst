@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed before design work began, by working concrete cases
 through it. Findings R1 to R14 come from the first review and S1 to S6 from a
-second one. Each row gives the failing case, its severity, the fix that the
-specification now carries (or why there is none) and the test or run that
-covers it. Testbench runs are given by their run names. The message model
-and the slice pipeline model run with ``make model``.
+second one. C1 is a later change to the slice pipeline, with the case that led
+to it and the case that it brings. Each row gives the failing case, its
+severity, the fix that the specification now carries (or why there is none)
+and the test or run that covers it. Testbench runs are given by their run
+names. The message model and the slice pipeline model run with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +182,17 @@ and the slice pipeline model run with ``make model``.
        clamps transparent and the region's clock gate open. Shifting starts
        after ``pwr_peer_ack`` is high.
      - ``scan_override``
+   * - C1
+     - With B3 in W2, every column of the row read was compared with every
+       entry and the results were combined, about 3,300 cells a slice, and
+       the partition came out far above its estimate in trial synthesis.
+       The change brings its own case: a line whose entry completes between
+       the row read and W3 is flushed once more.
+     - serious
+     - B3 moves out of W2. W3 takes the lowest candidate into a pick
+       register and registers its row compare with every entry, and W4
+       compares the column, then drops the line or gives it an entry. The
+       specification's cell counts give the sizes before and after. The
+       extra flush is accepted, since it is answered like any other and
+       never misses a store.
+     - pipeline model, ``store_storm``

@@ -176,6 +176,10 @@ When requests meet on one line or row, the outcome is as follows.
 * **A store to a line with a flush in flight, before a pass starts.** The
   line is flushed once more by the pass, because the writeback in flight may
   not hold the new data.
+* **A completion while the walker holds the line's row.** If the line's
+  entry completes after the walker has read the row but before it picks the
+  line, the line can be flushed once more although it is already clean. The
+  extra flush is answered like any other.
 
 Seen from the ports, a promotion covers every store that was transferred on
 a slice port before the cycle in which the promotion's sync request was
@@ -246,29 +250,42 @@ fence is high no later than cycle 4. A fence meets contention only when:
 * it matches the requester id of a promotion in a slot or in the parking
   queue,
 * ``sync_rsp_ready`` is low,
-* the parking queue or the fence wait table is full, or
-* an answer that has waited 16 cycles for the response port (a promotion
-  answer, or the answer of a fence from the wait table) goes first, once
-  per such answer.
+* the parking queue or the fence wait table is full,
+* an aged promotion answer takes its turn, or
+* an aged fence from the wait table takes its turn.
+
+One answer a cycle goes to the response port, in this order of priority:
+
+#. a promotion answer that has waited 16 cycles, once
+#. an answer from the fence wait table that is ready and has waited 16
+   cycles, once
+#. a fresh fence
+#. the ready entries of the fence wait table, round robin
+#. promotion answers
+
+A fresh fence that loses its turn, or finds the response port stalled, moves
+to the fence wait table and is answered from there.
 
 ``sync_req_ready`` is registered and does not depend on the kind of request.
 Any request may need a place in the parking queue (16 promotions) or in the
-fence wait table (8 fences), so ready is low in reset and whenever either of
-them would be full with the requests already taken. A full set of 16
-promotion slots does not lower it.
+fence wait table (8 fences). Ready is low in reset, and whenever the parked
+requests, or the fence wait table with the fence in its compare stage, would
+be full with the requests already taken. A full set of 16 promotion slots
+does not lower it.
 
 **Ordering.** Responses can leave in a different order from their requests.
 
 * A local fence and a promotion of the same requester: a fence is answered
-  only after every promotion of its requester that was accepted before it.
-  A promotion accepted after the fence does not hold the fence up.
+  only after every promotion of its requester that was accepted before it
+  has completed. The order of their responses on the port is free, so the
+  fence's response may leave first. A promotion accepted after the fence
+  does not hold the fence up.
 * Two promotions of the same requester run independently, and their
   responses may come in either order. A requester that needs them ordered
   waits for the first response.
 * Fences of different requesters do not wait for each other, unless the
   fence wait table is full.
-* New fence answers go before other answers on the response port, except as
-  stated above for an answer that has waited 16 cycles.
+* Answers share the response port in the order of priority above.
 
 
 Peer interface
@@ -286,7 +303,7 @@ Bits      Field       Meaning
 [10]      gen         generation of that slot (REQ and ACK)
 [11]                  zero
 [19:12]   epoch       link epoch (MARK and MARK_ACK only, else 0)
-[127:20]              zero, ignored on receipt
+[127:20]              zero
 ========  ==========  ==============================================
 
 The chiplet's own id is ``CTRL.chiplet_id``. Peer index k (0 to 2) is the
@@ -303,8 +320,9 @@ credit on ``peer_rx_credit`` for every flit that the RX queue frees.
 ``peer_link_en`` tells the adapter that the link is usable. While it is low,
 the adapter delivers no flit, accepts none, and keeps its credit counts at
 their reset value of zero. When it rises, the TX credit count starts at zero
-and the adapter returns its own buffer depth (at most 128 flits), one credit
-per cycle. The RX side returns its 128 credits, one per cycle. Flits that the
+and the adapter returns its own buffer depth, one credit per cycle. The TX
+credit count is 8 bits wide, so the adapter's buffer must hold at most 255
+flits. The RX side returns its 128 credits, one per cycle. Flits that the
 adapter holds when ``peer_link_en`` falls may be dropped or delivered after
 it rises again. The link synchronization below makes both safe.
 
@@ -321,14 +339,18 @@ While the peer region is off, its outputs are clamped to zero:
   starts a flush-and-invalidate pass in all 32 slices, and is answered with
   one ACK, with the same slot and generation, once the four partitions are
   done.
-* After each power-up of the peer region the region sends every peer a MARK
-  with a new link epoch. Until the MARK_ACK of that epoch has arrived from a
-  peer, ACKs from that peer are dropped and REQs to that peer wait. When it
+* After each power-up of the peer region, when ``peer_link_en`` rises, the
+  region sends all three peers a MARK with a new link epoch, whatever
+  ``CTRL.peer_mask`` holds. Until the MARK_ACK of that epoch has arrived from
+  a peer, ACKs from that peer are dropped and REQs to that peer wait. When it
   arrives, the count of unanswered REQs to that peer restarts at zero. The
   epoch advances at every synchronization and is kept on the always-on
   side.
-* A MARK from a peer is answered with a MARK_ACK of the same epoch, sent only
-  after the ACK of every REQ that the peer sent before the MARK.
+* A MARK from peer k is answered with a MARK_ACK of the same epoch. It is
+  sent only once all of our inbound slots for peer k are idle, with their
+  ACKs already in the TX queue ahead of it.
+* While the region drains for a power-down, REQs from peers are still taken
+  and answered as above.
 * A peer wait is bounded by ``PEER_TIMEOUT``, counted from the start of the
   peer phase. When it expires for a slot, every slot that still waits for
   the same peer gives that peer up and ends with ``peer_lost``, sets
@@ -344,20 +366,28 @@ While the peer region is off, its outputs are clamped to zero:
   completes a newer promotion, even when the slot has been used again with
   the same generation.
 * **An ACK before link synchronization.** It is dropped without an error,
-  since it can only belong to a REQ sent before the last power-down.
+  since it can only belong to a REQ sent before the last power-down or
+  time-out.
 * **A REQ while the four inbound slots for its peer are busy.** A peer that
   keeps the four-REQ limit never causes this. If it happens, the REQ waits at
   the head of the RX queue until one of the peer's slots finishes. The flits
   behind it wait, and none is lost.
-* **A REQ while the region is draining.** Every REQ that reaches the head
-  of the RX queue during a drain, including one that arrived before the
-  drain began, is dropped. Its credit is returned, it gets no ACK, and
-  ``ERROR`` bit 0 is set. The peer that sent it ends its wait with its own
-  time-out.
-* **Unexpected flits.** A flit whose dest is not our id or whose source is
-  our own id, and an ACK from a synchronized peer that no waiting slot
-  expects, are dropped and set ``ERROR`` bit 0. A MARK_ACK of an epoch other
-  than the current one is dropped without an error.
+* **A REQ while the region is draining.** It is taken and answered like any
+  other. A drain that peers keep busy with new REQs ends by its time-out.
+* **A REQ whose pass outlasts the region.** If a drain ends by its time-out
+  while an inbound slot's pass still runs, the pass completes, the slot is
+  freed without an ACK and ``CNT_INBOUND`` does not count it. The peer ends
+  its wait with its own time-out.
+* **Unexpected flits.** These flits are dropped and set ``ERROR`` bit 0:
+
+  * a flit whose dest is not our id, or whose source is our own id
+  * a flit with bit 11 or any of bits 127:20 set
+  * a REQ or ACK with a nonzero epoch
+  * an ACK from a synchronized peer to which no REQ is outstanding
+
+  These are dropped without an error: an ACK from a peer that is not
+  synchronized, an ACK of an older generation or of a REQ given up, and a
+  MARK_ACK whose epoch is not that of the last MARK sent to its peer.
 
 
 Peer power
@@ -375,8 +405,9 @@ They form a four-phase handshake:
 4. The region counts as off, and a new power-up can start, only once the
    synchronized ``pwr_peer_ack`` is low again.
 
-``peer_link_en`` rises when the region has come out of reset after a
-power-up, and falls at the end of a drain, before the clamps close.
+``peer_link_en`` rises one cycle after the region has come out of reset
+after a power-up, and falls at the end of a drain, in the cycle in which the
+clamps close.
 
 An L2 reset switches the region off at once: the clamps close, the region
 reset is held, its clock gate closes, and ``peer_link_en`` and
@@ -392,12 +423,13 @@ AHB-Lite port and registers
 ---------------------------
 
 The port is an AHB-Lite slave with zero-wait address phases. An access starts
-when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or
-SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Every register is a 32-bit
-word at ``ahb_haddr[11:2]``. An access with ``ahb_hsize`` other than 2 (word)
-ends with the ERROR response below and is not performed. ``ahb_hburst`` and
-``ahb_hprot`` are not decoded, and a burst is taken as a series of single
-accesses.
+when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. SEQ is
+treated as NONSEQ, and IDLE and BUSY transfers get OKAY with no wait state.
+Every register is a 32-bit word at ``ahb_haddr[11:2]``, and
+``ahb_haddr[1:0]`` is ignored. An access with ``ahb_hsize`` other than 2
+(word) ends with the ERROR response below and is not forwarded to the
+registers. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so a burst is taken
+as a series of single accesses.
 
 The registers are in the ``clk_l2`` domain. Each access crosses to it and
 back, so its data phase has wait states (``ahb_hreadyout`` low, ``ahb_hresp``
@@ -409,25 +441,33 @@ data phase. Reads have no side effects.
 
 While the L2 domain is in reset, an access ends with the two-cycle ERROR
 response: a cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` 1, then a cycle
-with both high. The access is not performed.
+with both high. The access is not performed. The fabric side counts the L2
+domain as in reset from the assertion of ``rst_l2_n`` until about three
+``clk_fab`` edges after it rises, so an access in that time also gets ERROR.
 
-While ``rst_fab_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is 0,
-``ahb_hrdata`` is zero and no access is taken.
+While ``rst_fab_n`` is low, and up to the second ``clk_fab`` edge after it
+rises, ``ahb_hreadyout`` is high, ``ahb_hresp`` is 0, ``ahb_hrdata`` is zero
+and no access is taken. An address phase in that time completes with OKAY
+and is not performed. An access that starts at the third edge ends with
+ERROR, and later ones are performed normally.
 
 An access during the reset of the other domain ends as follows.
 
-* **``rst_l2_n`` asserted during an access.** The access ends with ERROR. A
-  write may have reached the register file before the reset, but the reset
-  returns every register to its reset value, so nothing of it remains.
+* **``rst_l2_n`` asserted during an access.** The access ends with OKAY or
+  ERROR and is never replayed. A write may have reached the register file
+  before the reset, but the reset returns every register to its reset value,
+  so nothing of it remains.
 * **``rst_l2_n`` asserted or released within 6 cycles of ``clk_fab`` before
   an access starts.** The access ends with either ERROR or OKAY. If OKAY, it
   was performed once.
-* **``rst_fab_n`` asserted during an access.** The access is dropped. A
-  write has been performed once or not at all, and is never performed again
-  after the reset.
-* **An access in the first cycle after either reset ends.** It is performed
-  normally once the L2 side is out of reset, or else ends with ERROR as
-  above. It is never merged with an access from before the reset.
+* **``rst_fab_n`` asserted during an access.** The access is dropped, and
+  the fabric reset also clears the bridge's toggle state on the L2 side. An
+  access whose toggle had already reached the L2 side may be performed, but
+  only once. It is never performed again after the reset.
+* **An access in the first cycle after either reset ends.** After
+  ``rst_l2_n`` it ends with ERROR, since the fabric side still counts the L2
+  domain as in reset. After ``rst_fab_n`` it is not taken, as above. In
+  either case it is never merged with an access from before the reset.
 
 The register map is given by byte offset. Unmapped offsets read 0, ignore
 writes and answer OKAY.
@@ -459,7 +499,7 @@ CTRL            [0]      enable              0 answers every remote-scope reques
 CTRL            [2:1]    chiplet_id          own chiplet id, 0 to 3
 CTRL            [6:4]    peer_mask           bit k set: peer index k is expected
 PEER_CTRL       [0]      power               1 asks for the peer region on, 0 off
-PEER_CTRL       [31:16]  drain_timeout       drain time-out in units of 16 cycles
+PEER_CTRL       [31:16]  drain_timeout       drain time-out in units of 16 cycles, 0 ends the drain at once
 PEER_STATUS     [2:0]    state               0 off, 1 powering up, 2 on, 3 draining, 4 powering down
 PEER_STATUS     [3]      pwr_req             ``pwr_peer_req``
 PEER_STATUS     [4]      pwr_ack             ``pwr_peer_ack`` after its synchronizer
@@ -475,10 +515,12 @@ ERROR           [1]      drain_timeout       a drain ended by its time-out
 ERROR           [2]      peer_timeout        a peer wait ended by its time-out
 ==============  =======  ==================  ==================================================
 
-Counts are in cycles of ``clk_l2``. A counter counts each event once, in the
-cycle in which the response or ACK is sent. Writing 1 to an ``ERROR`` bit
-clears it. When an error is raised in the cycle of a clearing write, the bit
-stays set.
+The counters are 32 bits wide and wrap. A counter counts each answer once,
+when the answer is handed to the output stage of the sync port (or the ACK
+to the TX side of the peer region), and shows it a few cycles later.
+``CNT_FENCES`` counts local fences only. An answer with status ``disabled``
+is counted by no counter. Writing 1 to an ``ERROR`` bit clears it. When an
+error is raised in the cycle of a clearing write, the bit stays set.
 
 ``CTRL.enable`` is sampled when a request is accepted and ``CTRL.peer_mask``
 when a peer phase starts, so a write affects later requests only.
@@ -497,7 +539,8 @@ synchronized acknowledge is low. A write of 0 after the region's clock has
 started lets the region come up, send its MARKs, and then start a drain.
 
 While the region is not on (``state`` other than 2), a peer phase expects no
-peers and the promotion completes chiplet-local with ``local_only``.
+peers and the promotion completes chiplet-local with ``local_only``, even
+when ``CTRL.peer_mask`` is 0.
 
 
 Partition ports

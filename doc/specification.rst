@@ -98,9 +98,9 @@ holds the last three units in the table. SRAMs, clock gates, synchronizers
 and clamps are used only through their wrappers.
 
 The sizing parameter is ``FLUSH_ENTRIES`` in ``rsp_pkg``, the number of
-in-flight flushes per slice. It is 40 now and may lie between 20 and 48. It
-is set once, from the first synthesis, so that the placed chiplet comes
-nearest 310,000 cells.
+in-flight flushes per slice. The accepted range is 20 to 48. It is set to 20,
+the value that brings the placed chiplet nearest 310,000 cells (see Sizes and
+margins).
 
 
 Slice
@@ -118,23 +118,24 @@ reads row r and finds it all zero. A store event sets a line's bit. A clean
 event clears it, and so does a flush completion.
 
 **Flush table** (``rsp_flush_table``). FLUSH_ENTRIES entries, each with
-valid, line, op, pass epoch, a redirty flag and a stale flag. A flush request
-carries its entry index and the completion returns it, so a completion needs
-no search. Every new store is compared with every valid entry, and a match
-sets that entry's redirty flag, because the writeback in flight may not
-contain the new data.
+valid, line, pass epoch, a redirty flag and a stale flag. The op is not kept,
+since nothing after the request needs it. A flush request carries its entry
+index and the completion returns it, so a completion needs no search. Every
+new store is compared with every valid entry, and a match sets that entry's
+redirty flag, because the writeback in flight may not contain the new data.
 
 **Walker** (``rsp_walker``). A pass starts when a start is waiting and no
 other pass is walking. It copies the summary row into its pass mask in one
 cycle, reads each marked row once, sends a flush for every dirty line that is
-not already in flight, and clears the row's mask bit.
+not already in flight, and clears the row's mask bit. It sends at most one
+flush a cycle.
 
 
 Slice pipeline
 ~~~~~~~~~~~~~~
 
 The table lists every stage. The stalls and bypasses after it are the only
-ones, and the pipeline model checks exactly these.
+ones.
 
 .. list-table::
    :header-rows: 1
@@ -145,36 +146,52 @@ ones, and the pipeline model checks exactly these.
      - Walker
    * - 0
      - E0: port register
-     - C0: port register
+     - C0: port register, read the entry by index
      - W0: pick the lowest marked row, start the SRAM read
    * - 1
      - E1: compare with all entries, set redirty, set the summary bit,
        queue a set write
-     - C1: read the entry by index, free it, queue a clear write unless
-       redirty is set
-     - W1: register the SRAM data
+     - C1: free the entry, queue a clear write unless redirty is set
+     - W1: register the SRAM data, apply the writes made since the read
+       began (B2)
    * - 2
      -
      -
-     - W2: merge the pending writes of the row (B2), remove lines in the
-       table (B3), load the candidate register
+     - W2: apply the writes still in the write buffer (B2), load the
+       candidate register
    * - 3
      -
      -
-     - W3: give one candidate per cycle a free entry and load the flush
+     - W3: move the lowest candidate into the pick register, compare its row
+       with every entry (B3)
+   * - 4
+     -
+     -
+     - W4: compare the picked column with the entries whose row matched
+       (B3), then drop the line or give it a free entry and load the flush
        output register
 
 Bypasses:
 
 B1
-   C1 sees a redirty flag that an E1 match sets in the same cycle, so a store
-   and a completion to one line in one cycle leave the line dirty.
+   A store and a completion to one line leave the line dirty, however close
+   together they come. A store in E1 while the completion is in C0 is compared
+   with the line that C0 reads, and counts as redirty. A store in E1 while the
+   completion is in C1 needs no compare, because the write buffer takes the
+   completion's clear ahead of the store's set, so the set wins.
 B2
-   W2 applies, in order, every write to its row that is still in the write
-   buffer or has reached the SRAM since the read began. The walker never
-   sees an old row.
+   W1 and W2 apply, in order, every write to their row that is still in the
+   write buffer or has reached the SRAM since the read began. While the
+   candidate register is busy, W2 holds the row and keeps applying new
+   writes. The walker never sees an old row.
 B3
-   A line whose entry is valid and not stale is removed from the candidates.
+   A picked line that has a valid entry that is not stale is dropped without
+   using an entry. W3 compares the row half of the line with every entry and
+   registers the result, and W4 compares the column with the entries whose
+   row matched. Only W4 fills entries, so a matched entry keeps its line
+   while the pick waits. If it completes in that time the line is still
+   dropped, which is safe because a non-stale entry's writeback holds every
+   store of the pass.
 B4
    When W2 finds the merged row all zero, it clears the summary bit, unless a
    set of the same row is in E1 in that cycle.
@@ -182,6 +199,12 @@ B5
    In the cycle in which a pass copies the summary row, the copy also takes
    the row of a store in E1, and the stale marking also takes that store's
    matches.
+
+B3 checks one line a cycle rather than a whole row, which keeps it small. It
+has one side effect. A line whose entry completes after the row was read but
+before W3 picks it is no longer in flight, so it is flushed once more. That
+flush is redundant and never misses a store. The testbench's ``store_storm``
+run saw 6 such flushes in 47,059.
 
 The store match is resolved in E1, the cycle after the store is registered.
 This compare of 12 line bits against every entry, with its fan-out to all
@@ -197,13 +220,17 @@ six rows.
 
 **Clearing after reset.** The SRAM powers up with unknown contents. After
 reset the tracker writes zeros to all 64 rows, one per cycle, before its
-ports become ready.
+ports become ready. The slice's ready outputs rise about 67 cycles after the
+partition's reset input rises (see Resets).
 
-**Stalls.** W3 waits for a free entry and for the flush output register. A
-new pass waits while another pass is walking. Nothing else stalls.
+**Stalls.** W4 waits for a free entry and for the flush output register, and
+W3 waits for W4. W0 reads a new row at most every other cycle, and only when
+W2 is empty or can pass its row to the candidate register. A new pass waits
+while another pass is walking. Nothing else stalls.
 
 **Pass start.** A store whose E1 is in or before the cycle in which the pass
-copies the summary row belongs to that pass.
+copies the summary row belongs to that pass. A start that reaches the slice
+in that same cycle belongs to the next pass.
 
 **Stale entries.** When a pass starts, every valid entry with redirty set is
 marked stale, since its flush does not cover a store that came before the
@@ -272,15 +299,21 @@ numbers every start it sends to the partitions (6 bits, wrapping), starting
 at 1 after reset. Each slice keeps the newest start number it has received
 and whether any start since its last pass began asked for invalidation. A
 pass takes both when it begins, and when it is done the slice reports that
-number. ``rsp_part_ctrl`` reports on ``prm_done_num`` the oldest of its eight
-slices' numbers, judged by the distance behind the newest start received.
+number. ``rsp_part_ctrl`` registers the starts once before they reach the
+slices, and reports on ``prm_done_num`` the oldest of its eight slices'
+numbers, judged by the distance behind the newest start received. It finds
+that number over four register stages, so ``prm_done_num`` trails the slices
+by four cycles.
 
 These numbers only move forward, because a pass covers every start received
-before it began. At most 28 starts are in the partitions at once (16
-promotion slots and 12 inbound slots, each with one start at a time), so a
-6-bit compare modulo 64 can tell finished from unfinished starts. The
-collector also latches a slot's partition share as done in the first cycle
-in which the compare holds, so later starts cannot wrap past it.
+before it began, so the pipelining only delays a completion. At most 28
+starts are in the partitions at once (16 promotion slots and 12 inbound
+slots, each with one start at a time), so a 6-bit compare modulo 64 can tell
+finished from unfinished starts. The collector counts a start as reached
+when (oldest done number - start number) mod 64 is less than 32, where the
+oldest done number is the oldest of the four partitions'. It latches a
+slot's partition share as done in the first cycle in which the compare
+holds, so later starts cannot wrap past it.
 
 Slice ports are packed by slice and lie on the south edge in slice order,
 west to east. Each slice has a column one eighth of the partition's width,
@@ -304,21 +337,36 @@ Sync interface and fence unit
 A sync request is a fence, acquire, release or acquire-release, with a scope,
 a requester id and a tag. A local-scope request of any kind is a local fence.
 A remote-scope request of any kind takes one of 16 promotion slots and is
-started in the collector. ``sync_req_ready`` is registered and does not
-depend on the kind of request. Remote requests that find every slot taken
-wait in a parking queue of 16, and ready falls only when that queue or the
-fence wait table fills, so a full slot table does not hold up local
-fences.
+started in the collector. Remote requests that find every slot taken wait in
+order in a parking queue of 16, and parked requests take free slots before
+new ones.
+
+``sync_req_ready`` is registered and does not depend on the kind of request,
+since any request may still need a place in the parking queue or in the
+fence wait table. It falls when either of them could fill up with the
+requests already taken, as the interface document states exactly. A full
+wait table therefore lowers ready, but a full slot table never does, so it
+cannot hold up local fences.
 
 A local fence is compared in one cycle with the requester id of every busy
-slot and every parked request. If none matches, it is answered at the latest
-in the fourth cycle after ``sync_req_valid`` first rose: the request is
-registered, compared, granted and put into the response register. If one
-matches, the fence moves to a fence wait table of 8 entries, each with the
-mask of slots it waits for, and the requests behind it go on. Fence answers
-have priority on the response port over promotion answers, except that an
-answer that has waited 16 cycles (a promotion's, or that of a fence from the
-wait table) goes first once.
+slot and every parked request. Counting the first cycle of ``sync_req_valid``
+as cycle 0, the sync port registers the request at the end of cycle 0, the
+fence unit compares it in cycle 1 and grants it in cycle 2, and
+``sync_rsp_valid`` rises in cycle 3, one cycle inside the limit. A fence that
+matches, that loses its turn on the response port, or that meets a stalled
+port moves to the fence wait table of 8 entries, each with the mask of slots
+it waits for, and the requests behind it go on.
+
+A fence waits only for the promotions of its own requester that were
+accepted before it, and only until their slots are done. Their answers and
+the fence's may leave in either order. A slot is freed one cycle after its
+done handshake with the collector, and ``slot_done_ready`` is low in reset.
+
+One answer a cycle goes to the response port. Fence answers go ahead of
+promotion answers, and fresh fences ahead of those in the wait table, but a
+promotion answer or a ready wait-table entry that has waited 16 cycles goes
+first once, so a steady stream of fresh fences cannot hold the others off.
+The interface document gives the full order.
 
 
 Completion collector
@@ -352,7 +400,20 @@ A local phase sends one start to the partitions and is done when all four
 when every expected peer has answered. The collector also keeps four inbound
 slots for each peer. Each inbound REQ is started in the partitions as a
 flush-and-invalidate pass and answered with an ACK when the four partitions
-are done.
+are done. Starts are granted one a cycle through a register, inbound slots
+first.
+
+A peer phase that starts while the region is not fully on (``PEER_STATUS``
+state other than 2) expects no peers and marks the promotion ``local_only``,
+even when ``CTRL.peer_mask`` is 0. When a drain begins, the REQs that a
+promotion has not yet sent are dropped, which also makes it ``local_only``.
+A promotion that gave up a peer ends ``peer_lost``, and that status wins over
+``local_only``, which wins over ``done``. An acquire whose peer phase ends
+``peer_lost`` still runs its local flush-and-invalidate pass.
+
+An inbound slot whose pass finishes while the region is neither on nor
+draining frees itself without an ACK, since the region holds no queue for
+it, and is not counted in ``CNT_INBOUND``.
 
 Each promotion slot carries a generation bit, which flips each time the slot
 is used. A peer wait is bounded by ``PEER_TIMEOUT``, counted from the start
@@ -383,31 +444,34 @@ credit counts at zero. When it rises, the RX side returns its 128 credits one
 per cycle, the TX count starts at zero, and the adapter returns its own
 buffer depth.
 
-**Link synchronization.** After every power-up of the region, and so after
-every L2 reset, the region sends each peer a MARK with a new link epoch. It
-does the same for one peer after a peer wait time-out on that peer. The epoch
-counter sits on the always-on side and advances at every synchronization. A
-peer answers with a MARK_ACK of the same epoch. Until that MARK_ACK has
-arrived from a peer, ACKs from that peer are dropped and REQs to it are held,
-and when it arrives the count of unanswered REQs to that peer restarts at
-zero. Flits from one peer arrive in the order it sent them, so every ACK that
-belongs to a REQ given up before the synchronization arrives before the
-MARK_ACK and is dropped. This is what makes the one-bit generation safe.
+**Link synchronization.** Each time the link comes up after a power-up of the
+region, and so after every L2 reset, the region sends a MARK with a new link
+epoch to all three peers, whatever ``CTRL.peer_mask`` holds. It does the same
+for one peer after a peer wait time-out on that peer. The epoch counter sits
+in the power controller on the always-on side. It advances at every power-up
+and at every resynchronization after a time-out. A peer answers with a
+MARK_ACK of the same epoch. Until that MARK_ACK has arrived from a peer, ACKs
+from that peer are dropped and REQs to it are held, and when it arrives the
+count of unanswered REQs to that peer restarts at zero. Flits from one peer
+arrive in the order it sent them, so every ACK that belongs to a REQ given up
+before the synchronization arrives before the MARK_ACK and is dropped. This is
+what makes the one-bit generation safe.
 
 A peer answers a MARK only after it has sent the ACK of every REQ that it
 received from us before the MARK. It is not enough to queue the MARK_ACK
 behind the ACKs already queued. A REQ from before our power-down that is
 still being flushed at the peer would otherwise be answered after the
 MARK_ACK, and its ACK could match a new REQ with the same slot and
-generation. Our own RX side follows the same rule, so the collector sends a
-MARK_ACK to a peer only when none of that peer's four inbound slots holds a
-REQ that arrived before the MARK.
+generation. Our own RX side follows the same rule. A MARK_ACK to peer k
+waits until all of our inbound slots for k are idle and their ACKs are
+queued ahead of it.
 
-A REQ from a peer that reaches the head of our RX queue while our region is
-draining is dropped without an ACK and sets ``ERROR`` bit 0, and the peer's
-wait ends with its own time-out. Software on the other chiplets should clear
-this chiplet from their ``CTRL.peer_mask`` before it powers down, so that
-this is rare.
+During a power-down drain, inbound REQs are still accepted and answered. A
+REQ left in the RX queue would keep the queue from emptying, so every such
+drain would end by its time-out, and a REQ dropped without an ACK would leave
+that peer's count of our unanswered REQs one too high. Software on the other
+chiplets should still clear this chiplet from their ``CTRL.peer_mask``
+before it powers down, so that the drain is not kept going by new REQs.
 
 
 Peer power controller
@@ -417,8 +481,9 @@ The region is off after reset: clamps enabled, region reset held, clock gate
 closed, ``peer_link_en`` low and ``pwr_peer_req`` low. This is also the
 state of a chiplet that ships standalone. Software asks for power through
 ``PEER_CTRL.power``. A sequence that has begun runs to its end before the
-bit is looked at again, except that clearing it while step 2 below still
-waits withdraws the request and goes to step 4 of the power-down.
+bit is looked at again. The only exception is a power-up that still waits for
+the acknowledge in step 2 below: clearing the bit then withdraws the request
+and goes to step 5 of the power-down.
 
 Power-up:
 
@@ -436,24 +501,25 @@ Power-up:
 Power-down:
 
 1. Stop sending new REQs. Peer phases that start from now on, and REQs not
-   yet sent, leave their peers out and complete ``local_only``. Drop every
-   REQ that reaches the head of the RX queue from now on.
+   yet sent, leave their peers out and complete ``local_only``. Inbound REQs
+   are still taken and answered (above).
 2. Drain with ``peer_link_en`` still high and credits still flowing, until
    the RX queue is empty, every inbound slot has finished and its ACK has
    been sent, every expected ACK has arrived or its slot has timed out, and
    the TX queue is empty. If the drain time-out (``PEER_CTRL``) expires
    first, set ``ERROR`` bit 1 and go on.
-3. Lower ``peer_link_en``, enable the clamps, assert the region reset, close
-   the clock gate and lower ``pwr_peer_req``. A slot still waiting for a peer
-   completes with ``peer_lost``.
-4. Wait until the synchronized ``pwr_peer_ack`` is low. Only then is the
+3. Lower ``peer_link_en`` and enable the clamps. A slot still waiting for a
+   peer completes with ``peer_lost``.
+4. Assert the region reset and clock it for 3 cycles, then close the clock
+   gate and lower ``pwr_peer_req``.
+5. Wait until the synchronized ``pwr_peer_ack`` is low. Only then is the
    region off, and only then may a new power-up start.
 
-Step 4 is the second half of a four-phase handshake. Without it, a power-up
+Step 5 is the second half of a four-phase handshake. Without it, a power-up
 soon after a power-down could take the old acknowledge as new and open the
-clamps while the regulator is still removing the rail. An L2 reset puts the
-controller straight into step 3 without a drain, and step 4 then still
-applies.
+clamps while the regulator is still removing the rail. An L2 reset closes the
+clock gate at once, with the clamps on and the region reset held, and lowers
+``pwr_peer_req`` without a drain. Step 5 then still applies.
 
 While ``scan_mode`` is high, ``pwr_peer_req`` is forced high, the clamps are
 held transparent and the region's clock gate is open, all directly from the
@@ -470,9 +536,12 @@ sends each access across as one request, with its address and data held
 steady, marked by a toggle through a two-flop synchronizer. The answer
 returns the same way. Each half of the bridge also synchronizes the other
 half's reset and holds its toggles at their reset value while either domain
-is in reset, so a half-done access is never replayed. While the L2 domain is
-in reset an access ends with an AHB ERROR response instead of waiting. The
-register map is in the interface document.
+is in reset, so a half-done access is never replayed. The fabric half takes
+the L2 reset pin through its own reset synchronizer and one more flop, and
+counts the L2 domain as in reset until about three ``clk_fab`` edges after
+that pin rises. While the L2 domain counts as in reset an access ends with
+an AHB ERROR response instead of waiting. The register map is in the
+interface document.
 
 
 Clocks and modes
@@ -526,8 +595,9 @@ low. Each is asserted asynchronously and released through a two-flop reset
 synchronizer (``rsp_reset_sync``) in its own domain. ASAP7 has no scan flop
 with an asynchronous reset, so every other flop takes the synchronized reset
 as a synchronous reset. The L2 reset reaches the partitions through two band
-flops and enters each partition as a synchronous input, which the partition
-may pipeline further. The peer region has a third reset, which the power
+flops and enters each partition as a synchronous input. Inside, it passes
+one flop in the partition and one more in each slice and in
+``rsp_part_ctrl``. The peer region has a third reset, which the power
 controller holds whenever the region's rail is off.
 
 A flop behind a closed clock gate never sees a synchronous reset. So a
@@ -547,17 +617,18 @@ region reset       16 cycles of ``clk_l2``,      the peer region's logic
 =================  ============================  ==========================================
 
 A synchronous reset needs only one clock edge at each flop. The L2 reset
-passes its synchronizer, the two band flops and up to two further stages
-inside the partition, which delay its start and its end alike, so every flop
-of the domain sees it for the full 16 cycles. The length is set by what else
-must see it. The valid and ready outputs of the slices fall within 8 cycles
-of the assertion, so the ports are quiet for at least the second half of the
-reset. The fabric half of the bridge must see the L2 reset through its own
-two flops to end an access with ERROR. 14.3 ns covers at least seven edges of
-``clk_fab``, so the fabric side sees it for at least five cycles. The power
-controller lowers ``pwr_peer_req`` on the first edge, and the four-phase rule
-then keeps the region off after the reset until the acknowledge has fallen,
-however short the reset was.
+passes its synchronizer, the two band flops and the two stages inside the
+partition, which delay its start and its end alike, so every flop of the
+domain sees it for the full 16 cycles. The length is set by what else must
+see it. The valid and ready outputs of the slices fall within 8 cycles of
+the assertion, so the ports are quiet for at least the second half of the
+reset. After the partition's reset input rises, the two stages and the 64
+clearing writes bring the slices' ready outputs up about 67 cycles later.
+The fabric half of the bridge sees the L2 reset pin through a reset
+synchronizer of its own, which asserts at once, so it sees any L2 reset. The
+power controller lowers ``pwr_peer_req`` on the first edge, and the
+four-phase rule then keeps the region off after the reset until the
+acknowledge has fallen, however short the reset was.
 
 The fabric reset clears a few hundred flops, one edge each, and its
 synchronizer takes two cycles. 16 ns covers at least 17 edges of ``clk_l2``,
@@ -580,10 +651,11 @@ before it is written.
   be reset with it, and the L2 sends no completion for a flush accepted
   before the reset. AHB accesses end with ERROR until the fabric side sees
   the reset end. Peers that wait on our ACKs end their waits by time-out.
-* ``rst_fab_n`` alone: only the AHB slave and the fabric half of the bridge
-  clear. An access in flight is dropped. A write in it has been performed
-  once or not at all, and is never performed again. Promotions, fences and
-  peer traffic go on.
+* ``rst_fab_n`` alone: the AHB slave and the fabric half of the bridge
+  clear, and so does the toggle state of the L2 half. An access in flight is
+  dropped. If its toggle had already reached the L2 side it may be
+  performed, but only once, and it is never performed again after the reset.
+  Promotions, fences and peer traffic go on.
 * Region reset alone (a power-down): the region's queues and staging are
   lost. The drain makes sure that nothing in them is still needed, unless it
   ends by time-out, in which case waiting slots complete ``peer_lost`` and
@@ -605,12 +677,12 @@ ships standalone or its links sleep. The UPF describes both domains, the
 clamps and the region's reset. VSS is one net, joined in metal across the
 region's edge.
 
-Every signal that leaves the region passes ``rsp_iso_clamp``, an AND gate
-from the kit that forces it to 0 while the clamp enable from the always-on
-side is asserted. The clamps stand in always-on rows in the two 6 um strips
-on the east and south sides of the region, between it and the notch edges,
-where the peer pins and the collector links leave it. Signals into the region, including its
-reset, need no clamp. The region's flops form scan chain 18 alone.
+Every signal that leaves the region passes ``rsp_iso_clamp``, an AND gate from
+the kit that forces it to 0 while the clamp enable from the always-on side is
+asserted. The clamps stand in always-on rows in the two 6 um strips on the
+east and south sides of the region, between it and the notch edges, where the
+peer pins and the collector links leave it. Signals into the region, including
+its reset, need no clamp. The region's flops form scan chain 18 alone.
 
 The partitions have followpins and straps up to M6, with their supply pins on
 M6. The top adds M7 straps and carries power on M8 and M9 under the bumps.
@@ -632,7 +704,9 @@ The four partitions stand in a row 4 um from the south edge, in slice order
 from west to east, placed R0, with 10 um channels. A band of top rows runs
 the full width between the partition row and y = W/2. It holds the clock
 trunk, the reset pipeline and the flops of the partition links, which need
-two stages to cross the die in one period. The top-left quadrant holds the
+two stages to cross the die in one period. The starts, the reset and both
+pre-cleaning settings pass two band flops on the way to the partitions, and
+the done numbers pass two on the way back. The top-left quadrant holds the
 sync interface, the fence unit and the register bridge at the west edge, and
 the collector at its south middle, where the four partition links meet. The
 peer region, 100 by 100 um, sits in the quadrant's southeast corner, 6 um
@@ -677,42 +751,71 @@ Drain rate
 ~~~~~~~~~~
 
 Each slice keeps FLUSH_ENTRIES flushes in flight, and each takes a 320-cycle
-round trip, so a slice issues one flush every 320 / FLUSH_ENTRIES cycles
-(8 at 40). The chiplet drains 32 x FLUSH_ENTRIES / 320 lines per cycle: four
-at 40 entries, two at 20. Per 1,000 cycles that is 100 lines for each entry,
-so the limit of 97 per entry leaves 3%, about 10 cycles per round trip. The
-cycles an entry spends outside the round trip must fit in that: C0 and C1
-(2 cycles), W3 and the flush output register (2 cycles), and any cycles a
-completion waits for ``slc_wbc_ready`` while the write buffer is busy with
-stores. The walker is not the limit, since one row read gives up to 64
-candidates and W3 hands out one per cycle.
+round trip, so a slice issues one flush every 320 / FLUSH_ENTRIES cycles.
+The chiplet drains 32 x FLUSH_ENTRIES / 320 lines per cycle. At 20 entries
+that is 32 x 20 / 320 = 2 lines a cycle, or 2,000 lines per 1,000 cycles,
+and a slice issues one flush every 16 cycles.
 
-Cell estimate
-~~~~~~~~~~~~~
+Per 1,000 cycles the chiplet drains 100 lines for each entry, so the limit
+of 97 per entry leaves 3%, about 10 cycles per round trip. The cycles an
+entry spends outside the round trip must fit in that: the flush output
+register, C0, C1 and the W4 cycle that fills the entry again (4 cycles), and
+any cycles a completion waits for ``slc_wbc_ready`` while the write buffer is
+busy with stores. The walker is not the limit. One row read gives up to 64
+candidates and W4 hands out one a cycle, which is far more than one flush
+every 16 cycles.
 
-This is the first estimate from the plan. The row for the first synthesis is
-filled in from that run.
+Cell counts
+~~~~~~~~~~~
 
-===================  ==============  ===========  ==============  ===========================
-Source               Slice           Partition    Top             Chiplet
-===================  ==============  ===========  ==============  ===========================
-first estimate       8,500           72,000       20,000          308,000 and 36 SRAM macros
-first synthesis
-===================  ==============  ===========  ==============  ===========================
+Trial synthesis of the partition at SS, keeping every register and before
+scan insertion, came out well above the plan's first estimate, which is the
+first row of the last table below:
 
-The slice figure is for 40 entries. About 1,900 of its cells are flops: the
-flush table (about 760), the write buffer (about 810), the summary row, pass
-mask and candidate register (about 190), and the port and control registers.
-The chiplet is 4 x 72,000 + 20,000 = 308,000 cells, against the 310,000 that
-the requirements give. The 36 macros are 32 tracker SRAMs and four queue
-macros. At most 35% of the cells may be SLVT, at each level and in total.
+=============  ======================  ======================
+FLUSH_ENTRIES  B3 in W2                B3 in W4 (as built)
+=============  ======================  ======================
+40             108,400                 91,600
+32                                     87,400
+28                                     84,700
+24                                     81,700
+=============  ======================  ======================
+
+Each entry adds or saves about 620 cells a partition. The flow's own
+synthesis, run before B3 moved, gave 100,147 cells at 40 entries and 78,252
+at 20. The top alone is about 12,800 cells.
+
+Flops are the main reason a slice is larger than planned. The estimate
+counted about 1,900 flops a slice at 40 entries: the flush table (about
+760), the write buffer (about 810), the summary row, pass mask and candidate
+register (about 190), and the port and control registers. Synthesis keeps
+about 2,200 a slice at 40 entries and about 1,900 at 20, and every flop
+brings the logic that loads and selects it.
+
+No value in the accepted range reaches 310,000 cells. Even at 20 entries,
+the low end of the range, the chiplet comes to roughly 330,000 placed cells,
+so ``FLUSH_ENTRIES`` is 20 and the estimate is corrected here rather than
+met. In the table below the partition at 20 entries is taken from the
+24-entry run at 620 cells an entry. The placed row is filled in from the run
+records in ``runs/``.
+
+=================  =============  ============  ============  ===========================
+Source             FLUSH_ENTRIES  Partition     Top           Chiplet
+=================  =============  ============  ============  ===========================
+first estimate     40             72,000        20,000        308,000 and 36 SRAM macros
+trial synthesis    20             about 79,200  about 12,800  about 330,000
+placed             20
+=================  =============  ============  ============  ===========================
+
+The 36 macros are 32 tracker SRAMs and four queue macros. At most 35% of
+the cells may be SLVT, at each level and in total.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-We take about 22% of the cells as scan flops (SDFHx1, 0.365 um²) and the rest
-at an average of 0.07 um², which gives 0.135 um² per cell. The partition then
-needs:
+The plan sized the partition from its first estimate. We take about 22% of
+the cells as scan flops (SDFHx1, 0.365 um²) and the rest at an average of
+0.07 um², which gives 0.135 um² per cell. The partition then needs:
 
 * cells: 72,000 x 0.135 = 9,720 um²
 * macros: 8 x 8.36 x 28.0 = 1,873 um² *(estimate)*
@@ -721,8 +824,10 @@ needs:
 The columns are 18 um wide, which leaves room beside each 8.36 um macro for
 its row logic, so the partition is 8 x 18 = 144 um wide. The height follows
 from the area: 18,698 / 144 = 129.8 um, rounded to 130 um in whole rows. The
-final outline is the placed cell and macro area divided by 0.62, once the
-first synthesis gives it.
+final outline is the placed cell and macro area divided by 0.62. The
+floorplan script derives it from the synthesized netlist, so the outline
+grows with the cell counts above, and the die outline and bump sites below
+move with it.
 
 The south edge carries 62 pins per slice (dirty 18, flush 26, completion
 18), 496 in all, which is one pin every 0.29 um, several routing tracks
@@ -738,7 +843,7 @@ and a 4 um margin at each end.
 
 The die is 614 by 307 um with the notch from (307, 153.5) to (614, 307). The
 partition row runs from y = 4 to y = 134, the band from 134 to 153.5, and the
-quadrant from 153.5 to 307. The top's own 20,000 cells take about 2,700 um²
+quadrant from 153.5 to 307. The top's own 12,800 cells take about 1,700 um²
 and its four queue macros 4 x 8.36 x 33.6 = 1,124 um² *(estimate)*, a small
 part of the band and quadrant, so the top's size is set by the partitions and
 the pins, not by its logic. The 1,984 slice pins of the top cross its south
@@ -825,24 +930,7 @@ minimum delays are 0. These figures go into the partition's constraints.
 Protocol models
 ---------------
 
-Two Murphi models in ``model/`` check the protocols beside the RTL, and run
-with ``make model``. Both are cut to the smallest size at which requests
-collide, and check ownership, data, order and deadlock.
-
-The message model covers two chiplets, each with two promotion slots, two
-inbound slots, a limit of two unanswered REQs and queues of two flits. It
-has REQ, ACK, MARK, MARK_ACK and credits, power-down and power-up of the
-region, and an adapter that holds flits while the far side is off. A message
-that a state does not expect is an error, and so is a late ACK or MARK_ACK
-that is accepted. The peer wait time-out may expire at any time, which stands
-for every ``PEER_TIMEOUT`` value. A local pass is one step that writes back
-the chiplet's data, so the model leaves out the slice pipeline, start
-numbers and the drain time-out's length. Six of the review's fixes can be
-turned off in the model, one at a time, to show the counterexample that each
-answers.
-
-The slice pipeline model runs one slice cycle by cycle, with the tracker,
-summary row, write buffer, walker stages, flush table, stale and redirty
-flags and pass epochs, and only the stalls and bypasses listed above. It
-checks that no line dirty at a pass start is left unflushed when the pass
-reports done, and that no pass waits forever.
+Two Murphi models in ``model/``, one of the peer messages and one of the
+slice pipeline, check the protocols beside the RTL and run with ``make
+model``. What they cover, what they leave out and what they found are given
+in *Hanley-RSP protocol models*.
