@@ -350,6 +350,7 @@ module hanley_rsp
   logic [SLOT_W-1:0] ack_in_slot;
   logic              ack_in_gen;
   logic [PEERS-1:0]  link_synced;
+  logic [PEERS-1:0]  link_resync;
   logic              err_unexpected;
   logic              region_idle;
 
@@ -378,6 +379,8 @@ module hanley_rsp
     .req_gen          (req_gen),
     .req_ready        (req_ready),
     .peer_open        (peer_open),
+    .link_synced      (link_synced),
+    .link_resync      (link_resync),
     .ack_valid        (ack_valid),
     .ack_peer         (ack_peer),
     .ack_slot         (ack_slot),
@@ -482,6 +485,7 @@ module hanley_rsp
     .scan_mode         (scan_mode),
     .collector_idle    (collector_idle),
     .region_idle       (region_idle),
+    .link_resync       (|link_resync),
     .region_on         (region_on),
     .region_up         (region_up),
     .clamp_en          (clamp_en),
@@ -527,6 +531,7 @@ module hanley_rsp
     .cfg_chiplet_id (cfg_chiplet_id),
     .link_en        (peer_link_en),
     .link_epoch     (link_epoch),
+    .link_resync    (link_resync),
     .req_valid      (req_valid),
     .req_peer       (req_peer),
     .req_slot       (req_slot),

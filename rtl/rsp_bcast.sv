@@ -2,9 +2,10 @@
 // One flit a cycle goes into the TX queue, by priority: ACKs for inbound slots, MARK_ACK answers,
 // MARKs after the link comes up, then REQs for promotion slots. RX flits are decoded into a
 // two-entry buffer and handled in order, with REQs going to the collector's inbound slots and ACKs
-// from a synchronized peer to the collector. A peer is synchronized once its MARK_ACK of the current
-// link epoch has arrived. Until then its ACKs are dropped and REQs to it are held, as they are while
-// four REQs to it are unacknowledged.
+// from a synchronized peer to the collector. A peer is synchronized once its MARK_ACK has arrived
+// with the epoch of the last MARK sent to it. Until then its ACKs are dropped and REQs to it are
+// held, as they are while four REQs to it are unacknowledged. A resynchronization after a peer
+// wait time-out drops the REQs to that peer not yet queued and sends it a new MARK.
 module rsp_bcast
   import rsp_pkg::*;
 (
@@ -14,6 +15,7 @@ module rsp_bcast
   input  logic [1:0]        cfg_chiplet_id,
   input  logic              link_en,
   input  logic [7:0]        link_epoch,
+  input  logic [PEERS-1:0]  link_resync,
 
   // Collector
   input  logic              req_valid,
@@ -182,6 +184,7 @@ module rsp_bcast
   logic [PEERS-1:0] inbound_busy_q;
   logic [PEERS-1:0] mark_pending;
   logic [PEERS-1:0] mark_sent;
+  logic [7:0]       mark_epoch [PEERS];
   logic [PEERS-1:0] mark_ack_pending;
   logic [7:0]       mark_ack_epoch [PEERS];
   logic [PEERS-1:0] mark_ack_ready;
@@ -237,6 +240,24 @@ module rsp_bcast
   assign req_ready = !req_hold_valid || push_req;
   assign ack_ready = !ack_hold_valid || push_ack;
 
+  // A REQ to a peer being resynchronized belongs to a slot that has given that peer up. It is
+  // dropped unless it goes into the TX queue in this cycle, ahead of the new MARK.
+  logic req_in_dropped;
+  logic req_hold_dropped;
+
+  always_comb begin
+    req_in_dropped = 1'b0;
+    req_hold_dropped = 1'b0;
+    for (int k = 0; k < PEERS; k++) begin
+      if (link_resync[k] && (req_peer == 2'(k))) begin
+        req_in_dropped = 1'b1;
+      end
+      if (link_resync[k] && (req_hold_peer == 2'(k))) begin
+        req_hold_dropped = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_hold_valid <= 1'b0;
@@ -248,12 +269,12 @@ module rsp_bcast
       ack_hold_slot <= '0;
       ack_hold_gen <= 1'b0;
     end else begin
-      if (req_valid && req_ready) begin
+      if (req_valid && req_ready && !req_in_dropped) begin
         req_hold_valid <= 1'b1;
         req_hold_peer <= req_peer;
         req_hold_slot <= req_slot;
         req_hold_gen <= req_gen;
-      end else if (push_req) begin
+      end else if (push_req || req_hold_dropped) begin
         req_hold_valid <= 1'b0;
       end
       if (ack_valid && ack_ready) begin
@@ -280,7 +301,7 @@ module rsp_bcast
     main_unacked = 1'b0;
     for (int k = 0; k < PEERS; k++) begin
       if (main_peer == 2'(k)) begin
-        main_synced = link_synced[k];
+        main_synced = link_synced[k] && !link_resync[k];
         main_unacked = (unacked[k] != 3'd0);
       end
     end
@@ -290,16 +311,23 @@ module rsp_bcast
   assign main_ack_counted = main_ack && main_unacked;
 
   // The open flags are registered from the next count, so they equal a decode of the count itself.
+  // The count restarts at zero with the MARK_ACK, since every ACK owed before it has been dropped.
+  logic [PEERS-1:0] mark_ack_match;
   logic [PEERS-1:0] synced_next;
   logic [2:0]       unacked_next [PEERS];
   logic [PEERS-1:0] open_flag;
 
   always_comb begin
     for (int k = 0; k < PEERS; k++) begin
-      synced_next[k] = link_synced[k] || (main_take && !main_bad && (main_kind == FLIT_MARK_ACK)
-                                          && (main_peer == 2'(k)) && mark_sent[k] && (main_epoch == link_epoch));
-      unacked_next[k] = unacked[k] + 3'(req_valid && req_ready && (req_peer == 2'(k)))
-                        - 3'(main_ack_counted && (main_peer == 2'(k)));
+      mark_ack_match[k] = main_take && !main_bad && (main_kind == FLIT_MARK_ACK) && (main_peer == 2'(k))
+                          && mark_sent[k] && (main_epoch == mark_epoch[k]);
+      synced_next[k] = !link_resync[k] && (link_synced[k] || mark_ack_match[k]);
+      if (mark_ack_match[k]) begin
+        unacked_next[k] = '0;
+      end else begin
+        unacked_next[k] = unacked[k] + 3'(req_valid && req_ready && (req_peer == 2'(k)))
+                          - 3'(main_ack_counted && (main_peer == 2'(k)));
+      end
       peer_open[k] = link_en && open_flag[k];
     end
   end
@@ -314,6 +342,7 @@ module rsp_bcast
       link_synced <= '0;
       open_flag <= '0;
       for (int k = 0; k < PEERS; k++) begin
+        mark_epoch[k] <= '0;
         mark_ack_epoch[k] <= '0;
         unacked[k] <= '0;
       end
@@ -321,11 +350,13 @@ module rsp_bcast
       link_seen <= link_en;
       inbound_busy_q <= inbound_busy;
       for (int k = 0; k < PEERS; k++) begin
-        if (link_en && !link_seen) begin
+        if ((link_en && !link_seen) || link_resync[k]) begin
           mark_pending[k] <= 1'b1;
+          mark_sent[k] <= 1'b0;
         end else if (push_mark && (mark_pick == 2'(k))) begin
           mark_pending[k] <= 1'b0;
           mark_sent[k] <= 1'b1;
+          mark_epoch[k] <= link_epoch;
         end
         if (main_take && !main_bad && (main_kind == FLIT_MARK) && (main_peer == 2'(k))) begin
           mark_ack_pending[k] <= 1'b1;

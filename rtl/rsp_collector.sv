@@ -4,7 +4,9 @@
 // of its generation. Each of the twelve inbound slots runs one flush-and-invalidate start for a
 // peer's REQ and then asks the broadcast engine for the ACK. Since at most 28 starts are open at
 // once, a start counts as reached when the oldest partition done number is 0 to 31 ahead of it
-// (mod 64), and the slot leaves its wait in the first cycle this holds.
+// (mod 64), and the slot leaves its wait in the first cycle this holds. When a peer wait times
+// out, every slot that still waits for that peer gives it up in the next cycle, and a synchronized
+// link to that peer is marked for a new MARK, so that no late ACK can meet a later use of a slot.
 module rsp_collector
   import rsp_pkg::*;
 (
@@ -42,6 +44,8 @@ module rsp_collector
   output logic                      req_gen,
   input  logic                      req_ready,
   input  logic [PEERS-1:0]          peer_open,
+  input  logic [PEERS-1:0]          link_synced,
+  output logic [PEERS-1:0]          link_resync,
   output logic                      ack_valid,
   output logic [1:0]                ack_peer,
   output logic [SLOT_W-1:0]         ack_slot,
@@ -224,11 +228,16 @@ module rsp_collector
 
   assign deadline = ticks + cfg_peer_timeout;
 
+  // Peers timed out in this cycle, and given up by every slot in the next
+  logic [PEERS-1:0] peer_timed_out;
+  logic [PEERS-1:0] peer_given_up;
+
   // REQ selection, round robin over the slots, into an output register
   // The open flags are registered here to keep the region's wires out of the selection. They lag
   // the broadcast engine's count by one cycle, so the peer of the REQ in the output register and
-  // the peer of the one handed over in the last cycle both count as closed. Slots above the last
-  // pick go first, which the mask register marks.
+  // the peer of the one handed over in the last cycle both count as closed. A peer given up is
+  // closed for the two cycles before the broadcast engine's flag falls. Slots above the last pick
+  // go first, which the mask register marks.
   logic [PEERS-1:0]       open_held;
   logic [PEERS-1:0]       handed;
   logic [PEERS-1:0]       open_now;
@@ -246,10 +255,15 @@ module rsp_collector
   logic [1:0]             req_pick_peer;
   logic                   req_gen_pick;
   logic                   req_load;
+  logic                   req_dropped;
 
   always_comb begin
+    req_dropped = 1'b0;
     for (int k = 0; k < PEERS; k++) begin
       open_now[k] = open_held[k] && !handed[k] && !(req_valid && (req_peer == 2'(k)));
+      if (req_valid && (req_peer == 2'(k)) && peer_given_up[k]) begin
+        req_dropped = 1'b1;
+      end
     end
     for (int s = 0; s < PROMO_SLOTS; s++) begin
       req_peers[s] = promo_expect[s] & ~promo_sent[s] & open_now;
@@ -288,7 +302,7 @@ module rsp_collector
       open_held <= '0;
       handed <= '0;
     end else begin
-      open_held <= peer_open;
+      open_held <= peer_open & ~peer_timed_out & ~peer_given_up;
       for (int k = 0; k < PEERS; k++) begin
         handed[k] <= req_valid && req_ready && (req_peer == 2'(k));
       end
@@ -310,7 +324,7 @@ module rsp_collector
       req_peer <= req_pick_peer;
       req_slot <= req_pick;
       req_gen <= req_gen_pick;
-    end else if (req_ready) begin
+    end else if (req_ready || req_dropped) begin
       req_valid <= 1'b0;
     end
   end
@@ -427,11 +441,13 @@ module rsp_collector
   logic [PEERS-1:0] ack_hit [PROMO_SLOTS];
   logic [PEERS-1:0] req_hit [PROMO_SLOTS];
   logic [PEERS-1:0] unsent_drop [PROMO_SLOTS];
+  logic [PEERS-1:0] expect_live [PROMO_SLOTS];
+  logic [PEERS-1:0] given_up [PROMO_SLOTS];
   logic [PEERS-1:0] expect_left [PROMO_SLOTS];
   logic [PROMO_SLOTS-1:0] promo_timed_out;
-  logic [PROMO_SLOTS-1:0] peer_cut;
 
   always_comb begin
+    peer_timed_out = '0;
     for (int s = 0; s < PROMO_SLOTS; s++) begin
       for (int k = 0; k < PEERS; k++) begin
         ack_hit[s][k] = ack_in_valid && (ack_in_slot == SLOT_W'(s)) && (ack_in_peer == 2'(k))
@@ -439,9 +455,27 @@ module rsp_collector
         req_hit[s][k] = req_load && req_onehot[s] && (req_first_peer[s] == 2'(k));
       end
       unsent_drop[s] = region_on ? '0 : (promo_expect[s] & ~promo_sent[s]);
-      expect_left[s] = promo_expect[s] & ~ack_hit[s] & ~unsent_drop[s];
+      expect_live[s] = promo_expect[s] & ~ack_hit[s] & ~unsent_drop[s];
+      given_up[s] = expect_live[s] & peer_given_up;
+      expect_left[s] = expect_live[s] & ~peer_given_up;
       promo_timed_out[s] = promo_timer_on[s] && (promo_deadline[s] == ticks) && (|expect_left[s]);
-      peer_cut[s] = !region_up || promo_timed_out[s];
+      if (promo_timed_out[s]) begin
+        peer_timed_out = peer_timed_out | expect_left[s];
+      end
+    end
+  end
+
+  // Give-up and link resynchronization
+  // A peer is given up for every slot at once. One that is synchronized also gets a new MARK,
+  // because a REQ given up may still be answered. One still waiting for its MARK_ACK gets none,
+  // since no REQ has gone to it since its MARK, and a new MARK would only restart the wait.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peer_given_up <= '0;
+      link_resync <= '0;
+    end else begin
+      peer_given_up <= peer_timed_out;
+      link_resync <= peer_timed_out & link_synced;
     end
   end
 
@@ -555,15 +589,15 @@ module rsp_collector
             if (|unsent_drop[s]) begin
               promo_local_only[s] <= 1'b1;
             end
-            if (peer_cut[s] && (|expect_left[s])) begin
+            if ((!region_up && (|expect_left[s])) || (|given_up[s])) begin
               promo_lost[s] <= 1'b1;
             end
-            if (peer_cut[s]) begin
+            if (!region_up) begin
               promo_expect[s] <= '0;
             end else begin
               promo_expect[s] <= expect_left[s];
             end
-            if (peer_cut[s] || (expect_left[s] == '0)) begin
+            if (!region_up || (expect_left[s] == '0)) begin
               if (promo_inval_last[s]) begin
                 promo_state[s] <= P_START;
                 promo_start_inval[s] <= 1'b1;

@@ -21,6 +21,9 @@ module rsp_peer_pwr (
   input  logic        collector_idle,
   input  logic        region_idle,
 
+  // Link epoch, advanced at each power-up and each resynchronization of a peer
+  input  logic        link_resync,
+
   // Region control
   output logic        region_on,
   output logic        region_up,
@@ -108,6 +111,9 @@ module rsp_peer_pwr (
       err_drain_timeout <= 1'b0;
     end else begin
       err_drain_timeout <= 1'b0;
+      if (link_resync) begin
+        link_epoch <= link_epoch + 8'd1;
+      end
       case (state)
         S_OFF: begin
           if (cfg_peer_power && ack_settle[1] && !ack_sync) begin

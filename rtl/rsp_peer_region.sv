@@ -8,6 +8,7 @@ module rsp_peer_region
   input  logic [1:0]        cfg_chiplet_id,
   input  logic              link_en,
   input  logic [7:0]        link_epoch,
+  input  logic [PEERS-1:0]  link_resync,
 
   // Collector
   input  logic              req_valid,
@@ -69,6 +70,7 @@ module rsp_peer_region
     .cfg_chiplet_id (cfg_chiplet_id),
     .link_en        (link_en),
     .link_epoch     (link_epoch),
+    .link_resync    (link_resync),
     .req_valid      (req_valid),
     .req_peer       (req_peer),
     .req_slot       (req_slot),
