@@ -447,7 +447,11 @@ buffer depth.
 **Link synchronization.** Each time the link comes up after a power-up of the
 region, and so after every L2 reset, the region sends a MARK with a new link
 epoch to all three peers, whatever ``CTRL.peer_mask`` holds. It does the same
-for one peer after a peer wait time-out on that peer. The epoch counter sits
+for one peer after a peer wait time-out on that peer, if that peer was
+synchronized. A time-out on a peer that is still waiting for its MARK_ACK
+ends the waits but sends no second MARK, so a peer whose MARK_ACK takes
+longer than the time-out cannot hold the link in a loop of MARKs. Any REQ to
+the peer that had not reached the TX queue is dropped. The epoch counter sits
 in the power controller on the always-on side. It advances at every power-up
 and at every resynchronization after a time-out. A peer answers with a
 MARK_ACK of the same epoch. Until that MARK_ACK has arrived from a peer, ACKs
