@@ -13,8 +13,69 @@
     "rtl/rsp_partition.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_l2", "period_ns": 0.892, "target_ns": 0.892}],
-  "reset": {"port": "rst_l2_n", "active": "low", "sync": true},
-  "macros": ["fakeregfile_64x64"],
-  "platform": "asap7"
+  "clocks": [
+    {
+      "port": "clk_l2",
+      "period_ns": 0.892,
+      "target_ns": 0.892
+    }
+  ],
+  "reset": {
+    "port": "rst_l2_n",
+    "active": "low",
+    "sync": true
+  },
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "bench": {
+    "top": "hanley_rsp_tb",
+    "files": [
+      "rtl/rsp_ahb_bridge.sv",
+      "rtl/rsp_band_pipe.sv",
+      "rtl/rsp_bcast.sv",
+      "rtl/rsp_collector.sv",
+      "rtl/rsp_fence.sv",
+      "rtl/rsp_flit_stage.sv",
+      "rtl/rsp_iso_clamp.sv",
+      "rtl/rsp_peer_pwr.sv",
+      "rtl/rsp_peer_queue.sv",
+      "rtl/rsp_peer_region.sv",
+      "rtl/rsp_queue_ram.sv",
+      "rtl/rsp_regs.sv",
+      "rtl/rsp_reset_sync.sv",
+      "rtl/rsp_sync2.sv",
+      "rtl/rsp_sync_if.sv",
+      "rtl/hanley_rsp.sv",
+      "tb/rsp_tb_pkg.sv",
+      "tb/tb_ahb_master.sv",
+      "tb/tb_l2_slices.sv",
+      "tb/tb_peer_link.sv",
+      "tb/tb_regulator.sv",
+      "tb/tb_sync_port.sv",
+      "tb/hanley_rsp_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rsp_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
