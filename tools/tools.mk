@@ -13,16 +13,51 @@ define synthesize
 	cp $(LEVEL_BUILD)/synth/netlist.v $(LEVEL_BUILD)/1_synth.v
 endef
 
-# One layout stage: $(1) is the stage's name, $(2) its script
+# Commands of the router's own that a stage needs, sourced by name from the flow's scripts
+export LAYOUT_HOOKS := tools/hooks
+LAYOUT_HOOK_FILES := $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+
+# One layout stage: $(1) is the stage's name, $(2) its script, $(3) optional environment settings
 define layout_stage
 	mkdir -p $(LEVEL_BUILD)/logs
-	$(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -log $(LEVEL_BUILD)/logs/$(1).log -exit $(2) \
+	$(3) $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -log $(LEVEL_BUILD)/logs/$(1).log -exit $(2) \
 	  > /dev/null 2>&1 || (tail -20 $(LEVEL_BUILD)/logs/$(1).log; exit 1)
 endef
 
 # A script in a layout session of its own, for abstracts and conversions
 define layout_script
 	mkdir -p $(LEVEL_BUILD)/logs
-	$(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -log $(LEVEL_BUILD)/logs/$(1).log -exit $(2) \
+	$(3) $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -log $(LEVEL_BUILD)/logs/$(1).log -exit $(2) \
 	  > /dev/null 2>&1 || (tail -20 $(LEVEL_BUILD)/logs/$(1).log; exit 1)
+endef
+
+# GDS by the router's own writer
+GDS_SCRIPT := tools/gds.tcl
+define write_gds
+	$(call layout_script,gds,$(GDS_SCRIPT))
+endef
+
+# Equivalence of the final netlist with the RTL, scan held off. The scan outputs leave the reference and
+# a copy of the netlist, since the RTL ties them low. The checker refuses paths through a symbolic link
+# and inputs in its own folder, so it runs in the real folder with its inputs one below. EQUIV_CASE
+# names a sed script from tests/cases that damages the netlist copy, to see the check fail.
+EQUIV_JOB := tools/equivalence.yaml
+EQUIV_FILES := $(EQUIV_JOB)
+EQUIV_DIR = $(LEVEL_BUILD)/equivalence
+quoted = $(subst $(space),$(comma) ,$(patsubst %,'%',$(1)))
+space := $(subst ,, )
+comma := ,
+define check_equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(LIBS_SS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || (tail -5 $(EQUIV_DIR)/ref.log; exit 1)
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \(\[[0-9:]*\] \)\{0,1\}scan_out;/ wire \1scan_out;/' \
+	  $(if $(EQUIV_CASE),-f $(EQUIV_CASE)) $(LEVEL_BUILD)/final.v > $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBS@|$(call quoted,$(LIBS_SS))|" -e "s|@CLOCKS@|$(call quoted,$(CLOCK_PORTS))|" \
+	  -e "s|@THREADS@|$(THREADS)|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
+	  || (tail -5 run.log; exit 1)
+	grep Verdict $(EQUIV_DIR)/run.log | sed 's/.*Verdict/Verdict/' > $@
 endef
