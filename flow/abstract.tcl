@@ -1,5 +1,5 @@
-# Abstract of the placed level for the floorplan of the level above: outline, pins and blocked layers
+# Abstract of the routed level for the floorplan of the level above: outline, pins and blocked layers
 source flow/common.tcl
-open_stage 7_detail_place
+open_stage final
 
 write_abstract_lef -bloat_occupied_layers $build/$level.lef

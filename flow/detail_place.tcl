@@ -2,6 +2,13 @@
 source flow/common.tcl
 open_stage 6_global_place
 
+# Every port that switches gets a buffer of its own. Ports under case analysis are passed over by
+# buffer_ports, so those that the level names get theirs by hand.
+buffer_ports
+foreach port $case_ports {
+  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 estimate_parasitics -placement
 # scan_en is held by case analysis in the functional constraints and still needs its buffer tree
 repair_design -case_ports

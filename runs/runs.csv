@@ -2,3 +2,7 @@ run,level,commit,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overf
 rsp_partition-synth-1,rsp_partition,309eeba (RTL) / uncommitted (flow),synthesis,+5 (synthesis estimate),not given,not timed,not routed,not routed,"15,607 um2 of cells and macros; 100,147 cells and 8 macros","FLUSH_ENTRIES = 40; 17,701 flops, 2,347 clock gates, SLVT 2.6%"
 rsp_partition-place-1,rsp_partition,309eeba (RTL) / uncommitted (flow),detailed placement without setup repair,-143.3,-3991.8,-9.0 (ideal clock),not routed,not routed,"core 183.168 x 164.700 um, 57.6% used","123 failing endpoints, 61 of them walker candidates"
 rsp_partition-place-2,rsp_partition,309eeba (RTL) / uncommitted (flow),detailed placement with setup repair,38.6,0.0,-9.0 (ideal clock),not routed,not routed,"core 183.168 x 164.700 um, 57.6% used; 107,764 instances","SLVT 4.8% of cells; floorplan check and early sign-off pass"
+rsp_partition-route-1,rsp_partition,a959a82 (RTL) / uncommitted (flow),"GDS, LEF and slow and fast Liberty",+33.6 (flow; slow),0.0,+8.0 (flow; fast),0,0 (router),"core 162.432 x 143.640 um, 61.7% used; 83,419 cells","clock skew 29 ps, latency 257 ps at slow (sign-off); 1,783 clock buffers, 3,453 hold buffers; equivalence passes"
+rsp_partition-signoff-1,rsp_partition,a959a82 (RTL) / uncommitted (flow),timing sign-off,+17.8,0.0,+8.9,0,not run,"as above, before port buffers","electrical:port_buffers failed on 39 ports; every other timing check passed"
+rsp_partition-signoff-2,rsp_partition,a959a82 (RTL) / uncommitted (flow),whole sign-off,+42.0,0.0,+7.8,0,0,"core 162.432 x 143.640 um; 12,427 um2 of cells","structure:unread_input failed on 105 reserved inputs; no bench named yet"
+rsp_partition-signoff-3,rsp_partition,117ee25 (RTL and design description) / uncommitted (flow),whole sign-off,+42.0,0.0,+7.8,0,0,"core 162.432 x 143.640 um; 12,427 um2 of cells","layout, timing and logic pass; bench, coverage, mutants, gatesim, power and ir fail on the workload's own failure at cycle 555"

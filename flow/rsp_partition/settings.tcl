@@ -35,3 +35,34 @@ set scan_chains 16
 
 # Placement
 set placement_density 0.66
+
+# Port buffers; scan_en is held by case analysis and needs its own placed by hand
+set case_ports {scan_en}
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Clock tree for the slow corner: wires estimated on M5, trunks routed on M4 to M6
+set clock_wire_layer M5
+set min_clock_layer M4
+set macro_clock_pins {rclk wclk}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set ram_clock_buffer BUFx12f_ASAP7_75t_L
+set ram_clock_levels 3
+set clock_max_slew 45
+set clock_max_skew 25
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+
+# Repair after the tree; the hold margin is kept for the top's flat timing
+set setup_margin 0
+set hold_margin 5
+
+# Global routing capacity kept back on each layer
+set routing_adjustments {M2-M6 0.25}
+
+# Detailed routing stops after this many seconds, with whatever violations are left
+set route_time_limit 2400
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

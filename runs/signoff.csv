@@ -1,0 +1,12 @@
+name,figure,value
+rsp_partition,cell_area_um2,12426.8
+rsp_partition,core_area_um2,23331.7
+rsp_partition,die_area_um2,23997.5
+rsp_partition,excepted_endpoints,0
+rsp_partition,exceptions,2
+rsp_partition,hold_slack_ns,0.007847
+rsp_partition,period_ns,0.892
+rsp_partition,setup_slack_ns,0.041974
+rsp_partition,synth_cells,71390
+rsp_partition,timed_endpoints,67446
+rsp_partition,wire_length_um,487793
