@@ -131,3 +131,6 @@ picture: $(LEVEL_BUILD)/final.odb
 
 # The top level on the partitions' views
 include flow/hanley_rsp/top.mk
+
+# Continuous integration and the protocol models
+include flow/ci.mk

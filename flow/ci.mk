@@ -1,0 +1,36 @@
+# Continuous integration: the sign-off's quick checks, the flow at full size and the project's own checks
+
+CI_OUT := build/ci
+LEVELS := rsp_partition hanley_rsp
+
+.PHONY: ci ci-function ci-partition ci-top ci-early model
+
+ci: ci-function ci-partition ci-top ci-early
+
+# Lock, design description and the testbench on the RTL, each level in a folder of its own
+ci-function:
+	mkdir -p $(CI_OUT)
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level-function || exit 1; \
+	done
+
+# The partition through detailed routing, its floorplan check and the equivalence of its final netlist
+ci-partition:
+	mkdir -p $(CI_OUT)
+	$(MAKE) LEVEL=rsp_partition all check equivalence
+	tclsh flow/check_route.tcl rsp_partition
+	! $(MAKE) LEVEL=rsp_partition check CHECK_CASE=tests/cases/rsp_partition_floorplan_faults.tcl > $(CI_OUT)/floorplan_fault.log 2>&1
+	! tclsh flow/check_route.tcl rsp_partition tests/cases/route_reports_bad > $(CI_OUT)/route_fault.log 2>&1
+
+# The top as far as it goes on the partition's views
+ci-top: ci-partition
+	$(MAKE) top_place
+
+# Constraints and taps of each placed level in every mode and corner
+ci-early: ci-partition ci-top
+	signoff run signoff/rsp_partition.toml --early build/rsp_partition/7_detail_place.def --out $(CI_OUT)/rsp_partition-early
+	signoff run signoff/hanley_rsp.toml --early build/hanley_rsp/7_detail_place.def --out $(CI_OUT)/hanley_rsp-early
+
+# The protocol models, outside CI
+model:
+	$(MAKE) -C model
