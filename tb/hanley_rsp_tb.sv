@@ -1,0 +1,1418 @@
+// Self-checking top-level testbench of hanley_rsp
+`timescale 1ns / 1ps
+
+module hanley_rsp_tb;
+  import rsp_pkg::*;
+  import rsp_tb_pkg::*;
+
+  // Clocks
+  real period_ns;
+  logic clk_l2;
+  logic clk_fab;
+
+  initial begin
+    period_ns = 0.892;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_l2 = 1'b0;
+    forever #(period_ns / 2.0) clk_l2 = ~clk_l2;
+  end
+
+  // The fabric clock starts at an odd offset so that its edges slide across
+  // those of clk_l2
+  initial begin
+    clk_fab = 1'b0;
+    #0.377;
+    forever #1.0 clk_fab = ~clk_fab;
+  end
+
+  always @(posedge clk_l2)
+    l2_cycle <= l2_cycle + 1;
+
+  // Resets and the phases in which outputs are judged
+  logic rst_l2_n;
+  logic rst_fab_n;
+  logic l2_live;
+  logic fab_live;
+  logic l2_in_reset;
+  logic check_closed;
+  longint l2_reset_start;
+  longint l2_reset_end;
+  longint fab_reset_end;
+
+  // DUT ports
+  logic [SLICES-1:0] slc_dirty_valid;
+  logic [SLICES-1:0] slc_dirty_ready;
+  logic [SLICES*EV_W-1:0] slc_dirty_event;
+  logic [SLICES-1:0] slc_flush_valid;
+  logic [SLICES-1:0] slc_flush_ready;
+  logic [SLICES*FR_W-1:0] slc_flush_req;
+  logic [SLICES-1:0] slc_wbc_valid;
+  logic [SLICES-1:0] slc_wbc_ready;
+  logic [SLICES*WBC_W-1:0] slc_wbc_data;
+  logic sync_req_valid;
+  logic sync_req_ready;
+  logic [SYNC_W-1:0] sync_req_data;
+  logic sync_rsp_valid;
+  logic sync_rsp_ready;
+  logic [SYNC_W-1:0] sync_rsp_data;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic peer_tx_valid;
+  logic [FLIT_W-1:0] peer_tx_flit;
+  logic peer_tx_credit;
+  logic peer_rx_valid;
+  logic [FLIT_W-1:0] peer_rx_flit;
+  logic peer_rx_credit;
+  logic peer_link_en;
+  logic pwr_peer_req;
+  logic pwr_peer_ack;
+  logic scan_en;
+  logic scan_mode;
+  logic [SCAN_CHAINS_TOP-1:0] scan_in;
+  logic [SCAN_CHAINS_TOP-1:0] scan_out;
+
+  hanley_rsp dut (
+    .clk_l2          (clk_l2),
+    .rst_l2_n        (rst_l2_n),
+    .clk_fab         (clk_fab),
+    .rst_fab_n       (rst_fab_n),
+    .slc_dirty_valid (slc_dirty_valid),
+    .slc_dirty_ready (slc_dirty_ready),
+    .slc_dirty_event (slc_dirty_event),
+    .slc_flush_valid (slc_flush_valid),
+    .slc_flush_ready (slc_flush_ready),
+    .slc_flush_req   (slc_flush_req),
+    .slc_wbc_valid   (slc_wbc_valid),
+    .slc_wbc_ready   (slc_wbc_ready),
+    .slc_wbc_data    (slc_wbc_data),
+    .sync_req_valid  (sync_req_valid),
+    .sync_req_ready  (sync_req_ready),
+    .sync_req_data   (sync_req_data),
+    .sync_rsp_valid  (sync_rsp_valid),
+    .sync_rsp_ready  (sync_rsp_ready),
+    .sync_rsp_data   (sync_rsp_data),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hburst      (ahb_hburst),
+    .ahb_hprot       (ahb_hprot),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hresp       (ahb_hresp),
+    .peer_tx_valid   (peer_tx_valid),
+    .peer_tx_flit    (peer_tx_flit),
+    .peer_tx_credit  (peer_tx_credit),
+    .peer_rx_valid   (peer_rx_valid),
+    .peer_rx_flit    (peer_rx_flit),
+    .peer_rx_credit  (peer_rx_credit),
+    .peer_link_en    (peer_link_en),
+    .pwr_peer_req    (pwr_peer_req),
+    .pwr_peer_ack    (pwr_peer_ack),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  tb_l2_slices u_l2 (
+    .clk_l2          (clk_l2),
+    .l2_live         (l2_live),
+    .l2_in_reset     (l2_in_reset),
+    .check_closed    (check_closed),
+    .slc_dirty_valid (slc_dirty_valid),
+    .slc_dirty_ready (slc_dirty_ready),
+    .slc_dirty_event (slc_dirty_event),
+    .slc_flush_valid (slc_flush_valid),
+    .slc_flush_ready (slc_flush_ready),
+    .slc_flush_req   (slc_flush_req),
+    .slc_wbc_valid   (slc_wbc_valid),
+    .slc_wbc_ready   (slc_wbc_ready),
+    .slc_wbc_data    (slc_wbc_data)
+  );
+
+  tb_peer_link u_peers (
+    .clk_l2         (clk_l2),
+    .l2_live        (l2_live),
+    .l2_in_reset    (l2_in_reset),
+    .peer_tx_valid  (peer_tx_valid),
+    .peer_tx_flit   (peer_tx_flit),
+    .peer_tx_credit (peer_tx_credit),
+    .peer_rx_valid  (peer_rx_valid),
+    .peer_rx_flit   (peer_rx_flit),
+    .peer_rx_credit (peer_rx_credit),
+    .peer_link_en   (peer_link_en)
+  );
+
+  tb_ahb_master u_ahb (
+    .clk_fab       (clk_fab),
+    .fab_live      (fab_live),
+    .rst_fab_n     (rst_fab_n),
+    .rst_l2_n      (rst_l2_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  logic power_moving;
+  logic ready_checked;
+
+  tb_sync_port u_sync (
+    .clk_l2         (clk_l2),
+    .l2_live        (l2_live),
+    .l2_in_reset    (l2_in_reset),
+    .check_closed   (check_closed),
+    .ready_checked  (ready_checked),
+    .peer_link_en   (peer_link_en),
+    .power_moving   (power_moving),
+    .sync_req_valid (sync_req_valid),
+    .sync_req_ready (sync_req_ready),
+    .sync_req_data  (sync_req_data),
+    .sync_rsp_valid (sync_rsp_valid),
+    .sync_rsp_ready (sync_rsp_ready),
+    .sync_rsp_data  (sync_rsp_data)
+  );
+
+  tb_regulator u_reg (
+    .clk_l2         (clk_l2),
+    .l2_live        (l2_live),
+    .l2_in_reset    (l2_in_reset),
+    .scan_mode      (scan_mode),
+    .pwr_peer_req   (pwr_peer_req),
+    .pwr_peer_ack   (pwr_peer_ack),
+    .peer_link_en   (peer_link_en),
+    .peer_tx_valid  (peer_tx_valid),
+    .peer_rx_credit (peer_rx_credit)
+  );
+
+  // Register values that the bench expects
+  logic [31:0] reg_ctrl;
+  logic [31:0] reg_peer_ctrl;
+  logic [31:0] reg_preclean;
+  logic [31:0] reg_peer_timeout;
+  logic [31:0] error_bits;
+
+  function automatic void registers_at_reset();
+    reg_ctrl = 32'h0;
+    reg_peer_ctrl = PEER_CTRL_RESET;
+    reg_preclean = PRECLEAN_RESET;
+    reg_peer_timeout = PEER_TIMEOUT_RESET;
+    own_id = 2'd0;
+    peer_mask = 3'b000;
+    ctrl_enable = 1'b0;
+    peer_timeout_cycles = int'(PEER_TIMEOUT_RESET[15:0]) * 64;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_l2);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    int cycles;
+    bit cut;
+    u_ahb.access(1'b1, address, data, rdata, error, cycles, cut);
+    if (cut || error) begin
+      fail($sformatf("register write to 0x%03x did not complete", address));
+      return;
+    end
+    case (address)
+      A_CTRL: begin
+        reg_ctrl = data & 32'h77;
+        ctrl_enable = data[0];
+        own_id = data[2:1];
+        peer_mask = data[6:4];
+      end
+      A_PEER_CTRL:
+        reg_peer_ctrl = data & 32'hffff_0001;
+      A_PRECLEAN:
+        reg_preclean = data & 32'h3f01;
+      A_PEER_TIMEOUT: begin
+        reg_peer_timeout = data & 32'hffff;
+        peer_timeout_cycles = int'(data[15:0]) * 64;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    bit error;
+    int cycles;
+    bit cut;
+    u_ahb.access(1'b0, address, 32'h0, value, error, cycles, cut);
+    if (cut || error)
+      fail($sformatf("register read of 0x%03x did not complete", address));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register 0x%03x reads 0x%08x, expected 0x%08x", address, value & mask, expected & mask));
+  endtask
+
+  // Readable registers and unmapped offsets
+  task automatic check_registers();
+    reg_expect(A_ID, ID_VALUE);
+    reg_expect(A_CTRL, reg_ctrl);
+    reg_expect(A_PEER_CTRL, reg_peer_ctrl);
+    reg_expect(A_PRECLEAN, reg_preclean);
+    reg_expect(A_PEER_TIMEOUT, reg_peer_timeout);
+    reg_expect(12'h01c, 32'h0);
+    reg_expect(12'h034, 32'h0);
+    reg_expect(12'h040, 32'h0);
+    reg_expect(12'hffc, 32'h0);
+  endtask
+
+  // Counters, read while nothing is in flight
+  task automatic check_counters();
+    logic [31:0] value;
+    reg_read(A_CNT_PROMOTIONS, value);
+    if (value != 32'(model.cnt_promotions) && value != 32'(model.cnt_promotions + model.cnt_disabled))
+      fail($sformatf("CNT_PROMOTIONS reads %0d, %0d promotions answered", value, model.cnt_promotions));
+    reg_expect(A_CNT_LOCAL_ONLY, 32'(model.cnt_local_only));
+    reg_expect(A_CNT_PEER_LOST, 32'(model.cnt_peer_lost));
+    reg_read(A_CNT_FENCES, value);
+    if (value != 32'(model.cnt_fences) && value != 32'(model.cnt_fences + model.cnt_disabled))
+      fail($sformatf("CNT_FENCES reads %0d, %0d fences answered", value, model.cnt_fences));
+    reg_expect(A_CNT_INBOUND, 32'(model.cnt_inbound));
+    reg_expect(A_ACTIVE_SLOTS, 32'h0);
+  endtask
+
+  task automatic check_peer_status(int state);
+    logic [31:0] value;
+    logic [2:0] synced;
+    reg_read(A_PEER_STATUS, value);
+    for (int k = 0; k < PEERS; k++)
+      synced[k] = model.synced[k];
+    if (value[2:0] != 3'(state))
+      fail($sformatf("PEER_STATUS state %0d, expected %0d", value[2:0], state));
+    if (value[3] != pwr_peer_req || value[4] != pwr_peer_ack || value[5] != peer_link_en)
+      fail($sformatf("PEER_STATUS 0x%03x does not match req %0b ack %0b link %0b", value, pwr_peer_req, pwr_peer_ack,
+                     peer_link_en));
+    if (state == ST_ON && value[8:6] != synced)
+      fail($sformatf("PEER_STATUS link_synced %03b, expected %03b", value[8:6], synced));
+    if (value[31:9] != '0)
+      fail($sformatf("PEER_STATUS 0x%08x has nonzero reserved bits", value));
+  endtask
+
+  task automatic check_error(logic [2:0] expected, logic [2:0] care = 3'b111);
+    logic [31:0] value;
+    reg_read(A_ERROR, value);
+    if ((value[2:0] & care) != (expected & care) || value[31:3] != '0)
+      fail($sformatf("ERROR reads 0x%08x, expected bits %03b of %03b", value, expected, care));
+    reg_write(A_ERROR, 32'h7);
+    reg_expect(A_ERROR, 32'h0);
+  endtask
+
+  // L2 reset: asserted at an odd point inside a cycle, held for cycles
+  // periods of clk_l2
+  task automatic l2_reset_begin();
+    rst_l2_n = 1'b0;
+    l2_in_reset = 1'b1;
+    l2_reset_start = l2_cycle;
+    model.clear_state();
+    model.clear_lines();
+    u_l2.drop_in_flight();
+    void'(u_peers.drop_inbound());
+    u_sync.l2_reset();
+    registers_at_reset();
+    ready_checked = 1'b0;
+    fork
+      begin
+        longint start = l2_reset_start;
+        repeat (RESET_CLOSE_CYCLES) @(posedge clk_l2);
+        if (l2_in_reset && l2_reset_start == start)
+          check_closed = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic l2_reset_end_now();
+    rst_l2_n = 1'b1;
+    l2_in_reset = 1'b0;
+    check_closed = 1'b0;
+    l2_reset_end = l2_cycle;
+    u_l2.arm_ready_watch();
+    fork
+      begin
+        longint start = l2_reset_end;
+        int waited = 0;
+        while (sync_req_ready !== 1'b1 && waited <= SYNC_READY_CYCLES + 1) begin
+          @(posedge clk_l2);
+          waited++;
+        end
+        if (l2_reset_end == start && !l2_in_reset) begin
+          if (waited > SYNC_READY_CYCLES + 1)
+            fail($sformatf("sync_req_ready still low %0d cycles after the L2 reset", waited));
+          ready_checked = 1'b1;
+        end
+        repeat (SLICE_READY_MAX + 4 - waited) @(posedge clk_l2);
+        if (l2_reset_end == start && !l2_in_reset)
+          for (int s = 0; s < SLICES; s++)
+            if (u_l2.ready_rise[s] < start + SLICE_READY_MIN || u_l2.ready_rise[s] > start + SLICE_READY_MAX)
+              fail($sformatf("slice %0d ready rose %0d cycles after the L2 reset", s, u_l2.ready_rise[s] - start));
+      end
+    join_none
+  endtask
+
+  task automatic l2_reset(int cycles = L2_RESET_CYCLES);
+    #(period_ns * real'(rnd_range(5, 95)) / 100.0);
+    l2_reset_begin();
+    #(period_ns * real'(cycles));
+    l2_reset_end_now();
+  endtask
+
+  task automatic fab_reset(int cycles = FAB_RESET_CYCLES);
+    #(2.0 * real'(rnd_range(5, 95)) / 100.0);
+    rst_fab_n = 1'b0;
+    #(2.0 * real'(cycles));
+    rst_fab_n = 1'b1;
+    fab_reset_end = u_ahb.fab_cycle;
+  endtask
+
+  // Fabric reset values
+  always @(posedge clk_fab) begin
+    int low_cycles;
+    if (rst_fab_n !== 1'b0)
+      low_cycles = 0;
+    else begin
+      low_cycles++;
+      if (fab_live && low_cycles > 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0))
+        fail("AHB outputs not at their reset values during the fabric reset");
+    end
+  end
+
+  // Bring-up: CTRL, time-outs and peer power
+  task automatic configure(bit enable, logic [1:0] id, logic [2:0] mask);
+    reg_write(A_CTRL, {25'd0, mask, 1'b0, id, enable});
+  endtask
+
+  task automatic power_up(int timeout = 4000);
+    int waited = 0;
+    bit ready;
+    power_moving = 1'b1;
+    reg_write(A_PEER_CTRL, reg_peer_ctrl | 32'h1);
+    do begin
+      @(posedge clk_l2);
+      waited++;
+      ready = peer_link_en === 1'b1;
+      for (int k = 0; k < PEERS; k++)
+        if (peer_mode[k] != PEER_SILENT && !model.synced[k])
+          ready = 1'b0;
+    end while (!ready && waited < timeout);
+    if (!ready)
+      fail($sformatf("peer region not up: link_en %0b req %0b ack %0b, %0d MARKs, synced %0b%0b%0b, %0d flits out",
+                     peer_link_en, pwr_peer_req, pwr_peer_ack, u_peers.marks_seen, model.synced[2], model.synced[1],
+                     model.synced[0], u_peers.tx_flits));
+    power_moving = 1'b0;
+  endtask
+
+  // Power-down. Peers stop sending first, as software on the other chiplets
+  // clears us from their peer masks.
+  int lost_at_drain;
+  int rx_credits_at_drain;
+
+  task automatic power_down(bit expect_timeout, int timeout = 12000);
+    int waited = 0;
+    for (int p = 0; p < PEERS; p++)
+      peer_req_pct[p] = 0;
+    while (u_peers.peer_reqs_queued())
+      @(posedge clk_l2);
+    power_moving = 1'b1;
+    reg_write(A_PEER_CTRL, reg_peer_ctrl & ~32'h1);
+    while (peer_link_en === 1'b1 && waited < timeout) begin
+      @(posedge clk_l2);
+      waited++;
+    end
+    rx_credits_at_drain = u_peers.last_rx_credits;
+    lost_at_drain = u_peers.drop_inbound();
+    if (!expect_timeout && lost_at_drain > 0)
+      fail($sformatf("%0d inbound REQs left without an ACK by a drain that did not time out", lost_at_drain));
+    if (!expect_timeout && rx_credits_at_drain != RX_CREDITS)
+      fail($sformatf("drain ended with %0d RX credits returned", rx_credits_at_drain));
+    while ((pwr_peer_req === 1'b1 || pwr_peer_ack === 1'b1) && waited < timeout) begin
+      @(posedge clk_l2);
+      waited++;
+    end
+    if (waited >= timeout)
+      fail("peer region did not power down");
+    wait_cycles(8);
+    power_moving = 1'b0;
+  endtask
+
+  // Background promotions and fences
+  bit issue_on;
+  int issue_open;
+  int fence_period;
+  int requester_span;
+  int kind_choice;
+
+  initial begin
+    issue_on = 1'b0;
+    issue_open = 8;
+    fence_period = 0;
+    requester_span = 15;
+    kind_choice = -1;
+  end
+
+  always @(posedge clk_l2) begin
+    if (issue_on && !l2_in_reset && l2_live) begin
+      if (u_sync.waiting.size() < 2 && model.promotions_open() + u_sync.waiting.size() < issue_open)
+        u_sync.issue(1 + int'(rnd() % requester_span), (kind_choice < 0) ? 2'(rnd()) : 2'(kind_choice),
+                     SCOPE_REMOTE);
+      if (fence_period > 0 && l2_cycle % fence_period == 0)
+        u_sync.issue(100 + int'(rnd() % 100), KIND_FENCE, SCOPE_LOCAL);
+    end
+  end
+
+  task automatic wait_quiet(int timeout = 30000);
+    int waited = 0;
+    while ((u_sync.pending() > 0 || model.ops.size() > 0) && waited < timeout) begin
+      @(posedge clk_l2);
+      waited++;
+    end
+    if (waited >= timeout) begin
+      foreach (model.ops[t])
+        $display("open request: tag %0d requester %0d kind %0d scope %0d first valid %0d accepted %0d", t,
+                 model.ops[t].requester, model.ops[t].kind, model.ops[t].scope, model.ops[t].first_valid,
+                 model.ops[t].accepted);
+      for (int p = 0; p < PEERS; p++)
+        $display("peer %0d: %0d REQs sent, %0d ACKs back, %0d unanswered, %0d answers due, %0d flits queued, synced %0b",
+                 p, u_peers.reqs_sent[p], u_peers.acks_received[p], model.unanswered[p], u_peers.answers[p].size(),
+                 u_peers.out_queue[p].size(), model.synced[p]);
+      $display("link %0b, RX credits %0d, TX credits %0d held %0d owed", peer_link_en, u_peers.rx_credits,
+               u_peers.tx_credits_held, u_peers.tx_credits_owed);
+      fail($sformatf("%0d sync requests still unanswered", u_sync.pending() + model.ops.size()));
+    end
+  endtask
+
+  task automatic wait_inbound(int timeout = 20000);
+    int waited = 0;
+    while ((u_peers.inbound_open() > 0 || u_peers.peer_reqs_queued()) && waited < timeout) begin
+      @(posedge clk_l2);
+      waited++;
+    end
+    if (waited >= timeout)
+      fail($sformatf("%0d peer REQs still without an ACK", u_peers.inbound_open()));
+  endtask
+
+  task automatic wait_flushes(int timeout = 20000);
+    int waited = 0;
+    bit busy;
+    do begin
+      @(posedge clk_l2);
+      waited++;
+      busy = 1'b0;
+      for (int s = 0; s < SLICES; s++)
+        if (u_l2.flushes[s].size() > 0 || u_l2.events[s].size() > 0)
+          busy = 1'b1;
+    end while (busy && waited < timeout);
+    if (busy)
+      fail("flushes or events still outstanding");
+  endtask
+
+  // Standard start of a run: enable, chiplet id 1, every peer, region on
+  task automatic bring_up(logic [1:0] id = 2'd1);
+    configure(1'b1, id, 3'b111);
+    power_up();
+  endtask
+
+  task automatic quiesce();
+    issue_on = 1'b0;
+    fence_period = 0;
+    store_pct = 0;
+    clean_pct = 0;
+    for (int p = 0; p < PEERS; p++)
+      peer_req_pct[p] = 0;
+    wait_quiet();
+    wait_inbound();
+    wait_flushes();
+    wait_quiet();
+  endtask
+
+  // Watchdog
+  longint watchdog_cycles;
+
+  always @(posedge clk_l2)
+    if (l2_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      $fatal(1, "BENCH FAIL watchdog");
+    end
+
+  // Runs
+
+  // Sustained traffic: back-to-back promotions, every slice storing at the
+  // rate its tracker takes and flushing with every entry busy, both peer
+  // queues in use. The drain window opens once every slice has had its first
+  // completion of the measured promotion and closes when one slice has no more
+  // of its lines left than it has entries. A pass starts its flushes in a
+  // burst, so completions come in bursts one round trip apart; each entry is
+  // therefore counted over whole round trips inside the window.
+  task automatic run_workload();
+    sync_op measured;
+    int counts[SLICES];
+    longint window_start = -1;
+    longint window_end = -1;
+    longint done_start = 0;
+    longint done_end = 0;
+    int lowest;
+    watchdog_cycles = 40000;
+    bring_up();
+    for (int p = 0; p < PEERS; p++) begin
+      peer_delay_min[p] = 40;
+      peer_delay_max[p] = 120;
+      peer_req_pct[p] = 20;
+    end
+    store_pct = 100;
+    working_rows = 64;
+    working_cols = 4;
+    clean_pct = 2;
+    wait_cycles(400);
+
+    u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE);
+    while (u_sync.pending() > 0)
+      @(posedge clk_l2);
+    measured = model.ops[u_sync.last_tag];
+    lowest = LINES_PER_SLICE;
+    for (int s = 0; s < SLICES; s++)
+      counts[s] = 0;
+    foreach (measured.needs[i])
+      counts[int'(measured.needs[i].key) / LINES_PER_SLICE]++;
+    for (int s = 0; s < SLICES; s++)
+      if (counts[s] < lowest)
+        lowest = counts[s];
+    $display("workload: measured promotion has at least %0d dirty lines in every slice", lowest);
+    if (lowest <= 2 * FLUSH_ENTRIES)
+      fail($sformatf("workload: only %0d dirty lines in some slice, too few for the drain window", lowest));
+
+    issue_open = 14;
+    requester_span = 15;
+    fence_period = 37;
+    issue_on = 1'b1;
+    while (window_end < 0 && l2_cycle < measured.accepted + 8000) begin
+      wait_cycles(2);
+      if (window_start < 0) begin
+        bit all = 1'b1;
+        for (int s = 0; s < SLICES; s++)
+          if (u_l2.last_completion[s] <= measured.accepted)
+            all = 1'b0;
+        if (all) begin
+          window_start = l2_cycle;
+          done_start = u_l2.completions;
+          u_l2.start_measure();
+        end
+      end else begin
+        for (int s = 0; s < SLICES; s++)
+          counts[s] = 0;
+        foreach (measured.needs[i])
+          if (longint'(measured.needs[i].stored) >= model.covered[measured.needs[i].key])
+            counts[int'(measured.needs[i].key) / LINES_PER_SLICE]++;
+        for (int s = 0; s < SLICES; s++)
+          if (counts[s] <= FLUSH_ENTRIES && window_end < 0) begin
+            window_end = l2_cycle;
+            done_end = u_l2.completions;
+          end
+      end
+    end
+    if (window_end < 0 || window_end - window_start < 500)
+      fail("workload: no drain window of at least 500 cycles");
+    else begin
+      longint rate = u_l2.drain_rate();
+      $display("workload: %0d completions in the window of cycles %0d to %0d", done_end - done_start, window_start,
+               window_end);
+      $display("FIGURE drain_lines_per_kcycle %0d", rate);
+    end
+    $display("FIGURE flush_entries %0d", FLUSH_ENTRIES);
+    wait_cycles(1500);
+    quiesce();
+    $display("workload: %0d promotions, %0d fences without contention, %0d inbound REQs answered",
+             model.cnt_promotions, model.fences_clean, model.cnt_inbound);
+    if (model.fences_clean < 20)
+      fail($sformatf("workload: only %0d fences without contention", model.fences_clean));
+    $display("FIGURE fence_grant_cycles_max %0d", model.fence_max);
+    check_registers();
+    check_counters();
+    check_peer_status(ST_ON);
+    check_error(3'b000);
+  endtask
+
+  // Traffic that the reset runs interrupt
+  task automatic start_traffic();
+    store_pct = 30;
+    clean_pct = 2;
+    for (int p = 0; p < PEERS; p++) begin
+      peer_delay_min[p] = 30;
+      peer_delay_max[p] = 90;
+      peer_req_pct[p] = 5;
+    end
+    issue_open = 6;
+    fence_period = 23;
+    issue_on = 1'b1;
+  endtask
+
+  task automatic stop_traffic();
+    issue_on = 1'b0;
+    fence_period = 0;
+    store_pct = 0;
+    clean_pct = 0;
+    for (int p = 0; p < PEERS; p++)
+      peer_req_pct[p] = 0;
+  endtask
+
+  // Register accesses that run beside a reset. Every outcome is judged by
+  // the AHB model; reads of ID must return ID when they end OKAY.
+  bit poll_on;
+  int poll_count;
+
+  initial begin
+    poll_on = 1'b0;
+    poll_count = 0;
+  end
+
+  always @(posedge clk_fab)
+    if (poll_on && !u_ahb.busy)
+      fork
+        begin
+          logic [31:0] value;
+          bit error;
+          int cycles;
+          bit cut;
+          u_ahb.access(1'b0, A_ID, 32'h0, value, error, cycles, cut);
+          if (!cut && !error && value !== ID_VALUE)
+            fail($sformatf("ID reads 0x%08x beside a reset", value));
+          poll_count++;
+        end
+      join_none
+
+  // An L2 reset of minimum length in the middle of traffic, with a sync
+  // request, stores and a register read waiting in the first cycle after it
+  task automatic l2_reset_in_traffic(bit with_fabric);
+    start_traffic();
+    wait_cycles(rnd_range(300, 700));
+    poll_on = 1'b1;
+    #(period_ns * real'(rnd_range(5, 95)) / 100.0);
+    if (with_fabric) begin
+      fork
+        fab_reset();
+      join_none
+    end
+    l2_reset_begin();
+    issue_on = 1'b0;
+    fence_period = 0;
+    u_sync.issue(7, KIND_FENCE, SCOPE_LOCAL);
+    u_sync.issue(8, KIND_RELEASE, SCOPE_REMOTE);
+    #(period_ns * real'(L2_RESET_CYCLES));
+    l2_reset_end_now();
+    wait_cycles(SLICE_READY_MAX + 8);
+    poll_on = 1'b0;
+    wait (!u_ahb.busy);
+    bring_up(2'd1);
+    start_traffic();
+    wait_cycles(600);
+    stop_traffic();
+    quiesce();
+    check_registers();
+    check_counters();
+  endtask
+
+  // A fabric reset of minimum length while promotions and peer traffic go on
+  task automatic fab_reset_in_traffic();
+    int answered;
+    start_traffic();
+    wait_cycles(rnd_range(200, 400));
+    answered = u_sync.answered;
+    poll_on = 1'b1;
+    fab_reset();
+    @(negedge clk_fab);
+    poll_on = 1'b0;
+    wait_cycles(400);
+    stop_traffic();
+    quiesce();
+    if (u_sync.answered == answered)
+      fail("no sync response during the fabric reset run");
+    check_registers();
+    check_counters();
+  endtask
+
+  // An L2 reset in each L2 cycle of a register write, and of some reads.
+  // After the reset, CTRL must read its reset value: the write is either lost
+  // with the reset or undone by it, and never performed again.
+  task automatic l2_reset_sweep();
+    for (int offset = 0; offset < 32; offset++) begin
+      logic [31:0] value;
+      bit error;
+      int cycles;
+      bit cut;
+      bit write = (offset % 3) != 2;
+      reg_write(A_CTRL, 32'h21);
+      fork
+        begin
+          logic [31:0] rdata;
+          bit aerror;
+          int acycles;
+          bit acut;
+          u_ahb.access(write, write ? A_CTRL : A_PRECLEAN, 32'h53, rdata, aerror, acycles, acut);
+          if (!write && !aerror && !acut && rdata !== PRECLEAN_RESET && rdata !== reg_preclean)
+            fail($sformatf("PRECLEAN read 0x%08x beside an L2 reset", rdata));
+        end
+        begin
+          @(negedge clk_fab);
+          @(posedge clk_fab);
+          repeat (offset) @(posedge clk_l2);
+          l2_reset_begin();
+          #(period_ns * real'(L2_RESET_CYCLES));
+          l2_reset_end_now();
+        end
+      join
+
+      // Access in the first fabric cycle after the reset ended
+      u_ahb.access(1'b0, A_CTRL, 32'h0, value, error, cycles, cut);
+      if (!error && value !== 32'h0)
+        fail($sformatf("CTRL reads 0x%08x right after an L2 reset %0d cycles into a write", value, offset));
+      wait_cycles(SLICE_READY_MAX + 8);
+      reg_expect(A_CTRL, 32'h0);
+      reg_write(A_CTRL, 32'h35);
+      reg_expect(A_CTRL, 32'h35);
+    end
+    registers_at_reset();
+    reg_write(A_CTRL, 32'h0);
+  endtask
+
+  // A fabric reset in each fabric cycle of a register write. CTRL then holds
+  // the old or the new value, and a later write is never overwritten by a
+  // replay of the cut one.
+  task automatic fab_reset_sweep();
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [31:0] value;
+      logic [31:0] later;
+      bit error;
+      int cycles;
+      bit cut;
+      reg_write(A_CTRL, 32'h21);
+      fork
+        begin
+          logic [31:0] rdata;
+          bit aerror;
+          int acycles;
+          bit acut;
+          u_ahb.access(1'b1, A_CTRL, 32'h53, rdata, aerror, acycles, acut);
+        end
+        begin
+          @(negedge clk_fab);
+          repeat (offset + 1) @(posedge clk_fab);
+          fab_reset();
+        end
+      join
+
+      u_ahb.access(1'b0, A_CTRL, 32'h0, value, error, cycles, cut);
+      if (error || cut)
+        fail("register read right after a fabric reset did not complete");
+      else if (value !== 32'h21 && value !== 32'h53)
+        fail($sformatf("CTRL reads 0x%08x after a fabric reset cut a write", value));
+      later = (offset % 2) ? 32'h45 : 32'h63;
+      reg_write(A_CTRL, later);
+      repeat (40) @(posedge clk_fab);
+      reg_expect(A_CTRL, later);
+    end
+    reg_write(A_CTRL, 32'h0);
+  endtask
+
+  // Both resets asserted together in a register write
+  task automatic both_reset_sweep();
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [31:0] value;
+      bit error;
+      int cycles;
+      bit cut;
+      reg_write(A_CTRL, 32'h21);
+      fork
+        begin
+          logic [31:0] rdata;
+          bit aerror;
+          int acycles;
+          bit acut;
+          u_ahb.access(1'b1, A_CTRL, 32'h53, rdata, aerror, acycles, acut);
+        end
+        begin
+          @(negedge clk_fab);
+          repeat (offset + 1) @(posedge clk_fab);
+          fork
+            fab_reset();
+          join_none
+          l2_reset_begin();
+          #(period_ns * real'(L2_RESET_CYCLES));
+          l2_reset_end_now();
+          wait (rst_fab_n === 1'b1);
+        end
+      join
+      wait_cycles(SLICE_READY_MAX + 8);
+      reg_expect(A_CTRL, 32'h0);
+    end
+  endtask
+
+  task automatic run_resets();
+    watchdog_cycles = 60000;
+    bring_up();
+    l2_reset_in_traffic(1'b0);
+    fab_reset_in_traffic();
+    l2_reset_in_traffic(1'b1);
+    l2_reset_sweep();
+    fab_reset_sweep();
+    both_reset_sweep();
+    $display("resets: %0d register reads beside resets, %0d accesses in all", poll_count, u_ahb.accesses);
+    bring_up();
+    start_traffic();
+    wait_cycles(400);
+    stop_traffic();
+    quiesce();
+    check_registers();
+    check_counters();
+    check_error(3'b000, 3'b110);
+  endtask
+
+  // The peer region powered down mid-workload with each kind of traffic in
+  // flight, promotions while it is off, power-up with link synchronization,
+  // a drain that times out with a late ACK held at the peer, and a quick
+  // re-request of power against a slow regulator
+  task automatic run_power_cycle();
+    int answered;
+    watchdog_cycles = 60000;
+    pwr_rise_cycles = 40;
+    pwr_fall_cycles = 60;
+    bring_up(2'd2);
+    start_traffic();
+    issue_open = 8;
+    wait_cycles(800);
+
+    // Power-down with a REQ waiting for a slow peer and inbound REQs in flight
+    peer_delay_min[2] = 500;
+    peer_delay_max[2] = 600;
+    wait_cycles(300);
+    while (model.unanswered[2] == 0 || u_peers.inbound_open() == 0)
+      @(posedge clk_l2);
+    power_down(1'b0);
+    check_peer_status(ST_OFF);
+    check_error(3'b000, 3'b110);
+
+    // Promotions while the region is off complete chiplet-local
+    issue_on = 1'b0;
+    fence_period = 0;
+    wait_quiet();
+    answered = model.cnt_local_only;
+    for (int i = 0; i < 8; i++)
+      u_sync.issue(20 + i, 2'(i), SCOPE_REMOTE, STATUS_LOCAL_ONLY);
+    wait_quiet();
+    if (model.cnt_local_only - answered != 8)
+      fail("promotions while the region was off did not all complete local_only");
+    check_counters();
+
+    // Power-up, traffic resumes
+    peer_delay_min[2] = 30;
+    peer_delay_max[2] = 90;
+    power_up();
+    check_peer_status(ST_ON);
+    start_traffic();
+    wait_cycles(800);
+
+    // Drain time-out: peer 2 holds an ACK past the drain, which it sends after
+    // the next power-up, ahead of its MARK_ACK
+    stop_traffic();
+    issue_on = 1'b1;
+    issue_open = 4;
+    reg_write(A_PEER_CTRL, 32'h0010_0001);
+    peer_delay_min[2] = 1500;
+    peer_delay_max[2] = 1600;
+    wait_cycles(200);
+    while (model.unanswered[2] == 0)
+      @(posedge clk_l2);
+    issue_on = 1'b0;
+    pwr_fall_cycles = 300;
+    power_moving = 1'b1;
+    for (int p = 0; p < PEERS; p++)
+      peer_req_pct[p] = 0;
+    reg_write(A_PEER_CTRL, 32'h0010_0000);
+    while (peer_link_en === 1'b1)
+      @(posedge clk_l2);
+    void'(u_peers.drop_inbound());
+
+    // Quick re-request: power asked for again while the regulator still holds
+    // the rail from the last request
+    while (pwr_peer_req === 1'b1)
+      @(posedge clk_l2);
+    wait_cycles(20);
+    peer_delay_min[2] = 30;
+    peer_delay_max[2] = 90;
+    power_up(6000);
+    if (u_reg.ack_falls < 2)
+      fail("power-up did not wait for the regulator to remove the rail");
+    check_error(3'b010, 3'b010);
+    start_traffic();
+    issue_open = 12;
+    wait_cycles(1500);
+    stop_traffic();
+    quiesce();
+    $display("power_cycle: %0d promotions, %0d local_only, %0d peer_lost, %0d link rises", model.cnt_promotions,
+             model.cnt_local_only, model.cnt_peer_lost, u_peers.link_rises);
+    check_registers();
+    check_counters();
+    check_peer_status(ST_ON);
+  endtask
+
+  // Every table full: promotion slots, parking queue, fence wait table,
+  // inbound slots and flush tables, with stalls on the flush and response ports
+  task automatic run_full_tables();
+    logic [31:0] value;
+    watchdog_cycles = 40000;
+    bring_up();
+    for (int p = 0; p < PEERS; p++) begin
+      peer_delay_min[p] = 250;
+      peer_delay_max[p] = 300;
+      peer_req_pct[p] = 50;
+    end
+    store_pct = 60;
+    flush_ready_pct = 70;
+    wait_cycles(300);
+
+    for (int i = 0; i < 20; i++)
+      u_sync.issue(1 + i, 2'(i), SCOPE_REMOTE);
+    wait_cycles(60);
+    reg_read(A_ACTIVE_SLOTS, value);
+    if (value != 32'h0000_ffff)
+      fail($sformatf("ACTIVE_SLOTS reads 0x%08x with every slot taken", value));
+
+    // Fences that wait for their requesters fill the fence wait table; the
+    // ninth stalls the port, and fences of other requesters wait behind it
+    for (int i = 0; i < 9; i++)
+      u_sync.issue(1 + i, KIND_FENCE, SCOPE_LOCAL);
+    for (int i = 0; i < 4; i++)
+      u_sync.issue(200 + i, KIND_FENCE, SCOPE_LOCAL);
+    wait_cycles(100);
+    for (int i = 0; i < 14; i++)
+      u_sync.issue(40 + i, 2'(i), SCOPE_REMOTE);
+    sync_rsp_ready_pct = 30;
+    wait_cycles(400);
+    sync_rsp_ready_pct = 100;
+    wait_quiet();
+    $display("full_tables: sync_req_ready low for %0d cycles, %0d entries busy at most in slice 0",
+             u_sync.ready_low_cycles, u_l2.busy_max[0]);
+    if (u_sync.ready_low_cycles == 0)
+      fail("full_tables: the parking queue and fence wait table never filled");
+    for (int s = 0; s < SLICES; s++)
+      if (u_l2.busy_max[s] != FLUSH_ENTRIES)
+        fail($sformatf("full_tables: slice %0d never had all %0d entries busy", s, FLUSH_ENTRIES));
+    if (u_peers.unanswered_max != 4)
+      fail("full_tables: no peer had four REQs unanswered");
+    flush_ready_pct = 100;
+    stop_traffic();
+    quiesce();
+    check_counters();
+  endtask
+
+  // R1: stores and completions on distinct rows in every cycle. R5: a store
+  // in each cycle around a promotion start, one offset per slice.
+  task automatic run_store_storm();
+    watchdog_cycles = 40000;
+    bring_up();
+    for (int round = 0; round < 4; round++) begin
+      store_pattern = PAT_DISTINCT_ROWS;
+      store_pct = 100;
+      wait_cycles(70);
+      u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE);
+      u_sync.issue(2, KIND_ACQUIRE, SCOPE_REMOTE);
+      wait_cycles(rnd_range(300, 500));
+      u_sync.issue(3, KIND_RELEASE, SCOPE_REMOTE);
+      wait_quiet();
+    end
+    store_pattern = PAT_WORKING_SET;
+    store_pct = 0;
+    wait_flushes();
+
+    for (int round = 0; round < 3; round++) begin
+      longint start;
+      if (round == 2)
+        reg_write(A_PRECLEAN, 32'h0000_0801);
+      for (int s = 0; s < SLICES; s++)
+        u_l2.push_store(s, (round * 20 + 1) * 64 + s);
+      wait_cycles(round == 2 ? 40 : 400);
+      u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE);
+      while (u_sync.pending() > 0)
+        @(negedge clk_l2);
+      start = model.ops[u_sync.last_tag].first_valid;
+      for (int offset = -4; offset < 28; offset++) begin
+        while (l2_cycle < start + offset)
+          @(negedge clk_l2);
+        u_l2.push_store(offset + 4, (round * 20 + 1 + (round == 2 ? 0 : 1)) * 64 + offset + 4);
+      end
+      wait_quiet();
+      u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE);
+      wait_quiet();
+    end
+    reg_write(A_PRECLEAN, 32'h0000_0800);
+    quiesce();
+    check_counters();
+  endtask
+
+  // R2: pre-cleaning under back-to-back promotions and steady stores, then
+  // the limit between passes
+  task automatic run_preclean();
+    longint flushes;
+    watchdog_cycles = 40000;
+    bring_up();
+    reg_write(A_PRECLEAN, 32'h0000_0801);
+    store_pct = 40;
+    clean_pct = 2;
+    issue_open = 6;
+    issue_on = 1'b1;
+    for (int p = 0; p < PEERS; p++)
+      peer_req_pct[p] = 3;
+    wait_cycles(4000);
+    issue_on = 1'b0;
+    for (int p = 0; p < PEERS; p++)
+      peer_req_pct[p] = 0;
+    wait_quiet();
+    wait_inbound();
+    wait_cycles(400);
+
+    u_l2.background_max = 0;
+    u_l2.watch_background = 1'b1;
+    wait_cycles(1500);
+    u_l2.watch_background = 1'b0;
+    $display("preclean: at most %0d background flushes in flight in one slice", u_l2.background_max);
+    if (u_l2.background_max == 0 || u_l2.background_max > 8)
+      fail($sformatf("preclean: %0d background flushes in flight with a limit of 8", u_l2.background_max));
+
+    reg_write(A_PRECLEAN, 32'h0000_0001);
+    wait_cycles(WRITEBACK_CYCLES + 50);
+    flushes = u_l2.flush_count;
+    wait_cycles(800);
+    if (u_l2.flush_count != flushes)
+      fail("preclean: background flushes with a limit of 0");
+    reg_write(A_PRECLEAN, 32'h0000_0800);
+    store_pct = 0;
+    u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE);
+    quiesce();
+    check_registers();
+    check_counters();
+  endtask
+
+  // R3: sixteen remote requests back to back against slow peers
+  task automatic run_remote_burst();
+    watchdog_cycles = 30000;
+    bring_up();
+    for (int p = 0; p < PEERS; p++) begin
+      peer_delay_min[p] = 200;
+      peer_delay_max[p] = 300;
+    end
+    store_pct = 20;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < PROMO_SLOTS; i++)
+        u_sync.issue(1 + i, (round == 0) ? 2'(i) : KIND_ACQUIRE, SCOPE_REMOTE);
+      wait_quiet();
+    end
+    $display("remote_burst: at most %0d REQs unanswered to one peer", u_peers.unanswered_max);
+    if (u_peers.unanswered_max != 4)
+      fail("remote_burst: no peer reached four unanswered REQs");
+    quiesce();
+    check_counters();
+  endtask
+
+  // R4: one peer answers late while the others keep sending REQs, so that the
+  // start numbers pass the waiting slot's by more than half their range. Then
+  // the peer wait time-out.
+  task automatic run_late_peer();
+    int late_tag;
+    int done_before;
+    int inbound_before;
+    int starts;
+    logic [31:0] value;
+    watchdog_cycles = 40000;
+    bring_up();
+    reg_write(A_PEER_TIMEOUT, 32'h0000_0030);
+    store_pct = 10;
+    for (int p = 1; p < PEERS; p++) begin
+      peer_delay_min[p] = 10;
+      peer_delay_max[p] = 40;
+      peer_req_pct[p] = 40;
+    end
+    wait_cycles(200);
+
+    peer_delay_min[0] = 2200;
+    peer_delay_max[0] = 2300;
+    u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
+    while (u_sync.pending() > 0)
+      @(posedge clk_l2);
+    late_tag = u_sync.last_tag;
+    while (u_peers.reqs_sent[0] == 0)
+      @(posedge clk_l2);
+    peer_delay_min[0] = 10;
+    peer_delay_max[0] = 40;
+    done_before = model.cnt_promotions;
+    inbound_before = model.cnt_inbound;
+    issue_open = 6;
+    requester_span = 10;
+    issue_on = 1'b1;
+    while (model.ops.exists(late_tag))
+      @(posedge clk_l2);
+    issue_on = 1'b0;
+    starts = model.cnt_promotions - done_before + model.cnt_inbound - inbound_before;
+    $display("late_peer: %0d promotions and inbound REQs finished while one slot waited", starts);
+    if (starts < 40)
+      fail($sformatf("late_peer: only %0d starts passed the waiting slot", starts));
+    wait_quiet();
+
+    // Time-out: peer 0 answers after the wait has ended
+    peer_mode[0] = PEER_NORMAL;
+    peer_delay_min[0] = 4000;
+    peer_delay_max[0] = 4100;
+    u_sync.issue(2, KIND_ACQUIRE, SCOPE_REMOTE, STATUS_PEER_LOST);
+    wait_quiet();
+    u_sync.issue(2, KIND_FENCE, SCOPE_LOCAL);
+    wait_quiet();
+    check_error(3'b100);
+    peer_delay_min[0] = 10;
+    peer_delay_max[0] = 40;
+    wait_cycles(1500);
+    for (int p = 0; p < PEERS; p++)
+      peer_req_pct[p] = 0;
+    reg_read(A_ERROR, value);
+    if (value[0])
+      fail("late_peer: the late ACK of a held slot set ERROR bit 0");
+    quiesce();
+    check_counters();
+  endtask
+
+  // R7: clean, fast peers; one promotion of each kind at a time, so that
+  // every REQ and ACK can be tied to its promotion
+  task automatic run_fast_peer();
+    watchdog_cycles = 30000;
+    bring_up();
+    for (int p = 0; p < PEERS; p++) begin
+      peer_delay_min[p] = 1;
+      peer_delay_max[p] = 3;
+    end
+    for (int round = 0; round < 8; round++) begin
+      sync_op op;
+      store_pct = 100;
+      wait_cycles(120);
+      store_pct = 10;
+      u_sync.issue(1, 2'(round), SCOPE_REMOTE, STATUS_DONE);
+      while (u_sync.pending() > 0)
+        @(posedge clk_l2);
+      op = model.ops[u_sync.last_tag];
+      while (model.ops.exists(op.tag))
+        @(posedge clk_l2);
+      for (int k = 0; k < PEERS; k++)
+        if (!op.req_seen[k] || op.ack_time[k] < 0)
+          fail($sformatf("fast_peer: REQ or ACK of peer index %0d not tied to tag %0d", k, op.tag));
+    end
+    quiesce();
+    check_counters();
+  endtask
+
+  // R6 and R10: every slot taken, parked promotions, fences of other
+  // requesters, fences that must wait, and a stream of fences while
+  // promotion answers compete for the response port
+  task automatic run_fence_contention();
+    int clean_before;
+    watchdog_cycles = 30000;
+    bring_up();
+    for (int p = 0; p < PEERS; p++) begin
+      peer_delay_min[p] = 400;
+      peer_delay_max[p] = 500;
+    end
+    store_pct = 20;
+    for (int i = 0; i < 22; i++)
+      u_sync.issue(1 + i, 2'(i), SCOPE_REMOTE);
+    wait_cycles(80);
+    clean_before = model.fences_clean;
+    for (int i = 0; i < 40; i++) begin
+      u_sync.issue(100 + i, KIND_FENCE, SCOPE_LOCAL);
+      wait_cycles(rnd_range(1, 4));
+    end
+    for (int i = 0; i < 6; i++) begin
+      u_sync.issue(1 + i, KIND_FENCE, SCOPE_LOCAL);
+      u_sync.issue(140 + i, KIND_FENCE, 1'b0);
+      u_sync.issue(150 + i, KIND_ACQUIRE, SCOPE_LOCAL);
+    end
+    wait_cycles(40);
+    if (model.fences_clean - clean_before < 40)
+      fail($sformatf("fence_contention: only %0d fences without contention while the slots were full",
+                     model.fences_clean - clean_before));
+
+    // Fences in every cycle while promotions finish
+    for (int i = 0; i < 600; i++) begin
+      if (u_sync.waiting.size() < 2)
+        u_sync.issue(160 + (i % 90), KIND_FENCE, SCOPE_LOCAL);
+      @(posedge clk_l2);
+      if (i == 300)
+        sync_rsp_ready_pct = 70;
+    end
+    sync_rsp_ready_pct = 100;
+    wait_quiet();
+    $display("fence_contention: %0d fences without contention, longest %0d cycles", model.fences_clean,
+             model.fence_max);
+    quiesce();
+    check_counters();
+  endtask
+
+  // scan_mode forces the power request high, and the region stays powered
+  task automatic run_scan_override();
+    watchdog_cycles = 20000;
+    configure(1'b1, 2'd1, 3'b111);
+    wait_cycles(20);
+    if (pwr_peer_req !== 1'b0)
+      fail("pwr_peer_req high before power was asked for");
+    @(negedge clk_l2);
+    scan_mode = 1'b1;
+    @(posedge clk_l2);
+    #0.01;
+    if (pwr_peer_req !== 1'b1)
+      fail("pwr_peer_req not forced high by scan_mode");
+    while (pwr_peer_ack !== 1'b1)
+      @(posedge clk_l2);
+    wait_cycles(4);
+    @(negedge clk_l2);
+    scan_en = 1'b1;
+    wait_cycles(40);
+    @(negedge clk_l2);
+    scan_en = 1'b0;
+    l2_reset();
+    wait_cycles(30);
+    wait (!u_ahb.busy);
+    reg_write(A_PEER_CTRL, 32'h0100_0000);
+    wait_cycles(200);
+    if (u_reg.req_low_in_scan != 0)
+      fail($sformatf("pwr_peer_req low in %0d cycles of scan_mode", u_reg.req_low_in_scan));
+    if (u_reg.ack_falls != 0)
+      fail("the peer rail was removed during scan_mode");
+    @(negedge clk_l2);
+    scan_mode = 1'b0;
+
+    // Patterns leave the flops in any state, so both domains are reset
+    fork
+      fab_reset();
+    join_none
+    l2_reset();
+    wait (rst_fab_n === 1'b1);
+    wait_cycles(SLICE_READY_MAX + 8);
+    while (pwr_peer_ack === 1'b1)
+      @(posedge clk_l2);
+    bring_up();
+    store_pct = 30;
+    for (int i = 0; i < 4; i++)
+      u_sync.issue(1 + i, 2'(i), SCOPE_REMOTE, STATUS_DONE);
+    wait_quiet();
+    quiesce();
+    check_registers();
+    check_counters();
+  endtask
+
+  task automatic finish_run();
+    wait_cycles(20);
+    if (u_sync.pending() != 0 || model.ops.size() != 0)
+      fail($sformatf("%0d sync requests unanswered at the end", u_sync.pending() + model.ops.size()));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+    $fatal(1, "BENCH FAIL: %0d errors", errors);
+  endtask
+
+  // Every bench variable gets its value here, since gate-level runs start
+  // with the rest random
+  string test;
+  int seed;
+
+  initial begin
+    rst_l2_n = 1'b0;
+    rst_fab_n = 1'b0;
+    l2_live = 1'b0;
+    fab_live = 1'b0;
+    l2_in_reset = 1'b1;
+    check_closed = 1'b0;
+    ready_checked = 1'b0;
+    power_moving = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    l2_cycle = 0;
+    errors = 0;
+    l2_reset_start = 0;
+    l2_reset_end = 0;
+    fab_reset_end = 0;
+    watchdog_cycles = 100000;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    max_errors = 1;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    seed_random(seed);
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    reset_settings();
+    new_model();
+    registers_at_reset();
+
+    // First reset: both domains at their minimum lengths, outputs judged once
+    // the reset has acted
+    fork
+      begin
+        #(2.0 * real'(FAB_RESET_CYCLES));
+        rst_fab_n = 1'b1;
+      end
+      begin
+        repeat (3) @(posedge clk_fab);
+        fab_live = 1'b1;
+      end
+      begin
+        repeat (RESET_CLOSE_CYCLES) @(posedge clk_l2);
+        l2_live = 1'b1;
+        check_closed = 1'b1;
+      end
+    join_none
+    #(period_ns * real'(L2_RESET_CYCLES) + 0.1);
+    l2_reset_end_now();
+    wait (rst_fab_n === 1'b1);
+    wait_cycles(SLICE_READY_MAX + 8);
+
+    $display("run %s, seed %0d, clk_l2 period %0.3f ns, FLUSH_ENTRIES %0d", test, seed, period_ns, FLUSH_ENTRIES);
+    case (test)
+      "workload": run_workload();
+      "resets": run_resets();
+      "power_cycle": run_power_cycle();
+      "full_tables": run_full_tables();
+      "store_storm": run_store_storm();
+      "preclean": run_preclean();
+      "remote_burst": run_remote_burst();
+      "late_peer": run_late_peer();
+      "fast_peer": run_fast_peer();
+      "fence_contention": run_fence_contention();
+      "scan_override": run_scan_override();
+      default: fail($sformatf("unknown run %s", test));
+    endcase
+    finish_run();
+  end
+endmodule

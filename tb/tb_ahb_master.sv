@@ -1,0 +1,159 @@
+// AHB-Lite master for single word accesses on clk_fab
+module tb_ahb_master
+  import rsp_tb_pkg::*;
+(
+  input  logic        clk_fab,
+  input  logic        fab_live,
+  input  logic        rst_fab_n,
+  input  logic        rst_l2_n,
+
+  output logic        ahb_hsel,
+  output logic [11:0] ahb_haddr,
+  output logic [1:0]  ahb_htrans,
+  output logic        ahb_hwrite,
+  output logic [2:0]  ahb_hsize,
+  output logic [2:0]  ahb_hburst,
+  output logic [3:0]  ahb_hprot,
+  output logic [31:0] ahb_hwdata,
+  output logic        ahb_hready,
+  input  logic        ahb_hreadyout,
+  input  logic [31:0] ahb_hrdata,
+  input  logic        ahb_hresp
+);
+
+  localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+
+  bit busy = 1'b0;
+  bit aborted = 1'b0;
+  longint fab_cycle = 0;
+  int accesses = 0;
+  int error_count = 0;
+  bit error_first = 1'b0;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  // rst_l2_n as the fabric side sees it, one bit per edge, newest in bit 0
+  logic [15:0] l2_low_history = '0;
+
+  always @(posedge clk_fab) begin
+    fab_cycle <= fab_cycle + 1;
+    l2_low_history <= {l2_low_history[14:0], rst_l2_n !== 1'b1};
+  end
+
+  // Two-cycle ERROR response and the fabric reset values
+  always @(posedge clk_fab) begin
+    if (fab_live && rst_fab_n) begin
+      if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))
+        fail("AHB hreadyout or hresp unknown");
+      if (error_first && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1))
+        fail("AHB ERROR response without its second cycle");
+      if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1 && !error_first)
+        fail("AHB ERROR response without its first cycle");
+      error_first <= ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+    end else
+      error_first <= 1'b0;
+  end
+
+  // One access: address phase, then wait states until hreadyout. cycles is the
+  // length of the data phase in fabric cycles. An access that a fabric reset
+  // cuts off returns with aborted set.
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output bit error, output int cycles, output bit cut);
+    bit prior;
+    int during;
+    int first_fall;
+    bit was_low;
+    bit held;
+    wait (!busy);
+    busy = 1'b1;
+    cut = 1'b0;
+    cycles = 0;
+    error = 1'b0;
+    rdata = '0;
+    @(negedge clk_fab);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hwrite = write;
+    do begin
+      @(posedge clk_fab);
+      if (!rst_fab_n) begin
+        cut = 1'b1;
+        break;
+      end
+    end while (ahb_hreadyout !== 1'b1);
+    prior = l2_low_history[5:0] != 6'd0 || rst_l2_n !== 1'b1;
+    held = l2_low_history[5:0] == 6'h3f && rst_l2_n !== 1'b1;
+    during = 0;
+    first_fall = -1;
+    was_low = rst_l2_n !== 1'b1;
+    @(negedge clk_fab);
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write ? wdata : 32'h0;
+    while (!cut) begin
+      @(posedge clk_fab);
+      cycles++;
+      if (rst_l2_n !== 1'b1) begin
+        during++;
+        if (!was_low && first_fall < 0)
+          first_fall = cycles;
+      end
+      was_low = rst_l2_n !== 1'b1;
+      if (!rst_fab_n) begin
+        cut = 1'b1;
+        break;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        error = ahb_hresp === 1'b1;
+        rdata = ahb_hrdata;
+        break;
+      end
+      if (cycles > 400) begin
+        fail($sformatf("AHB access to 0x%03x never ends", address));
+        break;
+      end
+    end
+    if (!cut)
+      judge(address, error, cycles, prior, held, during, first_fall);
+    @(negedge clk_fab);
+    ahb_hwdata = 32'h0;
+    accesses++;
+    if (error)
+      error_count++;
+    busy = 1'b0;
+  endtask
+
+  // The outcome that the L2 reset allows. An access must end with OKAY when the
+  // L2 domain was out of reset from 6 cycles before it to its end, and with
+  // ERROR when the reset was held from 6 cycles before it to its end, or
+  // began 5 or more cycles before it ended.
+  function automatic void judge(logic [11:0] address, bit error, int cycles, bit prior, bit held, int during,
+                                int first_fall);
+    bit must_okay = !prior && during == 0;
+    bit must_error = (held && during == cycles) || (first_fall > 0 && cycles - first_fall >= 5);
+    if (must_okay && error)
+      fail($sformatf("AHB access to 0x%03x ended with ERROR while the L2 domain was out of reset", address));
+    if (must_okay && cycles > AHB_MAX_WAIT)
+      fail($sformatf("AHB access to 0x%03x took %0d cycles", address, cycles));
+    if (must_error && !error)
+      fail($sformatf("AHB access to 0x%03x ended with OKAY during an L2 reset", address));
+  endfunction
+
+  task automatic drive_idle();
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = '0;
+  endtask
+
+  initial begin
+    drive_idle();
+    ahb_hsize = 3'b010;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+  end
+endmodule

@@ -1,0 +1,367 @@
+// Model of the 32 L2 slices: stores, clean events, flushes and completions
+module tb_l2_slices
+  import rsp_pkg::*;
+  import rsp_tb_pkg::*;
+(
+  input  logic                    clk_l2,
+  input  logic                    l2_live,
+  input  logic                    l2_in_reset,
+  input  logic                    check_closed,
+
+  output logic [SLICES-1:0]       slc_dirty_valid,
+  input  logic [SLICES-1:0]       slc_dirty_ready,
+  output logic [SLICES*EV_W-1:0]  slc_dirty_event,
+  input  logic [SLICES-1:0]       slc_flush_valid,
+  output logic [SLICES-1:0]       slc_flush_ready,
+  input  logic [SLICES*FR_W-1:0]  slc_flush_req,
+  output logic [SLICES-1:0]       slc_wbc_valid,
+  input  logic [SLICES-1:0]       slc_wbc_ready,
+  output logic [SLICES*WBC_W-1:0] slc_wbc_data
+);
+
+  // Pending events per slice, oldest first
+  typedef struct packed {
+    logic        clean;
+    logic [11:0] line;
+    logic [63:0] made;
+  } event_t;
+
+  // Writebacks in flight: a flush answered after WRITEBACK_CYCLES, or the
+  // L2's own writeback that may end in a clean event
+  typedef struct packed {
+    logic [63:0] due;
+    logic [63:0] start;
+    logic [11:0] line;
+    logic [5:0]  entry;
+    logic [1:0]  op;
+  } writeback_t;
+
+  tb_fifo #($bits(event_t)) events[SLICES];
+  tb_fifo #($bits(writeback_t)) flushes[SLICES];
+  tb_fifo #($bits(writeback_t)) own[SLICES];
+  bit entry_busy[SLICES][64];
+  int line_requests[SLICES];
+  int inval_requests[SLICES];
+  longint made_last[SLICES][LINES_PER_SLICE];
+  bit in_flight[SLICES][LINES_PER_SLICE];
+  int row_next[SLICES];
+
+  // Counters read by the runs
+  longint completions = 0;
+  longint flush_count = 0;
+  longint store_count = 0;
+  longint clean_count = 0;
+  longint last_completion[SLICES];
+  int busy_max[SLICES];
+  int background_max = 0;
+
+  // Round trips of each entry inside the drain window
+  bit measuring = 1'b0;
+  longint entry_first[SLICES][64];
+  longint entry_last[SLICES][64];
+  int entry_trips[SLICES][64];
+  bit watch_background = 1'b0;
+  longint ready_rise[SLICES];
+  bit ready_seen[SLICES];
+  logic [SLICES-1:0] last_flush_valid;
+  logic [SLICES*FR_W-1:0] last_flush_req;
+
+  function automatic void clear_slice(int s);
+    events[s].clear();
+    flushes[s].clear();
+    own[s].clear();
+    for (int e = 0; e < 64; e++)
+      entry_busy[s][e] = 1'b0;
+    line_requests[s] = 0;
+    inval_requests[s] = 0;
+    for (int l = 0; l < LINES_PER_SLICE; l++) begin
+      made_last[s][l] = -1;
+      in_flight[s][l] = 1'b0;
+    end
+    row_next[s] = 0;
+    last_completion[s] = -1;
+    busy_max[s] = 0;
+    ready_rise[s] = -1;
+    ready_seen[s] = 1'b0;
+  endfunction
+
+  function automatic void clear_all();
+    for (int s = 0; s < SLICES; s++)
+      clear_slice(s);
+    completions = 0;
+    flush_count = 0;
+    store_count = 0;
+    clean_count = 0;
+  endfunction
+
+  // An L2 reset drops every writeback still in flight: the L2 is reset with
+  // us and sends no completion for a flush accepted before it
+  function automatic void drop_in_flight();
+    for (int s = 0; s < SLICES; s++) begin
+      flushes[s].clear();
+      own[s].clear();
+      for (int e = 0; e < 64; e++)
+        entry_busy[s][e] = 1'b0;
+      line_requests[s] = 0;
+      inval_requests[s] = 0;
+      for (int l = 0; l < LINES_PER_SLICE; l++)
+        in_flight[s][l] = 1'b0;
+      ready_rise[s] = -1;
+      ready_seen[s] = 1'b0;
+    end
+  endfunction
+
+  function automatic void arm_ready_watch();
+    for (int s = 0; s < SLICES; s++) begin
+      ready_rise[s] = -1;
+      ready_seen[s] = 1'b0;
+    end
+  endfunction
+
+  function automatic void start_measure();
+    for (int s = 0; s < SLICES; s++)
+      for (int e = 0; e < 64; e++) begin
+        entry_first[s][e] = -1;
+        entry_last[s][e] = -1;
+        entry_trips[s][e] = 0;
+      end
+    measuring = 1'b1;
+  endfunction
+
+  // Completions per 1,000 cycles, each entry counted over whole round trips
+  function automatic longint drain_rate();
+    real rate = 0.0;
+    measuring = 1'b0;
+    for (int s = 0; s < SLICES; s++)
+      for (int e = 0; e < 64; e++)
+        if (entry_trips[s][e] > 0)
+          rate += 1000.0 * real'(entry_trips[s][e]) / real'(entry_last[s][e] - entry_first[s][e]);
+    return longint'(rate);
+  endfunction
+
+  function automatic void push_store(int s, int line);
+    event_t ev;
+    ev.clean = 1'b0;
+    ev.line = 12'(line);
+    ev.made = 64'(l2_cycle);
+    events[s].push(ev);
+    made_last[s][line] = l2_cycle;
+  endfunction
+
+  function automatic int pick_line(int s);
+    int row;
+    int col;
+    case (store_pattern)
+      PAT_DISTINCT_ROWS: begin
+        row = row_next[s];
+        row_next[s] = (row_next[s] + 1 + int'(rnd() % 3)) % 64;
+        col = int'(rnd() % 64);
+      end
+      PAT_SPARSE_ROWS: begin
+        row = int'(rnd() % 64);
+        col = s % 64;
+      end
+      default: begin
+        row = int'(rnd() % working_rows);
+        col = int'(rnd() % working_cols) * (64 / working_cols);
+      end
+    endcase
+    return row * 64 + col;
+  endfunction
+
+  function automatic int flushes_out(int s);
+    return line_requests[s];
+  endfunction
+
+  // Flush request from the slice
+  function automatic void take_flush(int s, logic [FR_W-1:0] req);
+    writeback_t wb;
+    logic [11:0] line = req[FR_LINE_LSB+:LINE_W];
+    logic [1:0] op = req[FR_OP_LSB+:2];
+    logic [5:0] entry = req[FR_ENTRY_LSB+:ENTRY_W];
+    if (req[23:20] != 4'd0)
+      fail($sformatf("slice %0d flush request 0x%06x has nonzero upper bits", s, req));
+    case (op)
+      OP_FLUSH, OP_FLUSH_INVAL: begin
+        if (int'(entry) >= FLUSH_ENTRIES)
+          fail($sformatf("slice %0d flush entry %0d out of range", s, entry));
+        else if (entry_busy[s][entry])
+          fail($sformatf("slice %0d flush reuses entry %0d before its completion", s, entry));
+        model.flush_sent(s, int'(line));
+        line_requests[s]++;
+        if (line_requests[s] > busy_max[s])
+          busy_max[s] = line_requests[s];
+      end
+      OP_INVAL_ALL: begin
+        if (line != 12'd0 || entry != ENTRY_INVAL_ALL)
+          fail($sformatf("slice %0d invalidate-all with line 0x%03x entry %0d", s, line, entry));
+        if (inval_requests[s] != 0)
+          fail($sformatf("slice %0d sent a second invalidate-all while one is outstanding", s));
+        inval_requests[s]++;
+      end
+      default:
+        fail($sformatf("slice %0d flush request with op 3", s));
+    endcase
+    if (op != OP_INVAL_ALL)
+      entry_busy[s][entry] = 1'b1;
+    in_flight[s][line] = 1'b1;
+    wb.due = 64'(l2_cycle + WRITEBACK_CYCLES);
+    wb.start = 64'(l2_cycle);
+    wb.line = line;
+    wb.entry = entry;
+    wb.op = op;
+    flushes[s].push(wb);
+    flush_count++;
+  endfunction
+
+  // Completion accepted by the slice
+  function automatic void complete(int s);
+    writeback_t wb = writeback_t'(flushes[s].pop());
+    if (wb.op == OP_INVAL_ALL) begin
+      model.inval_all_done(s, longint'(wb.start), l2_cycle);
+      inval_requests[s]--;
+    end else begin
+      model.written_back(s, int'(wb.line), longint'(wb.start));
+      entry_busy[s][wb.entry] = 1'b0;
+      line_requests[s]--;
+      completions++;
+      if (measuring) begin
+        if (entry_first[s][wb.entry] < 0)
+          entry_first[s][wb.entry] = l2_cycle;
+        else
+          entry_trips[s][wb.entry]++;
+        entry_last[s][wb.entry] = l2_cycle;
+      end
+    end
+    in_flight[s][wb.line] = 1'b0;
+    last_completion[s] = l2_cycle;
+  endfunction
+
+  // The L2's own writebacks, which end in a clean event only when no store
+  // reached the line after the writeback began
+  function automatic void own_writebacks(int s);
+    writeback_t wb;
+    event_t ev;
+    if (own[s].size() > 0)
+      wb = writeback_t'(own[s].head());
+    if (own[s].size() > 0 && longint'(wb.due) <= l2_cycle) begin
+      wb = writeback_t'(own[s].pop());
+      model.written_back(s, int'(wb.line), longint'(wb.start));
+      if (made_last[s][wb.line] < longint'(wb.start)) begin
+        ev.clean = 1'b1;
+        ev.line = wb.line;
+        ev.made = 64'(l2_cycle);
+        events[s].push(ev);
+      end
+    end
+    if (clean_pct > 0 && own[s].size() < 4 && chance(clean_pct)) begin
+      int line = pick_line(s);
+      if (made_last[s][line] >= 0 && !in_flight[s][line]) begin
+        wb.due = 64'(l2_cycle + WRITEBACK_CYCLES);
+        wb.start = 64'(l2_cycle);
+        wb.line = 12'(line);
+        wb.entry = 6'd0;
+        wb.op = OP_FLUSH;
+        own[s].push(wb);
+      end
+    end
+  endfunction
+
+  always @(posedge clk_l2) begin
+    int background;
+    if (l2_in_reset) begin
+      for (int s = 0; s < SLICES; s++)
+        if (l2_live && check_closed && (slc_dirty_ready[s] !== 1'b0 || slc_wbc_ready[s] !== 1'b0 ||
+                                        slc_flush_valid[s] !== 1'b0))
+          fail($sformatf("slice %0d port open during L2 reset", s));
+    end else if (l2_live) begin
+      background = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        logic [FR_W-1:0] req;
+        req = slc_flush_req[s*FR_W+:FR_W];
+
+        // Valid outputs hold until taken
+        if (last_flush_valid[s] && (slc_flush_valid[s] !== 1'b1 || req !== last_flush_req[s*FR_W+:FR_W]))
+          fail($sformatf("slice %0d withdrew or changed a flush request before it was taken", s));
+        if ($isunknown(slc_flush_valid[s]) || $isunknown(slc_dirty_ready[s]) || $isunknown(slc_wbc_ready[s]))
+          fail($sformatf("slice %0d has an unknown valid or ready", s));
+
+        if (!ready_seen[s] && slc_dirty_ready[s] === 1'b1) begin
+          ready_seen[s] = 1'b1;
+          ready_rise[s] = l2_cycle;
+        end
+
+        // Transfers of this edge
+        if (slc_dirty_valid[s] && slc_dirty_ready[s] === 1'b1) begin
+          event_t ev;
+          ev = event_t'(events[s].pop());
+          if (!ev.clean) begin
+            model.store(s, int'(ev.line), longint'(ev.made));
+            store_count++;
+          end else
+            clean_count++;
+        end
+        if (slc_flush_valid[s] === 1'b1 && slc_flush_ready[s])
+          take_flush(s, req);
+        if (slc_wbc_valid[s] && slc_wbc_ready[s] === 1'b1)
+          complete(s);
+
+        // New traffic
+        if (slice_on[s] && events[s].size() < 2 && store_pct > 0 && chance(store_pct))
+          push_store(s, pick_line(s));
+        own_writebacks(s);
+        if (watch_background)
+          background = (line_requests[s] > background) ? line_requests[s] : background;
+      end
+      if (background > background_max)
+        background_max = background;
+    end
+    if (l2_live && !l2_in_reset)
+      last_flush_valid <= slc_flush_valid & ~slc_flush_ready;
+    else
+      last_flush_valid <= '0;
+    last_flush_req <= slc_flush_req;
+  end
+
+  // Ports for the next edge, driven from the queues once this edge's
+  // transfers have been taken
+  always @(negedge clk_l2) begin
+    for (int s = 0; s < SLICES; s++) begin
+      event_t ev;
+      writeback_t wb;
+      if (events[s].size() > 0) begin
+        ev = event_t'(events[s].head());
+        slc_dirty_valid[s] = 1'b1;
+        slc_dirty_event[s*EV_W+:EV_W] = {3'b000, ev.clean, ev.line};
+      end else begin
+        slc_dirty_valid[s] = 1'b0;
+        slc_dirty_event[s*EV_W+:EV_W] = '0;
+      end
+      wb = (flushes[s].size() > 0) ? writeback_t'(flushes[s].head()) : '0;
+      if (flushes[s].size() > 0 && longint'(wb.due) <= l2_cycle) begin
+        slc_wbc_valid[s] = 1'b1;
+        slc_wbc_data[s*WBC_W+:WBC_W] = {10'd0, wb.entry};
+      end else begin
+        slc_wbc_valid[s] = 1'b0;
+        slc_wbc_data[s*WBC_W+:WBC_W] = '0;
+      end
+      slc_flush_ready[s] = chance(flush_ready_pct);
+    end
+  end
+
+  initial begin
+    for (int s = 0; s < SLICES; s++) begin
+      events[s] = new;
+      flushes[s] = new;
+      own[s] = new;
+    end
+    slc_dirty_valid = '0;
+    slc_dirty_event = '0;
+    slc_flush_ready = '0;
+    slc_wbc_valid = '0;
+    slc_wbc_data = '0;
+    last_flush_valid = '0;
+    last_flush_req = '0;
+    clear_all();
+  end
+endmodule
