@@ -22,12 +22,12 @@ Figures come from the flow's reports and the sign-off runs named in [runs/runs.c
 | partition equivalence (routed netlist against RTL) | proved | proved | rsp_partition-route-1 |
 | partition utilization | 62% | 61.7% | rsp_partition-route-1 |
 | SLVT share, partition | at most 35% | 5.2% | rsp_partition-route-1 |
-| placed cells, chiplet | about 310,000 | 4 x 83,419 + 13,738 = 347,414 | rsp_partition-route-1; top placement of the CI run on commit 5e1f0c4 or later |
+| placed cells, chiplet | about 310,000 | 4 x 83,419 + 13,738 = 347,414 | rsp_partition-route-1; top placement of the CI run on commit e003195 |
 | FLUSH_ENTRIES | 20 to 48 | 20 | commit a959a82 |
 | drain rate per entry (bench) | at least 97 | open: bench does not pass | |
 | local fence grant (bench) | at most 4 cycles | open: bench does not pass | |
 | static IR drop, partition / top | 0.6% / 1.8% at peak | open: no workload activity | |
-| top placed setup at SS (ideal clocks) | WNS no worse than -45 ps | -52.0 ps (TNS -90.4 ps), hold -6.6 ps | top placement of the CI run |
+| top placed setup at SS (ideal clocks) | WNS no worse than -45 ps | -52.0 ps (TNS -90.4 ps), hold -6.6 ps | top placement of the CI run on commit e003195 |
 | top level routing, IR, DRC, LVS | as the partition | open: top placed, not routed | |
 
 ## What is closed and what is open
