@@ -20,6 +20,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */f
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The kit's slew limits stop at cell pins, so the output ports get one of their own
+set_max_transition 100 [all_outputs]
 
 set l2 [at_mean_arrival clk_l2]
 set fabric [at_mean_arrival clk_fab]
@@ -51,8 +53,11 @@ port_delays $l2 320 [get_ports {peer_tx_credit peer_rx_valid peer_rx_flit*}] \
 port_delays $fabric 1000 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}] \
   [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 
-# Scan and the regulator request: 30% of the period
-port_delays $l2 268 [get_ports {scan_en scan_mode scan_in*}] [get_ports {scan_out* pwr_peer_req}]
+# Scan and the regulator request: 30% of the period. Chain 17 begins with the fabric flops, so its
+# scan input counts on clk_fab.
+set l2_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[18]}]
+port_delays $l2 268 $l2_scan_inputs [get_ports {scan_out* pwr_peer_req}]
+port_delays $fabric 600 [get_ports {scan_in[17]}] {}
 
 # Asynchronous inputs: the resets enter reset synchronizers and pwr_peer_ack a two-flop synchronizer,
 # so each is bounded by one L2 period and has no hold check.

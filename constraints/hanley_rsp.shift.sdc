@@ -20,11 +20,14 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */f
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The kit's slew limits stop at cell pins, so the output ports get one of their own
+set_max_transition 100 [all_outputs]
 
 # Every port: 30% of the shift period, the AHB on the fabric clock
 set l2 [at_mean_arrival clk_l2]
 set fabric [at_mean_arrival clk_fab]
-set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+# Chain 17 begins with the fabric flops, so its scan input counts on clk_fab
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready scan_in[17]}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set asynchronous [get_ports {rst_l2_n rst_fab_n pwr_peer_ack}]
 set l2_inputs [all_inputs -no_clocks]

@@ -3,53 +3,51 @@ source flow/common.tcl
 source flow/$level/region.tcl
 open_stage 6_global_place
 
-# Buffers that repair puts on the region's own nets join no group and would be legalized outside
-# the region. A new cell whose every net reaches only region members is taken into the region.
-proc claim_region_cells {} {
-  set group [[block] findGroup $::region_domain]
-  set claimed 0
-  set changed 1
-  while {$changed} {
-    set changed 0
-    foreach inst [[block] getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
-      set nets 0
-      set foreign 0
-      foreach term [$inst getITerms] {
-        if {[$term getSigType] ni {SIGNAL CLOCK}} continue
-        set net [$term getNet]
-        if {$net eq "NULL"} continue
-        incr nets
-        if {[llength [$net getBTerms]] > 0} {
-          set foreign 1
-        }
-        foreach other [$net getITerms] {
-          if {[$other getInst] ne $inst && [[$other getInst] getGroup] ne $group} {
-            set foreign 1
-          }
-        }
-      }
-      if {$nets > 0 && !$foreign} {
-        $group addInst $inst
-        incr claimed
-        set changed 1
-      }
-    }
+set claimed_global [claim_region_cells]
+
+# Every port that switches gets a buffer of its own beside its pin, those wired straight to a
+# partition's pin too, since the partition's own port buffer sits behind its pin. The clocks get
+# theirs from the tree.
+set port_buffers 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {clk_l2 clk_fab} || $name in $case_ports} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -buffer_name port_buffer -net_name port_net
   }
-  return $claimed
+  incr port_buffers
 }
 
-set claimed_global [claim_region_cells]
+# scan_en is held by case analysis in the functional constraints, so it gets its port buffer by hand
+# and still needs its buffer tree. Top wires cross up to half the die, so they are buffered by length too.
+foreach port $case_ports {
+  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# Repair takes out buffers it finds on short nets, port buffers among them, so they are kept fixed
+set_dont_touch [get_cells {port_buffer* scan_en_buffer*}]
 estimate_parasitics -placement
-# scan_en is held by case analysis in the functional constraints and still needs its buffer tree.
-# Top wires cross up to half the die, so they are buffered by length too.
 repair_design -case_ports -max_wire_length $max_wire_length
 set claimed_repair [claim_region_cells]
-set moved [connect_region_supply]
+set evicted [evict_strangers]
+detailed_placement
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/placed_setup_before_repair.txt
+set wns_before [worst_slack -max]
+set tns_before [total_negative_slack -max]
 
+# Setup repair with ideal clocks; hold waits for the clock tree
+repair_timing -setup
+set claimed_repair [expr {$claimed_repair + [claim_region_cells]}]
+set evicted [expr {$evicted + [evict_strangers]}]
+set moved [connect_region_supply]
 detailed_placement
 check_placement
 set moved [expr {$moved + [connect_region_supply]}]
+set renamed [name_region_cells]
 write_region_counts $reports/region_supply_placed.txt
 
 estimate_parasitics -placement
@@ -93,6 +91,8 @@ foreach inst [[block] getInsts] {
 }
 
 set summary [open $reports/placed.txt w]
+puts $summary [format "setup_wns_before_repair_ps %.1f" $wns_before]
+puts $summary [format "setup_tns_before_repair_ps %.1f" $tns_before]
 puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
 puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
@@ -101,6 +101,9 @@ puts $summary [format "row_utilization_pct %.1f" [expr {100.0 * $all_cells / [ro
 puts $summary [format "region_row_utilization_pct %.1f" [expr {100.0 * $region_cells / [row_area $region_rows]}]]
 puts $summary "region_cells_claimed [expr {$claimed_global + $claimed_repair}]"
 puts $summary "region_supply_pins_moved $moved"
+puts $summary "always_on_cells_moved_out_of_region $evicted"
+puts $summary "region_cells_renamed $renamed"
+puts $summary "port_buffers $port_buffers"
 close $summary
 
 save_stage 7_detail_place

@@ -93,8 +93,11 @@ proc clear_rows {x0 y0 x1 y1} {
 clear_rows [expr {$notch_x - $core_margin}] [expr {$notch_y - $core_margin}] $die_width $die_height
 odb::dbBlockage_create [block] [dbu $notch_x] [dbu $notch_y] [dbu $die_width] [dbu $die_height]
 set tech [$db getTech]
+# The obstructions stand notch_pin_keepout inside the notch's edges, so that the peer pins, which end
+# on those edges, keep their end-of-line spacing to them
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  odb::dbObstruction_create [block] [$tech findLayer $layer_name] [dbu $notch_x] [dbu $notch_y] [dbu $die_width] [dbu $die_height]
+  odb::dbObstruction_create [block] [$tech findLayer $layer_name] [dbu [expr {$notch_x + $notch_pin_keepout}]] \
+    [dbu [expr {$notch_y + $notch_pin_keepout}]] [dbu $die_width] [dbu $die_height]
 }
 
 # The domain's followpins must not meet the core's VDD rails above and below it

@@ -50,9 +50,10 @@ set box [region_box]
 domain_grid peer $region_domain [list [microns [$box xMin]] [microns [$box yMin]]]
 
 # Partitions bring VDD and VSS on M6 over their whole area; the M7 straps pick them up
-define_pdn_grid -name partitions -macro -cells $partition_cell -halo $partition_halo
+define_pdn_grid -name partitions -macro -cells $partition_cell -halo $row_halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Queue register files: their M4 rails join the region's M5 straps
-define_pdn_grid -name queues -macro -cells $queue_cell -voltage_domains $region_domain -halo $macro_halo
+define_pdn_grid -name queues -macro -cells $queue_cell -voltage_domains $region_domain \
+  -halo [list $macro_halo $row_halo $macro_halo $row_halo]
 add_pdn_connect -grid queues -layers {M4 M5}

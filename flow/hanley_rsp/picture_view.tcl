@@ -1,4 +1,4 @@
-# View settings for the top's placement picture, run inside the viewer
+# View settings for the top's placement and layout pictures, run inside the viewer
 
 gui::fit
 gui::set_display_controls "*" visible false
@@ -11,11 +11,21 @@ gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Regions" visible true
 
+# The routed picture shows the top's own metal up to M7 as well
+if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} {
+  gui::set_display_controls "Instances/Physical/*" visible false
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
+
 # Region cells, band pipeline, clamps, scan lockup latches and the other top cells by name
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [$master getType] eq "CORE_SPACER"} continue
   if {[string match u_peer.* $name]} {
     gui::highlight_inst $name 0
   } elseif {[string match u_band.* $name]} {

@@ -3,8 +3,11 @@ source flow/common.tcl
 source flow/$level/region.tcl
 open_stage 3_place_io
 
+# Rows stop short of each macro's sides by the halo, but only row_halo below and above it: the
+# partitions stand 4 um from the south edge, and the rows under them hold the hold buffers of the
+# slice outputs, right at their pins.
 tapcell -distance $tap_distance -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y $row_halo
 
 source flow/$level/grid.tcl
 pdngen

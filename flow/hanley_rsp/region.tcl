@@ -114,8 +114,12 @@ proc connect_region_supply {} {
     if {$term eq "NULL"} continue
     set net [expr {[region_supplied $inst $box $group] ? $supply : $always_on}]
     if {[$term getNet] eq $net} continue
+    # A port buffer is held against repair, which also holds its supply pin
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch false
     $term disconnect
     $term connect $net
+    $inst setDoNotTouch $held
     incr moved
   }
   return $moved
@@ -174,4 +178,133 @@ proc write_region_counts {file} {
       error "peer region supply: $key $value (see $file)"
     }
   }
+}
+
+# Buffers and ties that the flow adds join no group and would be legalized outside the region. Such a
+# cell is taken into the region when every load it drives is a member, or when members alone drive
+# it and it feeds only members and clamp inputs. The region's clock gate and the clamps stay always on.
+proc always_on_by_name {inst} {
+  foreach prefix [list $::port_clamp_instance $::core_clamp_instance $::region_gate_instance u_clamp_scan] {
+    if {[under_prefix $inst $prefix] || [$inst getName] eq $prefix} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clamp_input {term} {
+  set inst [$term getInst]
+  return [expr {[$term isInputSignal] && ([under_prefix $inst $::port_clamp_instance] \
+    || [under_prefix $inst $::core_clamp_instance] || [$inst getName] eq "u_clamp_scan")}]
+}
+
+proc serves_region {inst group} {
+  set loads 0
+  set loads_inside 1
+  set loads_inside_or_clamped 1
+  set fed_from_inside 1
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] ni {SIGNAL CLOCK}} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    if {[$term isOutputSignal]} {
+      if {[llength [$net getBTerms]] > 0} {
+        return 0
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst || ![$other isInputSignal]} continue
+        incr loads
+        if {[[$other getInst] getGroup] ne $group} {
+          set loads_inside 0
+          if {![clamp_input $other]} {
+            set loads_inside_or_clamped 0
+          }
+        }
+      }
+    } else {
+      if {[llength [$net getBTerms]] > 0} {
+        set fed_from_inside 0
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[$other getInst] getGroup] ne $group} {
+          set fed_from_inside 0
+        }
+      }
+    }
+  }
+  if {$loads == 0} {
+    return 0
+  }
+  return [expr {$loads_inside || ($fed_from_inside && $loads_inside_or_clamped)}]
+}
+
+# Only buffers, inverters, ties and delay cells that the flow made can join: cells of the synthesized
+# netlist keep the domain of their own hierarchy, and their names carry it or are plain numbers
+proc flow_buffer {inst} {
+  set name [$inst getName]
+  if {[regexp {^_[0-9]+_$} $name] || [string first . $name] >= 0 || [string first {$} $name] >= 0} {
+    return 0
+  }
+  return [regexp {^(BUF|INV|TIE|HB)} [[$inst getMaster] getName]]
+}
+
+proc claim_region_cells {} {
+  set group [[block] findGroup $::region_domain]
+  set claimed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [[block] getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+      if {[always_on_by_name $inst] || ![flow_buffer $inst]} continue
+      if {[serves_region $inst $group]} {
+        $group addInst $inst
+        incr claimed
+        set changed 1
+      }
+    }
+  }
+  return $claimed
+}
+
+# Always-on cells that a step left inside the region's box move just outside it, to the nearer of its
+# west and south edges, where legal placement can take them
+proc evict_strangers {} {
+  set box [region_box]
+  set group [[block] findGroup $::region_domain]
+  set margin [dbu 2.0]
+  set moved 0
+  foreach inst [[block] getInsts] {
+    if {[$inst getGroup] eq $group || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    if {![$inst isPlaced] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    lassign [$inst getLocation] x y
+    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+    set to_west [expr {$x - [$box xMin]}]
+    set to_south [expr {$y - [$box yMin]}]
+    if {$to_west < $to_south} {
+      $inst setLocation [expr {[$box xMin] - $margin - [[$inst getMaster] getWidth]}] $y
+    } else {
+      $inst setLocation $x [expr {[$box yMin] - $margin - [[$inst getMaster] getHeight]}]
+    }
+    incr moved
+  }
+  return $moved
+}
+
+# Cells that the flow made for the region (buffers, clock buffers, and gates that repair rebuilt
+# from the region's own logic) are renamed under u_peer, so that the region's cells are exactly
+# those named under u_peer, as the power intent gives them
+proc name_region_cells {} {
+  set group [[block] findGroup $::region_domain]
+  set renamed 0
+  foreach inst [$group getInsts] {
+    if {[under_prefix $inst $::region_instance]} continue
+    set name "$::region_instance.[$inst getName]"
+    while {[[block] findInst $name] ne "NULL"} {
+      append name _r
+    }
+    $inst rename $name
+    incr renamed
+  }
+  return $renamed
 }

@@ -15,16 +15,19 @@ set row_height 0.27
 # Partitions sit on the M4 and M5 track pitch so that their pins land on the top's tracks
 set partition_grid 0.048
 set partition_halo 2.0
+set row_halo 0.5
 
 # Band of top rows between the partition row and y = W/2, and the port clamps beside the notch
 set band_instance u_band
 set port_clamp_instance u_clamp_port
+set core_clamp_instance u_clamp_core
 set band_fanout_limit 16
 
 # Peer region and its voltage domain
 set region_instance u_peer
 set region_domain PEER
 set region_supply VDD_PEER
+set region_gate_instance u_peer_clock_gate
 set notch_clearance 6.0
 set domain_gap 1.08
 # The domain reaches this far past its outer rows, so that its straps cover the outer rails and
@@ -51,6 +54,7 @@ set slice_pin_layer M5
 set edge_pin_layer M4
 set notch_pin_layer_west M4
 set notch_pin_layer_south M5
+set notch_pin_keepout 0.2
 set pin_pitch_tracks 2
 
 # Power grid
@@ -76,3 +80,44 @@ set synchronizer_first_stage {*_sync.stage1*}
 # Placement and repair
 set placement_density 0.60
 set max_wire_length 180
+
+# Port buffers; scan_en is held by case analysis and needs its own placed by hand
+set case_ports {scan_en}
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Clock trees, estimated and routed on M5 and up. The partitions' clock pins are sinks with the
+# insertion delay of their views, so the tree reaches them about 250 ps ahead of the top's flops.
+set clock_wire_layer M5
+set min_clock_layer M4
+set macro_clock_pins {rclk wclk}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set ram_clock_buffer BUFx12f_ASAP7_75t_L
+set ram_clock_levels 3
+set clock_max_slew 40
+set clock_gate_slew 40
+set clock_gate_buffer BUFx8_ASAP7_75t_L
+set clock_gate_group 6
+set gate_sinks_unbuffered 2
+set gate_output_buffer BUFx4_ASAP7_75t_L
+set clock_max_skew 30
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+
+# Repair after the tree. Slice ports go straight into the partitions with no delay of their own, so
+# hold at those pins rests on how well the tree matches the partitions' insertion delay. Extracted
+# wires left the tree about 60 ps shorter than its estimate, so hold is repaired with a margin of 20 ps.
+set setup_margin 0
+set hold_margin 20
+
+# Global routing capacity kept back on each layer
+set routing_adjustments {M2-M7 0.25}
+
+# Detailed routing stops after this many seconds, with whatever violations are left
+set route_time_limit 2400
+
+# Fill, the decap cells first, as in the platform's own flow. The top's rows are mostly empty, and
+# fillers alone would take over two million instances.
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

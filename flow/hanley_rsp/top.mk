@@ -3,17 +3,53 @@
 TOP_BUILD := build/hanley_rsp
 TOP_FLOW := flow/hanley_rsp
 
-# Partition views, written by the partition's flow
-PARTITION_LEF ?= build/rsp_partition/rsp_partition.lef
-PARTITION_LIB ?= build/rsp_partition/rsp_partition.lib
+# Partition views and layout, written by the partition's flow. The top reads them as they are and
+# never rebuilds them: make views gds in the partition's own run first.
+PARTITION_BUILD := build/rsp_partition
+PARTITION_LEF ?= $(PARTITION_BUILD)/rsp_partition.lef
+PARTITION_LIB ?= $(PARTITION_BUILD)/rsp_partition.lib
+PARTITION_LIB_FAST ?= $(PARTITION_BUILD)/rsp_partition_fast.lib
+PARTITION_GDS ?= $(PARTITION_BUILD)/final.gds
+PARTITION_VIEWS := $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_LIB_FAST)
+
+# The partition's views cover the slow and the fast corner; the top writes the typical one that its
+# sign-off needs for clock slew and power
+PARTITION_LIB_TYPICAL := $(TOP_BUILD)/views/rsp_partition_typical.lib
+LIBS_TT := $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) $(MACRO_LIBS)
+
+# The queue register file's LEF as the kit gives it starts its M4 supply rails 48 nm from the pin
+# edge, where every route to a pin breaks corner and end-of-line spacing to a rail end. The top
+# places a copy whose rails start 96 nm in, as the 64x64 file's do; pins, size and obstructions stay.
+QUEUE_LEF_KIT := $(LEF_DIR)/fakeregfile_128x64.lef
+QUEUE_LEF := $(TOP_BUILD)/views/fakeregfile_128x64.lef
+
+$(QUEUE_LEF): $(call top_stamped,$(QUEUE_LEF_KIT))
+	mkdir -p $(@D)
+	sed 's/RECT 0\.048 \([0-9.]*\) 8\.312 /RECT 0.096 \1 8.264 /' $(QUEUE_LEF_KIT) > $@
+	test $$(grep -c 'RECT 0.096 [0-9.]* 8.264 ' $@) -eq 88
 
 # Everything in rtl/ but the partition's own units, which the top sees only through its views
 PARTITION_ONLY := rtl/rsp_partition.sv rtl/rsp_part_ctrl.sv rtl/rsp_slice.sv rtl/rsp_tracker.sv \
   rtl/rsp_tracker_ram.sv rtl/rsp_flush_table.sv rtl/rsp_walker.sv
 TOP_RTL := rtl/rsp_pkg.sv $(filter-out rtl/rsp_pkg.sv $(PARTITION_ONLY),$(wildcard rtl/*.sv))
 
-TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
-TOP_COMMON := flow/common.tcl $(TOP_SETTINGS) constraints/hanley_rsp.func.sdc flow/asap7.mk $(PARTITION_LEF) $(PARTITION_LIB)
+# Content stamps of the top's inputs, the partition views among them. A stamp is rewritten only when
+# the content changes, and its rule never asks make to rebuild the file it reads.
+TOP_STAMPS := $(TOP_BUILD)/stamps
+top_stamped = $(patsubst %,$(TOP_STAMPS)/%.md5,$(1))
+
+$(TOP_STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/region.tcl
+TOP_COMMON := $(call top_stamped,flow/common.tcl $(TOP_SETTINGS) constraints/hanley_rsp.func.sdc flow/asap7.mk \
+  $(PARTITION_VIEWS) $(LAYOUT_HOOK_FILES))
 
 # Every stage of the top runs with the top's level, views and thread count
 $(TOP_BUILD)/%: LEVEL := hanley_rsp
@@ -23,14 +59,18 @@ $(TOP_BUILD)/%: SYNTH_DIR := $(TOP_BUILD)/synth
 $(TOP_BUILD)/%: FUNC_SDC := constraints/hanley_rsp.func.sdc
 $(TOP_BUILD)/%: RTL_FILES := $(TOP_RTL)
 $(TOP_BUILD)/%: LIBS_SS += $(PARTITION_LIB)
-$(TOP_BUILD)/%: MACRO_LEFS += $(PARTITION_LEF)
+$(TOP_BUILD)/%: LIBS_FF += $(PARTITION_LIB_FAST)
+$(TOP_BUILD)/%: MACRO_LEFS := $(filter-out $(QUEUE_LEF_KIT),$(MACRO_LEFS)) $(QUEUE_LEF) $(PARTITION_LEF)
+$(TOP_BUILD)/%: CELL_GDS += $(PARTITION_GDS)
 $(TOP_BUILD)/%: THREADS := 6
 $(TOP_BUILD)/%: KEEP_MODULES := rsp_peer_region
 
 # The reset synchronizers of both clocks need the flop with an asynchronous clear, which has no scan twin
 $(TOP_BUILD)/%: SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 
-.PHONY: top_synth top_floorplan top_place_io top_grid top_scan top_global_place top_place top_picture
+.PHONY: top_synth top_floorplan top_place_io top_grid top_scan top_global_place top_place top_cts \
+  top_global_route top_detail_route top_final top_gds top_region_check top_region_fault top_picture top_layout_picture \
+  top_partition_view
 
 top_synth: $(TOP_BUILD)/1_synth.v
 top_floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -39,31 +79,78 @@ top_grid: $(TOP_BUILD)/4_grid.odb
 top_scan: $(TOP_BUILD)/5_scan.odb
 top_global_place: $(TOP_BUILD)/6_global_place.odb
 top_place: $(TOP_BUILD)/7_detail_place.odb
+top_cts: $(TOP_BUILD)/8_cts.odb
+top_global_route: $(TOP_BUILD)/9_global_route.odb
+top_detail_route: $(TOP_BUILD)/10_detail_route.odb
+top_final: $(TOP_BUILD)/final.odb
+top_gds: $(TOP_BUILD)/final.gds
+top_region_check: $(TOP_BUILD)/reports/region_check.txt
+top_region_fault: $(TOP_BUILD)/reports/region_fault.txt
 top_picture: $(TOP_BUILD)/reports/placement.png
+top_layout_picture: $(TOP_BUILD)/reports/layout.png
+top_partition_view: $(PARTITION_LIB_TYPICAL)
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) constraints/hanley_rsp.func.sdc $(SYNTH_SCRIPT) flow/asap7.mk $(PARTITION_LIB)
+$(TOP_BUILD)/1_synth.v: $(call top_stamped,$(TOP_RTL) constraints/hanley_rsp.func.sdc $(SYNTH_SCRIPT) flow/asap7.mk $(PARTITION_LIB))
 	$(synthesize)
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/region.tcl $(TOP_COMMON)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(QUEUE_LEF) $(call top_stamped,$(TOP_FLOW)/floorplan.tcl) $(TOP_COMMON)
 	$(call layout_stage,2_floorplan,$(TOP_FLOW)/floorplan.tcl)
 
-$(TOP_BUILD)/3_place_io.odb: $(TOP_BUILD)/2_floorplan.odb flow/place_io.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pins.tcl $(TOP_COMMON)
+$(TOP_BUILD)/3_place_io.odb: $(TOP_BUILD)/2_floorplan.odb \
+  $(call top_stamped,flow/place_io.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pins.tcl) $(TOP_COMMON)
 	$(call layout_stage,3_place_io,flow/place_io.tcl)
 
-$(TOP_BUILD)/4_grid.odb: $(TOP_BUILD)/3_place_io.odb $(TOP_FLOW)/power_grid.tcl $(TOP_FLOW)/grid.tcl $(TOP_FLOW)/region.tcl $(TOP_COMMON)
+$(TOP_BUILD)/4_grid.odb: $(TOP_BUILD)/3_place_io.odb $(call top_stamped,$(TOP_FLOW)/power_grid.tcl $(TOP_FLOW)/grid.tcl) $(TOP_COMMON)
 	$(call layout_stage,4_grid,$(TOP_FLOW)/power_grid.tcl)
 
-$(TOP_BUILD)/5_scan.odb: $(TOP_BUILD)/4_grid.odb flow/scan_swap.tcl $(TOP_COMMON)
+$(TOP_BUILD)/5_scan.odb: $(TOP_BUILD)/4_grid.odb $(call top_stamped,flow/scan_swap.tcl) $(TOP_COMMON)
 	$(call layout_stage,5_scan,flow/scan_swap.tcl)
 
-$(TOP_BUILD)/6_global_place.odb: $(TOP_BUILD)/5_scan.odb $(TOP_FLOW)/global_place.tcl flow/scan_stitch.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/region.tcl $(TOP_COMMON)
+$(TOP_BUILD)/6_global_place.odb: $(TOP_BUILD)/5_scan.odb \
+  $(call top_stamped,$(TOP_FLOW)/global_place.tcl flow/scan_stitch.tcl $(TOP_FLOW)/chains.tcl) $(TOP_COMMON)
 	$(call layout_stage,6_global_place,$(TOP_FLOW)/global_place.tcl)
 
-$(TOP_BUILD)/7_detail_place.odb: $(TOP_BUILD)/6_global_place.odb $(TOP_FLOW)/detail_place.tcl $(TOP_FLOW)/region.tcl $(TOP_COMMON)
+$(TOP_BUILD)/7_detail_place.odb: $(TOP_BUILD)/6_global_place.odb $(call top_stamped,$(TOP_FLOW)/detail_place.tcl) $(TOP_COMMON)
 	$(call layout_stage,7_detail_place,$(TOP_FLOW)/detail_place.tcl)
 
+$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_detail_place.odb $(call top_stamped,$(TOP_FLOW)/cts.tcl) $(TOP_COMMON)
+	$(call layout_stage,8_cts,$(TOP_FLOW)/cts.tcl)
+
+$(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/8_cts.odb $(call top_stamped,$(TOP_FLOW)/global_route.tcl) $(TOP_COMMON)
+	$(call layout_stage,9_global_route,$(TOP_FLOW)/global_route.tcl)
+
+# Detailed routing adds no cell, so the shared stage serves the top as it is
+$(TOP_BUILD)/10_detail_route.odb: $(TOP_BUILD)/9_global_route.odb $(call top_stamped,flow/detail_route.tcl) $(TOP_COMMON)
+	$(call layout_stage,10_detail_route,flow/detail_route.tcl)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/10_detail_route.odb $(call top_stamped,$(TOP_FLOW)/finish.tcl) $(TOP_COMMON)
+	$(call layout_stage,final,$(TOP_FLOW)/finish.tcl)
+
+# GDS with the partitions' own layout merged in; the register files stay empty boxes
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(call top_stamped,$(GDS_SCRIPT) flow/asap7.mk $(PARTITION_GDS))
+	$(write_gds)
+
+$(PARTITION_LIB_TYPICAL): $(call top_stamped,$(TOP_FLOW)/partition_view.tcl constraints/rsp_partition.func.sdc \
+  $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef)
+	$(call layout_script,partition_view,$(TOP_FLOW)/partition_view.tcl,VIEW_LIB=$@ LIBS_TT="$(LIBS_TT)" PARTITION_BUILD=$(PARTITION_BUILD))
+
+# Supply of the peer region on the final layout, counted by query; any miss fails
+$(TOP_BUILD)/reports/region_check.txt: $(TOP_BUILD)/final.odb $(call top_stamped,$(TOP_FLOW)/region_check.tcl) $(TOP_COMMON)
+	$(call layout_script,region_check,$(TOP_FLOW)/region_check.tcl)
+
+# The same check on a damaged copy in memory, run every time; it must fail
+REGION_FAULT_CASE ?= tests/cases/hanley_rsp_region_supply_fault.tcl
+$(TOP_BUILD)/reports/region_fault.txt: $(TOP_BUILD)/final.odb FORCE
+	$(call layout_script,region_check_fault,$(TOP_FLOW)/region_check.tcl,REGION_CASE=$(REGION_FAULT_CASE))
+
 # Placement picture, drawn by the open viewer from the placed DEF
-$(TOP_BUILD)/reports/placement.png: $(TOP_BUILD)/7_detail_place.odb $(TOP_FLOW)/picture.tcl $(TOP_FLOW)/picture_view.tcl
+$(TOP_BUILD)/reports/placement.png: $(TOP_BUILD)/7_detail_place.odb $(call top_stamped,$(TOP_FLOW)/picture.tcl $(TOP_FLOW)/picture_view.tcl)
 	PICTURE_DEF=$(TOP_BUILD)/7_detail_place.def PICTURE_PNG=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/picture.tcl \
 	  > $(TOP_BUILD)/logs/picture.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/picture.log; exit 1)
+
+# Layout picture of the routed top
+$(TOP_BUILD)/reports/layout.png: $(TOP_BUILD)/final.odb $(call top_stamped,$(TOP_FLOW)/picture.tcl $(TOP_FLOW)/picture_view.tcl)
+	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_BUILD)/logs/layout_picture.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/layout_picture.log; exit 1)
