@@ -1,0 +1,1 @@
+tb/four_state/slice_model.sv
