@@ -7,6 +7,7 @@ LEVEL_BUILD := build/$(LEVEL)
 
 include flow/asap7.mk
 include tools/tools.mk
+include tools/sim.mk
 
 DESIGN := designs/$(LEVEL).json
 TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN))

@@ -3,9 +3,9 @@
 CI_OUT := build/ci
 LEVELS := rsp_partition hanley_rsp
 
-.PHONY: ci ci-function ci-partition ci-top ci-early model
+.PHONY: ci ci-function ci-partition ci-top ci-early ci-sims model
 
-ci: ci-function ci-partition ci-top ci-early
+ci: ci-function ci-partition ci-top ci-early ci-sims
 
 # Lock, design description and the testbench on the RTL, each level in a folder of its own
 ci-function:
@@ -34,6 +34,11 @@ ci-top: ci-partition
 ci-early: ci-partition ci-top
 	signoff run signoff/rsp_partition.toml --early build/rsp_partition/7_detail_place.def --out $(CI_OUT)/rsp_partition-early
 	signoff run signoff/hanley_rsp.toml --early build/hanley_rsp/7_detail_place.def --out $(CI_OUT)/hanley_rsp-early
+
+# Scan shift through every chain of both routed levels, the four-state reset and region runs, and
+# each of them on its bad input
+ci-sims: ci-top
+	$(MAKE) scan_sim xsim_reset xsim_region sims-faults
 
 # The protocol models, outside CI
 model:
