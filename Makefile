@@ -8,6 +8,7 @@ LEVEL_BUILD := build/$(LEVEL)
 include flow/asap7.mk
 include tools/tools.mk
 include tools/sim.mk
+include flow/targets.mk
 
 DESIGN := designs/$(LEVEL).json
 TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN))
@@ -135,3 +136,13 @@ include flow/hanley_rsp/top.mk
 
 # Continuous integration and the protocol models
 include flow/ci.mk
+
+# Sign-off from a clean checkout: both levels to GDS and views, the sign-off of each level in turn,
+# then the project's own target scripts and simulations on the final files
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=rsp_partition all equivalence
+	$(MAKE) top_gds top_region_check top_partition_view
+	signoff run signoff/rsp_partition.toml --out build/signoff/rsp_partition
+	signoff run signoff/hanley_rsp.toml --out build/signoff/hanley_rsp
+	$(MAKE) targets scan_sim xsim_reset xsim_region

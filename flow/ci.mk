@@ -3,9 +3,9 @@
 CI_OUT := build/ci
 LEVELS := rsp_partition hanley_rsp
 
-.PHONY: ci ci-function ci-partition ci-top ci-early ci-sims model
+.PHONY: ci ci-function ci-partition ci-top ci-early ci-sims ci-targets model
 
-ci: ci-function ci-partition ci-top ci-early ci-sims
+ci: ci-function ci-partition ci-top ci-early ci-sims ci-targets
 
 # Lock, design description and the testbench on the RTL, each level in a folder of its own
 ci-function:
@@ -39,6 +39,12 @@ ci-early: ci-partition ci-top
 # each of them on its bad input
 ci-sims: ci-top
 	$(MAKE) scan_sim xsim_reset xsim_region sims-faults
+
+# The targets that the sign-off does not measure, flat timing among them, and each script on its bad
+# input. The IR sum needs both levels' whole sign-off runs and is left to make signoff.
+ci-targets: ci-top
+	$(MAKE) targets-slvt targets-cells targets-floorplan targets-clock-skew targets-clock-slew targets-flat-timing
+	$(MAKE) targets-faults
 
 # The protocol models, outside CI
 model:
