@@ -39,9 +39,9 @@ lib = { slow = "build/rsp_partition/rsp_partition.lib", typical = "build/hanley_
 # Scan and the clamp of the region's chain
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
-reason = "the scan chains are stitched after global placement, and the RTL ties scan_out low"
+reason = "the scan chains are stitched after global placement and run on through the four partitions, whose scan inputs the RTL ties low, as it ties scan_out low"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -53,6 +53,20 @@ reason = "chain 18 leaves the peer region through u_clamp_scan, an AND gate that
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between partitions on chains 0 to 15, and between the fabric and L2 flops of chain 17"
+
+# Reserved fields of the sync port words (interface specification, sync request and response): the
+# request's upper bits are ignored and the response's are driven zero
+[[allow]]
+what = "unread_input"
+names = ["sync_req_data[27]", "sync_req_data[28]", "sync_req_data[29]", "sync_req_data[30]", "sync_req_data[31]", "sync_req_data[32]", "sync_req_data[33]", "sync_req_data[34]", "sync_req_data[35]", "sync_req_data[36]", "sync_req_data[37]", "sync_req_data[38]", "sync_req_data[39]", "sync_req_data[40]", "sync_req_data[41]", "sync_req_data[42]", "sync_req_data[43]", "sync_req_data[44]", "sync_req_data[45]", "sync_req_data[46]", "sync_req_data[47]", "sync_req_data[48]", "sync_req_data[49]", "sync_req_data[50]", "sync_req_data[51]", "sync_req_data[52]", "sync_req_data[53]", "sync_req_data[54]", "sync_req_data[55]", "sync_req_data[56]", "sync_req_data[57]", "sync_req_data[58]", "sync_req_data[59]", "sync_req_data[60]", "sync_req_data[61]", "sync_req_data[62]", "sync_req_data[63]",
+  "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]",
+  "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
+reason = "reserved request bits 63:27; the register slave decodes word addresses, takes a transfer on HTRANS[1] alone (NONSEQ and SEQ alike), answers every burst beat as a single access and has no use for the protection attributes"
+
+[[allow]]
+what = "constant_output"
+names = ["sync_rsp_data[27]", "sync_rsp_data[30]", "sync_rsp_data[31]", "sync_rsp_data[32]", "sync_rsp_data[33]", "sync_rsp_data[34]", "sync_rsp_data[35]", "sync_rsp_data[36]", "sync_rsp_data[37]", "sync_rsp_data[38]", "sync_rsp_data[39]", "sync_rsp_data[40]", "sync_rsp_data[41]", "sync_rsp_data[42]", "sync_rsp_data[43]", "sync_rsp_data[44]", "sync_rsp_data[45]", "sync_rsp_data[46]", "sync_rsp_data[47]", "sync_rsp_data[48]", "sync_rsp_data[49]", "sync_rsp_data[50]", "sync_rsp_data[51]", "sync_rsp_data[52]", "sync_rsp_data[53]", "sync_rsp_data[54]", "sync_rsp_data[55]", "sync_rsp_data[56]", "sync_rsp_data[57]", "sync_rsp_data[58]", "sync_rsp_data[59]", "sync_rsp_data[60]", "sync_rsp_data[61]", "sync_rsp_data[62]", "sync_rsp_data[63]"]
+reason = "reserved response bits 27 and 63:30, driven zero"
 
 # Crossings and asynchronous inputs
 [[crossing]]

@@ -16,6 +16,15 @@ stage_summary $reports/global_route_before_repair.summary.txt
 # keeps a margin
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
+
+# With the region off, its clamps hold every answer to the collector at 0, and the gates behind them
+# take the timing arcs of that state, some of them slower than the functional mode's. Setup is
+# repaired in that state too, as the peer_off constraints set it.
+set region_off_pins [get_pins -hierarchical {u_clamp_*g_bit*u_and/B u_peer_clock_gate*u_icg/ENA}]
+set_case_analysis 0 $region_off_pins
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis $region_off_pins
+
 repair_timing -hold -hold_margin $hold_margin
 set claimed [claim_region_cells]
 set evicted [evict_strangers]
