@@ -11,3 +11,5 @@ hanley_rsp-route-2,hanley_rsp,117ee25 (RTL) / flow before d9f4327,final and GDS,
 hanley_rsp-route-3,hanley_rsp,117ee25 (RTL) / flow before d9f4327,final and GDS,+25.8,0.0,+8.2 (fast),1 track on 1 edge,0,"die 696.6 x 348.3 um; 37,576 cells","port buffers and gated-clock buffers; region check 0 misses; sign-off not rerun"
 hanley_rsp-route-4,hanley_rsp,117ee25 (RTL) / flow before d9f4327,final and GDS,+38.0,0.0,+5.0 (fast),0,0,"die 696.6 x 348.3 um; 38,046 cells with taps","buffer at every switching port; sign-off timing group: 8 AHB inputs lost their buffer to repair"
 hanley_rsp-route-5,hanley_rsp,117ee25 (RTL) / d9f4327 (flow),final and GDS,+21.3,0.0,+6.0 (fast),0,0,"die 696.6 x 348.3 um","port buffers held against repair; sign-off electrical and slack pass in every mode"
+hanley_rsp-signoff-1,hanley_rsp,117ee25 (RTL) / d9f4327 (flow),whole sign-off,+32.8,0.0,+7.2,0,0,"die 696.6 x 348.3 um; 22,872 placed cells","layout and timing pass (DRC, LVS, routing, grid, clocks, slack, electrical); structure, equiv and rtl fail on unlisted reserved bits and rewired partition scan inputs; gatesim on early assertions; bench-fed checks open"
+hanley_rsp-route-6,hanley_rsp,117ee25 (RTL) / 77b07d3 (flow),final and GDS,+39.9,0.0,+6.2 (fast),0,0,"die 696.6 x 348.3 um","setup repaired in the region-off state too; flat timing at SS +33.6 func, +12.2 peer_off, +616.0 shift"
