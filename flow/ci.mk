@@ -1,18 +1,20 @@
 # Continuous integration: the sign-off's quick checks, the flow at full size and the project's own checks
 
 CI_OUT := build/ci
-LEVELS := rsp_partition hanley_rsp
 
-.PHONY: ci ci-function ci-partition ci-top ci-early ci-sims ci-targets model
+.PHONY: ci ci-function ci-top-function ci-partition ci-top ci-early ci-sims ci-targets model
 
-ci: ci-function ci-partition ci-top ci-early ci-sims ci-targets
+ci: ci-function ci-partition ci-top-function ci-top ci-early ci-sims ci-targets
 
-# Lock, design description and the testbench on the RTL, each level in a folder of its own
+# Lock, design description and the testbench on the RTL, each level in a folder of its own. The
+# top's configuration reads the bump sites that its power grid stage writes, so it waits for the grid.
 ci-function:
 	mkdir -p $(CI_OUT)
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level-function || exit 1; \
-	done
+	signoff run signoff/rsp_partition.toml --only lock,design,bench --out $(CI_OUT)/rsp_partition-function
+
+ci-top-function: ci-partition
+	$(MAKE) top_grid
+	signoff run signoff/hanley_rsp.toml --only lock,design,bench --out $(CI_OUT)/hanley_rsp-function
 
 # The partition through detailed routing, its floorplan check and the equivalence of its final netlist
 ci-partition:
