@@ -61,3 +61,31 @@ define check_equivalence
 	  || (tail -5 run.log; exit 1)
 	grep Verdict $(EQUIV_DIR)/run.log | sed 's/.*Verdict/Verdict/' > $@
 endef
+
+# The top against its RTL, with the partitions and register files compared at their pins. Synthesis
+# infers clock gates at the top, so the job reads the hints folder and lets a library clock gate stand
+# for the enable of its flops. With two clocks the check for pulses on clocks and resets is off.
+# The layout runs the scan chains through top flops and lockup latches between the partitions, where
+# the RTL chains the partitions directly. A copy of the netlist gets the RTL's chaining back, which
+# changes nothing while scan_en is low, and the lockup latches are then left unread.
+TOP_EQUIV_JOB := tools/equivalence_top.yaml
+SCAN_RESTORE := flow/hanley_rsp/restore_scan_inputs.py
+TOP_EQUIV_FILES := $(TOP_EQUIV_JOB) $(SCAN_RESTORE)
+define check_top_equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(LIBS_SS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || (tail -5 $(EQUIV_DIR)/ref.log; exit 1)
+	python3 $(SCAN_RESTORE) $(LEVEL_BUILD)/final.v $(PARTITION_MODULE) $(PARTITION_COUNT) $(PARTITION_CHAINS) \
+	  > $(EQUIV_DIR)/restored.v
+	sed -i -e '/^    scan_out,$$/d' -e 's/^ output \(\[[0-9:]*\] \)\{0,1\}scan_out;/ wire \1scan_out;/' \
+	  $(EQUIV_DIR)/restored.v
+	sed $(if $(EQUIV_CASE),-f $(EQUIV_CASE),-e '') $(EQUIV_DIR)/restored.v > $(EQUIV_DIR)/in/net.v
+	$(if $(EQUIV_CASE),! cmp -s $(EQUIV_DIR)/restored.v $(EQUIV_DIR)/in/net.v || (echo "$(EQUIV_CASE) changes nothing"; exit 1))
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBS@|$(call quoted,$(abspath $(LIBS_SS)))|" -e "s|@CLOCKS@|$(call quoted,$(CLOCK_PORTS))|" \
+	  -e "s|@THREADS@|$(THREADS)|" $(TOP_EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
+	  || (tail -5 run.log; exit 1)
+	grep Verdict $(EQUIV_DIR)/run.log | sed 's/.*Verdict/Verdict/' > $@
+endef
