@@ -70,7 +70,7 @@ $(TOP_BUILD)/%: SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 
 .PHONY: top_synth top_floorplan top_place_io top_grid top_scan top_global_place top_place top_cts \
   top_global_route top_detail_route top_final top_gds top_region_check top_region_fault top_picture top_layout_picture \
-  top_partition_view
+  top_partition_view top_equivalence top_equivalence_fault
 
 top_synth: $(TOP_BUILD)/1_synth.v
 top_floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -89,8 +89,10 @@ top_region_fault: $(TOP_BUILD)/reports/region_fault.txt
 top_picture: $(TOP_BUILD)/reports/placement.png
 top_layout_picture: $(TOP_BUILD)/reports/layout.png
 top_partition_view: $(PARTITION_LIB_TYPICAL)
+top_equivalence: $(TOP_BUILD)/equivalence/passed
+top_equivalence_fault: $(TOP_BUILD)/equivalence_fault/passed
 
-$(TOP_BUILD)/1_synth.v: $(call top_stamped,$(TOP_RTL) constraints/hanley_rsp.func.sdc $(SYNTH_SCRIPT) flow/asap7.mk $(PARTITION_LIB))
+$(TOP_BUILD)/1_synth.v: $(QUEUE_LEF) $(call top_stamped,$(TOP_RTL) constraints/hanley_rsp.func.sdc $(SYNTH_SCRIPT) flow/asap7.mk $(PARTITION_LIB))
 	$(synthesize)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(QUEUE_LEF) $(call top_stamped,$(TOP_FLOW)/floorplan.tcl) $(TOP_COMMON)
@@ -154,3 +156,23 @@ $(TOP_BUILD)/reports/layout.png: $(TOP_BUILD)/final.odb $(call top_stamped,$(TOP
 	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/picture.tcl \
 	  > $(TOP_BUILD)/logs/layout_picture.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/layout_picture.log; exit 1)
+
+# The final netlist against the top's RTL, with scan held off and the partitions compared at their pins.
+# EQUIV_CASE names a damage from tests/cases for the netlist copy, which the check must report.
+TOP_EQUIV := $(TOP_BUILD)/equivalence/passed $(TOP_BUILD)/equivalence_fault/passed
+TOP_CLOCK_PORTS := $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' designs/hanley_rsp.json)
+$(TOP_EQUIV): CLOCK_PORTS := $(TOP_CLOCK_PORTS)
+$(TOP_EQUIV): THREADS := 4
+$(TOP_EQUIV): PARTITION_MODULE := rsp_partition
+$(TOP_EQUIV): PARTITION_COUNT := 4
+$(TOP_EQUIV): PARTITION_CHAINS := 16
+
+$(TOP_BUILD)/equivalence/passed: $(TOP_BUILD)/final.odb $(call top_stamped,$(TOP_RTL) $(TOP_EQUIV_FILES) $(PARTITION_LIB))
+	$(check_top_equivalence)
+
+# The same check on a damaged copy in a folder of its own, run every time; it must fail
+TOP_EQUIV_FAULT_CASE ?= tests/cases/hanley_rsp_equivalence_fault.sed
+$(TOP_BUILD)/equivalence_fault/passed: EQUIV_CASE := $(TOP_EQUIV_FAULT_CASE)
+$(TOP_BUILD)/equivalence_fault/passed: EQUIV_DIR = $(TOP_BUILD)/equivalence_fault
+$(TOP_BUILD)/equivalence_fault/passed: $(TOP_BUILD)/final.odb FORCE
+	$(check_top_equivalence)
