@@ -3,11 +3,13 @@ Design review
 
 The plan was reviewed before design work began, by working concrete cases
 through it. Findings R1 to R14 come from the first review and S1 to S6 from a
-second one. C1 is a later change to the slice pipeline, with the case that led
-to it and the case that it brings. Each row gives the failing case, its
-severity, the fix that the specification now carries (or why there is none)
-and the test or run that covers it. Testbench runs are given by their run
-names. The message model and the slice pipeline model run with ``make model``.
+second one. C1 to C3 are later changes, each with the case that led to it. C1
+changes the slice pipeline and also gives the case that it brings. C2 was
+found by the message model and C3 in the AHB slave's reset. Each row gives
+the failing case, its severity, the fix that the specification now carries
+(or why there is none) and the test or run that covers it. Testbench runs are
+given by their run names. The message model and the slice pipeline model run
+with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +198,25 @@ names. The message model and the slice pipeline model run with ``make model``.
        extra flush is accepted, since it is answered like any other and
        never misses a store.
      - pipeline model, ``store_storm``
+   * - C2
+     - A's wait on B times out and A sends a new MARK. B takes it while
+       draining, and its drain time-out powers it off before the MARK_ACK is
+       sent. A sent no new MARK on a time-out while the link still waited
+       for its MARK_ACK, so A's link to B stayed down until A's own region
+       was power cycled, and every promotion expecting B ended
+       ``peer_lost``.
+     - serious
+     - Every peer wait time-out sends a new MARK of a new epoch, also on a
+       link that is not synchronized. A new MARK waits while the one before
+       it to that peer is still in the TX queue, and only the MARK_ACK of the
+       last MARK counts.
+     - message model (broken rule 8), ``late_peer``
+   * - C3
+     - ``rst_fab_n`` rises and a master released by it writes at the first
+       edge. The slave is still held by its reset synchronizer, its
+       ``ahb_hreadyout`` is high from reset, and the write completes with
+       OKAY without being performed.
+     - minor
+     - The slave's response flops work in reset. A transfer that arrives
+       while the slave is in reset ends with the two-cycle ERROR response.
+     - ``resets``

@@ -355,7 +355,14 @@ While the peer region is off, its outputs are clamped to zero:
   peer phase. When it expires for a slot, every slot that still waits for
   the same peer gives that peer up and ends with ``peer_lost``, sets
   ``ERROR`` bit 2, and the link to that peer is synchronized again with a
-  MARK of a new epoch, as after a power-up.
+  MARK of a new epoch, as after a power-up. This happens whether or not the
+  link to that peer was synchronized, and a wait on a peer that is not
+  synchronized can only end this way, since no REQ goes to it.
+* At most one MARK to each peer is in the TX queue and the TX port register.
+  A new MARK to a peer waits until the one before it has been sent, and
+  then carries the newest epoch. Only the MARK_ACK of the newest MARK
+  synchronizes the peer. After a time-out, a MARK_ACK of an earlier MARK is
+  dropped, also while the new MARK still waits to be sent.
 
 **Meeting cases.**
 
@@ -368,6 +375,15 @@ While the peer region is off, its outputs are clamped to zero:
 * **An ACK before link synchronization.** It is dropped without an error,
   since it can only belong to a REQ sent before the last power-down or
   time-out.
+* **A time-out while the link waits for its MARK_ACK.** The MARK or its
+  answer may have been lost in the peer's power-down, so a new MARK of a new
+  epoch is sent. A MARK_ACK of the earlier epoch that still arrives is
+  dropped without an error. Two or more time-outs while a MARK to the same
+  peer is still queued send one more MARK, with the epoch of the last one.
+  ``PEER_TIMEOUT`` must be longer than a peer takes to answer a MARK (at most
+  its four inbound passes for us, as for a REQ). Otherwise each promotion
+  expecting that peer replaces the MARK before its answer arrives, and the
+  link comes up only once no promotion waits for that peer.
 * **A REQ while the four inbound slots for its peer are busy.** A peer that
   keeps the four-REQ limit never causes this. If it happens, the REQ waits at
   the head of the RX queue until one of the peer's slots finishes. The flits
@@ -387,7 +403,7 @@ While the peer region is off, its outputs are clamped to zero:
 
   These are dropped without an error: an ACK from a peer that is not
   synchronized, an ACK of an older generation or of a REQ given up, and a
-  MARK_ACK whose epoch is not that of the last MARK sent to its peer.
+  MARK_ACK that does not answer the newest MARK to its peer.
 
 
 Peer power
@@ -445,11 +461,15 @@ with both high. The access is not performed. The fabric side counts the L2
 domain as in reset from the assertion of ``rst_l2_n`` until about three
 ``clk_fab`` edges after it rises, so an access in that time also gets ERROR.
 
-While ``rst_fab_n`` is low, and up to the second ``clk_fab`` edge after it
-rises, ``ahb_hreadyout`` is high, ``ahb_hresp`` is 0, ``ahb_hrdata`` is zero
-and no access is taken. An address phase in that time completes with OKAY
-and is not performed. An access that starts at the third edge ends with
-ERROR, and later ones are performed normally.
+While ``rst_fab_n`` is low and no access arrives, ``ahb_hreadyout`` is high,
+``ahb_hresp`` is 0 and ``ahb_hrdata`` is zero. The slave is held in reset up to the second
+``clk_fab`` edge after ``rst_fab_n`` rises, and its side of the bridge up to
+the third. An access whose address phase is at one of these three edges ends
+with the two-cycle ERROR response and is not performed. An access from the
+fourth edge on is performed normally. A master that is held in reset by the
+same signal issues no transfer while ``rst_fab_n`` is low, so
+``ahb_hreadyout`` stays high for the whole reset. An access that another
+master starts while ``rst_fab_n`` is low also ends with ERROR.
 
 An access during the reset of the other domain ends as follows.
 
@@ -466,8 +486,8 @@ An access during the reset of the other domain ends as follows.
   only once. It is never performed again after the reset.
 * **An access in the first cycle after either reset ends.** After
   ``rst_l2_n`` it ends with ERROR, since the fabric side still counts the L2
-  domain as in reset. After ``rst_fab_n`` it is not taken, as above. In
-  either case it is never merged with an access from before the reset.
+  domain as in reset. After ``rst_fab_n`` it also ends with ERROR, as above.
+  In either case it is never merged with an access from before the reset.
 
 The register map is given by byte offset. Unmapped offsets read 0, ignore
 writes and answer OKAY.

@@ -447,19 +447,36 @@ buffer depth.
 **Link synchronization.** Each time the link comes up after a power-up of the
 region, and so after every L2 reset, the region sends a MARK with a new link
 epoch to all three peers, whatever ``CTRL.peer_mask`` holds. It does the same
-for one peer after a peer wait time-out on that peer, if that peer was
-synchronized. A time-out on a peer that is still waiting for its MARK_ACK
-ends the waits but sends no second MARK, so a peer whose MARK_ACK takes
-longer than the time-out cannot hold the link in a loop of MARKs. Any REQ to
-the peer that had not reached the TX queue is dropped. The epoch counter sits
-in the power controller on the always-on side. It advances at every power-up
-and at every resynchronization after a time-out. A peer answers with a
-MARK_ACK of the same epoch. Until that MARK_ACK has arrived from a peer, ACKs
-from that peer are dropped and REQs to it are held, and when it arrives the
-count of unanswered REQs to that peer restarts at zero. Flits from one peer
-arrive in the order it sent them, so every ACK that belongs to a REQ given up
-before the synchronization arrives before the MARK_ACK and is dropped. This is
-what makes the one-bit generation safe.
+for one peer after every peer wait time-out on that peer, also while that
+peer's link still waits for its MARK_ACK. The MARK or its answer can be lost
+when the peer's drain ends by its time-out, and without a new MARK that link
+would stay down until our own region is power cycled. Any REQ to the peer
+that had not reached the TX queue is dropped. The epoch counter sits in the
+power controller on the always-on side. It advances at every power-up and at
+every resynchronization after a time-out. A peer answers with a MARK_ACK of
+the same epoch, and only the MARK_ACK of the newest MARK to a peer counts,
+also while that MARK still waits to be sent. Until it has arrived from a peer, ACKs from that peer are dropped and REQs to
+it are held, and when it arrives the count of unanswered REQs to that peer
+restarts at zero. Flits from one peer arrive in the order it sent them, so
+every ACK that belongs to a REQ given up before the synchronization arrives
+before the MARK_ACK and is dropped. This is what makes the one-bit generation
+safe.
+
+A new MARK to a peer waits while an earlier MARK to that peer is still in the
+TX queue or the TX port register, and then takes the newest epoch. However
+many time-outs occur, the TX queue holds at most one MARK for each peer, so
+MARKs cannot crowd out the other peers' traffic. MARKs that have left can
+still collect in the adapter for a peer that sleeps, and the 8-bit epoch may
+then wrap among them. A wrap can only let an older MARK_ACK of the same
+unsynchronized period count, which is harmless, because no REQ goes to the
+peer while its link is not synchronized. Every MARK of that period therefore
+follows every REQ that was given up. Each time-out on a link that is not
+synchronized replaces the MARK that the peer may still answer. We rely on
+``PEER_TIMEOUT`` being longer than the time a peer takes to answer a MARK.
+That time is bounded like the answer to a REQ, since the peer answers once
+its inbound passes for us have finished, and no REQ goes to it meanwhile. If
+the time-out is shorter, the link still comes up once no promotion waits for
+that peer.
 
 A peer answers a MARK only after it has sent the ACK of every REQ that it
 received from us before the MARK. It is not enough to queue the MARK_ACK
@@ -544,8 +561,17 @@ is in reset, so a half-done access is never replayed. The fabric half takes
 the L2 reset pin through its own reset synchronizer and one more flop, and
 counts the L2 domain as in reset until about three ``clk_fab`` edges after
 that pin rises. While the L2 domain counts as in reset an access ends with
-an AHB ERROR response instead of waiting. The register map is in the
-interface document.
+an AHB ERROR response instead of waiting.
+
+The AHB slave follows the rule that no port accepts a transfer while the
+logic behind it is in reset. Its own reset synchronizer holds it for two
+``clk_fab`` edges after ``rst_fab_n`` rises, and a master released directly
+by that pin may start a transfer in that time. The slave's response flops
+therefore keep working in reset. A transfer that arrives while the slave is
+in reset gets the same two-cycle ERROR response, and is never completed with
+OKAY unless it was performed. With the master itself in reset no transfer
+arrives and ``ahb_hreadyout`` stays high, as AHB requires during reset. The
+register map is in the interface document.
 
 
 Clocks and modes
@@ -657,7 +683,8 @@ before it is written.
   the reset end. Peers that wait on our ACKs end their waits by time-out.
 * ``rst_fab_n`` alone: the AHB slave and the fabric half of the bridge
   clear, and so does the toggle state of the L2 half. An access in flight is
-  dropped. If its toggle had already reached the L2 side it may be
+  dropped, and one that starts before the slave is out of reset ends with
+  ERROR. If its toggle had already reached the L2 side it may be
   performed, but only once, and it is never performed again after the reset.
   Promotions, fences and peer traffic go on.
 * Region reset alone (a power-down): the region's queues and staging are
@@ -668,7 +695,8 @@ before it is written.
 No port accepts a transfer while the logic behind it is in reset. Ready
 outputs are low in reset and until the unit can take a word (the slices
 until their 64 clearing writes are done). The AHB port answers ERROR while
-the L2 domain is in reset. The peer RX side returns no credit while the
+the L2 domain is in reset, and also while its own reset synchronizer still
+holds the slave after ``rst_fab_n`` rises. The peer RX side returns no credit while the
 region is off, so the adapter cannot send to it.
 
 

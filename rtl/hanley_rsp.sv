@@ -379,7 +379,6 @@ module hanley_rsp
     .req_gen          (req_gen),
     .req_ready        (req_ready),
     .peer_open        (peer_open),
-    .link_synced      (link_synced),
     .link_resync      (link_resync),
     .ack_valid        (ack_valid),
     .ack_peer         (ack_peer),

@@ -5,7 +5,7 @@
 // synchronizer. The L2 side performs the access in rsp_regs, holds the read
 // data and flips an answer toggle back. Each side also sees the other side's
 // reset, clears its toggles while either domain is in reset, and the fabric
-// side ends an access with an ERROR response while the L2 domain is in reset.
+// side ends an access with an ERROR response while either domain is in reset.
 module rsp_ahb_bridge (
   input  logic        clk_fab,
   input  logic        rst_fab_n,
@@ -148,11 +148,27 @@ module rsp_ahb_bridge (
     endcase
   end
 
+  // Answer in reset
+  // The synchronized reset holds this slave for two edges after rst_fab_n
+  // rises, while a master released by the pin may already start a transfer.
+  // Such a transfer gets the two-cycle ERROR response, so that it is never
+  // completed without being performed. With the master itself in reset no
+  // transfer arrives, and HREADYOUT stays high.
+  logic reset_error_end;
+
+  assign reset_error_end = ahb_hresp && !ahb_hreadyout;
+
   always_ff @(posedge clk_fab) begin
     if (!rst_fab_n) begin
-      bus_state <= BUS_IDLE;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
+      if (reset_error_end) begin
+        bus_state <= BUS_ERROR_END;
+      end else if (transfer) begin
+        bus_state <= BUS_ERROR;
+      end else begin
+        bus_state <= BUS_IDLE;
+      end
+      ahb_hreadyout <= reset_error_end || !transfer;
+      ahb_hresp <= reset_error_end || transfer;
     end else begin
       bus_state <= bus_next;
       ahb_hreadyout <= (bus_next == BUS_IDLE) || (bus_next == BUS_ERROR_END);

@@ -5,7 +5,8 @@
 // from a synchronized peer to the collector. A peer is synchronized once its MARK_ACK has arrived
 // with the epoch of the last MARK sent to it. Until then its ACKs are dropped and REQs to it are
 // held, as they are while four REQs to it are unacknowledged. A resynchronization after a peer
-// wait time-out drops the REQs to that peer not yet queued and sends it a new MARK.
+// wait time-out drops the REQs to that peer not yet queued and sends it a new MARK, which waits
+// while an earlier MARK to that peer has not yet left through the port register.
 module rsp_bcast
   import rsp_pkg::*;
 (
@@ -43,10 +44,13 @@ module rsp_bcast
   output logic              err_unexpected,
   output logic              idle,
 
-  // TX queue
+  // TX queue, and the flit in the TX port register
   output logic              tx_push_valid,
   output logic [FLIT_W-1:0] tx_push_flit,
   input  logic              tx_push_ready,
+  input  logic              tx_sent_valid,
+  input  logic [1:0]        tx_sent_kind,
+  input  logic [1:0]        tx_sent_destination,
 
   // RX queue
   input  logic              rx_head_valid,
@@ -183,6 +187,8 @@ module rsp_bcast
   // TX selection
   logic [PEERS-1:0] inbound_busy_q;
   logic [PEERS-1:0] mark_pending;
+  logic [PEERS-1:0] mark_queued;
+  logic [PEERS-1:0] mark_ready;
   logic [PEERS-1:0] mark_sent;
   logic [7:0]       mark_epoch [PEERS];
   logic [PEERS-1:0] mark_ack_pending;
@@ -196,10 +202,12 @@ module rsp_bcast
   logic             push_req;
 
   // A MARK_ACK waits until every inbound slot of that peer has handed over its ACK. An ACK in the
-  // holding register goes out first, because it has priority.
+  // holding register goes out first, because it has priority. A MARK waits while the one before it
+  // to the same peer is still in the TX queue, so a sleeping peer collects at most one.
   always_comb begin
     for (int k = 0; k < PEERS; k++) begin
       mark_ack_ready[k] = mark_ack_pending[k] && !inbound_busy_q[k];
+      mark_ready[k] = mark_pending[k] && !mark_queued[k];
     end
     mark_ack_pick = 2'd0;
     mark_pick = 2'd0;
@@ -207,7 +215,7 @@ module rsp_bcast
       if (mark_ack_ready[k]) begin
         mark_ack_pick = 2'(k);
       end
-      if (mark_pending[k]) begin
+      if (mark_ready[k]) begin
         mark_pick = 2'(k);
       end
     end
@@ -215,8 +223,8 @@ module rsp_bcast
 
   assign push_ack = tx_push_ready && ack_hold_valid;
   assign push_mark_ack = tx_push_ready && !ack_hold_valid && (|mark_ack_ready);
-  assign push_mark = tx_push_ready && !ack_hold_valid && !(|mark_ack_ready) && (|mark_pending);
-  assign push_req = tx_push_ready && !ack_hold_valid && !(|mark_ack_ready) && !(|mark_pending)
+  assign push_mark = tx_push_ready && !ack_hold_valid && !(|mark_ack_ready) && (|mark_ready);
+  assign push_req = tx_push_ready && !ack_hold_valid && !(|mark_ack_ready) && !(|mark_ready)
                     && req_hold_valid;
 
   assign tx_push_valid = push_ack || push_mark_ack || push_mark || push_req;
@@ -337,6 +345,7 @@ module rsp_bcast
       link_seen <= 1'b0;
       inbound_busy_q <= '0;
       mark_pending <= '0;
+      mark_queued <= '0;
       mark_sent <= '0;
       mark_ack_pending <= '0;
       link_synced <= '0;
@@ -357,6 +366,12 @@ module rsp_bcast
           mark_pending[k] <= 1'b0;
           mark_sent[k] <= 1'b1;
           mark_epoch[k] <= link_epoch;
+        end
+        if (push_mark && (mark_pick == 2'(k))) begin
+          mark_queued[k] <= 1'b1;
+        end else if (tx_sent_valid && (tx_sent_kind == FLIT_MARK)
+                     && (tx_sent_destination == peer_to_id(2'(k), cfg_chiplet_id))) begin
+          mark_queued[k] <= 1'b0;
         end
         if (main_take && !main_bad && (main_kind == FLIT_MARK) && (main_peer == 2'(k))) begin
           mark_ack_pending[k] <= 1'b1;

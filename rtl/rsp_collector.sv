@@ -5,8 +5,9 @@
 // peer's REQ and then asks the broadcast engine for the ACK. Since at most 28 starts are open at
 // once, a start counts as reached when the oldest partition done number is 0 to 31 ahead of it
 // (mod 64), and the slot leaves its wait in the first cycle this holds. When a peer wait times
-// out, every slot that still waits for that peer gives it up in the next cycle, and a synchronized
-// link to that peer is marked for a new MARK, so that no late ACK can meet a later use of a slot.
+// out, every slot that still waits for that peer gives it up in the next cycle, and the link to
+// that peer is synchronized again with a new MARK, so that no late ACK can meet a later use of a
+// slot.
 module rsp_collector
   import rsp_pkg::*;
 (
@@ -44,7 +45,6 @@ module rsp_collector
   output logic                      req_gen,
   input  logic                      req_ready,
   input  logic [PEERS-1:0]          peer_open,
-  input  logic [PEERS-1:0]          link_synced,
   output logic [PEERS-1:0]          link_resync,
   output logic                      ack_valid,
   output logic [1:0]                ack_peer,
@@ -466,16 +466,16 @@ module rsp_collector
   end
 
   // Give-up and link resynchronization
-  // A peer is given up for every slot at once. One that is synchronized also gets a new MARK,
-  // because a REQ given up may still be answered. One still waiting for its MARK_ACK gets none,
-  // since no REQ has gone to it since its MARK, and a new MARK would only restart the wait.
+  // A peer is given up for every slot at once and gets a new MARK, because a REQ given up may still
+  // be answered. This is also done while the link still waits for its MARK_ACK, since that MARK or
+  // its answer may have been lost in the peer's power-down.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       peer_given_up <= '0;
       link_resync <= '0;
     end else begin
       peer_given_up <= peer_timed_out;
-      link_resync <= peer_timed_out & link_synced;
+      link_resync <= peer_timed_out;
     end
   end
 

@@ -483,10 +483,32 @@ module rsp_fence
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks, from the first reset on
+  // The count has an initial value, which simulation keeps from a random start state. It arms the
+  // checks only after eight cycles of reset, longer than any reset pipeline that starts at random.
+  // Synthesis leaves the checks out, so no check-only register reaches the netlist.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_l2) begin
+    if (rst_l2_n && !reset_cycles[3]) begin
+      reset_cycles <= '0;
+    end else if (!reset_cycles[3]) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
   // Table bounds and handshake rules
-  assert property (@(posedge clk_l2) disable iff (!rst_l2_n) !(park_push && (park_count == 5'(PARK_DEPTH))));
-  assert property (@(posedge clk_l2) disable iff (!rst_l2_n) !(wait_insert && (wait_count == 4'(FENCE_WAIT_DEPTH))));
-  assert property (@(posedge clk_l2) disable iff (!rst_l2_n) !(rsp_valid && !rsp_room));
-  assert property (@(posedge clk_l2) disable iff (!rst_l2_n) !(done_take && !slot_valid[slot_done_slot]));
+  logic checks_off;
+
+  assign checks_off = !rst_l2_n || !reset_cycles[3];
+
+  assert property (@(posedge clk_l2) disable iff (checks_off) !(park_push && (park_count == 5'(PARK_DEPTH))));
+  assert property (@(posedge clk_l2) disable iff (checks_off) !(wait_insert && (wait_count == 4'(FENCE_WAIT_DEPTH))));
+  assert property (@(posedge clk_l2) disable iff (checks_off) !(rsp_valid && !rsp_room));
+  assert property (@(posedge clk_l2) disable iff (checks_off) !(done_take && !slot_valid[slot_done_slot]));
+`endif
 
 endmodule

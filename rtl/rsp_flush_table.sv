@@ -258,14 +258,31 @@ module rsp_flush_table
 
   assign alloc_in_flight = |pick_hit;
 
-  // Checks
+`ifndef SYNTHESIS
+  // Checks, from the first reset on
+  // The count has an initial value, which simulation keeps from a random start state. It arms the
+  // checks only after eight cycles of reset, longer than any reset pipeline that starts at random.
+  // Synthesis leaves the checks out, so no check-only register reaches the netlist.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = '0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !reset_cycles[3]) begin
+      reset_cycles <= '0;
+    end else if (!reset_cycles[3]) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles[3] && !rst) begin
       assert (!(alloc && !alloc_ready));
       assert (!(alloc && (alloc_entry >= ENTRY_W'(ENTRIES))));
       assert (!(c0_valid && !c0_inval_all && (c0_entry >= ENTRY_W'(ENTRIES))));
       assert (!(c1_valid && !(|(valid & release_entry))));
     end
   end
+`endif
 
 endmodule

@@ -71,11 +71,29 @@ module rsp_peer_queue
     .read_data  (head_flit)
   );
 
+`ifndef SYNTHESIS
+  // Checks, from the first reset on
+  // The count has an initial value, which simulation keeps from a random start state. It arms the
+  // checks only after eight cycles of reset, longer than any reset pipeline that starts at random.
+  // Synthesis leaves the checks out, so no check-only register reaches the netlist.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !reset_cycles[3]) begin
+      reset_cycles <= '0;
+    end else if (!reset_cycles[3]) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
   // Pop only a valid head
   always_ff @(posedge clk) begin
-    if (rst_n && pop) begin
+    if (reset_cycles[3] && rst_n && pop) begin
       assert (head_valid);
     end
   end
+`endif
 
 endmodule

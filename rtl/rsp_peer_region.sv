@@ -65,42 +65,45 @@ module rsp_peer_region
   logic              stage_idle;
 
   rsp_bcast u_bcast (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .cfg_chiplet_id (cfg_chiplet_id),
-    .link_en        (link_en),
-    .link_epoch     (link_epoch),
-    .link_resync    (link_resync),
-    .req_valid      (req_valid),
-    .req_peer       (req_peer),
-    .req_slot       (req_slot),
-    .req_gen        (req_gen),
-    .req_ready      (req_ready),
-    .peer_open      (peer_open),
-    .ack_valid      (ack_valid),
-    .ack_peer       (ack_peer),
-    .ack_slot       (ack_slot),
-    .ack_gen        (ack_gen),
-    .ack_ready      (ack_ready),
-    .in_req_valid   (in_req_valid),
-    .in_req_peer    (in_req_peer),
-    .in_req_slot    (in_req_slot),
-    .in_req_gen     (in_req_gen),
-    .in_req_ready   (in_req_ready),
-    .inbound_busy   (inbound_busy),
-    .ack_in_valid   (ack_in_valid),
-    .ack_in_peer    (ack_in_peer),
-    .ack_in_slot    (ack_in_slot),
-    .ack_in_gen     (ack_in_gen),
-    .link_synced    (link_synced),
-    .err_unexpected (err_unexpected),
-    .idle           (bcast_idle),
-    .tx_push_valid  (tx_push_valid),
-    .tx_push_flit   (tx_push_flit),
-    .tx_push_ready  (tx_push_ready),
-    .rx_head_valid  (rx_head_valid),
-    .rx_head_flit   (rx_head_flit),
-    .rx_pop         (rx_pop)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .cfg_chiplet_id      (cfg_chiplet_id),
+    .link_en             (link_en),
+    .link_epoch          (link_epoch),
+    .link_resync         (link_resync),
+    .req_valid           (req_valid),
+    .req_peer            (req_peer),
+    .req_slot            (req_slot),
+    .req_gen             (req_gen),
+    .req_ready           (req_ready),
+    .peer_open           (peer_open),
+    .ack_valid           (ack_valid),
+    .ack_peer            (ack_peer),
+    .ack_slot            (ack_slot),
+    .ack_gen             (ack_gen),
+    .ack_ready           (ack_ready),
+    .in_req_valid        (in_req_valid),
+    .in_req_peer         (in_req_peer),
+    .in_req_slot         (in_req_slot),
+    .in_req_gen          (in_req_gen),
+    .in_req_ready        (in_req_ready),
+    .inbound_busy        (inbound_busy),
+    .ack_in_valid        (ack_in_valid),
+    .ack_in_peer         (ack_in_peer),
+    .ack_in_slot         (ack_in_slot),
+    .ack_in_gen          (ack_in_gen),
+    .link_synced         (link_synced),
+    .err_unexpected      (err_unexpected),
+    .idle                (bcast_idle),
+    .tx_push_valid       (tx_push_valid),
+    .tx_push_flit        (tx_push_flit),
+    .tx_push_ready       (tx_push_ready),
+    .tx_sent_valid       (peer_tx_valid),
+    .tx_sent_kind        (peer_tx_flit[FL_TYPE_LSB +: 2]),
+    .tx_sent_destination (peer_tx_flit[FL_DST_LSB +: 2]),
+    .rx_head_valid       (rx_head_valid),
+    .rx_head_flit        (rx_head_flit),
+    .rx_pop              (rx_pop)
   );
 
   rsp_peer_queue u_tx_queue (
@@ -148,11 +151,29 @@ module rsp_peer_region
 
   assign idle = bcast_idle && tx_empty && rx_empty && stage_idle;
 
+`ifndef SYNTHESIS
+  // Checks, from the first reset on
+  // The count has an initial value, which simulation keeps from a random start state. It arms the
+  // checks only after eight cycles of reset, longer than any reset pipeline that starts at random.
+  // Synthesis leaves the checks out, so no check-only register reaches the netlist.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !reset_cycles[3]) begin
+      reset_cycles <= '0;
+    end else if (!reset_cycles[3]) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
   // The adapter never sends beyond the credits returned, so the RX queue always has room.
   always_ff @(posedge clk) begin
-    if (rst_n && rx_push_valid) begin
+    if (reset_cycles[3] && rst_n && rx_push_valid) begin
       assert (rx_push_ready);
     end
   end
+`endif
 
 endmodule

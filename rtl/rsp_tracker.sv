@@ -312,13 +312,30 @@ module rsp_tracker
     end
   end
 
-  // Checks
+`ifndef SYNTHESIS
+  // Checks, from the first reset on
+  // The count has an initial value, which simulation keeps from a random start state. It arms the
+  // checks only after eight cycles of reset, longer than any reset pipeline that starts at random.
+  // Synthesis leaves the checks out, so no check-only register reaches the netlist.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = '0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !reset_cycles[3]) begin
+      reset_cycles <= '0;
+    end else if (!reset_cycles[3]) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles[3] && !rst) begin
       assert (!(init_active && (e1_valid || c1_valid)));
       assert (!(clear_new && event_new && kept[WB_ROWS-2]));
       assert (!(w1_valid && w2_valid && !read_take && !w2_empty && !read_kill));
     end
   end
+`endif
 
 endmodule

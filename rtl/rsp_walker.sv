@@ -297,9 +297,25 @@ module rsp_walker
     end
   end
 
-  // Checks
+`ifndef SYNTHESIS
+  // Checks, from the first reset on
+  // The count has an initial value, which simulation keeps from a random start state. It arms the
+  // checks only after eight cycles of reset, longer than any reset pipeline that starts at random.
+  // Synthesis leaves the checks out, so no check-only register reaches the netlist.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = '0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !reset_cycles[3]) begin
+      reset_cycles <= '0;
+    end else if (!reset_cycles[3]) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles[3] && !rst) begin
       assert (!(pass_done[0] && pass_done[1]));
       assert (!(inval_all_done && !inval_all_wait));
       assert (!(alloc && inval_all_send));
@@ -307,5 +323,6 @@ module rsp_walker
       assert (!(walking && !pass_open[epoch]));
     end
   end
+`endif
 
 endmodule
