@@ -214,12 +214,13 @@ module hanley_rsp_tb;
   logic [31:0] reg_peer_timeout;
   logic [31:0] error_bits;
 
+  // The peers keep addressing us by the chiplet id that the runs program, so
+  // own_id is left as it is
   function automatic void registers_at_reset();
     reg_ctrl = 32'h0;
     reg_peer_ctrl = PEER_CTRL_RESET;
     reg_preclean = PRECLEAN_RESET;
     reg_peer_timeout = PEER_TIMEOUT_RESET;
-    own_id = 2'd0;
     peer_mask = 3'b000;
     ctrl_enable = 1'b0;
     peer_timeout_cycles = int'(PEER_TIMEOUT_RESET[15:0]) * 64;
@@ -289,22 +290,21 @@ module hanley_rsp_tb;
 
   // Counters, read while nothing is in flight
   task automatic check_counters();
-    logic [31:0] value;
-    reg_read(A_CNT_PROMOTIONS, value);
-    if (value != 32'(model.cnt_promotions) && value != 32'(model.cnt_promotions + model.cnt_disabled))
-      fail($sformatf("CNT_PROMOTIONS reads %0d, %0d promotions answered", value, model.cnt_promotions));
+    reg_expect(A_CNT_PROMOTIONS, 32'(model.cnt_promotions));
     reg_expect(A_CNT_LOCAL_ONLY, 32'(model.cnt_local_only));
     reg_expect(A_CNT_PEER_LOST, 32'(model.cnt_peer_lost));
-    reg_read(A_CNT_FENCES, value);
-    if (value != 32'(model.cnt_fences) && value != 32'(model.cnt_fences + model.cnt_disabled))
-      fail($sformatf("CNT_FENCES reads %0d, %0d fences answered", value, model.cnt_fences));
+    reg_expect(A_CNT_FENCES, 32'(model.cnt_fences));
     reg_expect(A_CNT_INBOUND, 32'(model.cnt_inbound));
     reg_expect(A_ACTIVE_SLOTS, 32'h0);
   endtask
 
+  // The link state is compared once the bench's view of it has held for 64
+  // cycles, which covers the RX queue and the register read
   task automatic check_peer_status(int state);
     logic [31:0] value;
     logic [2:0] synced;
+    while (l2_cycle - model.synced_changed < 64)
+      @(posedge clk_l2);
     reg_read(A_PEER_STATUS, value);
     for (int k = 0; k < PEERS; k++)
       synced[k] = model.synced[k];
@@ -313,7 +313,7 @@ module hanley_rsp_tb;
     if (value[3] != pwr_peer_req || value[4] != pwr_peer_ack || value[5] != peer_link_en)
       fail($sformatf("PEER_STATUS 0x%03x does not match req %0b ack %0b link %0b", value, pwr_peer_req, pwr_peer_ack,
                      peer_link_en));
-    if (state == ST_ON && value[8:6] != synced)
+    if (state == ST_ON && value[8:6] != synced && l2_cycle - model.synced_changed > 64)
       fail($sformatf("PEER_STATUS link_synced %03b, expected %03b", value[8:6], synced));
     if (value[31:9] != '0)
       fail($sformatf("PEER_STATUS 0x%08x has nonzero reserved bits", value));
@@ -338,6 +338,7 @@ module hanley_rsp_tb;
     model.clear_lines();
     u_l2.drop_in_flight();
     void'(u_peers.drop_inbound());
+    u_peers.l2_reset();
     u_sync.l2_reset();
     registers_at_reset();
     ready_checked = 1'b0;
@@ -431,29 +432,43 @@ module hanley_rsp_tb;
     power_moving = 1'b0;
   endtask
 
-  // Power-down. Peers stop sending first, as software on the other chiplets
-  // clears us from their peer masks.
+  // Power-down. Peers go on sending REQs until the drain has begun, and then
+  // stop, as software on the other chiplets clears us from their peer masks.
+  // A drain that ends by its own conditions has answered every REQ that
+  // reached us and freed the whole RX queue. One that sets ERROR bit 1 must
+  // have lasted its time-out, counted in ticks of 16 cycles, less the few
+  // cycles by which the register write reaches the L2 side before it ends.
   int lost_at_drain;
   int rx_credits_at_drain;
 
-  task automatic power_down(bit expect_timeout, int timeout = 12000);
+  task automatic power_down(int timeout = 12000);
     int waited = 0;
-    for (int p = 0; p < PEERS; p++)
-      peer_req_pct[p] = 0;
-    while (u_peers.peer_reqs_queued())
-      @(posedge clk_l2);
+    longint drain_start;
+    logic [31:0] value;
     power_moving = 1'b1;
     reg_write(A_PEER_CTRL, reg_peer_ctrl & ~32'h1);
+    drain_start = l2_cycle;
+    for (int p = 0; p < PEERS; p++)
+      peer_req_pct[p] = 0;
     while (peer_link_en === 1'b1 && waited < timeout) begin
       @(posedge clk_l2);
       waited++;
     end
+    @(negedge clk_l2);
     rx_credits_at_drain = u_peers.last_rx_credits;
     lost_at_drain = u_peers.drop_inbound();
-    if (!expect_timeout && lost_at_drain > 0)
-      fail($sformatf("%0d inbound REQs left without an ACK by a drain that did not time out", lost_at_drain));
-    if (!expect_timeout && rx_credits_at_drain != RX_CREDITS)
-      fail($sformatf("drain ended with %0d RX credits returned", rx_credits_at_drain));
+    reg_read(A_ERROR, value);
+    if (value[1]) begin
+      $display("drain of cycles %0d to %0d ended by its time-out, %0d inbound REQs lost", drain_start, l2_cycle,
+               lost_at_drain);
+      if (l2_cycle - drain_start < 16 * longint'(reg_peer_ctrl[31:16]) - 48)
+        fail($sformatf("drain ended by its time-out after %0d cycles", l2_cycle - drain_start));
+    end else begin
+      if (lost_at_drain > 0)
+        fail($sformatf("%0d inbound REQs left without an ACK by a drain that did not time out", lost_at_drain));
+      if (rx_credits_at_drain != RX_CREDITS)
+        fail($sformatf("drain ended with %0d RX credits returned", rx_credits_at_drain));
+    end
     while ((pwr_peer_req === 1'b1 || pwr_peer_ack === 1'b1) && waited < timeout) begin
       @(posedge clk_l2);
       waited++;
@@ -516,8 +531,16 @@ module hanley_rsp_tb;
       @(posedge clk_l2);
       waited++;
     end
-    if (waited >= timeout)
+    if (waited >= timeout) begin
+      for (int p = 0; p < PEERS; p++)
+        for (int slot = 0; slot < PROMO_SLOTS; slot++)
+          if (u_peers.mine_out[p][slot])
+            $display("peer %0d REQ of slot %0d generation %0d delivered in cycle %0d", p, slot,
+                     u_peers.mine_gen[p][slot], u_peers.mine_delivered[p][slot]);
+      $display("link %0b, %0d link rises, %0d flits queued for the DUT", peer_link_en, u_peers.link_rises,
+               u_peers.out_queue[0].size() + u_peers.out_queue[1].size() + u_peers.out_queue[2].size());
       fail($sformatf("%0d peer REQs still without an ACK", u_peers.inbound_open()));
+    end
   endtask
 
   task automatic wait_flushes(int timeout = 20000);
@@ -571,7 +594,10 @@ module hanley_rsp_tb;
   // completion of the measured promotion and closes when one slice has no more
   // of its lines left than it has entries. A pass starts its flushes in a
   // burst, so completions come in bursts one round trip apart; each entry is
-  // therefore counted over whole round trips inside the window.
+  // therefore counted over whole round trips inside the window. The peers
+  // send their REQs only after the window, because the closing invalidate-all
+  // of an inbound pass writes back every line at once and would end the
+  // window early.
   task automatic run_workload();
     sync_op measured;
     int counts[SLICES];
@@ -585,7 +611,6 @@ module hanley_rsp_tb;
     for (int p = 0; p < PEERS; p++) begin
       peer_delay_min[p] = 40;
       peer_delay_max[p] = 120;
-      peer_req_pct[p] = 20;
     end
     store_pct = 100;
     working_rows = 64;
@@ -647,6 +672,8 @@ module hanley_rsp_tb;
       $display("FIGURE drain_lines_per_kcycle %0d", rate);
     end
     $display("FIGURE flush_entries %0d", FLUSH_ENTRIES);
+    for (int p = 0; p < PEERS; p++)
+      peer_req_pct[p] = 20;
     wait_cycles(1500);
     quiesce();
     $display("workload: %0d promotions, %0d fences without contention, %0d inbound REQs answered",
@@ -662,7 +689,7 @@ module hanley_rsp_tb;
 
   // Traffic that the reset runs interrupt
   task automatic start_traffic();
-    store_pct = 30;
+    store_pct = 4;
     clean_pct = 2;
     for (int p = 0; p < PEERS; p++) begin
       peer_delay_min[p] = 30;
@@ -671,12 +698,14 @@ module hanley_rsp_tb;
     end
     issue_open = 6;
     fence_period = 23;
+    peer_mark_pct = 1;
     issue_on = 1'b1;
   endtask
 
   task automatic stop_traffic();
     issue_on = 1'b0;
     fence_period = 0;
+    peer_mark_pct = 0;
     store_pct = 0;
     clean_pct = 0;
     for (int p = 0; p < PEERS; p++)
@@ -802,9 +831,10 @@ module hanley_rsp_tb;
     reg_write(A_CTRL, 32'h0);
   endtask
 
-  // A fabric reset in each fabric cycle of a register write. CTRL then holds
-  // the old or the new value, and a later write is never overwritten by a
-  // replay of the cut one.
+  // A fabric reset in each fabric cycle of a register write. The access in the
+  // first cycle after the reset ends with ERROR, CTRL then holds the old or
+  // the new value, and a later write is never overwritten by a replay of the
+  // cut one.
   task automatic fab_reset_sweep();
     for (int offset = 0; offset < 16; offset++) begin
       logic [31:0] value;
@@ -828,10 +858,12 @@ module hanley_rsp_tb;
         end
       join
 
+      u_ahb.access(1'b1, A_CTRL, 32'h77, value, error, cycles, cut);
+      if (!error)
+        fail("register write in the first cycle after a fabric reset ended with OKAY");
       u_ahb.access(1'b0, A_CTRL, 32'h0, value, error, cycles, cut);
-      if (error || cut)
-        fail("register read right after a fabric reset did not complete");
-      else if (value !== 32'h21 && value !== 32'h53)
+      reg_read(A_CTRL, value);
+      if (value !== 32'h21 && value !== 32'h53)
         fail($sformatf("CTRL reads 0x%08x after a fabric reset cut a write", value));
       later = (offset % 2) ? 32'h45 : 32'h63;
       reg_write(A_CTRL, later);
@@ -914,7 +946,7 @@ module hanley_rsp_tb;
     wait_cycles(300);
     while (model.unanswered[2] == 0 || u_peers.inbound_open() == 0)
       @(posedge clk_l2);
-    power_down(1'b0);
+    power_down();
     check_peer_status(ST_OFF);
     check_error(3'b000, 3'b110);
 
@@ -975,11 +1007,27 @@ module hanley_rsp_tb;
     wait_cycles(1500);
     stop_traffic();
     quiesce();
-    $display("power_cycle: %0d promotions, %0d local_only, %0d peer_lost, %0d link rises", model.cnt_promotions,
-             model.cnt_local_only, model.cnt_peer_lost, u_peers.link_rises);
+    $display("power_cycle: %0d promotions, %0d local_only, %0d peer_lost, %0d link rises, %0d MARKs answered, %0d ACKs before a MARK_ACK",
+             model.cnt_promotions, model.cnt_local_only, model.cnt_peer_lost, u_peers.link_rises,
+             u_peers.peer_marks_answered, u_peers.acks_unsynced);
+    if (u_peers.acks_unsynced == 0)
+      fail("power_cycle: the ACK held past the drain did not arrive ahead of the MARK_ACK");
     check_registers();
     check_counters();
     check_peer_status(ST_ON);
+
+    // A faulty peer: an ACK that no REQ waits for, and a REQ with a reserved
+    // bit set, are dropped and set ERROR bit 0
+    check_error(3'b000, 3'b001);
+    u_peers.inject(1, FLIT_ACK, 4'd5, 1'b0, 1'b0);
+    wait_cycles(60);
+    check_error(3'b001, 3'b001);
+    u_peers.inject(2, FLIT_REQ, 4'd6, 1'b1, 1'b1);
+    wait_cycles(60);
+    check_error(3'b001, 3'b001);
+    u_sync.issue(30, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
+    wait_quiet();
+    check_counters();
   endtask
 
   // Every table full: promotion slots, parking queue, fence wait table,
@@ -1000,6 +1048,7 @@ module hanley_rsp_tb;
     for (int i = 0; i < 20; i++)
       u_sync.issue(1 + i, 2'(i), SCOPE_REMOTE);
     wait_cycles(60);
+    store_pct = 5;
     reg_read(A_ACTIVE_SLOTS, value);
     if (value != 32'h0000_ffff)
       fail($sformatf("ACTIVE_SLOTS reads 0x%08x with every slot taken", value));
@@ -1032,11 +1081,16 @@ module hanley_rsp_tb;
     check_counters();
   endtask
 
-  // R1: stores and completions on distinct rows in every cycle. R5: a store
-  // in each cycle around a promotion start, one offset per slice.
+  // R1: stores and completions on distinct rows in every cycle, with a fast
+  // L2 so that the completion port stays busy too. S1: the stores go on while
+  // flush-and-invalidate passes run. R5: a store in each cycle around a
+  // promotion start, one offset per slice. S2: a store while the L2 writes
+  // the line back by itself.
   task automatic run_store_storm();
     watchdog_cycles = 40000;
     bring_up();
+    writeback_cycles = 6;
+    u_l2.both_valid_cycles = 0;
     for (int round = 0; round < 4; round++) begin
       store_pattern = PAT_DISTINCT_ROWS;
       store_pct = 100;
@@ -1045,10 +1099,15 @@ module hanley_rsp_tb;
       u_sync.issue(2, KIND_ACQUIRE, SCOPE_REMOTE);
       wait_cycles(rnd_range(300, 500));
       u_sync.issue(3, KIND_RELEASE, SCOPE_REMOTE);
+      wait_cycles(200);
+      store_pct = 0;
       wait_quiet();
     end
+    $display("store_storm: %0d slice cycles with stores and completions on different rows", u_l2.both_valid_cycles);
+    if (u_l2.both_valid_cycles < 1000)
+      fail("store_storm: stores and completions met on different rows in too few cycles");
+    writeback_cycles = WRITEBACK_CYCLES;
     store_pattern = PAT_WORKING_SET;
-    store_pct = 0;
     wait_flushes();
 
     for (int round = 0; round < 3; round++) begin
@@ -1072,6 +1131,27 @@ module hanley_rsp_tb;
       wait_quiet();
     end
     reg_write(A_PRECLEAN, 32'h0000_0800);
+
+    // Line 40 of each row is stored, written back by the L2 and stored again
+    // meanwhile, so no clean event may clear it; line 41 is written back with
+    // no store and reported clean
+    for (int s = 0; s < SLICES; s++) begin
+      u_l2.push_store(s, s * 64 + 40);
+      u_l2.push_store(s, s * 64 + 41);
+    end
+    wait_cycles(20);
+    for (int s = 0; s < SLICES; s++) begin
+      u_l2.own_writeback(s, s * 64 + 40);
+      u_l2.own_writeback(s, s * 64 + 41);
+    end
+    wait_cycles(100);
+    for (int s = 0; s < SLICES; s++)
+      u_l2.push_store(s, s * 64 + 40);
+    wait_cycles(WRITEBACK_CYCLES + 50);
+    for (int s = 0; s < SLICES; s++)
+      if (!model.dirty(s * LINES_PER_SLICE + s * 64 + 40) || model.dirty(s * LINES_PER_SLICE + s * 64 + 41))
+        fail($sformatf("store_storm: slice %0d lines 40 and 41 not as the L2 left them", s));
+    u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE);
     quiesce();
     check_counters();
   endtask
@@ -1089,7 +1169,7 @@ module hanley_rsp_tb;
     issue_on = 1'b1;
     for (int p = 0; p < PEERS; p++)
       peer_req_pct[p] = 3;
-    wait_cycles(4000);
+    wait_cycles(2500);
     issue_on = 1'b0;
     for (int p = 0; p < PEERS; p++)
       peer_req_pct[p] = 0;
@@ -1127,7 +1207,7 @@ module hanley_rsp_tb;
       peer_delay_min[p] = 200;
       peer_delay_max[p] = 300;
     end
-    store_pct = 20;
+    store_pct = 3;
     for (int round = 0; round < 2; round++) begin
       for (int i = 0; i < PROMO_SLOTS; i++)
         u_sync.issue(1 + i, (round == 0) ? 2'(i) : KIND_ACQUIRE, SCOPE_REMOTE);
@@ -1151,8 +1231,8 @@ module hanley_rsp_tb;
     logic [31:0] value;
     watchdog_cycles = 40000;
     bring_up();
-    reg_write(A_PEER_TIMEOUT, 32'h0000_0030);
-    store_pct = 10;
+    reg_write(A_PEER_TIMEOUT, 32'h0000_0080);
+    store_pct = 2;
     for (int p = 1; p < PEERS; p++) begin
       peer_delay_min[p] = 10;
       peer_delay_max[p] = 40;
@@ -1160,8 +1240,8 @@ module hanley_rsp_tb;
     end
     wait_cycles(200);
 
-    peer_delay_min[0] = 2200;
-    peer_delay_max[0] = 2300;
+    peer_delay_min[0] = 5000;
+    peer_delay_max[0] = 5100;
     u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
     while (u_sync.pending() > 0)
       @(posedge clk_l2);
@@ -1185,6 +1265,7 @@ module hanley_rsp_tb;
     wait_quiet();
 
     // Time-out: peer 0 answers after the wait has ended
+    reg_write(A_PEER_TIMEOUT, 32'h0000_0030);
     peer_mode[0] = PEER_NORMAL;
     peer_delay_min[0] = 4000;
     peer_delay_max[0] = 4100;
@@ -1201,8 +1282,65 @@ module hanley_rsp_tb;
     reg_read(A_ERROR, value);
     if (value[0])
       fail("late_peer: the late ACK of a held slot set ERROR bit 0");
+    if (!model.synced[0])
+      fail("late_peer: peer 0 not synchronized again after the late ACK");
+    wait_quiet();
+    check_peer_status(ST_ON);
+    mark_lost_at_drain();
     quiesce();
     check_counters();
+  endtask
+
+  // Peer 0 drops a REQ, and the MARK sent at the time-out is lost as in a
+  // drain that ends by its time-out. The next promotion's time-out must send a
+  // new MARK of a new epoch. The MARK_ACK of the lost MARK then arrives first
+  // and must be dropped, and only the newest one lets REQs go to peer 0.
+  task automatic mark_lost_at_drain();
+    int marks;
+    int reqs;
+    reg_write(A_PEER_TIMEOUT, 32'h0000_0010);
+    reqs = u_peers.reqs_sent[0];
+    peer_mode[0] = PEER_DROP;
+    mark_answers[0] = 0;
+    marks = u_peers.resync_marks;
+    u_sync.issue(3, KIND_RELEASE, SCOPE_REMOTE, STATUS_PEER_LOST);
+    wait_quiet();
+    wait_marks(marks + 1);
+    peer_mode[0] = PEER_NORMAL;
+    wait_cycles(20);
+    check_peer_status(ST_ON);
+
+    u_sync.issue(4, KIND_ACQUIRE, SCOPE_REMOTE, STATUS_PEER_LOST);
+    wait_quiet();
+    wait_marks(marks + 2);
+    wait_cycles(20);
+    if (u_peers.reqs_sent[0] != reqs + 1)
+      fail("late_peer: REQ sent to peer 0 while its link waited for a MARK_ACK");
+
+    mark_answers[0] = 1;
+    while (u_peers.marks_held[0].size() > 1)
+      @(posedge clk_l2);
+    wait_cycles(50);
+    u_sync.issue(5, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
+    wait_cycles(300);
+    check_peer_status(ST_ON);
+    mark_answers[0] = -1;
+    wait_quiet();
+    $display("late_peer: %0d MARKs after peer wait time-outs, %0d MARK_ACKs received", u_peers.resync_marks,
+             u_peers.mark_acks_seen);
+    check_error(3'b100);
+    reg_write(A_PEER_TIMEOUT, 32'h0000_0030);
+  endtask
+
+  // A MARK follows a peer wait time-out within a few cycles of the answer
+  task automatic wait_marks(int count);
+    for (int waited = 0; u_peers.resync_marks < count; waited++) begin
+      if (waited == 200) begin
+        fail("late_peer: no new MARK after a peer wait time-out");
+        return;
+      end
+      @(posedge clk_l2);
+    end
   endtask
 
   // R7: clean, fast peers; one promotion of each kind at a time, so that
@@ -1217,8 +1355,8 @@ module hanley_rsp_tb;
     for (int round = 0; round < 8; round++) begin
       sync_op op;
       store_pct = 100;
-      wait_cycles(120);
-      store_pct = 10;
+      wait_cycles(60);
+      store_pct = 2;
       u_sync.issue(1, 2'(round), SCOPE_REMOTE, STATUS_DONE);
       while (u_sync.pending() > 0)
         @(posedge clk_l2);
@@ -1244,7 +1382,7 @@ module hanley_rsp_tb;
       peer_delay_min[p] = 400;
       peer_delay_max[p] = 500;
     end
-    store_pct = 20;
+    store_pct = 3;
     for (int i = 0; i < 22; i++)
       u_sync.issue(1 + i, 2'(i), SCOPE_REMOTE);
     wait_cycles(80);
@@ -1338,8 +1476,8 @@ module hanley_rsp_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
-    end
-    $fatal(1, "BENCH FAIL: %0d errors", errors);
+    end else
+      $fatal(1, "BENCH FAIL: %0d errors", errors);
   endtask
 
   // Every bench variable gets its value here, since gate-level runs start

@@ -53,6 +53,7 @@ package rsp_tb_pkg;
   // Peer answer modes
   localparam int PEER_NORMAL = 0;
   localparam int PEER_SILENT = 1;
+  localparam int PEER_DROP = 2;
 
   // Random numbers (xorshift), seeded from +seed so that every simulator
   // draws the same stream for one seed
@@ -102,11 +103,13 @@ package rsp_tb_pkg;
   int clean_pct = 0;
   int flush_ready_pct = 100;
   int wbc_ready_pct = 100;
+  int writeback_cycles = WRITEBACK_CYCLES;
   bit slice_on[SLICES];
   int peer_mode[PEERS];
   int peer_delay_min[PEERS];
   int peer_delay_max[PEERS];
   int peer_req_pct[PEERS];
+  int mark_answers[PEERS];
   int peer_mark_pct = 0;
   int adapter_credit_pct = 100;
   int adapter_forward_pct = 100;
@@ -136,6 +139,7 @@ package rsp_tb_pkg;
     clean_pct = 0;
     flush_ready_pct = 100;
     wbc_ready_pct = 100;
+    writeback_cycles = WRITEBACK_CYCLES;
     for (int s = 0; s < SLICES; s++)
       slice_on[s] = 1'b1;
     for (int p = 0; p < PEERS; p++) begin
@@ -143,6 +147,7 @@ package rsp_tb_pkg;
       peer_delay_min[p] = 20;
       peer_delay_max[p] = 60;
       peer_req_pct[p] = 0;
+      mark_answers[p] = -1;
     end
     peer_mark_pct = 0;
     adapter_credit_pct = 100;
@@ -218,6 +223,8 @@ package rsp_tb_pkg;
     int req_slot[PEERS];
     int req_gen[PEERS];
     longint ack_time[PEERS];
+    bit timed_out[PEERS];
+    longint fenced;
     int expect_status;
     need_t needs[$];
   endclass
@@ -249,13 +256,13 @@ package rsp_tb_pkg;
     longint fresh_ack[$];
     int fresh_peer[$];
     bit synced[PEERS];
+    longint synced_changed;
     int unanswered[PEERS];
 
     int cnt_promotions;
     int cnt_local_only;
     int cnt_peer_lost;
     int cnt_fences;
-    int cnt_disabled;
     int cnt_inbound;
     int responses_done;
     int fence_max;
@@ -294,6 +301,7 @@ package rsp_tb_pkg;
       fresh_req.delete();
       fresh_ack.delete();
       fresh_peer.delete();
+      synced_changed = l2_cycle;
       for (int p = 0; p < PEERS; p++) begin
         synced[p] = 1'b0;
         unanswered[p] = 0;
@@ -302,7 +310,6 @@ package rsp_tb_pkg;
       cnt_local_only = 0;
       cnt_peer_lost = 0;
       cnt_fences = 0;
-      cnt_disabled = 0;
       cnt_inbound = 0;
     endfunction
 
@@ -313,12 +320,13 @@ package rsp_tb_pkg;
       stores[key]++;
     endfunction
 
+    // A line may be flushed again after its completion, or while a stale
+    // entry of it is in flight, but never before its first store
     function void flush_sent(int slice, int line);
       int key = slice * LINES_PER_SLICE + line;
       flushes[key]++;
-      if (flushes[key] > stores[key])
-        fail($sformatf("slice %0d line 0x%03x flushed %0d times after %0d stores", slice, line,
-                       flushes[key], stores[key]));
+      if (stores[key] == 0)
+        fail($sformatf("slice %0d line 0x%03x flushed with no store since the L2 reset", slice, line));
     endfunction
 
     // A writeback that began in cycle start holds every store made before it
@@ -423,7 +431,9 @@ package rsp_tb_pkg;
         op.req_slot[p] = -1;
         op.req_gen[p] = -1;
         op.ack_time[p] = -1;
+        op.timed_out[p] = 1'b0;
       end
+      op.fenced = -1;
       op.expect_status = -1;
       ops[tag] = op;
       return op;
@@ -445,10 +455,10 @@ package rsp_tb_pkg;
       return count;
     endfunction
 
-    function int fences_waiting();
+    function int fences_open();
       int count = 0;
       foreach (ops[t])
-        if (!ops[t].promotion && ops[t].accepted >= 0 && ops[t].fence_waits)
+        if (!ops[t].promotion && ops[t].accepted >= 0)
           count++;
       return count;
     endfunction
@@ -475,6 +485,7 @@ package rsp_tb_pkg;
 
     function void set_synced(int peer, bit value);
       synced[peer] = value;
+      synced_changed = l2_cycle;
     endfunction
 
     function void count_req(int peer, int change);
@@ -489,22 +500,39 @@ package rsp_tb_pkg;
       inbound[key] = op;
     endfunction
 
+    // The MARK_ACK of the newest epoch: every REQ sent before it has been
+    // given up, and the count of unanswered REQs starts again
+    function void resync(int peer);
+      int keys[$];
+      synced[peer] = 1'b1;
+      synced_changed = l2_cycle;
+      unanswered[peer] = 0;
+      foreach (req_out[key])
+        if (key / 32 == peer)
+          keys.push_back(key);
+      foreach (keys[i])
+        req_out.delete(keys[i]);
+    endfunction
+
     function void link_up();
       req_out.delete();
+      synced_changed = l2_cycle;
       for (int p = 0; p < PEERS; p++) begin
         synced[p] = 1'b0;
         unanswered[p] = 0;
       end
     endfunction
 
-    function void fresh_consume(int peer, longint after, longint deadline, output bit found);
+    function void fresh_consume(int peer, longint after, longint deadline, output bit found, output longint acked);
       int best = -1;
       found = 1'b0;
+      acked = -1;
       foreach (fresh_req[i])
         if (fresh_peer[i] == peer && fresh_req[i] > after && fresh_ack[i] < deadline)
           if (best < 0 || fresh_req[i] < fresh_req[best])
             best = i;
       if (best >= 0) begin
+        acked = fresh_ack[best];
         fresh_req.delete(best);
         fresh_ack.delete(best);
         fresh_peer.delete(best);

@@ -33,13 +33,21 @@ module tb_ahb_master
 
   assign ahb_hready = ahb_hreadyout;
 
-  // rst_l2_n as the fabric side sees it, one bit per edge, newest in bit 0
+  // rst_l2_n as the fabric side sees it, one bit per edge, newest in bit 0,
+  // and the edges since rst_fab_n last rose
   logic [15:0] l2_low_history = '0;
+  int fab_edges_up = 0;
 
   always @(posedge clk_fab) begin
     fab_cycle <= fab_cycle + 1;
     l2_low_history <= {l2_low_history[14:0], rst_l2_n !== 1'b1};
+    fab_edges_up <= (rst_fab_n === 1'b1) ? fab_edges_up + 1 : 0;
   end
+
+  // The master is held by the fabric reset too, so it drops its transfer and
+  // issues none while the reset is low
+  always @(negedge rst_fab_n)
+    drive_idle();
 
   // Two-cycle ERROR response and the fabric reset values
   always @(posedge clk_fab) begin
@@ -57,21 +65,61 @@ module tb_ahb_master
 
   // One access: address phase, then wait states until hreadyout. cycles is the
   // length of the data phase in fabric cycles. An access that a fabric reset
-  // cuts off returns with aborted set.
+  // cuts off returns with cut set. Every access is made by the one process
+  // below, which keeps the code that the runs call small.
+  bit call_write;
+  logic [11:0] call_address;
+  logic [31:0] call_wdata;
+  logic [31:0] call_rdata;
+  bit call_error;
+  int call_cycles;
+  bit call_cut;
+  bit call_go;
+  bit call_done;
+
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit error, output int cycles, output bit cut);
+    wait (!busy);
+    busy = 1'b1;
+    call_write = write;
+    call_address = address;
+    call_wdata = wdata;
+    call_go = 1'b1;
+    wait (call_done);
+    call_done = 1'b0;
+    rdata = call_rdata;
+    error = call_error;
+    cycles = call_cycles;
+    cut = call_cut;
+    busy = 1'b0;
+  endtask
+
+  initial begin
+    call_go = 1'b0;
+    call_done = 1'b0;
+    forever begin
+      wait (call_go);
+      call_go = 1'b0;
+      transfer(call_write, call_address, call_wdata, call_rdata, call_error, call_cycles, call_cut);
+      call_done = 1'b1;
+    end
+  end
+
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output bit error, output int cycles, output bit cut);
     bit prior;
+    int address_edge;
     int during;
     int first_fall;
     bit was_low;
     bit held;
-    wait (!busy);
-    busy = 1'b1;
     cut = 1'b0;
     cycles = 0;
     error = 1'b0;
     rdata = '0;
     @(negedge clk_fab);
+    while (rst_fab_n !== 1'b1)
+      @(negedge clk_fab);
     ahb_hsel = 1'b1;
     ahb_haddr = address;
     ahb_htrans = HTRANS_NONSEQ;
@@ -83,6 +131,7 @@ module tb_ahb_master
         break;
       end
     end while (ahb_hreadyout !== 1'b1);
+    address_edge = fab_edges_up + 1;
     prior = l2_low_history[5:0] != 6'd0 || rst_l2_n !== 1'b1;
     held = l2_low_history[5:0] == 6'h3f && rst_l2_n !== 1'b1;
     during = 0;
@@ -92,7 +141,7 @@ module tb_ahb_master
     ahb_hsel = 1'b0;
     ahb_htrans = HTRANS_IDLE;
     ahb_hwrite = 1'b0;
-    ahb_hwdata = write ? wdata : 32'h0;
+    ahb_hwdata = (write && !cut) ? wdata : 32'h0;
     while (!cut) begin
       @(posedge clk_fab);
       cycles++;
@@ -117,29 +166,32 @@ module tb_ahb_master
       end
     end
     if (!cut)
-      judge(address, error, cycles, prior, held, during, first_fall);
+      judge(address, error, cycles, prior, held, during, first_fall, address_edge);
     @(negedge clk_fab);
     ahb_hwdata = 32'h0;
     accesses++;
     if (error)
       error_count++;
-    busy = 1'b0;
   endtask
 
-  // The outcome that the L2 reset allows. An access must end with OKAY when the
-  // L2 domain was out of reset from 6 cycles before it to its end, and with
-  // ERROR when the reset was held from 6 cycles before it to its end, or
-  // began 5 or more cycles before it ended.
+  // The outcome that the resets allow. An access whose address phase is at
+  // one of the first three edges after the fabric reset rises must end with
+  // ERROR. Otherwise it must end with OKAY when the L2 domain was out of reset
+  // from 6 cycles before it to its end, and with ERROR when the L2 reset was
+  // held from 6 cycles before it to its end, or began 5 or more cycles before
+  // it ended.
   function automatic void judge(logic [11:0] address, bit error, int cycles, bit prior, bit held, int during,
-                                int first_fall);
-    bit must_okay = !prior && during == 0;
-    bit must_error = (held && during == cycles) || (first_fall > 0 && cycles - first_fall >= 5);
+                                int first_fall, int address_edge);
+    bit fab_held = address_edge <= 3;
+    bit must_okay = !prior && during == 0 && !fab_held;
+    bit must_error = fab_held || (held && during == cycles) || (first_fall > 0 && cycles - first_fall >= 5);
     if (must_okay && error)
       fail($sformatf("AHB access to 0x%03x ended with ERROR while the L2 domain was out of reset", address));
     if (must_okay && cycles > AHB_MAX_WAIT)
       fail($sformatf("AHB access to 0x%03x took %0d cycles", address, cycles));
     if (must_error && !error)
-      fail($sformatf("AHB access to 0x%03x ended with OKAY during an L2 reset", address));
+      fail($sformatf("AHB access to 0x%03x at edge %0d after the fabric reset ended with OKAY during a reset", address,
+                     address_edge));
   endfunction
 
   task automatic drive_idle();

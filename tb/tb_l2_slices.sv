@@ -31,6 +31,7 @@ module tb_l2_slices
   typedef struct packed {
     logic [63:0] due;
     logic [63:0] start;
+    logic [63:0] seen;
     logic [11:0] line;
     logic [5:0]  entry;
     logic [1:0]  op;
@@ -43,7 +44,9 @@ module tb_l2_slices
   int line_requests[SLICES];
   int inval_requests[SLICES];
   longint made_last[SLICES][LINES_PER_SLICE];
-  bit in_flight[SLICES][LINES_PER_SLICE];
+  longint taken_last[SLICES][LINES_PER_SLICE];
+  int in_flight[SLICES][LINES_PER_SLICE];
+  longint valid_since[SLICES];
   int row_next[SLICES];
 
   // Counters read by the runs
@@ -54,6 +57,7 @@ module tb_l2_slices
   longint last_completion[SLICES];
   int busy_max[SLICES];
   int background_max = 0;
+  longint both_valid_cycles = 0;
 
   // Round trips of each entry inside the drain window
   bit measuring = 1'b0;
@@ -76,8 +80,10 @@ module tb_l2_slices
     inval_requests[s] = 0;
     for (int l = 0; l < LINES_PER_SLICE; l++) begin
       made_last[s][l] = -1;
-      in_flight[s][l] = 1'b0;
+      taken_last[s][l] = -1;
+      in_flight[s][l] = 0;
     end
+    valid_since[s] = -1;
     row_next[s] = 0;
     last_completion[s] = -1;
     busy_max[s] = 0;
@@ -97,15 +103,17 @@ module tb_l2_slices
   // An L2 reset drops every writeback still in flight: the L2 is reset with
   // us and sends no completion for a flush accepted before it
   function automatic void drop_in_flight();
+    for (int i = 0; i < SLICES * 64; i++)
+      entry_busy[i / 64][i % 64] = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
       flushes[s].clear();
       own[s].clear();
-      for (int e = 0; e < 64; e++)
-        entry_busy[s][e] = 1'b0;
       line_requests[s] = 0;
       inval_requests[s] = 0;
-      for (int l = 0; l < LINES_PER_SLICE; l++)
-        in_flight[s][l] = 1'b0;
+      for (int l = 0; l < LINES_PER_SLICE; l++) begin
+        in_flight[s][l] = 0;
+        taken_last[s][l] = -1;
+      end
       ready_rise[s] = -1;
       ready_seen[s] = 1'b0;
     end
@@ -119,12 +127,11 @@ module tb_l2_slices
   endfunction
 
   function automatic void start_measure();
-    for (int s = 0; s < SLICES; s++)
-      for (int e = 0; e < 64; e++) begin
-        entry_first[s][e] = -1;
-        entry_last[s][e] = -1;
-        entry_trips[s][e] = 0;
-      end
+    for (int i = 0; i < SLICES * 64; i++) begin
+      entry_first[i / 64][i % 64] = -1;
+      entry_last[i / 64][i % 64] = -1;
+      entry_trips[i / 64][i % 64] = 0;
+    end
     measuring = 1'b1;
   endfunction
 
@@ -132,10 +139,10 @@ module tb_l2_slices
   function automatic longint drain_rate();
     real rate = 0.0;
     measuring = 1'b0;
-    for (int s = 0; s < SLICES; s++)
-      for (int e = 0; e < 64; e++)
-        if (entry_trips[s][e] > 0)
-          rate += 1000.0 * real'(entry_trips[s][e]) / real'(entry_last[s][e] - entry_first[s][e]);
+    for (int i = 0; i < SLICES * 64; i++)
+      if (entry_trips[i / 64][i % 64] > 0)
+        rate += 1000.0 * real'(entry_trips[i / 64][i % 64]) /
+                real'(entry_last[i / 64][i % 64] - entry_first[i / 64][i % 64]);
     return longint'(rate);
   endfunction
 
@@ -146,6 +153,19 @@ module tb_l2_slices
     ev.made = 64'(l2_cycle);
     events[s].push(ev);
     made_last[s][line] = l2_cycle;
+  endfunction
+
+  // The L2 writes a line back by itself; a clean event follows only if no
+  // store reaches the line meanwhile
+  function automatic void own_writeback(int s, int line);
+    writeback_t wb;
+    wb.due = 64'(l2_cycle + WRITEBACK_CYCLES);
+    wb.start = 64'(l2_cycle);
+    wb.seen = 64'(l2_cycle);
+    wb.line = 12'(line);
+    wb.entry = 6'd0;
+    wb.op = OP_FLUSH;
+    own[s].push(wb);
   endfunction
 
   function automatic int pick_line(int s);
@@ -173,6 +193,22 @@ module tb_l2_slices
     return line_requests[s];
   endfunction
 
+  // A second flush of a line whose flush is still in flight is allowed only
+  // when the older entry can be stale, which needs a store to the line that
+  // met the entry in flight. The entry is filled in the cycle before its
+  // request shows, and a store reaches the compare two cycles after its
+  // transfer, so the store may have been taken up to three cycles before
+  // the older request first showed.
+  function automatic void check_second_flush(int s, logic [11:0] line);
+    for (int i = 0; i < flushes[s].size(); i++) begin
+      writeback_t older;
+      older = writeback_t'(flushes[s].at(i));
+      if (older.op != OP_INVAL_ALL && older.line == line && taken_last[s][line] < longint'(older.seen) - 3)
+        fail($sformatf("slice %0d line 0x%03x flushed again while its flush of cycle %0d is in flight, with no store since",
+                       s, line, longint'(older.seen)));
+    end
+  endfunction
+
   // Flush request from the slice
   function automatic void take_flush(int s, logic [FR_W-1:0] req);
     writeback_t wb;
@@ -188,6 +224,7 @@ module tb_l2_slices
         else if (entry_busy[s][entry])
           fail($sformatf("slice %0d flush reuses entry %0d before its completion", s, entry));
         model.flush_sent(s, int'(line));
+        check_second_flush(s, line);
         line_requests[s]++;
         if (line_requests[s] > busy_max[s])
           busy_max[s] = line_requests[s];
@@ -202,11 +239,13 @@ module tb_l2_slices
       default:
         fail($sformatf("slice %0d flush request with op 3", s));
     endcase
-    if (op != OP_INVAL_ALL)
+    if (op != OP_INVAL_ALL) begin
       entry_busy[s][entry] = 1'b1;
-    in_flight[s][line] = 1'b1;
-    wb.due = 64'(l2_cycle + WRITEBACK_CYCLES);
+      in_flight[s][line]++;
+    end
+    wb.due = 64'(l2_cycle + writeback_cycles);
     wb.start = 64'(l2_cycle);
+    wb.seen = 64'(valid_since[s]);
     wb.line = line;
     wb.entry = entry;
     wb.op = op;
@@ -223,6 +262,7 @@ module tb_l2_slices
     end else begin
       model.written_back(s, int'(wb.line), longint'(wb.start));
       entry_busy[s][wb.entry] = 1'b0;
+      in_flight[s][wb.line]--;
       line_requests[s]--;
       completions++;
       if (measuring) begin
@@ -233,7 +273,6 @@ module tb_l2_slices
         entry_last[s][wb.entry] = l2_cycle;
       end
     end
-    in_flight[s][wb.line] = 1'b0;
     last_completion[s] = l2_cycle;
   endfunction
 
@@ -256,14 +295,8 @@ module tb_l2_slices
     end
     if (clean_pct > 0 && own[s].size() < 4 && chance(clean_pct)) begin
       int line = pick_line(s);
-      if (made_last[s][line] >= 0 && !in_flight[s][line]) begin
-        wb.due = 64'(l2_cycle + WRITEBACK_CYCLES);
-        wb.start = 64'(l2_cycle);
-        wb.line = 12'(line);
-        wb.entry = 6'd0;
-        wb.op = OP_FLUSH;
-        own[s].push(wb);
-      end
+      if (made_last[s][line] >= 0 && in_flight[s][line] == 0)
+        own_writeback(s, line);
     end
   endfunction
 
@@ -291,11 +324,24 @@ module tb_l2_slices
           ready_rise[s] = l2_cycle;
         end
 
+        if (slc_flush_valid[s] === 1'b1 && !last_flush_valid[s])
+          valid_since[s] = l2_cycle;
+
+        if (slc_dirty_valid[s] && slc_wbc_valid[s] && flushes[s].size() > 0) begin
+          event_t ev;
+          writeback_t wb;
+          ev = event_t'(events[s].head());
+          wb = writeback_t'(flushes[s].head());
+          if (ev.line[11:6] != wb.line[11:6])
+            both_valid_cycles++;
+        end
+
         // Transfers of this edge
         if (slc_dirty_valid[s] && slc_dirty_ready[s] === 1'b1) begin
           event_t ev;
           ev = event_t'(events[s].pop());
           if (!ev.clean) begin
+            taken_last[s][ev.line] = l2_cycle;
             model.store(s, int'(ev.line), longint'(ev.made));
             store_count++;
           end else

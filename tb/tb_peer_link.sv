@@ -38,18 +38,19 @@ module tb_peer_link
   tb_fifo #(32) out_queue[PEERS];
   tb_fifo #($bits(answer_t)) answers[PEERS];
   longint req_order[PEERS];
-  bit mark_pending[PEERS];
-  logic [7:0] mark_epoch[PEERS];
-  longint mark_order[PEERS];
+  tb_fifo #(72) marks_held[PEERS];
   logic [7:0] own_mark_epoch[PEERS];
   bit own_mark_out[PEERS];
   longint own_mark_delivered[PEERS];
   logic [7:0] own_mark_next[PEERS];
   bit mine_out[PEERS][PROMO_SLOTS];
+  int mine_open[PEERS];
   bit mine_gen[PEERS][PROMO_SLOTS];
   longint mine_delivered[PEERS][PROMO_SLOTS];
   logic [7:0] dut_epoch[PEERS];
   bit dut_marked[PEERS];
+  bit epoch_known[PEERS];
+  bit mark_credit[PEERS];
 
   // Counters read by the runs
   int reqs_sent[PEERS];
@@ -58,6 +59,9 @@ module tb_peer_link
   int inbound_acked[PEERS];
   int inbound_lost;
   int marks_seen;
+  int acks_unsynced;
+  int resync_marks;
+  int peer_marks_answered;
   int mark_acks_seen;
   int link_rises;
   int unanswered_max;
@@ -87,6 +91,9 @@ module tb_peer_link
     delivering = -1;
     inbound_lost = 0;
     marks_seen = 0;
+    acks_unsynced = 0;
+    resync_marks = 0;
+    peer_marks_answered = 0;
     mark_acks_seen = 0;
     link_rises = 0;
     unanswered_max = 0;
@@ -96,19 +103,20 @@ module tb_peer_link
       out_queue[p].clear();
       answers[p].clear();
       req_order[p] = 0;
-      mark_pending[p] = 1'b0;
-      mark_epoch[p] = '0;
-      mark_order[p] = 0;
+      marks_held[p].clear();
       own_mark_out[p] = 1'b0;
       own_mark_delivered[p] = -1;
       own_mark_next[p] = 8'(17 * p + 3);
       own_mark_epoch[p] = '0;
       dut_epoch[p] = '0;
       dut_marked[p] = 1'b0;
+      epoch_known[p] = 1'b0;
+      mark_credit[p] = 1'b0;
       reqs_sent[p] = 0;
       acks_received[p] = 0;
       inbound_sent[p] = 0;
       inbound_acked[p] = 0;
+      mine_open[p] = 0;
       for (int s = 0; s < PROMO_SLOTS; s++) begin
         mine_out[p][s] = 1'b0;
         mine_gen[p][s] = 1'b0;
@@ -118,11 +126,7 @@ module tb_peer_link
   endfunction
 
   function automatic int outstanding_mine(int p);
-    int count = 0;
-    for (int s = 0; s < PROMO_SLOTS; s++)
-      if (mine_out[p][s])
-        count++;
-    return count;
+    return mine_open[p];
   endfunction
 
   function automatic bit peer_reqs_queued();
@@ -136,10 +140,7 @@ module tb_peer_link
   endfunction
 
   function automatic int inbound_open();
-    int count = 0;
-    for (int p = 0; p < PEERS; p++)
-      count += outstanding_mine(p);
-    return count;
+    return mine_open[0] + mine_open[1] + mine_open[2];
   endfunction
 
   // REQs of the peers that the DUT will never answer: at an L2 reset, or at
@@ -150,14 +151,33 @@ module tb_peer_link
       for (int s = 0; s < PROMO_SLOTS; s++)
         if (mine_out[p][s] && mine_delivered[p][s] >= 0) begin
           mine_out[p][s] = 1'b0;
+          mine_open[p]--;
           lost++;
         end
     return lost;
   endfunction
 
+  // A flit that a faulty peer sends, queued behind its others
+  function automatic void inject(int p, logic [1:0] kind, logic [3:0] slot, logic gen, bit reserved);
+    logic [FLIT_W-1:0] flit;
+    flit = make_flit(kind, peer_chiplet(p), own_id, slot, gen, 8'd0);
+    flit[11] = reserved;
+    out_queue[p].push(32'(flit));
+  endfunction
+
+  // An L2 reset starts the link epochs again
+  function automatic void l2_reset();
+    for (int p = 0; p < PEERS; p++) begin
+      epoch_known[p] = 1'b0;
+      mark_credit[p] = 1'b0;
+    end
+  endfunction
+
   // A REQ of ours at the peer: the answer comes after the peer's own flush
   function automatic void peer_takes_req(int p, logic [FLIT_W-1:0] flit);
     answer_t answer;
+    if (peer_mode[p] == PEER_DROP)
+      return;
     answer.slot = flit[FL_SLOT_LSB+:SLOT_W];
     answer.gen = flit[FL_GEN_BIT];
     answer.order = 64'(req_order[p]);
@@ -169,16 +189,16 @@ module tb_peer_link
     answers[p].push(answer);
   endfunction
 
+  // Every MARK is kept with the number of REQs taken before it
   function automatic void peer_takes_mark(int p, logic [FLIT_W-1:0] flit);
-    mark_pending[p] = 1'b1;
-    mark_epoch[p] = flit[FL_EPOCH_LSB+:FL_EPOCH_W];
-    mark_order[p] = req_order[p];
+    marks_held[p].push({64'(req_order[p]), flit[FL_EPOCH_LSB+:FL_EPOCH_W]});
   endfunction
 
-  // The peer answers due REQs, and answers a MARK only after the ACK of every
-  // REQ it took before the MARK has been sent
+  // The peer answers due REQs, and answers its MARKs in order, each only after
+  // the ACK of every REQ it took before that MARK has been sent. A run can
+  // hold MARKs unanswered through mark_answers.
   function automatic void peer_step(int p);
-    bit older = 1'b0;
+    longint oldest = -1;
     for (int i = 0; i < answers[p].size(); i++) begin
       answer_t answer;
       answer = answer_t'(answers[p].at(i));
@@ -186,12 +206,18 @@ module tb_peer_link
         out_queue[p].push(32'(make_flit(FLIT_ACK, peer_chiplet(p), own_id, answer.slot, answer.gen, 8'd0)));
         answers[p].remove(i);
         i--;
-      end else if (longint'(answer.order) < mark_order[p])
-        older = 1'b1;
+      end else if (oldest < 0 || longint'(answer.order) < oldest)
+        oldest = longint'(answer.order);
     end
-    if (mark_pending[p] && !older) begin
-      out_queue[p].push(32'(make_flit(FLIT_MARK_ACK, peer_chiplet(p), own_id, 4'd0, 1'b0, mark_epoch[p])));
-      mark_pending[p] = 1'b0;
+    while (marks_held[p].size() > 0 && mark_answers[p] != 0) begin
+      logic [71:0] mark;
+      mark = marks_held[p].head();
+      if (oldest >= 0 && oldest < longint'(mark[71:8]))
+        break;
+      void'(marks_held[p].pop());
+      out_queue[p].push(32'(make_flit(FLIT_MARK_ACK, peer_chiplet(p), own_id, 4'd0, 1'b0, mark[7:0])));
+      if (mark_answers[p] > 0)
+        mark_answers[p]--;
     end
 
     // New REQs of the peer, at most four outstanding to us
@@ -199,6 +225,7 @@ module tb_peer_link
       int slot = int'(rnd() % PROMO_SLOTS);
       if (!mine_out[p][slot]) begin
         mine_out[p][slot] = 1'b1;
+        mine_open[p]++;
         mine_gen[p][slot] = !mine_gen[p][slot];
         mine_delivered[p][slot] = -1;
         out_queue[p].push(32'(make_flit(FLIT_REQ, peer_chiplet(p), own_id, 4'(slot), mine_gen[p][slot], 8'd0)));
@@ -265,17 +292,25 @@ module tb_peer_link
             model.inbound.delete(key);
           end
           mine_out[k][slot] = 1'b0;
+          mine_open[k]--;
           inbound_acked[k]++;
           model.cnt_inbound++;
         end
       end
+      // One MARK to each peer after the link rises, and one more after a
+      // peer wait on that peer has timed out, each with a new epoch
       FLIT_MARK: begin
-        if (dut_marked[k])
-          fail($sformatf("second MARK to peer index %0d in one power-up", k));
-        if (epoch == dut_epoch[k] && link_rises > 1)
-          fail($sformatf("MARK to peer index %0d repeats epoch %0d", k, epoch));
+        if (dut_marked[k]) begin
+          if (!mark_credit[k])
+            fail($sformatf("second MARK to peer index %0d with no peer wait time-out since the last", k));
+          resync_marks++;
+        end
+        if (epoch_known[k] && (8'(epoch - dut_epoch[k]) == 8'd0 || 8'(epoch - dut_epoch[k]) >= 8'd128))
+          fail($sformatf("MARK to peer index %0d with epoch %0d, not newer than its last %0d", k, epoch, dut_epoch[k]));
+        mark_credit[k] = 1'b0;
         dut_marked[k] = 1'b1;
         dut_epoch[k] = epoch;
+        epoch_known[k] = 1'b1;
         model.set_synced(k, 1'b0);
         marks_seen++;
       end
@@ -287,6 +322,7 @@ module tb_peer_link
             if (mine_out[k][s] && mine_delivered[k][s] >= 0 && mine_delivered[k][s] < own_mark_delivered[k])
               fail($sformatf("MARK_ACK to peer index %0d before the ACK of slot %0d, sent before the MARK", k, s));
           own_mark_out[k] = 1'b0;
+          peer_marks_answered++;
         end
       end
     endcase
@@ -323,6 +359,8 @@ module tb_peer_link
     case (kind)
       FLIT_ACK: begin
         acks_received[p]++;
+        if (!model.synced[p])
+          acks_unsynced++;
         if (model.synced[p] && model.req_out.exists(key)) begin
           model.fresh_req.push_back(model.req_out[key]);
           model.fresh_ack.push_back(l2_cycle);
@@ -337,8 +375,9 @@ module tb_peer_link
         end
       end
       FLIT_MARK_ACK: begin
+        mark_acks_seen++;
         if (dut_marked[p] && flit[FL_EPOCH_LSB+:FL_EPOCH_W] == dut_epoch[p])
-          model.set_synced(p, 1'b1);
+          model.resync(p);
       end
       FLIT_REQ: begin
         inbound_op op = new;
@@ -365,8 +404,10 @@ module tb_peer_link
         tx_credits_owed = ADAPTER_DEPTH;
         rx_credits = 0;
         model.link_up();
-        for (int p = 0; p < PEERS; p++)
+        for (int p = 0; p < PEERS; p++) begin
           dut_marked[p] = 1'b0;
+          mark_credit[p] = 1'b0;
+        end
       end else if (peer_link_en !== 1'b1 && link) begin
         link = 1'b0;
         last_rx_credits = rx_credits + (delivering >= 0 ? 1 : 0);
@@ -431,8 +472,27 @@ module tb_peer_link
       end
       for (int p = 0; p < PEERS; p++)
         peer_step(p);
+      timeouts_due();
     end
   end
+
+  // A peer wait times out no earlier than PEER_TIMEOUT less one 64-cycle
+  // tick after the promotion was accepted. Each promotion may time out once
+  // on each peer, and allows one more MARK to it.
+  function automatic void timeouts_due();
+    if (peer_timeout_cycles <= 0)
+      return;
+    foreach (model.ops[t]) begin
+      sync_op op;
+      op = model.ops[t];
+      if (op.promotion && op.accepted >= 0 && l2_cycle - op.accepted >= peer_timeout_cycles - 64)
+        for (int k = 0; k < PEERS; k++)
+          if (op.mask[k] && !op.timed_out[k]) begin
+            op.timed_out[k] = 1'b1;
+            mark_credit[k] = 1'b1;
+          end
+    end
+  endfunction
 
   function automatic void forward(logic [FLIT_W-1:0] flit);
     int k = peer_index(flit[FL_DST_LSB+:2]);
@@ -473,6 +533,7 @@ module tb_peer_link
     for (int p = 0; p < PEERS; p++) begin
       out_queue[p] = new;
       answers[p] = new;
+      marks_held[p] = new;
     end
     peer_tx_credit = 1'b0;
     peer_rx_valid = 1'b0;

@@ -35,7 +35,11 @@ module tb_sync_port
   bit rsp_held;
   logic [SYNC_W-1:0] rsp_last;
   int port_busy_run;
-  bit peer_lost_seen;
+  // Requests open after the previous edge, and the kind taken at each of the
+  // last two edges (0 none, 1 fence, 2 promotion)
+  int promotions_before;
+  int fences_before;
+  logic [1:0] taken_kind[2];
   bit held_reported;
 
   // Counters read by the runs
@@ -51,7 +55,10 @@ module tb_sync_port
     rsp_held = 1'b0;
     rsp_last = '0;
     port_busy_run = 0;
-    peer_lost_seen = 1'b0;
+    promotions_before = 0;
+    fences_before = 0;
+    taken_kind[0] = 2'd0;
+    taken_kind[1] = 2'd0;
     held_reported = 1'b0;
     issued = 0;
     answered = 0;
@@ -92,7 +99,8 @@ module tb_sync_port
       presenting = 1'b0;
     end
     rsp_held = 1'b0;
-    peer_lost_seen = 1'b0;
+    taken_kind[0] = 2'd0;
+    taken_kind[1] = 2'd0;
   endfunction
 
   function automatic int new_tag();
@@ -135,15 +143,12 @@ module tb_sync_port
       logic [1:0] expected = op.disabled ? STATUS_DISABLED : STATUS_DONE;
       if (status != expected)
         fail($sformatf("fence tag %0d answered with status %0d, expected %0d", tag, status, expected));
-      if (op.disabled)
-        model.cnt_disabled++;
-      else begin
+      if (!op.disabled) begin
         model.cnt_fences++;
         foreach (model.ops[t])
           if (model.ops[t].promotion && model.ops[t].accepted >= 0 && model.ops[t].accepted < op.accepted &&
               model.ops[t].requester == op.requester)
-            fail($sformatf("fence tag %0d answered before promotion tag %0d of requester %0d", tag, t,
-                           op.requester));
+            fence_passes(op, model.ops[t]);
         if (!op.contended && !op.fence_waits) begin
           model.fences_clean++;
           if (cycles > model.fence_max)
@@ -178,12 +183,14 @@ module tb_sync_port
         for (int k = 0; k < PEERS; k++)
           if (op.mask[k]) begin
             bit found;
-            model.fresh_consume(k, op.accepted, l2_cycle, found);
+            longint acked;
+            model.fresh_consume(k, op.accepted, l2_cycle, found, acked);
             if (!found)
               fail($sformatf("promotion tag %0d answered done without an ACK from peer index %0d", tag, k));
+            else if (op.fenced >= 0 && acked >= op.fenced)
+              fail($sformatf("promotion tag %0d got its ACK from peer index %0d after a later fence was answered",
+                             tag, k));
           end
-      if (status == STATUS_PEER_LOST)
-        peer_lost_seen = 1'b1;
       model.cnt_promotions++;
       if (status == STATUS_LOCAL_ONLY)
         model.cnt_local_only++;
@@ -194,9 +201,23 @@ module tb_sync_port
     model.ops.delete(tag);
   endfunction
 
-  // Response port: a promotion answer that finds the port busy for 16
-  // cycles may go ahead of fences, which is contention for every fence
-  // waiting at that time
+  // A fence may leave ahead of the answer of an earlier promotion of its
+  // requester, but only once that promotion has completed, so its local
+  // passes must be done by then. Its peer ACKs are checked against the fence
+  // when its own answer comes.
+  function automatic void fence_passes(sync_op fence, sync_op promotion);
+    model.check_needs(promotion.needs, $sformatf("fence tag %0d answered before promotion tag %0d", fence.tag,
+                                                  promotion.tag));
+    if (promotion.kind != KIND_RELEASE)
+      model.check_inval_all(promotion.accepted, l2_cycle, $sformatf("fence tag %0d answered before promotion tag %0d",
+                                                                    fence.tag, promotion.tag));
+    if (promotion.fenced < 0)
+      promotion.fenced = l2_cycle;
+  endfunction
+
+  // Response port: a promotion answer or a fence from the wait table that
+  // finds the port busy for 16 cycles may go ahead of fresh fences, which is
+  // contention for every fence waiting at that time
   always @(posedge clk_l2) begin
     if (l2_in_reset) begin
       if (l2_live && check_closed && (sync_req_ready !== 1'b0 || sync_rsp_valid !== 1'b0))
@@ -221,35 +242,43 @@ module tb_sync_port
         if (!op.promotion && !op.disabled && !sync_rsp_ready)
           op.contended = 1'b1;
       end
-      if (sync_rsp_valid === 1'b1 && !rsp_held) begin
-        int tag;
-        tag = int'(sync_rsp_data[SY_TAG_LSB+:SY_TAG_W]);
-        if (model.ops.exists(tag) && model.ops[tag].promotion && port_busy_run >= 16)
-          foreach (model.ops[t])
-            if (!model.ops[t].promotion)
-              model.ops[t].contended = 1'b1;
-      end
+      if (sync_rsp_valid === 1'b1 && !rsp_held && port_busy_run >= 16)
+        foreach (model.ops[t])
+          if (!model.ops[t].promotion)
+            model.ops[t].contended = 1'b1;
       if (sync_rsp_valid === 1'b1 || !sync_rsp_ready)
         port_busy_run++;
       else
         port_busy_run = 0;
 
+      // Ready may fall only when the parking queue, or the fence wait table
+      // with its compare stage, could fill up with the requests already
+      // taken. Ready is registered, so it is judged against the requests open
+      // after the previous edge. Every open fence may be in the wait table, a
+      // parked promotion means that at least 15 slots are busy, and a request
+      // taken at either of the two edges before may still go to either table.
+      if (sync_req_ready !== 1'b1 && ready_checked) begin
+        int recent_promotions;
+        int recent_fences;
+        recent_promotions = int'(taken_kind[0] == 2'd2) + int'(taken_kind[1] == 2'd2);
+        recent_fences = int'(taken_kind[0] == 2'd1) + int'(taken_kind[1] == 2'd1);
+        ready_low_cycles++;
+        if (promotions_before + recent_fences < PROMO_SLOTS - 1 + PARK_DEPTH - 1 &&
+            fences_before + recent_promotions < FENCE_WAIT_DEPTH)
+          fail($sformatf("sync_req_ready low with %0d promotions and %0d fences open", promotions_before,
+                         fences_before));
+      end
+      taken_kind[1] = taken_kind[0];
+      taken_kind[0] = 2'd0;
+
       // Request transfer
       if (presenting) begin
         if (sync_req_ready === 1'b1) begin
           model.accepted(current, l2_cycle);
+          taken_kind[0] = current.promotion ? 2'd2 : 2'd1;
           presenting = 1'b0;
         end else if (!current.promotion)
           current.contended = 1'b1;
-      end
-      if (sync_req_ready !== 1'b1 && ready_checked) begin
-        int allowance;
-        allowance = peer_lost_seen ? 4 * PEERS : 0;
-        ready_low_cycles++;
-        if (model.promotions_open() + allowance < PROMO_SLOTS + PARK_DEPTH - 2 &&
-            model.fences_waiting() < FENCE_WAIT_DEPTH - 1)
-          fail($sformatf("sync_req_ready low with %0d promotions and %0d waiting fences open",
-                         model.promotions_open(), model.fences_waiting()));
       end
 
       // Response transfer
@@ -261,6 +290,8 @@ module tb_sync_port
         rsp_last = sync_rsp_data;
       end
     end
+    promotions_before = model.promotions_open();
+    fences_before = model.fences_open();
   end
 
   // Request and ready for the next edge
