@@ -17,6 +17,10 @@ messages-release_CHECK :=
 messages-acquire_SOURCE := $(MESSAGES)
 messages-acquire_EDIT := -e 's/^  WRITER : .*;/  WRITER : 1;/'
 messages-acquire_CHECK :=
+messages-drain_SOURCE := $(MESSAGES)
+messages-drain_EDIT := -e 's/^  WRITER : .*;/  WRITER : 0;/' \
+	-e 's/^  DRAIN_TIMEOUT : .*;/  DRAIN_TIMEOUT : false;/'
+messages-drain_CHECK :=
 pipeline_SOURCE := $(PIPELINE)
 pipeline_EDIT :=
 pipeline_CHECK := --deadlock-detection off
@@ -27,14 +31,15 @@ pipeline-load_EDIT := -e 's/^  OTHER_ROWS : .*;/  OTHER_ROWS : true;/' \
 	-e 's/^  START_BUDGET : .*;/  START_BUDGET : 0;/'
 pipeline-load_CHECK := --deadlock-detection off
 
-RUNS := messages-release messages-acquire pipeline pipeline-load
+RUNS := messages-release messages-acquire messages-drain pipeline pipeline-load
 
 # Broken rules that each run must reject (run and fault number)
 BROKEN := messages-release:1 messages-acquire:1 messages-release:2 \
 	messages-release:3 messages-release:4 messages-release:5 \
-	messages-acquire:5 messages-release:6 \
+	messages-acquire:5 messages-release:6 messages-drain:7 \
+	messages-release:8 messages-acquire:8 \
 	pipeline:1 pipeline-load:2 pipeline:3 pipeline:4 pipeline:5 \
-	pipeline:6 pipeline:7
+	pipeline:6 pipeline:7 pipeline:8
 
 .PHONY: all faults clean $(RUNS)
 

@@ -11,6 +11,10 @@ const
   WRITER : 0;
   READER : 1 - WRITER;
 
+  -- A separate run turns the drain time-out off, to check that every drain
+  -- can also end by its own conditions
+  DRAIN_TIMEOUT : true;
+
   -- Deliberately broken rules, selected by the makefile
   --   1 MARK_ACK sent while inbound requests from that peer are still being served
   --   2 a peer wait time-out ends only its own slot and leaves the link synchronized
@@ -19,6 +23,8 @@ const
   --   5 peer phase before the local flush of a release, and after the local
   --     flush-and-invalidate of an acquire
   --   6 no limit on unacknowledged REQs per peer
+  --   7 an inbound REQ is not served while the region is draining
+  --   8 no new MARK on a time-out while the link waits for its MARK_ACK
   FAULT : 0;
 
 type
@@ -277,6 +283,13 @@ begin
   node[c].mark_due := true;
 end;
 
+function mark_in_flight(c : Chiplet) : boolean;
+begin
+  return exists k : 0..LINK_DEPTH-1 do
+    k < node[c].link.count & node[c].link.items[k].kind = MARK
+  endexists;
+end;
+
 -- ACK for inbound slot j, dropped while the region is off
 procedure send_ack(c : Chiplet; j : InboundId);
 var f : Flit;
@@ -427,9 +440,11 @@ ruleset c : Chiplet do
             lose_peer(c, j);
           end;
         end;
-        -- A MARK can be lost at the peer's power-down, so every time-out
-        -- starts a new epoch, also on a link that is not synchronized.
-        resynchronize(c);
+        -- Also on a link that is not synchronized, since its MARK or the
+        -- answer may have been lost in the peer's power-down
+        if node[c].synced | FAULT != 8 then
+          resynchronize(c);
+        end;
       end;
     end;
 
@@ -442,6 +457,7 @@ ruleset c : Chiplet do
     -- The pass and its ACK are one step unless the link is full
     rule "inbound flush-and-invalidate pass"
       node[c].inbound[j].busy & !node[c].inbound[j].done
+      & !(FAULT = 7 & node[c].region = DRAINING)
     ==>
     begin
       flush_line(c, true);
@@ -463,8 +479,10 @@ ruleset c : Chiplet do
 
   -- Link markers
 
+  -- At most one MARK is on its way to the peer
   rule "send MARK"
     node[c].region != OFF & node[c].mark_due & node[c].link.count < LINK_DEPTH
+    & !mark_in_flight(c)
   ==>
   var f : Flit;
   begin
@@ -506,22 +524,19 @@ ruleset c : Chiplet do
     alias n : node[c] do
       switch f.kind
 
+      -- Requests are also taken and answered during the drain
       case REQ:
-        -- Requests arriving during the drain are dropped, and the sender's
-        -- wait ends with its time-out.
-        if n.region = ON then
-          found := false;
-          for j : InboundId do
-            if !found & !n.inbound[j].busy then
-              n.inbound[j].busy := true;
-              n.inbound[j].done := false;
-              n.inbound[j].slot := f.slot;
-              n.inbound[j].gen := f.gen;
-              found := true;
-            end;
+        found := false;
+        for j : InboundId do
+          if !found & !n.inbound[j].busy then
+            n.inbound[j].busy := true;
+            n.inbound[j].done := false;
+            n.inbound[j].slot := f.slot;
+            n.inbound[j].gen := f.gen;
+            found := true;
           end;
-          assert found "REQ arrived with every inbound slot busy";
         end;
+        assert found "REQ arrived with every inbound slot busy";
 
       case ACK:
         if n.synced then
@@ -579,17 +594,20 @@ ruleset c : Chiplet do
   end;
   endruleset;
 
+  -- The link stands for the TX queue and the adapter together, so the empty
+  -- TX queue of the drain condition is not modelled.
   rule "drain complete"
     node[c].region = DRAINING
     & (forall j : InboundId do !node[c].inbound[j].busy endforall)
-    & (forall i : SlotId do !waiting(c, i) endforall)
+    & (forall i : SlotId do !(waiting(c, i) & node[c].slots[i].sent) endforall)
+    & !node[c].mark_due & !node[c].mark_ack_due
   ==>
   begin
     power_off(c);
   end;
 
   rule "drain time-out"
-    node[c].region = DRAINING
+    DRAIN_TIMEOUT & node[c].region = DRAINING
   ==>
   begin
     power_off(c);
@@ -629,6 +647,9 @@ end;
 
 invariant "reader sees released data"
   visible(READER) >= visible_floor;
+
+liveness "every drain ends"
+  forall c : Chiplet do node[c].region != DRAINING endforall;
 
 liveness "promotions complete and the link resynchronizes"
   (forall i : SlotId do node[REQUESTER].slots[i].phase = FREE endforall)

@@ -25,6 +25,7 @@ const
   --   5 invalidate all drops dirty lines without writing them back
   --   6 clean event sent although a store hit the line after the writeback began
   --   7 no B1 (C1 misses a redirty set by E1 in the same cycle)
+  --   8 no B3 (W4 gives every picked line an entry)
   FAULT : 0;
 
 type
@@ -81,6 +82,15 @@ type
     candidates : Bits;
   end;
 
+  -- hit is the B3 compare made in W3, which W4 uses unchanged because
+  -- only W4 fills entries
+  Pick : record
+    valid : boolean;
+    line : Line;
+    background : boolean;
+    hit : boolean;
+  end;
+
   FlushOut : record
     valid : boolean;
     line : Line;
@@ -113,6 +123,7 @@ var
   c1 : Completion;
   table : array [EntryId] of Entry;
   walker : Walker;
+  pick : Pick;
   flush_out : FlushOut;
   pass : array [PassId] of Pass;
   older : PassId;
@@ -165,6 +176,20 @@ begin
   return (pass[0].active & pass[0].walking) | (pass[1].active & pass[1].walking);
 end;
 
+-- Background walking: no pass walking, outstanding or waiting to start
+function preclean_run() : boolean;
+begin
+  return !start_waiting & !some_pass_walking()
+         & ((FAULT = 3) | !any_pass_outstanding());
+end;
+
+function inval_all_waiting() : boolean;
+begin
+  return exists k : PassId do
+    pass[k].active & pass[k].inval_sent & !pass[k].inval_done
+  endexists;
+end;
+
 -- The L2 writes the line back. Every store made so far is in memory.
 procedure write_back(l : Line);
 begin
@@ -210,23 +235,10 @@ begin
   table[e].valid := false;
 end;
 
-function free_entry_exists() : boolean;
+procedure clear_pick();
 begin
-  return exists e : EntryId do !table[e].valid endexists;
-end;
-
-function background_entries() : 0..ENTRIES;
-var n : 0..ENTRIES;
-begin
-  n := 0;
-  for e : EntryId do
-    if table[e].valid then
-      if table[e].owner = BACKGROUND then
-        n := n + 1;
-      end;
-    end;
-  end;
-  return n;
+  undefine pick;
+  pick.valid := false;
 end;
 
 
@@ -246,13 +258,29 @@ var
   all_zero : boolean;
   p : PassId;
   q : PassId;
-  issued : boolean;
-  loaded : boolean;
   e : EntryId;
   out_accepted : boolean;
   found : boolean;
   done : boolean;
+  table_start : array [EntryId] of Entry;
+  used : 0..ENTRIES;
+  abort : boolean;
+  pipe_empty : boolean;
+  begun : boolean;
+  col : Col;
 begin
+  -- The table as registered at the start of the cycle, for W3 and W4
+  table_start := table;
+  used := 0;
+  for k : EntryId do
+    if table[k].valid then
+      used := used + 1;
+    end;
+  end;
+  abort := !some_pass_walking() & !preclean_run();
+  pipe_empty := walker.stage = IDLE & !pick.valid;
+  begun := false;
+
   -- Ports are ready below the write buffer threshold
   if FAULT = 2 then
     ready := wb_worst < WB_THRESHOLD + 1;
@@ -319,7 +347,8 @@ begin
   -- Pass start: copy the summary row, with the row of a store in E1 (B5),
   -- and mark every entry with redirty set as stale
   if start_waiting & !some_pass_walking()
-     & !(pass[0].active & pass[1].active) then
+     & !(pass[0].active & pass[1].active) & pipe_empty then
+    begun := true;
     if pass[0].active then
       p := 1;
       older := 0;
@@ -381,58 +410,64 @@ begin
     flush_out.valid := false;
   end;
 
-  -- W3: one candidate per cycle gets a free entry and the output register.
-  -- Background candidates are dropped once a pass is outstanding or waiting.
-  loaded := false;
-  if walker.stage = ISSUE then
-    if walker.background
-       & (start_waiting
-          | (FAULT = 3 & some_pass_walking())
-          | (FAULT != 3 & any_pass_outstanding())
-          | background_entries() >= PRECLEAN_LIMIT) then
-      for c : Col do
-        walker.candidates[c] := false;
+  -- W4: drop a line that a non-stale entry holds (B3), else give it the
+  -- lowest entry that was free at the start of the cycle and load the
+  -- output register. A background line waits while the entries in use
+  -- reach the pre-cleaning limit.
+  if pick.valid & !abort then
+    if pick.hit & FAULT != 8 then
+      clear_pick();
+    elsif !flush_out.valid
+          & (exists k : EntryId do !table_start[k].valid endexists)
+          & (!pick.background | used < PRECLEAN_LIMIT) then
+      e := 0;
+      while table_start[e].valid do
+        e := e + 1;
       end;
-    elsif !flush_out.valid & free_entry_exists() then
-      issued := false;
-      for c : Col do
-        if walker.candidates[c] & !issued then
-          e := 0;
-          while table[e].valid do
-            e := e + 1;
-          end;
-          table[e].valid := true;
-          table[e].line := line_of(walker.row, c);
-          table[e].redirty := false;
-          table[e].stale := false;
-          if walker.background then
-            table[e].op := FLUSH;
-            table[e].epoch := next_epoch;
-            table[e].owner := BACKGROUND;
-          else
-            q := walking_pass();
-            table[e].op := pass[q].inval ? FLUSH_INVAL : FLUSH;
-            table[e].epoch := pass[q].epoch;
-            table[e].owner := q = 0 ? PASS0 : PASS1;
-          end;
-          flush_out.valid := true;
-          flush_out.line := table[e].line;
-          flush_out.entry := e;
-          flush_out.op := table[e].op;
-          walker.candidates[c] := false;
-          issued := true;
-          loaded := true;
-        end;
+      table[e].valid := true;
+      table[e].line := pick.line;
+      table[e].redirty := false;
+      table[e].stale := false;
+      if pick.background then
+        table[e].op := FLUSH;
+        table[e].epoch := next_epoch;
+        table[e].owner := BACKGROUND;
+      else
+        q := walking_pass();
+        table[e].op := pass[q].inval ? FLUSH_INVAL : FLUSH;
+        table[e].epoch := pass[q].epoch;
+        table[e].owner := q = 0 ? PASS0 : PASS1;
       end;
+      flush_out.valid := true;
+      flush_out.line := pick.line;
+      flush_out.entry := e;
+      flush_out.op := table[e].op;
+      clear_pick();
     end;
-    if forall c : Col do !walker.candidates[c] endforall then
+  end;
+
+  -- W3: the lowest candidate moves into a free pick register, with the B3
+  -- compare against the entries as they were at the start of the cycle
+  if walker.stage = ISSUE & !abort & !pick.valid then
+    col := 0;
+    while !walker.candidates[col] do
+      col := col + 1;
+    end;
+    walker.candidates[col] := false;
+    pick.valid := true;
+    pick.line := line_of(walker.row, col);
+    pick.background := walker.background;
+    pick.hit := exists k : EntryId do
+      table_start[k].valid & !table_start[k].stale & table_start[k].line = pick.line
+    endexists;
+    if forall j : Col do !walker.candidates[j] endforall then
       undefine walker;
       walker.stage := IDLE;
     end;
   end;
 
-  -- W2: merge the pending writes of the row (B2), drop lines in the table
-  -- (B3), clear the summary bit of an empty row (B4)
+  -- W2: merge the pending writes of the row (B2), clear the summary bit of
+  -- an empty row (B4)
   if walker.stage = MERGE then
     for c : Col do
       merged[c] := (walker.data[c] | walker.applied_set[c]) & !walker.applied_clear[c];
@@ -450,20 +485,16 @@ begin
     if all_zero & !(e1_set_row & row_of(e1.line) = walker.row) then
       summary[walker.row] := false;
     end;
-    for c : Col do
-      for k : EntryId do
-        if table[k].valid then
-          if table[k].line = line_of(walker.row, c) & !table[k].stale then
-            merged[c] := false;
-          end;
-        end;
-      end;
-    end;
-    walker.candidates := merged;
     undefine walker.data;
     undefine walker.applied_set;
     undefine walker.applied_clear;
-    walker.stage := ISSUE;
+    if all_zero then
+      undefine walker;
+      walker.stage := IDLE;
+    else
+      walker.candidates := merged;
+      walker.stage := ISSUE;
+    end;
   end;
 
   -- W1: the read data was registered at the end of W0
@@ -471,8 +502,9 @@ begin
     walker.stage := MERGE;
   end;
 
-  -- W0: the walker takes one row at a time
-  if walker.stage = IDLE then
+  -- W0: the walker takes one row at a time, from the cycle after a pass
+  -- starts
+  if walker.stage = IDLE & !begun & !abort then
     if some_pass_walking() then
       q := walking_pass();
       if exists r : Row do pass[q].mask[r] endexists then
@@ -484,8 +516,7 @@ begin
         walker.background := false;
         walker.stage := READ;
       end;
-    elsif ((FAULT = 3 & !some_pass_walking()) | (FAULT != 3 & !any_pass_outstanding()))
-          & !start_waiting & background_entries() < PRECLEAN_LIMIT then
+    elsif preclean_run() then
       if summary[preclean_row] then
         walker.row := preclean_row;
         walker.background := true;
@@ -544,14 +575,33 @@ begin
   wb_worst := wb_worst + writes;
   assert wb_worst <= (FAULT = 2 ? 4 : WB_ROWS) "write buffer overflow";
 
-  -- Passes: walking ends with an empty mask and an idle walker. A pass is
-  -- done when no entry of its epoch remains and the pass before it is done,
-  -- and a flush-and-invalidate pass also needs its invalidate all back.
+  -- Background work in the walker is dropped once a pass is outstanding or
+  -- waiting to start
+  if abort then
+    if walker.stage != IDLE then
+      undefine walker;
+      walker.stage := IDLE;
+    end;
+    clear_pick();
+  end;
+
+  -- Passes: walking ends with an empty mask and an empty walker, after a
+  -- flush-and-invalidate pass has sent its invalidate all. A pass is done
+  -- when no entry of its epoch remains, its invalidate all is back and the
+  -- pass before it is done.
   for k : PassId do
     if pass[k].active & pass[k].walking then
       if (forall r : Row do !pass[k].mask[r] endforall)
-         & (walker.stage = IDLE | walker.background) then
-        pass[k].walking := false;
+         & walker.stage = IDLE & !pick.valid then
+        if pass[k].inval & !pass[k].inval_sent then
+          if !flush_out.valid & !inval_all_waiting() then
+            flush_out.valid := true;
+            flush_out.op := INVAL_ALL;
+            pass[k].inval_sent := true;
+          end;
+        else
+          pass[k].walking := false;
+        end;
       end;
     end;
   end;
@@ -563,15 +613,8 @@ begin
     end;
     if pass[p].active & !pass[p].walking
        & !(p != older & pass[older].active) then
-      done := !(exists k : EntryId do table[k].valid & table[k].epoch = pass[p].epoch endexists);
-      if done & pass[p].inval & !pass[p].inval_done then
-        done := false;
-        if !pass[p].inval_sent & !flush_out.valid & !loaded then
-          flush_out.valid := true;
-          flush_out.op := INVAL_ALL;
-          pass[p].inval_sent := true;
-        end;
-      end;
+      done := !(exists k : EntryId do table[k].valid & table[k].epoch = pass[p].epoch endexists)
+              & (!pass[p].inval | pass[p].inval_done);
       if done then
         for l : Line do
           assert !pass[p].must[l] "pass done with a line left dirty";
@@ -659,6 +702,7 @@ begin
   end;
   undefine walker;
   walker.stage := IDLE;
+  clear_pick();
   undefine flush_out;
   flush_out.valid := false;
   for p : PassId do
@@ -741,6 +785,7 @@ var
   saved_c1 : Completion;
   saved_table : array [EntryId] of Entry;
   saved_walker : Walker;
+  saved_pick : Pick;
   saved_flush_out : FlushOut;
   saved_pass : array [PassId] of Pass;
   saved_older : PassId;
@@ -769,6 +814,7 @@ begin
   saved_c1 := c1;
   saved_table := table;
   saved_walker := walker;
+  saved_pick := pick;
   saved_flush_out := flush_out;
   saved_pass := pass;
   saved_older := older;
@@ -785,18 +831,22 @@ begin
   saved_cleans_left := cleans_left;
   saved_starts_left := starts_left;
 
+  -- Cycles after the last pass is done are skipped, since with no inputs
+  -- nothing can start another
   for n : 1..PROGRESS_CYCLES do
-    completion := 0;
-    if l2_inval_pending then
-      completion := ENTRIES + 1;
-    else
-      for k : EntryId do
-        if completion = 0 & l2_pending[k] then
-          completion := k + 1;
+    if pass[0].active | pass[1].active | start_waiting then
+      completion := 0;
+      if l2_inval_pending then
+        completion := ENTRIES + 1;
+      else
+        for k : EntryId do
+          if completion = 0 & l2_pending[k] then
+            completion := k + 1;
+          end;
         end;
       end;
+      step(0, completion, 0, true);
     end;
-    step(0, completion, 0, true);
   end;
   assert !pass[0].active & !pass[1].active & !start_waiting "pass does not finish";
 
@@ -811,6 +861,7 @@ begin
   c1 := saved_c1;
   table := saved_table;
   walker := saved_walker;
+  pick := saved_pick;
   flush_out := saved_flush_out;
   pass := saved_pass;
   older := saved_older;
@@ -839,3 +890,12 @@ invariant "epochs do not alias"
     endforall
   endforall;
 
+-- B3 keeps a line from having two flushes in flight that both cover its
+-- latest store
+invariant "one non-stale entry per line"
+  forall j : EntryId do
+    forall k : EntryId do
+      (j != k & table[j].valid & table[k].valid & !table[j].stale & !table[k].stale)
+      -> table[j].line != table[k].line
+    endforall
+  endforall;
