@@ -2,9 +2,9 @@
 
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-top-function ci-partition ci-top ci-early ci-sims ci-targets model
+.PHONY: ci ci-function ci-top-function ci-partition ci-top ci-early ci-sims ci-targets ci-mutants model
 
-ci: ci-function ci-partition ci-top-function ci-top ci-early ci-sims ci-targets
+ci: ci-function ci-partition ci-top-function ci-top ci-early ci-sims ci-targets ci-mutants
 
 # Lock, design description and the testbench on the RTL, each level in a folder of its own. The
 # top's configuration reads the bump sites that its power grid stage writes, so it waits for the grid.
@@ -50,6 +50,12 @@ ci-sims: ci-top
 ci-targets: ci-top
 	$(MAKE) targets-slvt targets-cells targets-floorplan targets-clock-skew targets-clock-slew targets-flat-timing
 	$(MAKE) targets-faults
+
+# Coverage and mutants of the testbench at both levels, on the RTL. They need no layout, and the top's
+# configuration only the bump sites of its grid.
+ci-mutants: ci-top-function
+	signoff run signoff/rsp_partition.toml --only coverage,mutants --out $(CI_OUT)/rsp_partition-mutants
+	signoff run signoff/hanley_rsp.toml --only coverage,mutants --out $(CI_OUT)/hanley_rsp-mutants
 
 # The protocol models, outside CI
 model:

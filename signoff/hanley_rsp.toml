@@ -38,8 +38,8 @@ lib = { slow = "build/rsp_partition/rsp_partition.lib", typical = "build/hanley_
 
 # Scan and the clamp of the region's chain
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "rsp_partition/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement and run on through the four partitions, whose scan inputs the RTL ties low, as it ties scan_out low"
 
