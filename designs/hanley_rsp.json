@@ -78,7 +78,8 @@
       "+test=late_peer",
       "+test=fast_peer",
       "+test=fence_contention",
-      "+test=scan_override"
+      "+test=scan_override",
+      "+test=slow_slices"
     ]
   },
   "spec": "doc/specification.rst",

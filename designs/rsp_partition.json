@@ -59,7 +59,18 @@
     "inc": [],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=store_storm",
+      "+test=slow_slices",
+      "+test=preclean",
+      "+test=full_tables",
+      "+test=resets",
+      "+test=power_cycle",
+      "+test=remote_burst",
+      "+test=late_peer",
+      "+test=fast_peer",
+      "+test=fence_contention",
+      "+test=scan_override"
     ]
   },
   "spec": "doc/specification.rst",

@@ -601,6 +601,9 @@ module hanley_rsp_tb;
   task automatic run_workload();
     sync_op measured;
     int counts[SLICES];
+    int open_keys[];
+    longint open_stored[];
+    int open_count;
     longint window_start = -1;
     longint window_end = -1;
     longint done_start = 0;
@@ -634,6 +637,14 @@ module hanley_rsp_tb;
     if (lowest <= 2 * FLUSH_ENTRIES)
       fail($sformatf("workload: only %0d dirty lines in some slice, too few for the drain window", lowest));
 
+    open_count = measured.needs.size();
+    open_keys = new[open_count];
+    open_stored = new[open_count];
+    foreach (measured.needs[i]) begin
+      open_keys[i] = int'(measured.needs[i].key);
+      open_stored[i] = longint'(measured.needs[i].stored);
+    end
+
     issue_open = 14;
     requester_span = 15;
     fence_period = 37;
@@ -651,11 +662,18 @@ module hanley_rsp_tb;
           u_l2.start_measure();
         end
       end else begin
+        // Lines only ever become covered, so those written back leave the list
+        int kept = 0;
         for (int s = 0; s < SLICES; s++)
           counts[s] = 0;
-        foreach (measured.needs[i])
-          if (longint'(measured.needs[i].stored) >= model.covered[measured.needs[i].key])
-            counts[int'(measured.needs[i].key) / LINES_PER_SLICE]++;
+        for (int i = 0; i < open_count; i++)
+          if (open_stored[i] >= model.covered[open_keys[i]]) begin
+            open_keys[kept] = open_keys[i];
+            open_stored[kept] = open_stored[i];
+            kept++;
+            counts[open_keys[i] / LINES_PER_SLICE]++;
+          end
+        open_count = kept;
         for (int s = 0; s < SLICES; s++)
           if (counts[s] <= FLUSH_ENTRIES && window_end < 0) begin
             window_end = l2_cycle;
@@ -670,6 +688,8 @@ module hanley_rsp_tb;
       $display("workload: %0d completions in the window of cycles %0d to %0d", done_end - done_start, window_start,
                window_end);
       $display("FIGURE drain_lines_per_kcycle %0d", rate);
+      if (rate < 97 * FLUSH_ENTRIES)
+        fail($sformatf("workload: %0d lines drained per 1,000 cycles, below 97 per entry", rate));
     end
     $display("FIGURE flush_entries %0d", FLUSH_ENTRIES);
     for (int p = 0; p < PEERS; p++)
@@ -1091,9 +1111,10 @@ module hanley_rsp_tb;
     bring_up();
     writeback_cycles = 6;
     u_l2.both_valid_cycles = 0;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 6; round++) begin
       store_pattern = PAT_DISTINCT_ROWS;
       store_pct = 100;
+      clean_pct = (round < 2) ? 0 : 25;
       wait_cycles(70);
       u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE);
       u_sync.issue(2, KIND_ACQUIRE, SCOPE_REMOTE);
@@ -1101,9 +1122,11 @@ module hanley_rsp_tb;
       u_sync.issue(3, KIND_RELEASE, SCOPE_REMOTE);
       wait_cycles(200);
       store_pct = 0;
+      clean_pct = 0;
       wait_quiet();
     end
-    $display("store_storm: %0d slice cycles with stores and completions on different rows", u_l2.both_valid_cycles);
+    $display("store_storm: %0d slice cycles with stores and completions on different rows, %0d stores, %0d clean events",
+             u_l2.both_valid_cycles, u_l2.store_count, u_l2.clean_count);
     if (u_l2.both_valid_cycles < 1000)
       fail("store_storm: stores and completions met on different rows in too few cycles");
     writeback_cycles = WRITEBACK_CYCLES;
@@ -1132,6 +1155,30 @@ module hanley_rsp_tb;
     end
     reg_write(A_PRECLEAN, 32'h0000_0800);
 
+    // Stores and clean events on every column of four rows, against a fast
+    // L2 and flush passes only, so that a set or clear lost in the write
+    // buffer leaves a line unflushed or flushed while clean
+    working_rows = 4;
+    working_cols = 64;
+    writeback_cycles = 12;
+    store_pct = 60;
+    clean_pct = 50;
+    kind_choice = KIND_RELEASE;
+    issue_open = 3;
+    issue_on = 1'b1;
+    wait_cycles(2500);
+    issue_on = 1'b0;
+    store_pct = 0;
+    clean_pct = 0;
+    wait_quiet();
+    wait_flushes();
+    kind_choice = -1;
+    working_cols = 4;
+    writeback_cycles = WRITEBACK_CYCLES;
+    $display("store_storm: %0d stores and %0d clean events in all", u_l2.store_count, u_l2.clean_count);
+
+    clean_burst(64);
+
     // Line 40 of each row is stored, written back by the L2 and stored again
     // meanwhile, so no clean event may clear it; line 41 is written back with
     // no store and reported clean
@@ -1154,6 +1201,47 @@ module hanley_rsp_tb;
     u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE);
     quiesce();
     check_counters();
+  endtask
+
+  // Clean events and completions on distinct rows, transferred back to back
+  // from an empty write buffer, so that the buffer fills to its deepest rows.
+  // Each round flushes 16 lines of odd rows and holds their completions, then
+  // stores 16 lines of even rows and has the L2 report them clean as the
+  // completions are let go. The next pass must flush none of the clean lines.
+  // The columns turn from round to round, so every column of every buffer
+  // row takes a clear.
+  task automatic clean_burst(int rounds);
+    logic [31:0] saved_ctrl = reg_ctrl;
+    configure(1'b1, reg_ctrl[2:1], 3'b000);
+    writeback_cycles = 6;
+    u_l2.watch_cleans = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 16; i++)
+          u_l2.push_store(s, (2 * i + 1) * 64 + (round + 4 * i + 32) % 64);
+      wait_cycles(24);
+      u_l2.hold_completions = 1'b1;
+      u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
+      wait_cycles(90);
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 16; i++)
+          u_l2.push_store(s, 2 * i * 64 + (round + 4 * i) % 64);
+      wait_cycles(24);
+
+      @(posedge clk_l2);
+      #(period_ns / 4.0);
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 16; i++)
+          u_l2.clean_now(s, 2 * i * 64 + (round + 4 * i) % 64);
+      u_l2.hold_completions = 1'b0;
+      wait_quiet();
+      u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
+      wait_quiet();
+      u_l2.unwatch_cleans();
+    end
+    u_l2.watch_cleans = 1'b0;
+    writeback_cycles = WRITEBACK_CYCLES;
+    reg_write(A_CTRL, saved_ctrl);
   endtask
 
   // R2: pre-cleaning under back-to-back promotions and steady stores, then
@@ -1185,6 +1273,20 @@ module hanley_rsp_tb;
     if (u_l2.background_max == 0 || u_l2.background_max > 8)
       fail($sformatf("preclean: %0d background flushes in flight with a limit of 8", u_l2.background_max));
 
+    // One acquire alone while stores go on: its flush-and-invalidate pass is
+    // outstanding until its invalidate-all completes, so no slice may send a
+    // background flush in that time
+    store_pct = 3;
+    reg_write(A_PRECLEAN, 32'h0000_1001);
+    wait_cycles(1000);
+    for (int s = 0; s < SLICES; s++)
+      u_l2.background_banned[s] = 1'b1;
+    u_sync.issue(1, KIND_ACQUIRE, SCOPE_REMOTE, STATUS_DONE);
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++)
+      u_l2.background_banned[s] = 1'b0;
+
+    store_pct = 40;
     reg_write(A_PRECLEAN, 32'h0000_0001);
     wait_cycles(WRITEBACK_CYCLES + 50);
     flushes = u_l2.flush_count;
@@ -1417,6 +1519,58 @@ module hanley_rsp_tb;
     check_counters();
   endtask
 
+  // prm_done_num follows the slice that lies furthest behind. Each slice of
+  // every partition in turn holds the only dirty lines while eight starts
+  // arrive, with an empty pass between the first and the third, so that its
+  // distance behind the newest start runs up to eight and its first pass is
+  // still waiting when the third begins. Then two slices lag by two starts
+  // and by one, with every other slice done.
+  task automatic one_slice_behind(int slice, int line);
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < 2; i++)
+        u_l2.push_store(p * SLICES_PER_PART + slice, line + i * 64);
+    wait_cycles(20);
+    u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
+    wait_cycles(60);
+    u_sync.issue(2, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
+    wait_cycles(40);
+    for (int i = 0; i < 6; i++)
+      u_sync.issue(3 + i, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
+    wait_quiet();
+  endtask
+
+  task automatic two_slices_behind(int further, int behind, int line);
+    for (int p = 0; p < PARTS; p++)
+      u_l2.push_store(p * SLICES_PER_PART + further, line);
+    wait_cycles(20);
+    u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
+    wait_cycles(30);
+    for (int p = 0; p < PARTS; p++)
+      u_l2.push_store(p * SLICES_PER_PART + behind, line + 1);
+    wait_cycles(10);
+    u_sync.issue(2, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
+    wait_quiet();
+  endtask
+
+  task automatic run_slow_slices();
+    int further[7] = '{0, 2, 4, 6, 0, 4, 0};
+    int behind[7] = '{1, 3, 5, 7, 2, 6, 4};
+    watchdog_cycles = 30000;
+    bring_up();
+    for (int p = 0; p < PEERS; p++) begin
+      peer_delay_min[p] = 5;
+      peer_delay_max[p] = 20;
+    end
+    for (int slice = 0; slice < SLICES_PER_PART; slice++)
+      for (int round = 0; round < 2; round++)
+        one_slice_behind(slice, (round * 8 + slice) * 64 + 3 * slice + 1);
+    for (int i = 0; i < 7; i++)
+      two_slices_behind(further[i], behind[i], (32 + i) * 64 + 5 * i);
+    $display("slow_slices: %0d promotions", model.cnt_promotions);
+    quiesce();
+    check_counters();
+  endtask
+
   // scan_mode forces the power request high, and the region stays powered
   task automatic run_scan_override();
     watchdog_cycles = 20000;
@@ -1549,6 +1703,7 @@ module hanley_rsp_tb;
       "fast_peer": run_fast_peer();
       "fence_contention": run_fence_contention();
       "scan_override": run_scan_override();
+      "slow_slices": run_slow_slices();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();

@@ -49,6 +49,17 @@ module tb_l2_slices
   longint valid_since[SLICES];
   int row_next[SLICES];
 
+  // Cycle of the clean event or completion after which the slice knows a
+  // line is clean, or -1, and the slice's recent line requests
+  localparam int RECENT = 80;
+  longint clean_since[SLICES][LINES_PER_SLICE];
+  longint recent_seen[SLICES][RECENT];
+  int recent_line[SLICES][RECENT];
+  int recent_next[SLICES];
+  bit background_banned[SLICES];
+  int stored_recent[SLICES][8];
+  int stored_next[SLICES];
+
   // Counters read by the runs
   longint completions = 0;
   longint flush_count = 0;
@@ -65,6 +76,12 @@ module tb_l2_slices
   longint entry_last[SLICES][64];
   int entry_trips[SLICES][64];
   bit watch_background = 1'b0;
+
+  // Completions held back by the L2, and lines that no flush may reach once
+  // their clean event is taken
+  bit hold_completions = 1'b0;
+  bit watch_cleans = 1'b0;
+  bit clean_watched[SLICES][LINES_PER_SLICE];
   longint ready_rise[SLICES];
   bit ready_seen[SLICES];
   logic [SLICES-1:0] last_flush_valid;
@@ -82,13 +99,28 @@ module tb_l2_slices
       made_last[s][l] = -1;
       taken_last[s][l] = -1;
       in_flight[s][l] = 0;
+      clean_since[s][l] = -1;
+      clean_watched[s][l] = 1'b0;
     end
     valid_since[s] = -1;
     row_next[s] = 0;
+    clear_recent(s);
+    background_banned[s] = 1'b0;
+    for (int i = 0; i < 8; i++)
+      stored_recent[s][i] = 0;
+    stored_next[s] = 0;
     last_completion[s] = -1;
     busy_max[s] = 0;
     ready_rise[s] = -1;
     ready_seen[s] = 1'b0;
+  endfunction
+
+  function automatic void clear_recent(int s);
+    for (int i = 0; i < RECENT; i++) begin
+      recent_seen[s][i] = -1;
+      recent_line[s][i] = 0;
+    end
+    recent_next[s] = 0;
   endfunction
 
   function automatic void clear_all();
@@ -113,7 +145,10 @@ module tb_l2_slices
       for (int l = 0; l < LINES_PER_SLICE; l++) begin
         in_flight[s][l] = 0;
         taken_last[s][l] = -1;
+        clean_since[s][l] = -1;
+        clean_watched[s][l] = 1'b0;
       end
+      clear_recent(s);
       ready_rise[s] = -1;
       ready_seen[s] = 1'b0;
     end
@@ -153,19 +188,37 @@ module tb_l2_slices
     ev.made = 64'(l2_cycle);
     events[s].push(ev);
     made_last[s][line] = l2_cycle;
+    stored_recent[s][stored_next[s]] = line;
+    stored_next[s] = (stored_next[s] + 1) % 8;
   endfunction
 
   // The L2 writes a line back by itself; a clean event follows only if no
   // store reaches the line meanwhile
   function automatic void own_writeback(int s, int line);
     writeback_t wb;
-    wb.due = 64'(l2_cycle + WRITEBACK_CYCLES);
+    wb.due = 64'(l2_cycle + writeback_cycles);
     wb.start = 64'(l2_cycle);
     wb.seen = 64'(l2_cycle);
     wb.line = 12'(line);
     wb.entry = 6'd0;
     wb.op = OP_FLUSH;
     own[s].push(wb);
+  endfunction
+
+  // The L2 has just written the line back by itself, with no store since the
+  // writeback began, and reports it clean behind the events already queued
+  function automatic void clean_now(int s, int line);
+    event_t ev;
+    model.written_back(s, line, l2_cycle);
+    ev.clean = 1'b1;
+    ev.line = 12'(line);
+    ev.made = 64'(l2_cycle);
+    events[s].push(ev);
+  endfunction
+
+  function automatic void unwatch_cleans();
+    for (int i = 0; i < SLICES * LINES_PER_SLICE; i++)
+      clean_watched[i / LINES_PER_SLICE][i % LINES_PER_SLICE] = 1'b0;
   endfunction
 
   function automatic int pick_line(int s);
@@ -209,6 +262,39 @@ module tb_l2_slices
     end
   endfunction
 
+  // A flush of a line that the slice already knows to be clean is redundant.
+  // It is allowed only when the walker loaded the line's row into its
+  // candidate register before the clean event or completion reached W2, two
+  // cycles after its transfer. Until the line is picked, the walker then only
+  // sends the lower lines of that row, after at most one request of the row
+  // before it, which may still wait in W4.
+  function automatic void check_clean_flush(int s, logic [11:0] line);
+    longint since = clean_since[s][line];
+    longint seen = valid_since[s];
+    int others = 0;
+    int window = 0;
+    if (since < 0 || seen <= since + 2)
+      return;
+    for (int i = 1; i <= RECENT; i++) begin
+      int slot = (recent_next[s] - i + RECENT) % RECENT;
+      logic [11:0] earlier = 12'(recent_line[s][slot]);
+      if (recent_seen[s][slot] <= since + 2)
+        break;
+      window++;
+      if (earlier[11:6] != line[11:6] || earlier[5:0] >= line[5:0])
+        others++;
+    end
+    if (others > 1 || window == RECENT)
+      fail($sformatf("slice %0d line 0x%03x flushed in cycle %0d, clean since cycle %0d, after %0d requests from elsewhere",
+                     s, line, seen, since, others));
+  endfunction
+
+  function automatic void remember_request(int s, logic [11:0] line);
+    recent_seen[s][recent_next[s]] = valid_since[s];
+    recent_line[s][recent_next[s]] = int'(line);
+    recent_next[s] = (recent_next[s] + 1) % RECENT;
+  endfunction
+
   // Flush request from the slice
   function automatic void take_flush(int s, logic [FR_W-1:0] req);
     writeback_t wb;
@@ -225,6 +311,13 @@ module tb_l2_slices
           fail($sformatf("slice %0d flush reuses entry %0d before its completion", s, entry));
         model.flush_sent(s, int'(line));
         check_second_flush(s, line);
+        check_clean_flush(s, line);
+        if (clean_watched[s][line])
+          fail($sformatf("slice %0d line 0x%03x flushed after its clean event, with no store since", s, line));
+        remember_request(s, line);
+        if (op == OP_FLUSH && background_banned[s] && inval_requests[s] != 0)
+          fail($sformatf("slice %0d line 0x%03x flushed in the background while its invalidate-all is outstanding",
+                         s, line));
         line_requests[s]++;
         if (line_requests[s] > busy_max[s])
           busy_max[s] = line_requests[s];
@@ -261,6 +354,8 @@ module tb_l2_slices
       inval_requests[s]--;
     end else begin
       model.written_back(s, int'(wb.line), longint'(wb.start));
+      if (taken_last[s][wb.line] < longint'(wb.seen) - 3)
+        clean_since[s][wb.line] = l2_cycle;
       entry_busy[s][wb.entry] = 1'b0;
       in_flight[s][wb.line]--;
       line_requests[s]--;
@@ -293,8 +388,9 @@ module tb_l2_slices
         events[s].push(ev);
       end
     end
+    // Rows that are stored once each are written back soon after the store
     if (clean_pct > 0 && own[s].size() < 4 && chance(clean_pct)) begin
-      int line = pick_line(s);
+      int line = (store_pattern == PAT_DISTINCT_ROWS) ? stored_recent[s][rnd() % 8] : pick_line(s);
       if (made_last[s][line] >= 0 && in_flight[s][line] == 0)
         own_writeback(s, line);
     end
@@ -342,10 +438,15 @@ module tb_l2_slices
           ev = event_t'(events[s].pop());
           if (!ev.clean) begin
             taken_last[s][ev.line] = l2_cycle;
+            clean_since[s][ev.line] = -1;
+            clean_watched[s][ev.line] = 1'b0;
             model.store(s, int'(ev.line), longint'(ev.made));
             store_count++;
-          end else
+          end else begin
+            clean_since[s][ev.line] = l2_cycle;
+            clean_watched[s][ev.line] = watch_cleans;
             clean_count++;
+          end
         end
         if (slc_flush_valid[s] === 1'b1 && slc_flush_ready[s])
           take_flush(s, req);
@@ -384,7 +485,7 @@ module tb_l2_slices
         slc_dirty_event[s*EV_W+:EV_W] = '0;
       end
       wb = (flushes[s].size() > 0) ? writeback_t'(flushes[s].head()) : '0;
-      if (flushes[s].size() > 0 && longint'(wb.due) <= l2_cycle) begin
+      if (flushes[s].size() > 0 && longint'(wb.due) <= l2_cycle && !hold_completions) begin
         slc_wbc_valid[s] = 1'b1;
         slc_wbc_data[s*WBC_W+:WBC_W] = {10'd0, wb.entry};
       end else begin
