@@ -22,7 +22,7 @@ repair_timing -setup -setup_margin $setup_margin
 # repaired in that state too, as the peer_off constraints set it.
 set region_off_pins [get_pins -hierarchical {u_clamp_*g_bit*u_and/B u_peer_clock_gate*u_icg/ENA}]
 set_case_analysis 0 $region_off_pins
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $region_off_setup_margin
 unset_case_analysis $region_off_pins
 
 repair_timing -hold -hold_margin $hold_margin

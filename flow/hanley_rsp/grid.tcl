@@ -20,12 +20,13 @@ proc pair_offset {strap line origin} {
 }
 
 # One grid for each domain, alike but for the power net
-proc domain_grid {name domain area} {
+proc domain_grid {name domain area straps} {
   lassign $area x0 y0
   define_pdn_grid -name $name -voltage_domains $domain -pins M9
   add_pdn_stripe -grid $name -layer M1 -width $::rail_width -followpins
   add_pdn_stripe -grid $name -layer M2 -width $::rail_width -followpins
-  foreach {layer strap offset} [list M5 $::m5_strap 0.3 M6 $::m6_strap 0.513 M7 $::m7_strap 0.3] {
+  foreach {layer strap offset} [list M5 [dict get $straps M5] 0.3 M6 [dict get $straps M6] 0.513 \
+    M7 [dict get $straps M7] 0.3] {
     lassign $strap width spacing pitch
     add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
   }
@@ -45,12 +46,17 @@ proc domain_grid {name domain area} {
   add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
 }
 
-domain_grid core Core [list [microns [$core xMin]] [microns [$core yMin]]]
+domain_grid core Core [list [microns [$core xMin]] [microns [$core yMin]]] \
+  [dict create M5 $m5_strap M6 $m6_strap M7 $m7_strap]
 set box [region_box]
-domain_grid peer $region_domain [list [microns [$box xMin]] [microns [$box yMin]]]
+domain_grid peer $region_domain [list [microns [$box xMin]] [microns [$box yMin]]] \
+  [dict create M5 $region_m5_strap M6 $region_m6_strap M7 $region_m7_strap]
 
 # Partitions bring VDD and VSS on M6 over their whole area; the M7 straps pick them up
-define_pdn_grid -name partitions -macro -cells $partition_cell -halo $row_halo
+# The halo stays inside the rows' cut, so that the core straps reach the first rail above and below
+# each partition. With the rows' own margin as halo, those two rails were fed only at their ends and
+# dropped 23 mV at a clock buffer in the middle.
+define_pdn_grid -name partitions -macro -cells $partition_cell -halo $partition_grid_halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Queue register files: their M4 rails join the region's M5 straps

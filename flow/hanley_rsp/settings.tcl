@@ -45,7 +45,10 @@ set region_supply_sites_min 2
 
 # Queue macros: pin side channel, and the gap between macros of one column
 set queue_cell fakeregfile_128x64
-set queue_channel 10.0
+# The channels are twice what the pins need: the register files then stand 10 um and 20 um nearer
+# the region's two VDD_PEER bumps, which lie west of them, and the drop at the files falls with that
+# distance
+set queue_channel 20.0
 set queue_gap 2.0
 set macro_halo 2.0
 
@@ -63,8 +66,22 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 5.4}
 set m6_strap {0.288 0.096 5.4}
 set m7_strap {0.544 2.0 10.8}
-set m8_strap {1.6 4.8 25.0}
-set m9_strap {1.6 4.8 25.0}
+set partition_grid_halo 0.1
+
+# The peer region has two VDD_PEER bumps for 35 mW, most of it in the four queue register files at
+# its east edge, far from both. Its rows are sparse, so its straps below M8 are four times as dense
+# as the core's (4.3% of drop at a queue register file with the core's pitches, 2.3% with twice).
+set region_m5_strap {0.12 0.072 1.35}
+set region_m6_strap {0.288 0.096 1.35}
+set region_m7_strap {0.544 0.8 2.7}
+# M8 and M9 carry the bumps' current sideways. Each is about 0.4 ohm a square, so the rails need
+# width rather than thickness: a VDD and VSS pair of 1.5 um straps every 5 um, at the 1.0 um spacing
+# that lines over 1 um wide need, so that every rail covers 30% of both layers. The pitch divides
+# the bump grid's half pitch, so every bump line sees the same pattern, and a pair fits the 4.25 um
+# channel between the region and the notch. The first top sign-off run, at 1.6 um every 25 um,
+# read 8.5% of drop on VDD and 8.9% on VSS.
+set m8_strap {1.5 1.0 5.0}
+set m9_strap {1.5 1.0 5.0}
 
 # Routing
 set min_routing_layer M2
@@ -109,6 +126,11 @@ set clock_cluster_diameter 30
 # wires left the tree about 60 ps shorter than its estimate, so hold is repaired with a margin of 20 ps.
 set setup_margin 0
 set hold_margin 20
+
+# In the region-off state the collector's paths behind the clamps lost 45 ps from the global-route
+# estimate to extracted wires (flat timing, peer_off at SS: -19.1 ps), so that state is repaired with
+# a margin
+set region_off_setup_margin 40
 
 # Global routing capacity kept back on each layer
 set routing_adjustments {M2-M7 0.25}

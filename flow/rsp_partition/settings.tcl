@@ -26,6 +26,12 @@ set control_pin_pitch_tracks 4
 set tap_distance 25
 set pin_supply_layer M6
 
+# The abstract gives each M6 supply strap as pieces about 20 um long. The top's drop analysis takes a
+# block's current at the centre of each pin shape, so whole straps put all of a partition's 112 mA
+# into one column at its middle (24 mV of drop there), where the cells draw it all along the straps.
+set supply_pin_piece 20.0
+set supply_pin_gap 0.2
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
