@@ -588,6 +588,13 @@ module hanley_rsp_tb;
 
   // Runs
 
+  // Lines of the measured promotion not yet written back. These are fixed
+  // arrays rather than dynamic ones because the simulator indexes a dynamic
+  // array through a deque, which made this scan most of the run's time.
+  int open_keys[LINES];
+  int open_slices[LINES];
+  longint open_stored[LINES];
+
   // Sustained traffic: back-to-back promotions, every slice storing at the
   // rate its tracker takes and flushing with every entry busy, both peer
   // queues in use. The drain window opens once every slice has had its first
@@ -601,8 +608,6 @@ module hanley_rsp_tb;
   task automatic run_workload();
     sync_op measured;
     int counts[SLICES];
-    int open_keys[];
-    longint open_stored[];
     int open_count;
     longint window_start = -1;
     longint window_end = -1;
@@ -638,10 +643,9 @@ module hanley_rsp_tb;
       fail($sformatf("workload: only %0d dirty lines in some slice, too few for the drain window", lowest));
 
     open_count = measured.needs.size();
-    open_keys = new[open_count];
-    open_stored = new[open_count];
     foreach (measured.needs[i]) begin
       open_keys[i] = int'(measured.needs[i].key);
+      open_slices[i] = int'(measured.needs[i].key) / LINES_PER_SLICE;
       open_stored[i] = longint'(measured.needs[i].stored);
     end
 
@@ -669,9 +673,10 @@ module hanley_rsp_tb;
         for (int i = 0; i < open_count; i++)
           if (open_stored[i] >= model.covered[open_keys[i]]) begin
             open_keys[kept] = open_keys[i];
+            open_slices[kept] = open_slices[i];
             open_stored[kept] = open_stored[i];
             kept++;
-            counts[open_keys[i] / LINES_PER_SLICE]++;
+            counts[open_slices[i]]++;
           end
         open_count = kept;
         for (int s = 0; s < SLICES; s++)
@@ -1048,6 +1053,63 @@ module hanley_rsp_tb;
     u_sync.issue(30, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
     wait_quiet();
     check_counters();
+    stray_flits();
+    drain_behind_credits();
+  endtask
+
+  // One REQ for each reserved flit bit (bit 11 and bits 127:20), each with
+  // only that bit set. Every one must be dropped with ERROR bit 0, so an ACK
+  // to any of them fails the run.
+  task automatic stray_flits();
+    int count = 0;
+    int waited = 0;
+    for (int b = 11; b < FLIT_W; b++) begin
+      if (b > 11 && b < 20)
+        continue;
+      u_peers.inject_stray(count % PEERS, FLIT_REQ, 4'(count % PROMO_SLOTS), 1'(count / PROMO_SLOTS), b);
+      count++;
+    end
+    while (u_peers.strays_delivered < u_peers.strays_sent && waited < 4000) begin
+      @(posedge clk_l2);
+      waited++;
+    end
+    if (u_peers.strays_delivered < u_peers.strays_sent)
+      fail($sformatf("power_cycle: only %0d of %0d flits with a reserved bit delivered", u_peers.strays_delivered,
+                     u_peers.strays_sent));
+    wait_cycles(600);
+    check_error(3'b001, 3'b001);
+    check_counters();
+  endtask
+
+  // The adapter stops forwarding, so its credits run out and ACKs to the
+  // peers' REQs stay in the TX queue. The drain must wait for that queue and
+  // end by its time-out with ERROR bit 1.
+  task automatic drain_behind_credits();
+    int waited = 0;
+    adapter_forward_pct = 0;
+    for (int p = 0; p < PEERS; p++) begin
+      peer_delay_min[p] = 30;
+      peer_delay_max[p] = 90;
+      peer_req_pct[p] = 30;
+    end
+    while (u_peers.tx_credits_held > 0 && waited < 4000) begin
+      @(posedge clk_l2);
+      waited++;
+    end
+    if (u_peers.tx_credits_held > 0)
+      fail("power_cycle: the DUT did not use up the adapter's credits");
+    wait_cycles(100);
+    for (int p = 0; p < PEERS; p++)
+      peer_req_pct[p] = 0;
+    wait_cycles(400);
+    if (u_peers.inbound_open() == 0)
+      fail("power_cycle: no ACK to a peer waits behind the used-up credits");
+    reg_write(A_PEER_CTRL, 32'h0020_0001);
+    power_down();
+    check_error(3'b010, 3'b010);
+    adapter_forward_pct = 100;
+    power_up();
+    check_peer_status(ST_ON);
   endtask
 
   // Every table full: promotion slots, parking queue, fence wait table,
@@ -1517,6 +1579,43 @@ module hanley_rsp_tb;
              model.fence_max);
     quiesce();
     check_counters();
+    inbound_one_by_one();
+    check_counters();
+    foreign_transfers();
+  endtask
+
+  // Each peer sends one to four REQs, 30 cycles apart, while the L2 holds
+  // its completions, so that every REQ takes the next inbound slot and waits
+  // there alone to start. Every REQ must be answered once the L2 lets go.
+  task automatic inbound_one_by_one();
+    for (int count = 1; count <= 4; count++) begin
+      u_l2.hold_completions = 1'b1;
+      for (int i = 0; i < count; i++) begin
+        for (int p = 0; p < PEERS; p++)
+          u_peers.send_req(p);
+        wait_cycles(30);
+      end
+      wait_cycles(30);
+      u_l2.hold_completions = 1'b0;
+      wait_inbound(4000);
+    end
+  endtask
+
+  // Transfers on the bus that are not this slave's own address phases
+  task automatic foreign_transfers();
+    logic [31:0] kept;
+    bit error;
+    kept = reg_peer_timeout;
+    u_ahb.unselected_write(A_PEER_TIMEOUT, 32'h0000_5a5a);
+    reg_expect(A_PEER_TIMEOUT, kept);
+    u_ahb.stalled_write(A_PEER_TIMEOUT, 32'h0000_0c3c, 32'h0000_a5a5, 3, error);
+    if (error)
+      fail("write to PEER_TIMEOUT after a stall ended with ERROR");
+    else
+      reg_peer_timeout = 32'h0000_0c3c;
+    reg_expect(A_PEER_TIMEOUT, reg_peer_timeout);
+    reg_write(A_PEER_TIMEOUT, kept);
+    reg_expect(A_PEER_TIMEOUT, kept);
   endtask
 
   // prm_done_num follows the slice that lies furthest behind. Each slice of

@@ -31,7 +31,10 @@ module tb_ahb_master
   int error_count = 0;
   bit error_first = 1'b0;
 
-  assign ahb_hready = ahb_hreadyout;
+  // Wait states of another slave on the bus, seen here as HREADY low
+  bit other_stall = 1'b0;
+
+  assign ahb_hready = ahb_hreadyout && !other_stall;
 
   // rst_l2_n as the fabric side sees it, one bit per edge, newest in bit 0,
   // and the edges since rst_fab_n last rose
@@ -193,6 +196,84 @@ module tb_ahb_master
       fail($sformatf("AHB access to 0x%03x at edge %0d after the fabric reset ended with OKAY during a reset", address,
                      address_edge));
   endfunction
+
+  // Transfers that this slave must ignore. A NONSEQ write with HSEL low goes
+  // to another slave, and one held with HREADY low is not yet an address
+  // phase. Either way hreadyout and hresp stay at OKAY, since this slave has
+  // no data phase of its own.
+  task automatic check_no_data_phase(string what);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("AHB slave answered a transfer %s", what));
+  endtask
+
+  task automatic unselected_write(logic [11:0] address, logic [31:0] wdata);
+    wait (!busy);
+    busy = 1'b1;
+    @(negedge clk_fab);
+    while (rst_fab_n !== 1'b1)
+      @(negedge clk_fab);
+    ahb_hsel = 1'b0;
+    ahb_haddr = address;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hwrite = 1'b1;
+    @(posedge clk_fab);
+    check_no_data_phase("with HSEL low");
+    @(negedge clk_fab);
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = wdata;
+    repeat (6) begin
+      @(posedge clk_fab);
+      check_no_data_phase("with HSEL low");
+    end
+    @(negedge clk_fab);
+    drive_idle();
+    busy = 1'b0;
+  endtask
+
+  // The write is held for stall cycles behind another slave's data phase,
+  // whose write data is junk here, and then completes as a normal write
+  task automatic stalled_write(logic [11:0] address, logic [31:0] wdata, logic [31:0] junk, int stall,
+                               output bit error);
+    int cycles = 0;
+    error = 1'b1;
+    wait (!busy);
+    busy = 1'b1;
+    @(negedge clk_fab);
+    while (rst_fab_n !== 1'b1)
+      @(negedge clk_fab);
+    other_stall = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hwrite = 1'b1;
+    ahb_hwdata = junk;
+    repeat (stall) begin
+      @(posedge clk_fab);
+      check_no_data_phase("while HREADY was low");
+      @(negedge clk_fab);
+      ahb_hwdata = ~ahb_hwdata;
+    end
+    other_stall = 1'b0;
+    @(posedge clk_fab);
+    @(negedge clk_fab);
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = wdata;
+    do begin
+      @(posedge clk_fab);
+      cycles++;
+    end while (ahb_hreadyout !== 1'b1 && cycles <= 400 && rst_fab_n === 1'b1);
+    if (ahb_hreadyout === 1'b1 && rst_fab_n === 1'b1)
+      error = ahb_hresp === 1'b1;
+    else
+      fail($sformatf("AHB write to 0x%03x after a stall never ends", address));
+    @(negedge clk_fab);
+    drive_idle();
+    accesses++;
+    busy = 1'b0;
+  endtask
 
   task automatic drive_idle();
     ahb_hsel = 1'b0;

@@ -24,7 +24,9 @@ module tb_peer_link
   } answer_t;
 
   // Adapter state
-  // Queued flits keep their low 32 bits; the rest of a flit is zero
+  // Queued flits keep their low 32 bits and the rest of a flit is zero. A
+  // queued entry with bit 31 set stands for its low 20 bits plus the one
+  // reserved flit bit whose index is in bits 30:24.
   logic [31:0] tx_buffer[$];
   int tx_credits_held;
   int tx_credits_owed;
@@ -67,6 +69,8 @@ module tb_peer_link
   int unanswered_max;
   int tx_flits;
   int rx_flits;
+  int strays_sent;
+  int strays_delivered;
 
   function automatic logic [FLIT_W-1:0] make_flit(logic [1:0] kind, logic [1:0] source, logic [1:0] dest,
                                                   logic [3:0] slot, logic gen, logic [7:0] epoch);
@@ -99,6 +103,8 @@ module tb_peer_link
     unanswered_max = 0;
     tx_flits = 0;
     rx_flits = 0;
+    strays_sent = 0;
+    strays_delivered = 0;
     for (int p = 0; p < PEERS; p++) begin
       out_queue[p].clear();
       answers[p].clear();
@@ -163,6 +169,40 @@ module tb_peer_link
     flit = make_flit(kind, peer_chiplet(p), own_id, slot, gen, 8'd0);
     flit[11] = reserved;
     out_queue[p].push(32'(flit));
+  endfunction
+
+  // A REQ of peer p on the first slot it has free
+  function automatic void send_req(int p);
+    for (int slot = 0; slot < PROMO_SLOTS; slot++)
+      if (!mine_out[p][slot]) begin
+        mine_out[p][slot] = 1'b1;
+        mine_open[p]++;
+        mine_gen[p][slot] = !mine_gen[p][slot];
+        mine_delivered[p][slot] = -1;
+        out_queue[p].push(32'(make_flit(FLIT_REQ, peer_chiplet(p), own_id, 4'(slot), mine_gen[p][slot], 8'd0)));
+        inbound_sent[p]++;
+        return;
+      end
+    fail($sformatf("peer %0d has no free slot for a REQ", p));
+  endfunction
+
+  // A flit with one reserved bit set, anywhere in the 128
+  function automatic void inject_stray(int p, logic [1:0] kind, logic [3:0] slot, logic gen, int stray_bit);
+    logic [31:0] entry;
+    entry = 32'(make_flit(kind, peer_chiplet(p), own_id, slot, gen, 8'd0));
+    entry[31] = 1'b1;
+    entry[30:24] = 7'(stray_bit);
+    out_queue[p].push(entry);
+    strays_sent++;
+  endfunction
+
+  function automatic logic [FLIT_W-1:0] expand(logic [31:0] entry);
+    logic [FLIT_W-1:0] flit;
+    if (!entry[31])
+      return FLIT_W'(entry);
+    flit = FLIT_W'(entry[19:0]);
+    flit[entry[30:24]] = 1'b1;
+    return flit;
   endfunction
 
   // An L2 reset starts the link epochs again
@@ -356,6 +396,10 @@ module tb_peer_link
     int gen = int'(flit[FL_GEN_BIT]);
     int key = model.req_key(p, slot, gen);
     rx_flits++;
+    if (flit[11] || flit[FLIT_W-1:20] != '0) begin
+      strays_delivered++;
+      return;
+    end
     case (kind)
       FLIT_ACK: begin
         acks_received[p]++;
@@ -425,7 +469,7 @@ module tb_peer_link
       // Flit delivered at this edge
       if (delivering >= 0 && link && !l2_in_reset) begin
         logic [FLIT_W-1:0] flit;
-        flit = FLIT_W'(out_queue[delivering].pop());
+        flit = expand(out_queue[delivering].pop());
         delivered(delivering, flit);
       end
       delivering = -1;
@@ -523,7 +567,7 @@ module tb_peer_link
           rr_next = (delivering + 1) % PEERS;
           rx_credits--;
           peer_rx_valid = 1'b1;
-          peer_rx_flit = FLIT_W'(out_queue[delivering].head());
+          peer_rx_flit = expand(out_queue[delivering].head());
         end
       end
     end
