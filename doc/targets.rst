@@ -76,6 +76,12 @@ Targets and bars
        partitions' slice pins and completion pins (starts, done numbers,
        settings and reset) are printed.
 
+A target that is missed on the current layout can stand in ``flow/targets/misses``
+with a pattern that each of its missed items matches and the reason with its
+figure. The target then passes only while it misses exactly there: a miss that
+the pattern does not match, or a met target that is still listed, fails. This
+is what lets CI run a target whose miss is known and written down.
+
 The sessions use at most four threads together: the census sessions take one
 thread each, and the flat sessions run two at a time with two threads. Run the
 targets without ``-j`` to keep to that.

@@ -36,10 +36,14 @@ targets:
 	done; \
 	if [ -n "$$failed" ]; then echo "missed:$$failed"; exit 1; fi
 
-# A script's figures are kept in the build folder and printed; its exit status is the target's
+# A script's figures are kept in the build folder and printed. Its exit status is the target's, unless
+# flow/targets/misses lists the target: then only the listed miss may occur, and it must.
+TARGET_MISSES := flow/targets/misses
+
 define judge
 	@mkdir -p $(TARGETS_BUILD)
-	@$(2) > $(TARGETS_BUILD)/$(1).txt 2>&1; status=$$?; cat $(TARGETS_BUILD)/$(1).txt; exit $$status
+	@$(2) > $(TARGETS_BUILD)/$(1).txt 2>&1; status=$$?; cat $(TARGETS_BUILD)/$(1).txt; \
+	  python3 flow/targets/judge.py $(1) $(TARGETS_BUILD)/$(1).txt $$status $(TARGET_MISSES)
 endef
 
 # Names, sizes and dates of the files that the targets read. The stamp is rewritten only when they
@@ -155,6 +159,9 @@ $(FAULTS)/flat/finished: $(TARGET_STAMP) flow/targets/flat_timing.tcl tests/case
 
 targets-faults: $(call fault_census,slvt) $(call fault_census,cells) $(call fault_census,floorplan) $(FLAT)/finished \
   $(FAULTS)/flat/finished
+	@! python3 flow/targets/judge.py clock_skew tests/cases/targets_misses/other_partition.txt 1 $(TARGET_MISSES)
+	@! python3 flow/targets/judge.py clock_skew tests/cases/targets_misses/met.txt 0 $(TARGET_MISSES)
+	@echo "listed misses: a miss elsewhere and a met target both fail, as expected"
 	$(call expect_miss,slvt,python3 flow/targets/slvt_share.py --partition $(word 1,$(call fault_census,slvt)) \
 	  --top $(word 2,$(call fault_census,slvt)) --copies $(PARTITION_COPIES) --limit-pct $(SLVT_LIMIT_PCT),FAIL SLVT share)
 	$(call expect_miss,cells,python3 flow/targets/cell_count.py --partition $(word 1,$(call fault_census,cells)) \
