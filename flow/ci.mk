@@ -27,7 +27,7 @@ ci-partition:
 # The top on the partition's views through detailed routing, fill and GDS, its region supply, route
 # and equivalence checks, each check also on a damaged input
 ci-top: ci-partition
-	$(MAKE) top_gds top_region_check
+	$(MAKE) top_gds top_region_check top_partition_view
 	tclsh flow/check_route.tcl hanley_rsp
 	! $(MAKE) top_region_fault > $(CI_OUT)/region_fault.log 2>&1
 	grep -q "peer region supply" build/hanley_rsp/logs/region_check_fault.log
