@@ -743,8 +743,11 @@ sync interface, the fence unit and the register bridge at the west edge, and
 the collector at its south middle, where the four partition links meet. The
 peer region, 100 by 100 um, sits in the quadrant's southeast corner, 6 um
 inside the two notch edges, so that the clamps and port buffers stand in
-always-on rows between the region and the peer pins. The TX queue macros face
-the notch's west edge and the RX macros face its south edge.
+always-on rows between the region and the peer pins. The four queue macros
+stand in two pairs near the region's east side, TX above RX, with their pins
+facing east toward the notch, each across a 20 um channel of its own. The
+channels are wider than the pins need, which brings the macros nearer the
+region's two VDD_PEER bumps.
 
 .. list-table::
    :header-rows: 1
@@ -923,6 +926,34 @@ workload runs back-to-back promotions with every slice storing at the rate
 the tracker accepts and flushing with all entries busy, and with both peer
 queues written and read: the peers keep four requests each outstanding and
 the adapter returns credits at once.
+
+Every metal layer of ASAP7 from M5 up is about 0.4 ohm a square, so the
+grid gets its conductance from width and density, not from thick top metal.
+The straps that meet the shares are:
+
+==========  =============================  ===================================
+Layer       Partition                      Top
+==========  =============================  ===================================
+M1, M2      rails on every row             rails on every row
+M5          0.12 um every 2.7 um, and      0.12 um every 5.4 um
+            every 1.08 um over the         (every 1.35 um in the peer region)
+            register files
+M6          0.288 um every 5.4 um (pins)   0.288 um every 5.4 um
+                                           (every 1.35 um in the peer region)
+M7          none                           0.544 um every 10.8 um
+                                           (every 2.7 um in the peer region)
+M8, M9      none                           1.5 um VDD and VSS pairs every 5 um
+==========  =============================  ===================================
+
+Each figure is the pitch of a VDD and VSS pair. The partition's M1 and M2
+rails are 18 nm wide, so its drop is set by the rail length between M5
+straps. The peer region has only two VDD_PEER bumps for about 35 mW, most
+of it in the four queue register files, so its straps below M8 are denser
+than the core's. The partition's abstract gives its M6 supply pins as 20 um
+pieces, because the top's analysis takes a block's current at the centre
+of each pin shape. Static drop measured at sign-off is 0.45% in the
+partition and 0.89% (VDD and VSS) and 1.44% (VDD_PEER) at the top
+(runs/power_grid_ir.rst).
 
 Timing budgets across the partition boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

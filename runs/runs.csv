@@ -13,3 +13,11 @@ hanley_rsp-route-4,hanley_rsp,117ee25 (RTL) / flow before d9f4327,final and GDS,
 hanley_rsp-route-5,hanley_rsp,117ee25 (RTL) / d9f4327 (flow),final and GDS,+21.3,0.0,+6.0 (fast),0,0,"die 696.6 x 348.3 um","port buffers held against repair; sign-off electrical and slack pass in every mode"
 hanley_rsp-signoff-1,hanley_rsp,117ee25 (RTL) / d9f4327 (flow),whole sign-off,+32.8,0.0,+7.2,0,0,"die 696.6 x 348.3 um; 22,872 placed cells","layout and timing pass (DRC, LVS, routing, grid, clocks, slack, electrical); structure, equiv and rtl fail on unlisted reserved bits and rewired partition scan inputs; gatesim on early assertions; bench-fed checks open"
 hanley_rsp-route-6,hanley_rsp,117ee25 (RTL) / 77b07d3 (flow),final and GDS,+39.9,0.0,+6.2 (fast),0,0,"die 696.6 x 348.3 um","setup repaired in the region-off state too; flat timing at SS +33.6 func, +12.2 peer_off, +616.0 shift"
+rsp_partition-signoff-4,rsp_partition,51aaf7c (RTL) / 886395b (flow),whole sign-off,+42.0,0.0,+7.8,0,0,"core 162.432 x 143.640 um","first run with a passing bench: 22 checks pass; power 78.4 mW (61.3 mW in the eight register files); ir fails at 1.44% (VDD) and 1.33% (VSS) at a register file; mutants 13 of 30"
+hanley_rsp-signoff-2,hanley_rsp,51aaf7c (RTL) / 886395b (flow),whole sign-off (cut off by a machine stop before it ended),pass (figure lost with the machine),not kept,pass (figure lost),0,not reached,"die 696.6 x 348.3 um","lock, size, structure, design, placement, parasitics, electrical, slack, corners, grid, coverage and power pass (317 mW); ir fails at 8.49% (VDD), 8.90% (VSS) and 10.86% (VDD_PEER) against 1.8%; rtl and equiv stopped on an old list of inserted ports"
+rsp_partition-route-2,rsp_partition,51aaf7c (RTL) / uncommitted (flow),"GDS and views, M5 straps every 1.08 um over the register files",+46.1,0.0,+7.9 (fast),0,0 (router),"core 162.432 x 143.640 um","own ir run ir-p1: 0.88% (VDD), 0.92% (VSS) at a register-file clock buffer"
+rsp_partition-route-3,rsp_partition,51aaf7c (RTL) / eb3e1c3 (flow),"GDS and views, core M5 straps every 2.7 um",+12.2,0.0,+9.0 (fast),0,0 (router),"core 162.432 x 143.640 um; M5 usage 38.8% at global route","own ir run ir-p2: 0.45% (VDD), 0.44% (VSS); limit 0.6%"
+rsp_partition-signoff-5,rsp_partition,51aaf7c (RTL) / eb3e1c3 (flow),whole sign-off,+16.4,0.0,+8.6,0,0,"core 162.432 x 143.640 um; 78.4 mW","26 checks pass, ir among them; mutants open at 13 of 30 with the workload run alone (bench of 26c91db)"
+hanley_rsp-route-7,hanley_rsp,51aaf7c (RTL) / uncommitted (flow),"final and GDS, M8 and M9 pairs every 5 um",+31.1,0.0,+14.5 (fast),0,0,"die 696.6 x 348.3 um","own ir run ir-t1 counted the partitions at 0 mW: 3.22% (VDD) at the rail above the partitions, 4.35% (VDD_PEER)"
+hanley_rsp-route-8,hanley_rsp,51aaf7c (RTL) / uncommitted (flow),"final and GDS, partition halo 0.1 um, region straps at twice the core's density",+26.6,0.0,+3.4 (fast),0,0,"die 696.6 x 348.3 um","own ir run ir-t2: 3.46% (VDD) and 3.71% (VSS) at the partitions' centres, 2.34% (VDD_PEER); flat timing -19.1 ps in peer_off at SS, then +7.7 ps with a 40 ps region-off repair margin"
+hanley_rsp-route-9,hanley_rsp,51aaf7c (RTL) / d4f275a (flow),"final and GDS, region straps at four times the core's density, queue files moved west, partition pins in 20 um pieces",+16.9,0.0,+14.1 (fast),0,0,"die 696.6 x 348.3 um","own ir run ir-t3: 0.89% (VDD), 0.89% (VSS), 1.44% (VDD_PEER), all within 1.8%; flat timing +0.8 ps setup (peer_off, SS), +9.0 ps hold (FF); one band flop 48.6 ps early against its partition's mean (budget 45 ps)"
