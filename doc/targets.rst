@@ -89,11 +89,10 @@ targets without ``-j`` to keep to that.
 Last run
 --------
 
-The last run read ``build/targets/snapshot/hanley_rsp`` and
-``build/targets/snapshot/rsp_partition``. These are copies of both levels'
-``final.odb``, ``final.v``, ``final.spef`` and ``final.def``, taken before the
-top was rebuilt. Flat timing read the committed constraint files, which are
-newer than the top's layout.
+The last run read the layouts of ``hanley_rsp-route-9`` (flow d4f275a) and
+``rsp_partition-route-3`` with its pins in pieces, the same layouts that the
+whole sign-off runs ``rsp_partition-signoff-6`` and ``hanley_rsp-signoff-3``
+judged. The IR sum read those two runs' reports.
 
 .. list-table::
    :header-rows: 1
@@ -103,31 +102,30 @@ newer than the top's layout.
      - Figure
      - Result
    * - SLVT share
-     - Partition 5.36% (4,301 of 80,185), top 4.21% (962 of 22,867),
-       chiplet 5.29% (18,166 of 343,607)
+     - Partition 4.52% (3,612 of 79,966), top 4.36% (967 of 22,173),
+       chiplet 4.51% (15,415 of 342,037)
      - met
    * - Placed cells
-     - 343,607, which is 1.108 of 310,000 and 1.041 of 330,000
+     - 342,037, which is 1.103 of 310,000 and 1.036 of 330,000
      - met
    * - Utilization and channels
-     - 61.69% (14,393.5 of 23,331.7 um²). The channels are 10.032, 9.984
+     - 61.57% (14,366.0 of 23,331.7 um²). The channels are 10.032, 9.984
        and 9.984 um.
      - met
    * - Clock skew
-     - See the table below. A band flop (``u_band.part_start_num[14]``)
-       gets its edge 47.9 ps before the register mean of ``u_part2`` at the
-       slow corner, in func and peer_off.
-     - missed
+     - See the table below. The band registers on u_part1's completion and
+       start pins get their edge up to 48.6 ps
+       (``u_band.done_stage[8]``) before u_part1's register mean at the slow
+       corner, in func and peer_off.
+     - missed, listed
    * - IR drop
-     - Not measured. The partition's sign-off report has its IR check in
-       error, because the workload fails on the final netlist, and the top
-       has no sign-off report.
-     - missed
+     - @IR_ROW@
+     - @IR_RESULT@
    * - Clock slew
      - No constraint file sets ``set_max_transition -clock_path``.
      - not applicable
    * - Flat timing
-     - Worst setup slack 11.2 ps (peer_off, slow), worst hold slack 8.0 ps
+     - Worst setup slack 0.8 ps (peer_off, slow), worst hold slack 9.0 ps
        (fast), no negative slack in any mode or corner
      - met
 
@@ -136,51 +134,45 @@ Flat timing, slack in ps:
 ========  ======  =========  ========  ===========  ==========  ================  ===============
 Mode      Corner  Setup WNS  Hold WNS  Slice setup  Slice hold  Completion setup  Completion hold
 ========  ======  =========  ========  ===========  ==========  ================  ===============
-func      slow    11.3       20.9      11.3         41.6        209.5             96.1
-func      fast    213.5      8.0       244.5        14.3        552.7             40.7
-peer_off  slow    11.2       20.9      11.2         41.7        209.5             96.1
-peer_off  fast    214.8      8.0       245.7        15.8        552.7             40.7
-shift     slow    278.5      20.9      6479.3       41.6        9317.5            96.1
-shift     fast    579.8      8.0       6712.5       15.9        9660.7            40.7
+func      slow    2.9        23.8      2.9          63.5        239.7             113.4
+func      fast    215.9      9.0       237.3        22.0        566.3             57.8
+peer_off  slow    0.8        23.8      1.1          61.6        239.7             113.4
+peer_off  fast    215.9      9.0       237.3        21.9        566.3             57.8
+shift     slow    397.1      23.8      6470.9       63.5        9347.7            113.4
+shift     fast    628.7      9.0       6705.3       23.4        9674.3            57.8
 ========  ======  =========  ========  ===========  ==========  ================  ===============
 
 Total negative slack is 0 everywhere. Every loaded net had parasitics, and
-the 120 drivers without them (unused port bits and adder outputs) drive no
-load. The worst slice path runs from
-``slc_flush_ready[23]`` to ``u_part2/g_slice[7].u_slice.flush_valid`` and the
-worst completion path from ``u_part2/u_ctrl.prm_done_num[2]`` to
-``u_band.done_stage[14]``.
+the 115 drivers without them drive no load. The worst path at the slow corner
+runs in the collector, from ``u_collector.req_peer[1]`` to
+``u_collector.req_gen``, in peer_off.
 
 Clock arrival of ``clk_l2`` in func, in ps:
 
 =======  ======  ========  ========  =========  =========  ========  ========  =========  =========
 Level    Pins    Slow min  Slow max  Slow mean  Slow skew  Fast min  Fast max  Fast mean  Fast skew
 =======  ======  ========  ========  =========  =========  ========  ========  =========  =========
-all      63,923  466.5     537.5     511.6      71.0       287.2     334.0     314.9      46.8
-top      3,519   466.5     537.5     504.0      71.0       287.2     326.0     305.7      38.8
-u_part0  15,101  500.0     534.1     518.7      34.1       310.8     334.0     321.1      23.2
-u_part1  15,101  481.9     516.0     500.6      34.1       298.5     321.7     308.8      23.2
-u_part2  15,101  501.7     535.7     520.3      34.1       307.7     330.9     318.0      23.2
-u_part3  15,101  490.2     524.2     508.8      34.1       303.5     326.7     313.8      23.2
+all      63,926  437.2     526.8     486.7      89.7       271.9     314.3     300.0      42.4
+top      3,522   437.2     526.8     476.2      89.7       271.9     314.3     293.3      42.4
+u_part0  15,101  465.3     497.7     482.9      32.4       291.4     312.8     300.8      21.4
+u_part1  15,101  474.9     507.4     492.6      32.4       292.2     313.6     301.7      21.4
+u_part2  15,101  468.8     501.2     486.4      32.4       290.1     311.6     299.6      21.4
+u_part3  15,101  469.9     502.3     487.5      32.4       289.9     311.4     299.4      21.4
 =======  ======  ========  ========  =========  =========  ========  ========  =========  =========
 
 The pins include both clock pins of the 36 register files, which are counted
 in the rows but not in the register means. The register means of the
-partitions differ from the top's by -3.4 to +16.3 ps at the slow corner,
-within 45 ps. Registers on port paths lie at most 39.4 ps from the chiplet's
-register mean (25.2 ps at the fast corner), within the 44.6 ps bar. The
-largest skew between two registers that meet through a completion pin is
-46.6 ps, from ``u_band.part_rst_n[2]`` to ``u_part2/rst_stage``. In peer_off
-the 468 clock pins behind the region's closed clock gate get no edge and are
-left out.
+partitions differ from the top's by +6.7 to +16.4 ps at the slow corner,
+within 45 ps. Registers on port paths lie at most 40.1 ps from the chiplet's
+register mean, within the 44.6 ps bar. The largest skew between two
+registers that meet through a completion pin is 49.7 ps, from
+``u_part1/u_ctrl.prm_done_num[2]`` to ``u_band.done_stage[8]``.
 
 What is not checked
 -------------------
 
 The IR script reads each rail's drop from the items of the sign-off's IR check
-(the first percentage in the item named after the rail). No sign-off run has
-yet measured IR drop on this design, so that reading has only been tried on
-the hand-written reports in ``tests/cases/targets_ir``. Clock slew is measured
+(the first percentage in the item named after the rail). Clock slew is measured
 only when a constraint file asks for it, and the pins of the clock network are
 found among buffers, inverters, clock gates and the AND, OR, NAND, NOR and mux
 cells, so a clock through another kind of cell would be missed.

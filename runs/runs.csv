@@ -21,3 +21,5 @@ rsp_partition-signoff-5,rsp_partition,51aaf7c (RTL) / eb3e1c3 (flow),whole sign-
 hanley_rsp-route-7,hanley_rsp,51aaf7c (RTL) / uncommitted (flow),"final and GDS, M8 and M9 pairs every 5 um",+31.1,0.0,+14.5 (fast),0,0,"die 696.6 x 348.3 um","own ir run ir-t1 counted the partitions at 0 mW: 3.22% (VDD) at the rail above the partitions, 4.35% (VDD_PEER)"
 hanley_rsp-route-8,hanley_rsp,51aaf7c (RTL) / uncommitted (flow),"final and GDS, partition halo 0.1 um, region straps at twice the core's density",+26.6,0.0,+3.4 (fast),0,0,"die 696.6 x 348.3 um","own ir run ir-t2: 3.46% (VDD) and 3.71% (VSS) at the partitions' centres, 2.34% (VDD_PEER); flat timing -19.1 ps in peer_off at SS, then +7.7 ps with a 40 ps region-off repair margin"
 hanley_rsp-route-9,hanley_rsp,51aaf7c (RTL) / d4f275a (flow),"final and GDS, region straps at four times the core's density, queue files moved west, partition pins in 20 um pieces",+16.9,0.0,+14.1 (fast),0,0,"die 696.6 x 348.3 um","own ir run ir-t3: 0.89% (VDD), 0.89% (VSS), 1.44% (VDD_PEER), all within 1.8%; flat timing +0.8 ps setup (peer_off, SS), +9.0 ps hold (FF); one band flop 48.6 ps early against its partition's mean (budget 45 ps)"
+rsp_partition-signoff-6,rsp_partition,51aaf7c (RTL) / 0d3459f (bench) / d4f275a (flow),whole sign-off,+16.4,0.0,+8.6,0,0,"core 162.432 x 143.640 um; 78.4 mW","26 checks pass (ir 0.45%, mutants 30 of 30, coverage 100%, bench 12 runs in 32.5 s); gatesim fails the scan_override run on both netlists"
+hanley_rsp-signoff-3,hanley_rsp,51aaf7c (RTL) / 0d3459f (bench) / d4f275a (flow),"whole sign-off (drc, levels and goals not ended when recorded)",pass (63 of 63 items),0.0,pass,0,not ended,"die 696.6 x 348.3 um; 353 mW","ir 0.89% / 0.89% / 1.44%, mutants 27 of 30, LVS, routing, equiv, rtl, power pass; gatesim fails scan_override; clocks fails port skew 46.1 ps (limit 44.6 ps)"
