@@ -548,6 +548,13 @@ pin. The controller's own flops are on the always-on chains and carry pattern
 data in shift, so they must not drive the rail then. The test procedure
 starts shifting only once ``pwr_peer_ack`` is high.
 
+Every other output carries no meaning from the first cycle with ``scan_en``
+high until both domains have been reset after the last pattern. In shift the
+flops hold pattern data, and the clock gates' test enables open every gated
+register, so the slice, sync, peer-link and AHB ports can show any value. The
+test procedure therefore ends with ``rst_l2_n`` and ``rst_fab_n``, each at its
+minimum length, before the chiplet is used again.
+
 
 Registers and the AHB bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
