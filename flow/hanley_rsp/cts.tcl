@@ -20,7 +20,9 @@ foreach inst [[block] getInsts] {
 
 # Every clock gate is the weak ICGx1, which gives over 60 ps of slew at the slow corner on more than
 # two flops once wired, and the tree builder leaves small gated groups as they are. Such a gate gets a
-# buffer at the middle of its flops before the tree is built, so that the tree balances it too.
+# buffer at the middle of its flops before the tree is built, so that the tree balances it too. A gate
+# with more sinks than a cluster gets a tree of its own and no buffer: a buffer there stays in the tree
+# as one weak stage more (the region's gate gave its flops 64 ps and 79 ps of slew that way).
 set gate_drivers 0
 foreach inst [[block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -32,7 +34,7 @@ foreach inst [[block] getInsts] {
       lappend sinks $term
     }
   }
-  if {[llength $sinks] <= $gate_sinks_unbuffered} continue
+  if {[llength $sinks] <= $gate_sinks_unbuffered || [llength $sinks] > $clock_cluster_size} continue
   set x 0.0
   set y 0.0
   foreach term $sinks {
@@ -49,6 +51,74 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts -out_file $reports/cts.txt
+
+# The tree builder balances the partitions' clock pins coarsely (28 ps apart), and sizes their leaves
+# from the view's pin load alone. A BUFx4 leaf gave its copy 40 ps of slew into the copy's own tree
+# and 10 ps more latency in flat timing. Each pin's leaf gets the cell and the branch that bring it
+# nearest one target, a little ahead of the four pins' mean arrival.
+proc partition_pin_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/clk_l2] arrival_max_rise]
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+set partition_leaves {}
+set arrivals {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_cell} continue
+  set leaf [net_driver [[$inst findITerm clk_l2] getNet]]
+  if {$leaf eq "" || [llength [[[$inst findITerm clk_l2] getNet] getITerms]] != 2} {
+    error "the clock pin of [$inst getName] has no leaf of its own"
+  }
+  set feeds [list [[$leaf findITerm A] getNet]]
+  while {[llength $feeds] < $partition_clock_levels} {
+    set driver [net_driver [lindex $feeds end]]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend feeds [[$driver findITerm A] getNet]
+  }
+  lappend partition_leaves [list $inst $leaf $feeds]
+  lappend arrivals [partition_pin_arrival $inst]
+}
+set pin_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $partition_clock_advance}]
+
+set pin_report [open $reports/cts_partition_leaves.txt w]
+puts $pin_report [format "target %.1f ps, %.1f ps ahead of the mean of the tree's pin arrivals %s" $pin_target $partition_clock_advance [lmap a $arrivals {format %.1f $a}]]
+foreach entry $partition_leaves {
+  lassign $entry inst leaf feeds
+  set input [$leaf findITerm A]
+  set best {}
+  for {set index 0} {$index < [llength $feeds]} {incr index} {
+    foreach cell $partition_clock_leaf_cells {
+      $leaf swapMaster [[ord::get_db] findMaster $cell]
+      $input disconnect
+      $input connect [lindex $feeds $index]
+      estimate_parasitics -placement
+      set gap [expr {abs([partition_pin_arrival $inst] - $pin_target)}]
+      if {$best eq "" || $gap < [lindex $best 2]} {
+        set best [list $index $cell $gap]
+      }
+    }
+  }
+  lassign $best index cell gap
+  $leaf swapMaster [[ord::get_db] findMaster $cell]
+  $input disconnect
+  $input connect [lindex $feeds $index]
+  puts $pin_report [format "%s leaf %s, %d levels up, %.1f ps from the target" [$inst getName] $cell $index $gap]
+}
+estimate_parasitics -placement
+foreach entry $partition_leaves {
+  lassign $entry inst
+  puts $pin_report [format "%s clk_l2 arrival %.1f ps" [$inst getName] [partition_pin_arrival $inst]]
+}
+close $pin_report
 
 # The tree builder hangs some clock gates on upper branches, at the far end of long nets, where
 # their clock pins see more slew than the sign-off allows. The gates of each such net get a buffer

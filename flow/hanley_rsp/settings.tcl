@@ -109,6 +109,12 @@ set min_clock_layer M4
 set macro_clock_pins {rclk wclk}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Partition clock pins are aimed this far ahead of the tree's own mean. Flat timing of the layout in
+# hanley_rsp-route-9 put the four partitions' register means 7 to 16 ps after the top's.
+set partition_clock_advance 8
+set partition_clock_leaf_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set partition_clock_levels 3
 set ram_clock_buffer BUFx12f_ASAP7_75t_L
 set ram_clock_levels 3
 set clock_max_slew 40
