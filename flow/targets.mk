@@ -159,9 +159,10 @@ $(FAULTS)/flat/finished: $(TARGET_STAMP) flow/targets/flat_timing.tcl tests/case
 
 targets-faults: $(call fault_census,slvt) $(call fault_census,cells) $(call fault_census,floorplan) $(FLAT)/finished \
   $(FAULTS)/flat/finished
-	@! python3 flow/targets/judge.py clock_skew tests/cases/targets_misses/other_partition.txt 1 $(TARGET_MISSES)
-	@! python3 flow/targets/judge.py clock_skew tests/cases/targets_misses/met.txt 0 $(TARGET_MISSES)
-	@echo "listed misses: a miss elsewhere and a met target both fail, as expected"
+	@python3 flow/targets/judge.py clock_skew tests/cases/targets_misses/listed.txt 1 tests/cases/targets_misses/misses
+	@! python3 flow/targets/judge.py clock_skew tests/cases/targets_misses/other_partition.txt 1 tests/cases/targets_misses/misses
+	@! python3 flow/targets/judge.py clock_skew tests/cases/targets_misses/met.txt 0 tests/cases/targets_misses/misses
+	@echo "listed misses: the listed one passes, a miss elsewhere and a met target both fail, as expected"
 	$(call expect_miss,slvt,python3 flow/targets/slvt_share.py --partition $(word 1,$(call fault_census,slvt)) \
 	  --top $(word 2,$(call fault_census,slvt)) --copies $(PARTITION_COPIES) --limit-pct $(SLVT_LIMIT_PCT),FAIL SLVT share)
 	$(call expect_miss,cells,python3 flow/targets/cell_count.py --partition $(word 1,$(call fault_census,cells)) \
