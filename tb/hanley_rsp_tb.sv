@@ -39,6 +39,12 @@ module hanley_rsp_tb;
   longint l2_reset_end;
   longint fab_reset_end;
 
+  // Outputs other than pwr_peer_req carry no meaning from the first shift
+  // cycle until both domains have been reset after it. Only scan_override
+  // raises this flag: the checks on those outputs are off while it is high,
+  // and the models hold their reset state so that they restart with the DUT.
+  logic shift_window;
+
   // DUT ports
   logic [SLICES-1:0] slc_dirty_valid;
   logic [SLICES-1:0] slc_dirty_ready;
@@ -133,6 +139,7 @@ module hanley_rsp_tb;
     .l2_live         (l2_live),
     .l2_in_reset     (l2_in_reset),
     .check_closed    (check_closed),
+    .shift_window    (shift_window),
     .slc_dirty_valid (slc_dirty_valid),
     .slc_dirty_ready (slc_dirty_ready),
     .slc_dirty_event (slc_dirty_event),
@@ -148,6 +155,7 @@ module hanley_rsp_tb;
     .clk_l2         (clk_l2),
     .l2_live        (l2_live),
     .l2_in_reset    (l2_in_reset),
+    .shift_window   (shift_window),
     .peer_tx_valid  (peer_tx_valid),
     .peer_tx_flit   (peer_tx_flit),
     .peer_tx_credit (peer_tx_credit),
@@ -160,6 +168,7 @@ module hanley_rsp_tb;
   tb_ahb_master u_ahb (
     .clk_fab       (clk_fab),
     .fab_live      (fab_live),
+    .shift_window  (shift_window),
     .rst_fab_n     (rst_fab_n),
     .rst_l2_n      (rst_l2_n),
     .ahb_hsel      (ahb_hsel),
@@ -184,6 +193,7 @@ module hanley_rsp_tb;
     .l2_live        (l2_live),
     .l2_in_reset    (l2_in_reset),
     .check_closed   (check_closed),
+    .shift_window   (shift_window),
     .ready_checked  (ready_checked),
     .peer_link_en   (peer_link_en),
     .power_moving   (power_moving),
@@ -199,6 +209,7 @@ module hanley_rsp_tb;
     .clk_l2         (clk_l2),
     .l2_live        (l2_live),
     .l2_in_reset    (l2_in_reset),
+    .shift_window   (shift_window),
     .scan_mode      (scan_mode),
     .pwr_peer_req   (pwr_peer_req),
     .pwr_peer_ack   (pwr_peer_ack),
@@ -402,7 +413,8 @@ module hanley_rsp_tb;
       low_cycles = 0;
     else begin
       low_cycles++;
-      if (fab_live && low_cycles > 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0))
+      if (fab_live && !shift_window && low_cycles > 3 &&
+          (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0))
         fail("AHB outputs not at their reset values during the fabric reset");
     end
   end
@@ -1686,12 +1698,18 @@ module hanley_rsp_tb;
     while (pwr_peer_ack !== 1'b1)
       @(posedge clk_l2);
     wait_cycles(4);
+
+    // Shift, then both resets at their minimum lengths
     @(negedge clk_l2);
     scan_en = 1'b1;
+    shift_window = 1'b1;
     wait_cycles(40);
     @(negedge clk_l2);
     scan_en = 1'b0;
+    fab_reset();
     l2_reset();
+    shift_window = 1'b0;
+
     wait_cycles(30);
     wait (!u_ahb.busy);
     reg_write(A_PEER_CTRL, 32'h0100_0000);
@@ -1703,7 +1721,7 @@ module hanley_rsp_tb;
     @(negedge clk_l2);
     scan_mode = 1'b0;
 
-    // Patterns leave the flops in any state, so both domains are reset
+    // Out of scan mode, both domains start again from reset
     fork
       fab_reset();
     join_none
@@ -1745,6 +1763,7 @@ module hanley_rsp_tb;
     fab_live = 1'b0;
     l2_in_reset = 1'b1;
     check_closed = 1'b0;
+    shift_window = 1'b0;
     ready_checked = 1'b0;
     power_moving = 1'b0;
     scan_en = 1'b0;

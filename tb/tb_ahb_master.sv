@@ -4,6 +4,7 @@ module tb_ahb_master
 (
   input  logic        clk_fab,
   input  logic        fab_live,
+  input  logic        shift_window,
   input  logic        rst_fab_n,
   input  logic        rst_l2_n,
 
@@ -54,7 +55,7 @@ module tb_ahb_master
 
   // Two-cycle ERROR response and the fabric reset values
   always @(posedge clk_fab) begin
-    if (fab_live && rst_fab_n) begin
+    if (fab_live && rst_fab_n && !shift_window) begin
       if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))
         fail("AHB hreadyout or hresp unknown");
       if (error_first && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1))

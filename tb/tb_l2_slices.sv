@@ -7,6 +7,7 @@ module tb_l2_slices
   input  logic                    l2_live,
   input  logic                    l2_in_reset,
   input  logic                    check_closed,
+  input  logic                    shift_window,
 
   output logic [SLICES-1:0]       slc_dirty_valid,
   input  logic [SLICES-1:0]       slc_dirty_ready,
@@ -398,7 +399,10 @@ module tb_l2_slices
 
   always @(posedge clk_l2) begin
     int background;
-    if (l2_in_reset) begin
+    // Shift window: no checks, reset state
+    if (shift_window)
+      clear_all();
+    else if (l2_in_reset) begin
       for (int s = 0; s < SLICES; s++)
         if (l2_live && check_closed && (slc_dirty_ready[s] !== 1'b0 || slc_wbc_ready[s] !== 1'b0 ||
                                         slc_flush_valid[s] !== 1'b0))
@@ -463,7 +467,7 @@ module tb_l2_slices
       if (background > background_max)
         background_max = background;
     end
-    if (l2_live && !l2_in_reset)
+    if (l2_live && !l2_in_reset && !shift_window)
       last_flush_valid <= slc_flush_valid & ~slc_flush_ready;
     else
       last_flush_valid <= '0;

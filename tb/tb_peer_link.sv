@@ -6,6 +6,7 @@ module tb_peer_link
   input  logic              clk_l2,
   input  logic              l2_live,
   input  logic              l2_in_reset,
+  input  logic              shift_window,
 
   input  logic              peer_tx_valid,
   input  logic [FLIT_W-1:0] peer_tx_flit,
@@ -439,7 +440,10 @@ module tb_peer_link
   endfunction
 
   always @(posedge clk_l2) begin
-    if (l2_live) begin
+    // Shift window: no checks, link down and every queue empty
+    if (shift_window)
+      clear_all();
+    else if (l2_live) begin
       // Link state
       if (peer_link_en === 1'b1 && !link) begin
         link = 1'b1;

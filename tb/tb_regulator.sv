@@ -6,6 +6,7 @@ module tb_regulator
   input  logic clk_l2,
   input  logic l2_live,
   input  logic l2_in_reset,
+  input  logic shift_window,
   input  logic scan_mode,
   input  logic pwr_peer_req,
   output logic pwr_peer_ack,
@@ -49,14 +50,17 @@ module tb_regulator
       if (req && !req_last && pwr_peer_ack)
         fail("pwr_peer_req rose while pwr_peer_ack was still high");
 
-      // Rail checks: the region's outputs are clamped while the rail is off
-      if (!pwr_peer_ack) begin
+      // Rail checks: the region's outputs are clamped while the rail is off.
+      // In the shift window they carry pattern data and only the request and
+      // the rail are judged.
+      if (!pwr_peer_ack && !shift_window) begin
         if (peer_link_en === 1'b1)
           fail("peer_link_en high while the peer rail is off");
         if (peer_tx_valid !== 1'b0 || peer_rx_credit !== 1'b0)
           fail("peer region output not clamped while the peer rail is off");
       end
-      if (peer_link_en === 1'b1 && !link_last && ack_rose >= 0 && l2_cycle - ack_rose < REGION_RESET_CYCLES)
+      if (peer_link_en === 1'b1 && !link_last && ack_rose >= 0 && l2_cycle - ack_rose < REGION_RESET_CYCLES &&
+          !shift_window)
         fail($sformatf("peer_link_en rose %0d cycles after the rail came up", l2_cycle - ack_rose));
       link_last = peer_link_en === 1'b1;
       req_last = req;

@@ -7,6 +7,7 @@ module tb_sync_port
   input  logic              l2_live,
   input  logic              l2_in_reset,
   input  logic              check_closed,
+  input  logic              shift_window,
   input  logic              ready_checked,
   input  logic              peer_link_en,
   input  logic              power_moving,
@@ -219,7 +220,10 @@ module tb_sync_port
   // finds the port busy for 16 cycles may go ahead of fresh fences, which is
   // contention for every fence waiting at that time
   always @(posedge clk_l2) begin
-    if (l2_in_reset) begin
+    // Shift window: no checks, reset state
+    if (shift_window)
+      clear_all();
+    else if (l2_in_reset) begin
       if (l2_live && check_closed && (sync_req_ready !== 1'b0 || sync_rsp_valid !== 1'b0))
         fail("sync port open during L2 reset");
       port_busy_run = 0;
@@ -296,7 +300,7 @@ module tb_sync_port
 
   // Request and ready for the next edge
   always @(negedge clk_l2) begin
-    if (!presenting && waiting.size() > 0 && l2_live) begin
+    if (!presenting && waiting.size() > 0 && l2_live && !shift_window) begin
       request_t request;
       int tag;
       request = waiting.pop_front();
