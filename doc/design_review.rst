@@ -180,10 +180,13 @@ with ``make model``.
        ``pwr_peer_req`` toggles and the regulator can remove VDD_PEER while
        chain 18 shifts.
      - serious
-     - While ``scan_mode`` is high the pin forces ``pwr_peer_req`` high, the
-       clamps transparent and the region's clock gate open. Shifting starts
-       after ``pwr_peer_ack`` is high.
-     - ``scan_override``
+     - While ``scan_mode`` is high the pin forces ``pwr_peer_req`` high and
+       the region's clock gate open. The clamps open once the
+       ``pwr_peer_ack`` pin is high, so they never pass the unpowered
+       region's outputs (gate-level ``scan_override`` from random start
+       states found them open before the rail was up). Shifting
+       starts after ``pwr_peer_ack`` is high.
+     - ``scan_override``, gate-level at both levels
    * - C1
      - With B3 in W2, every column of the row read was compared with every
        entry and the results were combined, about 3,300 cells a slice, and

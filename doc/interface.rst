@@ -430,9 +430,11 @@ reset is held, its clock gate closes, and ``peer_link_en`` and
 ``pwr_peer_req`` fall. No drain is made. After the reset the region stays off
 until software asks for power again, and rule 4 still applies.
 
-While ``scan_mode`` is high, ``pwr_peer_req`` is high, the clamps are
-transparent and the region's clock gate is open, all driven directly from the
-pin. Shifting must start only once ``pwr_peer_ack`` is high.
+While ``scan_mode`` is high, ``pwr_peer_req`` is high and the region's clock
+gate is open, driven directly from the pin. The clamps are transparent while
+both ``scan_mode`` and ``pwr_peer_ack`` are high, and on otherwise. Shifting
+must start only once ``pwr_peer_ack`` is high, and ``pwr_peer_ack`` must stay
+high until ``scan_mode`` falls.
 
 
 AHB-Lite port and registers

@@ -542,11 +542,16 @@ clamps while the regulator is still removing the rail. An L2 reset closes the
 clock gate at once, with the clamps on and the region reset held, and lowers
 ``pwr_peer_req`` without a drain. Step 5 then still applies.
 
-While ``scan_mode`` is high, ``pwr_peer_req`` is forced high, the clamps are
-held transparent and the region's clock gate is open, all directly from the
-pin. The controller's own flops are on the always-on chains and carry pattern
-data in shift, so they must not drive the rail then. The test procedure
-starts shifting only once ``pwr_peer_ack`` is high.
+While ``scan_mode`` is high, ``pwr_peer_req`` is forced high and the region's
+clock gate is open, directly from the pin. The clamps stay on until
+``pwr_peer_ack`` is high and then open, decided from the two pins alone. The
+controller's own flops are on the always-on chains and carry pattern data in
+shift, so they must not drive the rail or the clamps then. Until the rail is
+acknowledged the region is unpowered and its outputs are unknown, so the
+clamps must not open earlier. The clock already runs, and the region reset,
+which the controller holds in its off state, clears the region's flops once
+the rail is up. The test procedure starts shifting only once ``pwr_peer_ack``
+is high, and keeps the rail up until ``scan_mode`` falls.
 
 Every other output carries no meaning from the first cycle with ``scan_en``
 high until both domains have been reset after the last pattern. In shift the

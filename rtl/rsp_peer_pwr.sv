@@ -189,9 +189,11 @@ module rsp_peer_pwr (
     end
   end
 
-  // Scan mode holds the rail up, the clamps open and the region clock running, straight from the pin.
+  // Scan mode holds the rail up and the region clock running, straight from the pin. The clamps open
+  // in scan mode only once the regulator acknowledges the rail, read from its pin as well, because the
+  // controller's flops carry pattern data in shift and the region is unpowered until then.
   assign pwr_peer_req = req_q || scan_mode;
-  assign clamp_en = clamp_q && !scan_mode;
+  assign clamp_en = scan_mode ? !pwr_peer_ack : clamp_q;
   assign region_clk_en = gate_q || scan_mode;
   assign peer_link_en = link_q;
 
