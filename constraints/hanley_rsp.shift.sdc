@@ -9,6 +9,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_l2 clk_fab}]
 
 # Shift mode holds the scan enable and the test mode on
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# The test procedure shifts only with the peer rail acknowledged, and keeps it so until scan_mode falls.
+# In scan mode the acknowledge opens the clamps, so it is held too.
+set_case_analysis 1 [get_ports pwr_peer_ack]
 
 # On-chip variation
 set_timing_derate -early 0.95

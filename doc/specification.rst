@@ -608,7 +608,8 @@ Mode       Case analysis
 =========  ====================================================================
 func       peers on, ``scan_en`` = 0, ``scan_mode`` = 0
 peer_off   as func, with the clamps enabled and the region's clock gate closed
-shift      ``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 10 ns
+shift      ``scan_en`` = 1, ``scan_mode`` = 1, ``pwr_peer_ack`` = 1, both clocks
+           at 10 ns
 =========  ====================================================================
 
 The partition has only ``func`` and ``shift``.
@@ -618,9 +619,12 @@ driven from ``scan_en``. ``clk_l2`` enters the top on the south edge, in the
 channel between partitions 1 and 2. Its tree runs up the channel into the
 band, along the band to the four partitions' clock pins at their north edge
 centres and to the band flops, and up into the quadrant to the top's
-registers, the region's clock gate and the queue macros. The top's branches
-are balanced against the partitions' own insertion delay, as their timing
-views give it. ``clk_fab`` enters on the west edge and only reaches the AHB
+registers, the region's clock gate and the queue macros. The four
+partitions' clock pins hang on one buffer in the band above the channel
+between partitions 1 and 2, with a balanced tree of their own below it. That
+buffer joins the top's tree where the pins arrive one partition insertion
+delay ahead of the top's register mean, so that the partitions' registers and
+the top's are clocked together. ``clk_fab`` enters on the west edge and only reaches the AHB
 slave and the fabric half of the bridge beside it.
 
 Port budgets count from the mean clock arrival at the port registers, so the

@@ -47,19 +47,32 @@ foreach inst [[block] getInsts] {
   incr gate_drivers
 }
 
+# The four partitions' clock pins hang on one buffer at the centre of their row, so that the tree
+# builder gives them a tree of their own and balances them against each other. Left among the top's
+# sinks they came 28 ps apart, with a BUFx4 leaf on one that gave its copy 40 ps of slew.
+set partition_pins {}
+set pin_x 0.0
+set pin_y 0.0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_cell} continue
+  lassign [[$inst findITerm clk_l2] getAvgXY] found x y
+  set pin_x [expr {$pin_x + [microns $x] / $partition_count}]
+  set pin_y [expr {$pin_y + [microns $y] / $partition_count}]
+  lappend partition_pins [get_pins [$inst getName]/clk_l2]
+}
+insert_buffer -buffer_cell [lindex $partition_clock_root_cells 0] -load_pins $partition_pins \
+  -location [list $pin_x [expr {$pin_y + $partition_clock_root_offset}]] \
+  -buffer_name partition_clock_root -net_name partition_clock
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts -out_file $reports/cts.txt
 
-# The tree builder balances the partitions' clock pins coarsely (28 ps apart), and sizes their leaves
-# from the view's pin load alone. A BUFx4 leaf gave its copy 40 ps of slew into the copy's own tree
-# and 10 ps more latency in flat timing. Each pin's leaf gets the cell and the branch that bring it
-# nearest one target, a little ahead of the four pins' mean arrival.
-proc partition_pin_arrival {inst} {
-  return [get_property [get_pins [$inst getName]/clk_l2] arrival_max_rise]
-}
-
+# The tree builder counts the partitions' root buffer as one more sink, which would leave the
+# partitions a whole subtree late. The root joins the top's tree at the branch, and takes the cell,
+# that bring the pins' mean arrival nearest the top's register mean less the partitions' own
+# insertion delay.
 proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -69,54 +82,87 @@ proc net_driver {net} {
   return ""
 }
 
-estimate_parasitics -placement
-set partition_leaves {}
-set arrivals {}
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] ne $partition_cell} continue
-  set leaf [net_driver [[$inst findITerm clk_l2] getNet]]
-  if {$leaf eq "" || [llength [[[$inst findITerm clk_l2] getNet] getITerms]] != 2} {
-    error "the clock pin of [$inst getName] has no leaf of its own"
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
-  set feeds [list [[$leaf findITerm A] getNet]]
-  while {[llength $feeds] < $partition_clock_levels} {
-    set driver [net_driver [lindex $feeds end]]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-    lappend feeds [[$driver findITerm A] getNet]
-  }
-  lappend partition_leaves [list $inst $leaf $feeds]
-  lappend arrivals [partition_pin_arrival $inst]
+  return [expr {$sum / [llength $pins]}]
 }
-set pin_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $partition_clock_advance}]
 
-set pin_report [open $reports/cts_partition_leaves.txt w]
-puts $pin_report [format "target %.1f ps, %.1f ps ahead of the mean of the tree's pin arrivals %s" $pin_target $partition_clock_advance [lmap a $arrivals {format %.1f $a}]]
-foreach entry $partition_leaves {
-  lassign $entry inst leaf feeds
-  set input [$leaf findITerm A]
-  set best {}
-  for {set index 0} {$index < [llength $feeds]} {incr index} {
-    foreach cell $partition_clock_leaf_cells {
-      $leaf swapMaster [[ord::get_db] findMaster $cell]
-      $input disconnect
-      $input connect [lindex $feeds $index]
-      estimate_parasitics -placement
-      set gap [expr {abs([partition_pin_arrival $inst] - $pin_target)}]
-      if {$best eq "" || $gap < [lindex $best 2]} {
-        set best [list $index $cell $gap]
-      }
+set first [[block] findInst [get_full_name [get_cells -of_objects [lindex $partition_pins 0]]]]
+set partition_root [net_driver [[$first findITerm clk_l2] getNet]]
+while {$partition_root ne "" && ![string match partition_clock_root* [$partition_root getName]]} {
+  set partition_root [net_driver [[$partition_root findITerm A] getNet]]
+}
+if {$partition_root eq ""} {
+  error "the partitions' clock pins are not behind partition_clock_root"
+}
+set root_input [$partition_root findITerm A]
+set feeds [list [$root_input getNet]]
+while {1} {
+  set driver [net_driver [lindex $feeds end]]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+  lappend feeds [[$driver findITerm A] getNet]
+}
+
+set top_clock_pins {}
+foreach inst [[block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend top_clock_pins [get_pins [$inst getName]/CLK]
+  }
+}
+estimate_parasitics -placement
+set top_mean [mean_arrival $top_clock_pins]
+set pin_target [expr {$top_mean - $partition_clock_insertion}]
+
+set best {}
+for {set index 0} {$index < [llength $feeds]} {incr index} {
+  foreach cell $partition_clock_root_cells {
+    $partition_root swapMaster [[ord::get_db] findMaster $cell]
+    $root_input disconnect
+    $root_input connect [lindex $feeds $index]
+    estimate_parasitics -placement
+    set gap [expr {abs([mean_arrival $partition_pins] - $pin_target)}]
+    if {$best eq "" || $gap < [lindex $best 2]} {
+      set best [list $index $cell $gap]
     }
   }
-  lassign $best index cell gap
-  $leaf swapMaster [[ord::get_db] findMaster $cell]
-  $input disconnect
-  $input connect [lindex $feeds $index]
-  puts $pin_report [format "%s leaf %s, %d levels up, %.1f ps from the target" [$inst getName] $cell $index $gap]
+}
+lassign $best index cell gap
+$partition_root swapMaster [[ord::get_db] findMaster $cell]
+$root_input disconnect
+$root_input connect [lindex $feeds $index]
+
+# The branch that the tree builder made for the root alone now drives nothing
+set net [lindex $feeds 0]
+set dropped 0
+while {$index > 0} {
+  set loads 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      incr loads
+    }
+  }
+  set driver [net_driver $net]
+  if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+  set above [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr dropped
+  set net $above
 }
 estimate_parasitics -placement
-foreach entry $partition_leaves {
-  lassign $entry inst
-  puts $pin_report [format "%s clk_l2 arrival %.1f ps" [$inst getName] [partition_pin_arrival $inst]]
+
+set pin_report [open $reports/cts_partition_pins.txt w]
+puts $pin_report [format "top register mean %.1f ps, partition insertion %.1f ps, target %.1f ps" $top_mean \
+  $partition_clock_insertion $pin_target]
+puts $pin_report [format "root %s %s, fed %d levels above its own branch, pins' mean %.1f ps from the target" \
+  [$partition_root getName] $cell $index $gap]
+puts $pin_report "buffers of the unused branch removed: $dropped"
+foreach pin $partition_pins {
+  puts $pin_report [format "%s arrival %.1f ps, slew %.1f ps" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
 }
 close $pin_report
 
