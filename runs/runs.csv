@@ -24,3 +24,5 @@ hanley_rsp-route-9,hanley_rsp,51aaf7c (RTL) / d4f275a (flow),"final and GDS, reg
 rsp_partition-signoff-6,rsp_partition,51aaf7c (RTL) / 0d3459f (bench) / d4f275a (flow),whole sign-off,+16.4,0.0,+8.6,0,0,"core 162.432 x 143.640 um; 78.4 mW","26 checks pass (ir 0.45%, mutants 30 of 30, coverage 100%, bench 12 runs in 32.5 s); gatesim fails the scan_override run on both netlists"
 hanley_rsp-signoff-3,hanley_rsp,51aaf7c (RTL) / 0d3459f (bench) / d4f275a (flow),"whole sign-off (drc, levels and goals not ended when recorded)",pass (63 of 63 items),0.0,pass,0,not ended,"die 696.6 x 348.3 um; 353 mW","ir 0.89% / 0.89% / 1.44%, mutants 27 of 30, LVS, routing, equiv, rtl, power pass; gatesim fails scan_override; clocks fails port skew 46.1 ps (limit 44.6 ps)"
 hanley_rsp-route-10,hanley_rsp,51aaf7c (RTL) / a12453c (flow),"final and GDS, region gate without its pre-tree buffer, partition clock leaves sized and fed to one target",+24.5 (flow; slow),0.0,+10.7 (flow; fast),0,0,"die 696.6 x 348.3 um; 36,870 cells","clocks and timing (--only, ct-s5e): port skew 32.2 ps (limit 44.6), setup +35.7 ps, hold +4.0 ps (FF); targets: flat setup +12.2 ps, hold +9.0 ps, band registers 31.9 ps from their partition's mean (budget 45); see top_clock_balance.rst"
+hanley_rsp-route-11,hanley_rsp,0056557 (RTL) / 2e5dcf7 (flow),"final and GDS, the partitions' clock pins on one root buffer with their own tree, shift mode with pwr_peer_ack held",+25.1 (flow; slow),0.0,+10.9 (flow; fast),0,0,"die 696.6 x 348.3 um; cells as route-10 within 0.3%","clocks and timing (--only, ct-s5j): every item passes, setup +31.4 ps, hold +9.2 ps; targets: flat setup +12.2 ps, hold +9.0 ps, partitions 3.0 to 8.7 ps after the top's registers, band registers 15.0 ps from their partition's mean; see top_clock_balance.rst"
+rsp_partition-signoff-7,rsp_partition,0056557 (RTL) / 8f25dd1 (bench) / d4f275a (flow),whole sign-off,+16.4,0.0,+8.6,0,0,"core 162.432 x 143.640 um; 78.4 mW","SIGNOFF PASS: 27 checks pass, gatesim 24 of 24 with the scan-mode clamp fix and the shift window in the bench"
