@@ -89,10 +89,10 @@ targets without ``-j`` to keep to that.
 Last run
 --------
 
-The last run read the layouts of ``hanley_rsp-route-9`` (flow d4f275a) and
-``rsp_partition-route-3`` with its pins in pieces, the same layouts that the
-whole sign-off runs ``rsp_partition-signoff-6`` and ``hanley_rsp-signoff-3``
-judged. The IR sum read those two runs' reports.
+The last run read the layouts of ``hanley_rsp-route-11`` (flow 2e5dcf7, RTL
+0056557) and ``rsp_partition-route-3`` with its pins in pieces, the same
+layouts that the whole sign-off runs ``rsp_partition-signoff-7`` and
+``hanley_rsp-signoff-4`` judged. The IR sum read those two runs' reports.
 
 .. list-table::
    :header-rows: 1
@@ -102,31 +102,30 @@ judged. The IR sum read those two runs' reports.
      - Figure
      - Result
    * - SLVT share
-     - Partition 4.52% (3,612 of 79,966), top 4.36% (967 of 22,173),
-       chiplet 4.51% (15,415 of 342,037)
+     - Partition 4.52% (3,612 of 79,966), top 3.93% (906 of 23,080),
+       chiplet 4.48% (15,354 of 342,944)
      - met
    * - Placed cells
-     - 342,037, which is 1.103 of 310,000 and 1.036 of 330,000
+     - 342,944, which is 1.106 of 310,000 and 1.039 of 330,000
      - met
    * - Utilization and channels
      - 61.57% (14,366.0 of 23,331.7 um²). The channels are 10.032, 9.984
        and 9.984 um.
      - met
    * - Clock skew
-     - See the table below. The band registers on u_part1's completion and
-       start pins get their edge up to 48.6 ps
-       (``u_band.done_stage[8]``) before u_part1's register mean at the slow
-       corner, in func and peer_off.
-     - missed, listed
+     - See the table below. The band registers get their edge at most
+       15.0 ps from their partition's register mean (budget 45 ps).
+     - met
    * - IR drop
-     - @IR_ROW@
-     - @IR_RESULT@
+     - At 1.25 times peak power, VDD 1.67% (partition 0.45% and top 0.89% at
+       peak), VSS 1.67% (0.44% and 0.89%), VDD_PEER 1.81% (top 1.44%)
+     - met
    * - Clock slew
      - No constraint file sets ``set_max_transition -clock_path``.
      - not applicable
    * - Flat timing
-     - Worst setup slack 0.8 ps (peer_off, slow), worst hold slack 9.0 ps
-       (fast), no negative slack in any mode or corner
+     - Worst setup slack 12.2 ps (func and peer_off, slow), worst hold slack
+       9.0 ps (fast), no negative slack in any mode or corner
      - met
 
 Flat timing, slack in ps:
@@ -134,39 +133,40 @@ Flat timing, slack in ps:
 ========  ======  =========  ========  ===========  ==========  ================  ===============
 Mode      Corner  Setup WNS  Hold WNS  Slice setup  Slice hold  Completion setup  Completion hold
 ========  ======  =========  ========  ===========  ==========  ================  ===============
-func      slow    2.9        23.8      2.9          63.5        239.7             113.4
-func      fast    215.9      9.0       237.3        22.0        566.3             57.8
-peer_off  slow    0.8        23.8      1.1          61.6        239.7             113.4
-peer_off  fast    215.9      9.0       237.3        21.9        566.3             57.8
-shift     slow    397.1      23.8      6470.9       63.5        9347.7            113.4
-shift     fast    628.7      9.0       6705.3       23.4        9674.3            57.8
+func      slow    12.2       23.8      28.8         50.8        225.8             149.2
+func      fast    231.6      9.0       251.8        16.2        569.4             66.3
+peer_off  slow    12.2       23.8      28.3         50.3        225.8             149.2
+peer_off  fast    231.2      9.0       251.4        15.8        569.4             66.3
+shift     slow    345.8      23.8      6496.8       50.8        9333.8            149.2
+shift     fast    610.2      9.0       6719.8       16.2        9677.4            66.3
 ========  ======  =========  ========  ===========  ==========  ================  ===============
 
 Total negative slack is 0 everywhere. Every loaded net had parasitics, and
-the 115 drivers without them drive no load. The worst path at the slow corner
-runs in the collector, from ``u_collector.req_peer[1]`` to
-``u_collector.req_gen``, in peer_off.
+the 119 drivers without them drive no load. The worst path at the slow corner
+lies inside each partition, in the walker of slice 2, from
+``g_slice[2].u_slice.u_walker.candidates[0]`` to ``candidates[63]``, 4 ps
+below the partition's own sign-off slack.
 
 Clock arrival of ``clk_l2`` in func, in ps:
 
 =======  ======  ========  ========  =========  =========  ========  ========  =========  =========
 Level    Pins    Slow min  Slow max  Slow mean  Slow skew  Fast min  Fast max  Fast mean  Fast skew
 =======  ======  ========  ========  =========  =========  ========  ========  =========  =========
-all      63,926  437.2     526.8     486.7      89.7       271.9     314.3     300.0      42.4
-top      3,522   437.2     526.8     476.2      89.7       271.9     314.3     293.3      42.4
-u_part0  15,101  465.3     497.7     482.9      32.4       291.4     312.8     300.8      21.4
-u_part1  15,101  474.9     507.4     492.6      32.4       292.2     313.6     301.7      21.4
-u_part2  15,101  468.8     501.2     486.4      32.4       290.1     311.6     299.6      21.4
-u_part3  15,101  469.9     502.3     487.5      32.4       289.9     311.4     299.4      21.4
+all      63,926  453.8     531.9     483.6      78.1       283.0     316.6     297.1      33.5
+top      3,522   453.8     531.9     478.0      78.1       283.0     316.6     292.9      33.5
+u_part0  15,101  464.7     497.1     482.3      32.4       288.8     310.2     298.3      21.4
+u_part1  15,101  469.1     501.5     486.7      32.4       287.2     308.6     296.6      21.4
+u_part2  15,101  468.2     500.6     485.8      32.4       287.2     308.6     296.6      21.4
+u_part3  15,101  463.4     495.9     481.1      32.4       288.4     309.8     297.8      21.4
 =======  ======  ========  ========  =========  =========  ========  ========  =========  =========
 
 The pins include both clock pins of the 36 register files, which are counted
 in the rows but not in the register means. The register means of the
-partitions differ from the top's by +6.7 to +16.4 ps at the slow corner,
-within 45 ps. Registers on port paths lie at most 40.1 ps from the chiplet's
+partitions lie +3.0 to +8.7 ps after the top's at the slow corner, within
+45 ps. Registers on port paths lie at most 19.7 ps from the chiplet's
 register mean, within the 44.6 ps bar. The largest skew between two
-registers that meet through a completion pin is 49.7 ps, from
-``u_part1/u_ctrl.prm_done_num[2]`` to ``u_band.done_stage[8]``.
+registers that meet through a completion pin is 20.2 ps, from
+``u_band.part_start_num[7]`` to ``u_part1/u_ctrl.start_num[1]``.
 
 What is not checked
 -------------------
