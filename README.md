@@ -56,7 +56,7 @@ The test command, run by CI on a clean checkout, is
 
     make ci
 
-It runs the sign-off's lock, design and bench checks for both levels, takes the partition and then the top through routing, fill and GDS with their floorplan, route, region supply and equivalence checks, runs the sign-off's early checks on both placed levels, the scan shift and four-state simulations, flat timing and the own target scripts, each own check on a damaged input, and the sign-off's coverage and mutants at both levels. A clean run took 52 minutes on this machine (commit c1e6abc). `make signoff` builds both levels from a clean checkout, runs the whole sign-off of each and then every own script. `make model` runs the protocol models (apt package rumur). `make LEVEL=rsp_partition all` builds the partition to GDS and views; `make top_gds` builds the top.
+It runs the sign-off's lock, design and bench checks for both levels, takes the partition and then the top through routing, fill and GDS with their floorplan, route, region supply and equivalence checks, runs the sign-off's early checks on both placed levels, the scan shift and four-state simulations, flat timing and the own target scripts, each own check on a damaged input, and the sign-off's coverage and mutants at both levels. A clean run took 47 minutes on this machine (commit 7928e5b). `make signoff` builds both levels from a clean checkout, runs the whole sign-off of each and then every own script. `make model` runs the protocol models (apt package rumur). `make LEVEL=rsp_partition all` builds the partition to GDS and views; `make top_gds` builds the top.
 
 The project needs the installed `signoff` command (the sign-off; only SIGNOFF PASS signs off) and the tools listed in [tools/README.rst](tools/README.rst), which also says which tool runs each step. `build/` is a working folder and is never committed.
 
