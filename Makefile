@@ -137,12 +137,16 @@ include flow/hanley_rsp/top.mk
 # Continuous integration and the protocol models
 include flow/ci.mk
 
+# Hand-off to chip integration
+include flow/handoff.mk
+
 # Sign-off from a clean checkout: both levels to GDS and views, the sign-off of each level in turn,
-# then the project's own target scripts and simulations on the final files
+# then the project's own target scripts and simulations on the final files, and the hand-off
 .PHONY: signoff
 signoff:
 	$(MAKE) LEVEL=rsp_partition all equivalence
-	$(MAKE) top_gds top_region_check top_partition_view
+	$(MAKE) top_gds top_views top_region_check top_partition_view
 	signoff run signoff/rsp_partition.toml --out build/signoff/rsp_partition
 	signoff run signoff/hanley_rsp.toml --out build/signoff/hanley_rsp
 	$(MAKE) targets scan_sim xsim_reset xsim_region
+	$(MAKE) handoff

@@ -70,7 +70,7 @@ $(TOP_BUILD)/%: SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 
 .PHONY: top_synth top_floorplan top_place_io top_grid top_scan top_global_place top_place top_cts \
   top_global_route top_detail_route top_final top_gds top_region_check top_region_fault top_picture top_layout_picture \
-  top_partition_view top_equivalence top_equivalence_fault
+  top_partition_view top_equivalence top_equivalence_fault top_views
 
 top_synth: $(TOP_BUILD)/1_synth.v
 top_floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -131,6 +131,20 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/10_detail_route.odb $(call top_stamped,$(TO
 # GDS with the partitions' own layout merged in; the register files stay empty boxes
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(call top_stamped,$(GDS_SCRIPT) flow/asap7.mk $(PARTITION_GDS))
 	$(write_gds)
+
+# Views of the routed top for the chip: abstract, and timing at the slow and the fast corner, each
+# corner written in a session of its own
+TOP_VIEWS := $(TOP_BUILD)/hanley_rsp.lef $(TOP_BUILD)/hanley_rsp.lib $(TOP_BUILD)/hanley_rsp_fast.lib
+top_views: $(TOP_VIEWS)
+
+$(TOP_BUILD)/hanley_rsp.lef: $(TOP_BUILD)/final.odb $(call top_stamped,flow/abstract.tcl) $(TOP_COMMON)
+	$(call layout_script,abstract,flow/abstract.tcl)
+
+$(TOP_BUILD)/hanley_rsp.lib: export VIEW_CORNER := slow
+$(TOP_BUILD)/hanley_rsp_fast.lib: export VIEW_CORNER := fast
+$(TOP_BUILD)/hanley_rsp.lib $(TOP_BUILD)/hanley_rsp_fast.lib: $(TOP_BUILD)/final.odb \
+  $(call top_stamped,flow/timing_view.tcl) $(TOP_COMMON)
+	$(call layout_script,timing_view_$(VIEW_CORNER),flow/timing_view.tcl,VIEW_LIB=$@)
 
 $(PARTITION_LIB_TYPICAL): $(call top_stamped,$(TOP_FLOW)/partition_view.tcl constraints/rsp_partition.func.sdc \
   $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef)
