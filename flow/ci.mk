@@ -24,10 +24,10 @@ ci-partition:
 	! $(MAKE) LEVEL=rsp_partition check CHECK_CASE=tests/cases/rsp_partition_floorplan_faults.tcl > $(CI_OUT)/floorplan_fault.log 2>&1
 	! tclsh flow/check_route.tcl rsp_partition tests/cases/route_reports_bad > $(CI_OUT)/route_fault.log 2>&1
 
-# The top on the partition's views through detailed routing, fill and GDS, its region supply, route
-# and equivalence checks, each check also on a damaged input
+# The top on the partition's views through detailed routing, fill, GDS and its own views, its region
+# supply, route and equivalence checks, each check also on a damaged input
 ci-top: ci-partition
-	$(MAKE) top_gds top_region_check top_partition_view
+	$(MAKE) top_gds top_views top_region_check top_partition_view
 	tclsh flow/check_route.tcl hanley_rsp
 	! $(MAKE) top_region_fault > $(CI_OUT)/region_fault.log 2>&1
 	grep -q "peer region supply" build/hanley_rsp/logs/region_check_fault.log
