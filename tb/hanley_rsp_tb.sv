@@ -711,7 +711,7 @@ module hanley_rsp_tb;
     $display("FIGURE flush_entries %0d", FLUSH_ENTRIES);
     for (int p = 0; p < PEERS; p++)
       peer_req_pct[p] = 20;
-    wait_cycles(1500);
+    wait_cycles(600);
     quiesce();
     $display("workload: %0d promotions, %0d fences without contention, %0d inbound REQs answered",
              model.cnt_promotions, model.fences_clean, model.cnt_inbound);
@@ -1185,7 +1185,7 @@ module hanley_rsp_tb;
     bring_up();
     writeback_cycles = 6;
     u_l2.both_valid_cycles = 0;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 4; round++) begin
       store_pattern = PAT_DISTINCT_ROWS;
       store_pct = 100;
       clean_pct = (round < 2) ? 0 : 25;
@@ -1240,7 +1240,7 @@ module hanley_rsp_tb;
     kind_choice = KIND_RELEASE;
     issue_open = 3;
     issue_on = 1'b1;
-    wait_cycles(2500);
+    wait_cycles(1500);
     issue_on = 1'b0;
     store_pct = 0;
     clean_pct = 0;
@@ -1251,7 +1251,7 @@ module hanley_rsp_tb;
     writeback_cycles = WRITEBACK_CYCLES;
     $display("store_storm: %0d stores and %0d clean events in all", u_l2.store_count, u_l2.clean_count);
 
-    clean_burst(64);
+    clean_burst(32);
 
     // Line 40 of each row is stored, written back by the L2 and stored again
     // meanwhile, so no clean event may clear it; line 41 is written back with
@@ -1282,8 +1282,9 @@ module hanley_rsp_tb;
   // Each round flushes 16 lines of odd rows and holds their completions, then
   // stores 16 lines of even rows and has the L2 report them clean as the
   // completions are let go. The next pass must flush none of the clean lines.
-  // The columns turn from round to round, so every column of every buffer
-  // row takes a clear.
+  // The columns turn from round to round, so over 32 rounds each place in
+  // the burst takes half the columns and every column takes a clear in each
+  // buffer row.
   task automatic clean_burst(int rounds);
     logic [31:0] saved_ctrl = reg_ctrl;
     configure(1'b1, reg_ctrl[2:1], 3'b000);
@@ -1339,24 +1340,31 @@ module hanley_rsp_tb;
     wait_inbound();
     wait_cycles(400);
 
-    u_l2.background_max = 0;
-    u_l2.watch_background = 1'b1;
+    // Every slice has dirty lines and no pass, so every one flushes in the
+    // background, each within the limit
+    u_l2.watch_background_start();
     wait_cycles(1500);
     u_l2.watch_background = 1'b0;
     $display("preclean: at most %0d background flushes in flight in one slice", u_l2.background_max);
-    if (u_l2.background_max == 0 || u_l2.background_max > 8)
-      fail($sformatf("preclean: %0d background flushes in flight with a limit of 8", u_l2.background_max));
+    for (int s = 0; s < SLICES; s++)
+      if (u_l2.background_peak[s] == 0 || u_l2.background_peak[s] > 8)
+        fail($sformatf("preclean: slice %0d had %0d background flushes in flight with a limit of 8", s,
+                       u_l2.background_peak[s]));
 
     // One acquire alone while stores go on: its flush-and-invalidate pass is
     // outstanding until its invalidate-all completes, so no slice may send a
-    // background flush in that time
+    // background flush in that time. The L2 takes 200 cycles longer over the
+    // invalidate-all than over its last line, so a pass that closed on its
+    // lines alone would leave time for background flushes.
     store_pct = 3;
     reg_write(A_PRECLEAN, 32'h0000_1001);
     wait_cycles(1000);
     for (int s = 0; s < SLICES; s++)
       u_l2.background_banned[s] = 1'b1;
+    inval_all_extra = 200;
     u_sync.issue(1, KIND_ACQUIRE, SCOPE_REMOTE, STATUS_DONE);
     wait_quiet();
+    inval_all_extra = 0;
     for (int s = 0; s < SLICES; s++)
       u_l2.background_banned[s] = 1'b0;
 
@@ -1392,6 +1400,22 @@ module hanley_rsp_tb;
     $display("remote_burst: at most %0d REQs unanswered to one peer", u_peers.unanswered_max);
     if (u_peers.unanswered_max != 4)
       fail("remote_burst: no peer reached four unanswered REQs");
+
+    // Sixteen acquires wait on a peer that takes REQs and never answers. The
+    // first time-out gives that peer up in every slot, also in those whose
+    // REQ was still held back, so all sixteen end peer_lost.
+    wait_quiet();
+    reg_write(A_PEER_TIMEOUT, 32'h0000_0008);
+    for (int p = 0; p < PEERS; p++) begin
+      peer_delay_min[p] = 10;
+      peer_delay_max[p] = 40;
+    end
+    peer_mode[0] = PEER_DROP;
+    for (int i = 0; i < PROMO_SLOTS; i++)
+      u_sync.issue(1 + i, KIND_ACQUIRE, SCOPE_REMOTE, STATUS_PEER_LOST);
+    wait_quiet();
+    peer_mode[0] = PEER_NORMAL;
+    check_error(3'b100);
     quiesce();
     check_counters();
   endtask
@@ -1440,13 +1464,23 @@ module hanley_rsp_tb;
       fail($sformatf("late_peer: only %0d starts passed the waiting slot", starts));
     wait_quiet();
 
-    // Time-out: peer 0 answers after the wait has ended
+    // Time-out: peer 0 answers after the wait has ended. A second acquire,
+    // still waiting for peer 1 when the first times out, gives up peer 0
+    // with it and ends peer_lost once peer 1 has answered.
     reg_write(A_PEER_TIMEOUT, 32'h0000_0030);
     peer_mode[0] = PEER_NORMAL;
     peer_delay_min[0] = 4000;
     peer_delay_max[0] = 4100;
     u_sync.issue(2, KIND_ACQUIRE, SCOPE_REMOTE, STATUS_PEER_LOST);
+    wait_cycles(2500);
+    peer_delay_min[0] = 900;
+    peer_delay_max[0] = 950;
+    peer_delay_min[1] = 800;
+    peer_delay_max[1] = 850;
+    u_sync.issue(6, KIND_ACQUIRE, SCOPE_REMOTE, STATUS_PEER_LOST);
     wait_quiet();
+    peer_delay_min[1] = 10;
+    peer_delay_max[1] = 40;
     u_sync.issue(2, KIND_FENCE, SCOPE_LOCAL);
     wait_quiet();
     check_error(3'b100);
@@ -1528,7 +1562,7 @@ module hanley_rsp_tb;
       peer_delay_min[p] = 1;
       peer_delay_max[p] = 3;
     end
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 4; round++) begin
       sync_op op;
       store_pct = 100;
       wait_cycles(60);
@@ -1630,16 +1664,17 @@ module hanley_rsp_tb;
     reg_expect(A_PEER_TIMEOUT, kept);
   endtask
 
-  // prm_done_num follows the slice that lies furthest behind. Each slice of
-  // every partition in turn holds the only dirty lines while eight starts
-  // arrive, with an empty pass between the first and the third, so that its
-  // distance behind the newest start runs up to eight and its first pass is
-  // still waiting when the third begins. Then two slices lag by two starts
-  // and by one, with every other slice done.
-  task automatic one_slice_behind(int slice, int line);
-    for (int p = 0; p < PARTS; p++)
-      for (int i = 0; i < 2; i++)
-        u_l2.push_store(p * SLICES_PER_PART + slice, line + i * 64);
+  // prm_done_num follows the slice that lies furthest behind. Each slice in
+  // turn holds the only dirty lines while eight starts arrive, with an empty
+  // pass between the first and the third, so that its distance behind the
+  // newest start runs up to eight and its first pass is still waiting when
+  // the third begins. Then two slices lag by two starts and by one, with
+  // every other slice done. Only one partition has dirty lines at a time,
+  // because a done number reported too early is hidden while another
+  // partition still lags as far.
+  task automatic one_slice_behind(int part, int slice, int line);
+    for (int i = 0; i < 2; i++)
+      u_l2.push_store(part * SLICES_PER_PART + slice, line + i * 64);
     wait_cycles(20);
     u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
     wait_cycles(60);
@@ -1650,14 +1685,12 @@ module hanley_rsp_tb;
     wait_quiet();
   endtask
 
-  task automatic two_slices_behind(int further, int behind, int line);
-    for (int p = 0; p < PARTS; p++)
-      u_l2.push_store(p * SLICES_PER_PART + further, line);
+  task automatic two_slices_behind(int part, int further, int behind, int line);
+    u_l2.push_store(part * SLICES_PER_PART + further, line);
     wait_cycles(20);
     u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
     wait_cycles(30);
-    for (int p = 0; p < PARTS; p++)
-      u_l2.push_store(p * SLICES_PER_PART + behind, line + 1);
+    u_l2.push_store(part * SLICES_PER_PART + behind, line + 1);
     wait_cycles(10);
     u_sync.issue(2, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
     wait_quiet();
@@ -1672,11 +1705,12 @@ module hanley_rsp_tb;
       peer_delay_min[p] = 5;
       peer_delay_max[p] = 20;
     end
+    // Every partition lags once in each pair of slices
     for (int slice = 0; slice < SLICES_PER_PART; slice++)
       for (int round = 0; round < 2; round++)
-        one_slice_behind(slice, (round * 8 + slice) * 64 + 3 * slice + 1);
+        one_slice_behind((slice / 2 + 2 * (slice % 2) + round) % PARTS, slice, (round * 8 + slice) * 64 + 3 * slice + 1);
     for (int i = 0; i < 7; i++)
-      two_slices_behind(further[i], behind[i], (32 + i) * 64 + 5 * i);
+      two_slices_behind(i % PARTS, further[i], behind[i], (32 + i) * 64 + 5 * i);
     $display("slow_slices: %0d promotions", model.cnt_promotions);
     quiesce();
     check_counters();

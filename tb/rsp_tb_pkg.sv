@@ -104,6 +104,7 @@ package rsp_tb_pkg;
   int flush_ready_pct = 100;
   int wbc_ready_pct = 100;
   int writeback_cycles = WRITEBACK_CYCLES;
+  int inval_all_extra = 0;
   bit slice_on[SLICES];
   int peer_mode[PEERS];
   int peer_delay_min[PEERS];
@@ -140,6 +141,7 @@ package rsp_tb_pkg;
     flush_ready_pct = 100;
     wbc_ready_pct = 100;
     writeback_cycles = WRITEBACK_CYCLES;
+    inval_all_extra = 0;
     for (int s = 0; s < SLICES; s++)
       slice_on[s] = 1'b1;
     for (int p = 0; p < PEERS; p++) begin

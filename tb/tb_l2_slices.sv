@@ -69,6 +69,7 @@ module tb_l2_slices
   longint last_completion[SLICES];
   int busy_max[SLICES];
   int background_max = 0;
+  int background_peak[SLICES];
   longint both_valid_cycles = 0;
 
   // Round trips of each entry inside the drain window
@@ -160,6 +161,13 @@ module tb_l2_slices
       ready_rise[s] = -1;
       ready_seen[s] = 1'b0;
     end
+  endfunction
+
+  function automatic void watch_background_start();
+    background_max = 0;
+    for (int s = 0; s < SLICES; s++)
+      background_peak[s] = 0;
+    watch_background = 1'b1;
   endfunction
 
   function automatic void start_measure();
@@ -337,7 +345,7 @@ module tb_l2_slices
       entry_busy[s][entry] = 1'b1;
       in_flight[s][line]++;
     end
-    wb.due = 64'(l2_cycle + writeback_cycles);
+    wb.due = 64'(l2_cycle + writeback_cycles + ((op == OP_INVAL_ALL) ? inval_all_extra : 0));
     wb.start = 64'(l2_cycle);
     wb.seen = 64'(valid_since[s]);
     wb.line = line;
@@ -461,8 +469,11 @@ module tb_l2_slices
         if (slice_on[s] && events[s].size() < 2 && store_pct > 0 && chance(store_pct))
           push_store(s, pick_line(s));
         own_writebacks(s);
-        if (watch_background)
+        if (watch_background) begin
           background = (line_requests[s] > background) ? line_requests[s] : background;
+          if (line_requests[s] > background_peak[s])
+            background_peak[s] = line_requests[s];
+        end
       end
       if (background > background_max)
         background_max = background;

@@ -370,7 +370,9 @@ module tb_peer_link
   endfunction
 
   // Tie a REQ to the promotion that sent it when only one can have sent it,
-  // and check the phase order of that promotion
+  // and check the phase order of that promotion. A REQ that no open
+  // promotion still owes this peer belongs to a wait that was given up or
+  // answered, and must have been dropped.
   function automatic void attribute_req(int k, int slot, int gen);
     sync_op candidate;
     int count = 0;
@@ -380,6 +382,9 @@ module tb_peer_link
         candidate = model.ops[t];
         count++;
       end
+    if (count == 0)
+      fail($sformatf("REQ of slot %0d generation %0d to peer index %0d, which no open promotion still has to send",
+                     slot, gen, k));
     if (count != 1)
       return;
     candidate.req_seen[k] = 1'b1;
