@@ -62,7 +62,7 @@ Supplies come in through bumps on a 50 um grid, VDD and VSS alternating:
 29 VDD, 32 VSS and 2 VDD_PEER, the last two only over the peer region.
 VSS is one net across the region's edge. The package must route VDD_PEER
 from a regulator output that can be switched off. The static IR drop summed
-over both levels at 1.25 times peak power is 1.67% on VDD and VSS and 1.81%
+over both levels at 1.25 times peak power is 1.67% on VDD and VSS and 1.80%
 on VDD_PEER, against the chip's 3%, with the bumps as the only sources
 (route-11, ``doc/targets.rst``). Drop in the package and bumps is not
 included.
@@ -78,7 +78,7 @@ AHB 1.0 ns of external delay. They count from the mean clock arrival at the
 block's port registers, so the chip's clock tree only has to deliver
 ``clk_l2`` with the insertion delay that it balances elsewhere. The port
 registers of the top stand within 24.4 ps of their mean (sign-off
-``hanley_rsp-signoff-4``). The constraint files source the sign-off
+``hanley_rsp-signoff-5``). The constraint files source the sign-off
 installation's ``sdc.tcl`` for ``at_mean_arrival``, which a chip-level run
 must provide or replace with the insertion delay of the block's own tree.
 

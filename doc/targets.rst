@@ -92,7 +92,9 @@ Last run
 The last run read the layouts of ``hanley_rsp-route-11`` (flow 2e5dcf7, RTL
 0056557) and ``rsp_partition-route-3`` with its pins in pieces, the same
 layouts that the whole sign-off runs ``rsp_partition-signoff-7`` and
-``hanley_rsp-signoff-4`` judged. The IR sum read those two runs' reports.
+``hanley_rsp-signoff-4`` judged, and again ``rsp_partition-signoff-8`` and
+``hanley_rsp-signoff-5`` with the testbench of f285b73. The IR sum was read
+again from the last two runs' reports.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +120,7 @@ layouts that the whole sign-off runs ``rsp_partition-signoff-7`` and
      - met
    * - IR drop
      - At 1.25 times peak power, VDD 1.67% (partition 0.45% and top 0.89% at
-       peak), VSS 1.67% (0.44% and 0.89%), VDD_PEER 1.81% (top 1.44%)
+       peak), VSS 1.67% (0.44% and 0.89%), VDD_PEER 1.80% (top 1.44%)
      - met
    * - Clock slew
      - No constraint file sets ``set_max_transition -clock_path``.

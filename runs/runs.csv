@@ -27,3 +27,8 @@ hanley_rsp-route-10,hanley_rsp,51aaf7c (RTL) / a12453c (flow),"final and GDS, re
 hanley_rsp-route-11,hanley_rsp,0056557 (RTL) / 2e5dcf7 (flow),"final and GDS, the partitions' clock pins on one root buffer with their own tree, shift mode with pwr_peer_ack held",+25.1 (flow; slow),0.0,+10.9 (flow; fast),0,0,"die 696.6 x 348.3 um; cells as route-10 within 0.3%","clocks and timing (--only, ct-s5j): every item passes, setup +31.4 ps, hold +9.2 ps; targets: flat setup +12.2 ps, hold +9.0 ps, partitions 3.0 to 8.7 ps after the top's registers, band registers 15.0 ps from their partition's mean; see top_clock_balance.rst"
 rsp_partition-signoff-7,rsp_partition,0056557 (RTL) / 8f25dd1 (bench) / d4f275a (flow),whole sign-off,+16.4,0.0,+8.6,0,0,"core 162.432 x 143.640 um; 78.4 mW","SIGNOFF PASS: 27 checks pass, gatesim 24 of 24 with the scan-mode clamp fix and the shift window in the bench"
 hanley_rsp-signoff-4,hanley_rsp,0056557 (RTL) / 8f25dd1 (bench) / 2e5dcf7 (flow),whole sign-off,+31.4,0.0,+9.2,0,0,"die 696.6 x 348.3 um; 352.8 mW","SIGNOFF PASS: 29 checks pass; port skew 24.4 ps, gatesim 24 of 24, ir 0.89% / 0.89% / 1.44%, mutants 27 of 30 (control 14 of 20), DRC on 490 of 2,450 windows, levels and goals pass; see signoff_closure.rst"
+rsp_partition-drc-seed2,rsp_partition,0056557 (RTL) / d4f275a (flow),sign-off DRC alone (--only drc --seed 2),not timed,not timed,not timed,0,0,"core 162.432 x 143.640 um","PASS: deck on 51 of 255 windows of another draw, 34,087 markers in 10 stock rules not judged"
+rsp_partition-drc-seed3,rsp_partition,0056557 (RTL) / d4f275a (flow),sign-off DRC alone (--only drc --seed 3),not timed,not timed,not timed,0,0,"core 162.432 x 143.640 um","PASS: deck on 51 of 255 windows of another draw, 34,370 markers in 10 stock rules not judged"
+hanley_rsp-drc-seed2,hanley_rsp,0056557 (RTL) / 2e5dcf7 (flow),sign-off DRC alone (--only drc --seed 2),not timed,not timed,not timed,0,0,"die 696.6 x 348.3 um","PASS: deck on 490 of 2,450 windows of another draw, 522,544 markers in 16 stock rules not judged"
+rsp_partition-signoff-8,rsp_partition,0056557 (RTL) / f285b73 (bench) / d4f275a (flow),whole sign-off,+16.4,0.0,+8.6,0,0,"core 162.432 x 143.640 um; 78.1 mW","SIGNOFF PASS: 28 checks pass, record included; mutants 30 of 30 (control 20 of 20), gatesim 24 of 24, simulation 27.8 s; see bench_survivors.rst"
+hanley_rsp-signoff-5,hanley_rsp,0056557 (RTL) / f285b73 (bench) / 2e5dcf7 (flow),whole sign-off,+31.4,0.0,+9.2,0,0,"die 696.6 x 348.3 um; 351.8 mW","SIGNOFF PASS: 30 checks pass, record included; mutants 28 of 30 (control 18 of 20), gatesim 24 of 24, simulation 31.8 s, port skew 24.4 ps, ir 0.89% / 0.89% / 1.44%; see bench_survivors.rst"
