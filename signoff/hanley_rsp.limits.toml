@@ -80,3 +80,9 @@ min = 97
 [[goal]]
 figure = "bench_fence_grant_cycles_max"
 max = 4
+
+# Requirement 5: the outline is fixed at RTL freeze. Four partitions at 62% utilization, three 10 um
+# channels and the side margins set W = 348.3 um, so the 2:1 rectangle is 696.6 x 348.3 um.
+[[goal]]
+figure = "die_area_um2"
+max = 242626

@@ -27,3 +27,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Requirement 5: the outline is fixed at RTL freeze. The partition at 62% utilization is
+# 164.592 x 145.8 um (core 162.432 x 143.64 um with its margins), and the top places four of them.
+[[goal]]
+figure = "die_area_um2"
+max = 23998
