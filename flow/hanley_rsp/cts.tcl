@@ -106,6 +106,19 @@ while {1} {
   lappend feeds [[$driver findITerm A] getNet]
 }
 
+# The partitions' own insertion delay, as measured on the partition's routed layout
+set insertion_file $::env(PARTITION_INSERTION)
+if {![file readable $insertion_file]} {
+  error "the partitions' clock insertion delay is missing: $insertion_file"
+}
+set source [open $insertion_file]
+set found [regexp -line {^clk_l2 slow mean ([0-9.]+) } [read $source] -> partition_clock_insertion]
+close $source
+if {!$found} {
+  error "no clk_l2 insertion delay at the slow corner in $insertion_file"
+}
+puts [format "partition clock insertion %.1f ps, read from %s" $partition_clock_insertion $insertion_file]
+
 set top_clock_pins {}
 foreach inst [[block] getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {

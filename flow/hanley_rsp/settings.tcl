@@ -103,20 +103,16 @@ set case_ports {scan_en}
 set port_buffer BUFx4_ASAP7_75t_R
 
 # Clock trees, estimated and routed on M5 and up. The partitions' clock pins are sinks with the
-# insertion delay of their views, so the tree reaches them about 250 ps ahead of the top's flops.
+# insertion delay of their views, so the tree reaches them that much ahead of the top's flops.
 set clock_wire_layer M5
 set min_clock_layer M4
 set macro_clock_pins {rclk wclk}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 # The partitions' clock root stands in the band above the channel between partitions 1 and 2. Its
-# pins are aimed at the top's register mean less the partitions' own insertion delay, as this stage
-# estimates it. The estimate shortens on routing, the top's deeper branches more: in the first run
-# of this root (insertion taken as 216 ps) the top's register mean fell from 602 to 478 ps and the
-# partitions' pins from 370 to about 291, which left the partitions 22 ps after the top in flat
-# timing. 250 ps brings them to about 4 ps after it.
+# pins are aimed at the top's register mean less the partitions' own insertion delay, which the stage
+# reads from the partition's build (clock_insertion.txt).
 set partition_clock_root_offset 2.0
-set partition_clock_insertion 250
 set partition_clock_root_cells {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set ram_clock_buffer BUFx12f_ASAP7_75t_L

@@ -115,7 +115,21 @@ $(TOP_BUILD)/6_global_place.odb: $(TOP_BUILD)/5_scan.odb \
 $(TOP_BUILD)/7_detail_place.odb: $(TOP_BUILD)/6_global_place.odb $(call top_stamped,$(TOP_FLOW)/detail_place.tcl) $(TOP_COMMON)
 	$(call layout_stage,7_detail_place,$(TOP_FLOW)/detail_place.tcl)
 
-$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_detail_place.odb $(call top_stamped,$(TOP_FLOW)/cts.tcl) $(TOP_COMMON)
+# The partitions' clock insertion delay at the slow corner, measured on the partition's routed layout.
+# The top's tree aims the partitions' clock pins at its own register mean less this figure.
+export PARTITION_INSERTION := $(PARTITION_BUILD)/clock_insertion.txt
+$(PARTITION_INSERTION): LEVEL := rsp_partition
+$(PARTITION_INSERTION): LEVEL_BUILD := $(PARTITION_BUILD)
+$(PARTITION_INSERTION): FUNC_SDC := constraints/rsp_partition.func.sdc
+$(PARTITION_INSERTION): $(call top_stamped,flow/clock_insertion.tcl flow/common.tcl constraints/rsp_partition.func.sdc \
+  $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef)
+	$(call layout_script,clock_insertion,flow/clock_insertion.tcl,INSERTION_OUT=$@)
+	cat $@
+
+$(TOP_STAMPS)/$(PARTITION_INSERTION).md5: $(PARTITION_INSERTION)
+
+$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_detail_place.odb $(call top_stamped,$(TOP_FLOW)/cts.tcl $(PARTITION_INSERTION)) \
+  $(TOP_COMMON)
 	$(call layout_stage,8_cts,$(TOP_FLOW)/cts.tcl)
 
 $(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/8_cts.odb $(call top_stamped,$(TOP_FLOW)/global_route.tcl) $(TOP_COMMON)
