@@ -55,11 +55,34 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 set_max_delay -ignore_clock_latency 892 -from $asynchronous
 set_false_path -hold -from $asynchronous
 
-# The register bridge crosses between the clocks by toggles through two-flop synchronizers, with the
-# request and the answer held until the toggle is seen, so each direction is bounded by one L2 period.
-set_max_delay -ignore_clock_latency 892 -from [get_clocks clk_fab] -to [get_clocks clk_l2]
-set_max_delay -ignore_clock_latency 892 -from [get_clocks clk_l2] -to [get_clocks clk_fab]
-# Hold has no meaning between asynchronous clocks; the bound above stays
-set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_l2]
-# Hold has no meaning between asynchronous clocks; the bound above stays
-set_false_path -hold -from [get_clocks clk_l2] -to [get_clocks clk_fab]
+# The tester drives clk_l2 and clk_fab from one 10 ns waveform, rising edges together within the
+# channels' 250 ps skew, so the two clocks are synchronous in shift and every path between them is
+# timed. That is the chain 17 hand-over from the fabric flops through scan_lockup_chain17, a latch
+# open while clk_fab is low, into the L2 flops.
+set_clock_uncertainty -setup 277 -from [get_clocks clk_fab] -to [get_clocks clk_l2]
+set_clock_uncertainty -setup 277 -from [get_clocks clk_l2] -to [get_clocks clk_fab]
+set_clock_uncertainty -hold 258 -from [get_clocks clk_fab] -to [get_clocks clk_l2]
+set_clock_uncertainty -hold 258 -from [get_clocks clk_l2] -to [get_clocks clk_fab]
+
+# Scan flops' D pins by clock
+proc scan_data_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "D" && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set l2_scan_data [scan_data_pins clk_l2]
+set fabric_scan_data [scan_data_pins clk_fab]
+
+# With scan_en held every scan flop takes SI and its D pin samples nothing, but the scan flop's view
+# checks D whatever SE holds. The functional crossings into D (the bridge's toggles and held words)
+# keep their 892 ps bound and lose the hold check, as in func; the paths into SI stay timed.
+set_max_delay -ignore_clock_latency 892 -from [get_clocks clk_fab] -to $l2_scan_data
+set_max_delay -ignore_clock_latency 892 -from [get_clocks clk_l2] -to $fabric_scan_data
+# Hold of a crossing into D: nothing is sampled in shift; the bound above stays
+set_false_path -hold -from [get_clocks clk_fab] -to $l2_scan_data
+# Hold of a crossing into D: nothing is sampled in shift; the bound above stays
+set_false_path -hold -from [get_clocks clk_l2] -to $fabric_scan_data

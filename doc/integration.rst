@@ -124,7 +124,10 @@ is in the specification.
 Test
 ----
 
-There are 19 scan chains, shifted at 100 MHz on both clocks. Chains 0 to 15
+There are 19 scan chains, shifted at 100 MHz. The tester drives ``clk_l2``
+and ``clk_fab`` from one waveform, rising edges within 250 ps of each other at
+the pins, because chain 17 crosses from the fabric flops to L2 flops and its
+hand-over is timed with the two clocks in phase. Chains 0 to 15
 run through the four partitions with a lockup latch between partitions,
 chains 16 and 17 hold the always-on top flops, and chain 18 holds the peer
 region's flops. Each scan flop feeds the next from its inverted output, so
@@ -149,6 +152,7 @@ Known limits
   both levels, with 8 ps of hold uncertainty in the constraints.
 * The sign-off's DRC runs on a sample of windows. The figures in the README
   say which were drawn.
-* The partitions' clock root was placed against a partition insertion delay
-  of 250 ps. A partition rebuilt with another tree needs that figure
-  measured again.
+* The top's clock tree stage reads the partitions' insertion delay from the
+  partition's routed layout (``build/rsp_partition/clock_insertion.txt``,
+  247.3 ps at SS). A rebuilt partition therefore moves the top's clock root
+  with it, and the top must be rebuilt from its clock tree stage on.

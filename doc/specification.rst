@@ -599,9 +599,19 @@ clk_fab       clk_fab      2.0 ns   AHB slave and the fabric half of the bridge
 
 892 ps is 1.12 GHz rounded to a whole picosecond in the safe direction. The
 two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty
-8 ps in every mode, with 5% OCV on cells and nets. In scan shift both clocks
-run at 10 ns. The crossings (bridge toggles and held words, ``pwr_peer_ack``
-and the resets) are each bounded to one L2 period, 892 ps.
+8 ps in every mode, with 5% OCV on cells and nets. In func and peer_off the
+crossings (bridge toggles and held words, ``pwr_peer_ack`` and the resets)
+are each bounded to one L2 period, 892 ps.
+
+In scan shift the tester drives ``clk_l2`` and ``clk_fab`` from one 10 ns
+waveform, with their rising edges within 250 ps of each other at the pins.
+The two clocks are then synchronous, and every path between them is timed
+for setup and hold with that 250 ps added to the uncertainty. With the scan
+enables held, the only such path is the hand-over of chain 17 from the
+fabric flops to the L2 flops. It passes a lockup latch on ``clk_fab`` that is
+open while the clock is low, so the L2 flop receives the bit half a shift
+period after the fabric flop launched it. The resets and ``pwr_peer_ack``
+stay bounded to 892 ps in shift too.
 
 =========  ====================================================================
 Mode       Case analysis
@@ -609,7 +619,7 @@ Mode       Case analysis
 func       peers on, ``scan_en`` = 0, ``scan_mode`` = 0
 peer_off   as func, with the clamps enabled and the region's clock gate closed
 shift      ``scan_en`` = 1, ``scan_mode`` = 1, ``pwr_peer_ack`` = 1, both clocks
-           at 10 ns
+           at 10 ns from one tester waveform
 =========  ====================================================================
 
 The partition has only ``func`` and ``shift``.
@@ -874,11 +884,27 @@ the cells as scan flops (SDFHx1, 0.365 um²) and the rest at an average of
 
 The columns are 18 um wide, which leaves room beside each 8.36 um macro for
 its row logic, so the partition is 8 x 18 = 144 um wide. The height follows
-from the area: 18,698 / 144 = 129.8 um, rounded to 130 um in whole rows. The
-final outline is the placed cell and macro area divided by 0.62. The
-floorplan script derives it from the synthesized netlist, so the outline
-grows with the cell counts above, and the die outline and bump sites below
-move with it.
+from the area: 18,698 / 144 = 129.8 um, rounded to 130 um in whole rows.
+
+The floorplan script replaced that estimate with the synthesized netlist at
+``FLUSH_ENTRIES`` = 20, and the outline was frozen with the RTL. It takes the
+netlist's cells (10,176.2 um²) and the growth of its 15,085 flops into scan
+flops (1,099.7 um²), adds 10% for the clock tree, hold buffers and repair and
+1.5% for taps, and adds the eight macros (1,872.6 um²):
+
+    (10,176.2 + 1,099.7) x 1.115 + 1,872.6 = 14,445.2 um²
+
+At 62% utilization the core needs 14,445.2 / 0.62 = 23,298.8 um². With a
+height of 0.9 times the width, the width is rounded up to whole steps of
+four sites per slice column (8 x 4 x 0.054 = 1.728 um) and the height to
+whole row pairs (0.54 um):
+
+    width  = 94 x 1.728 = 162.432 um
+    height = 266 x 0.54 = 143.64 um
+
+A margin of 20 sites (1.08 um) on the sides and four rows (1.08 um) at top
+and bottom gives the partition's outline of 164.592 x 145.8 um, 23,997.5 um².
+The routed partition fills its core to 61.6%.
 
 The south edge carries 62 pins per slice (dirty 18, flush 26, completion
 18), 496 in all, which is one pin every 0.29 um, several routing tracks
@@ -888,30 +914,39 @@ Die outline
 ~~~~~~~~~~~
 
 The die width is set by the partition row: four partitions, three channels
-and a 4 um margin at each end.
+and a 4 um margin at each end. With the first estimate of 144 um a partition
+that gave
 
     2W = 4 x 144 + 3 x 10 + 2 x 4 = 614 um, so W = 307 um
 
-The die is 614 by 307 um with the notch from (307, 153.5) to (614, 307). The
-partition row runs from y = 4 to y = 134, the band from 134 to 153.5, and the
-quadrant from 153.5 to 307. The top's own 12,800 cells take about 1,700 um²
-and its four queue macros 4 x 8.36 x 33.6 = 1,124 um² *(estimate)*, a small
-part of the band and quadrant, so the top's size is set by the partitions and
-the pins, not by its logic. The 1,984 slice pins of the top cross its south
-edge over 576 um of partitions, again one every 0.29 um.
+With the frozen partition outline of 164.592 um, and W rounded up to whole
+steps of two rows (0.54 um) so that the notch corner (W, W/2) falls on a row
+boundary and on the site grid:
+
+    2W = 4 x 164.592 + 3 x 10 + 2 x 4 = 696.368 um, W = 348.184 um,
+    rounded up to W = 645 x 0.54 = 348.3 um
+
+The die is 696.6 by 348.3 um (242,625.8 um² as the bounding rectangle) with
+the notch from (348.3, 174.15) to (696.6, 348.3). The partition row runs
+from y = 4.0 to 149.8 um, the band of top rows lies above it, and the
+quadrant above y = W/2. The top's own logic and its four queue macros
+(4 x 8.36 x 33.6 = 1,124 um² *(estimate)*) take a small part of the band and
+quadrant, so the top's size is set by the partitions and the pins, not by
+its logic. The 1,984 slice pins of the top cross its south edge over
+658.4 um of partitions, one every 0.33 um.
 
 Bump grid and VDD_PEER sites
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The supply bumps lie on a 50 um grid anchored at the notch corner
-(307, 153.5), with VDD and VSS alternating in both directions. Anchoring at
+(348.3, 174.15), with VDD and VSS alternating in both directions. Anchoring at
 the corner, rather than at the die origin, ties the sites to the region,
 whose position is fixed against the same corner. Over the region the VDD
 sites are VDD_PEER.
 
-The region spans x from 201 to 301 um and y from 159.5 to 259.5 um. The grid
-lines inside it are x = 207 and 257 and y = 203.5 and 253.5, each at least
-6 um from the region's edge. Of these four sites, two are VDD sites and
+The region spans x from 242.3 to 342.3 um and y from 180.2 to 280.2 um. The
+grid lines inside it are x = 248.3 and 298.3 and y = 224.15 and 274.15, each
+at least 6 um from the region's edge. Of these four sites, two are VDD sites and
 become VDD_PEER, whichever site type the anchor takes. The flow counts them
 by query, and the floorplan check holds the count to at least two.
 
