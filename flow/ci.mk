@@ -2,9 +2,9 @@
 
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-top-function ci-partition ci-top ci-early ci-sims ci-targets ci-mutants model
+.PHONY: ci ci-function ci-top-function ci-partition ci-top ci-early ci-sims ci-targets ci-handoff ci-mutants model
 
-ci: ci-function ci-partition ci-top-function ci-top ci-early ci-sims ci-targets ci-mutants
+ci: ci-function ci-partition ci-top-function ci-top ci-early ci-sims ci-targets ci-handoff ci-mutants
 
 # Lock, design description and the testbench on the RTL, each level in a folder of its own. The
 # top's configuration reads the bump sites that its power grid stage writes, so it waits for the grid.
@@ -50,6 +50,16 @@ ci-sims: ci-top
 ci-targets: ci-top
 	$(MAKE) targets-slvt targets-cells targets-floorplan targets-clock-skew targets-clock-slew targets-flat-timing
 	$(MAKE) targets-faults
+
+# Plain constraints of every mode and corner read back against the source ones, and the scan chain
+# descriptions against the scan shift simulation's chains, each check also on damaged copies. The
+# sign-off's reports that make handoff collects are left to make signoff.
+ci-handoff: ci-top
+	$(MAKE) handoff_views
+	$(MAKE) handoff_constraints_fault > $(CI_OUT)/handoff_constraints_fault.log 2>&1 \
+	  || (tail -20 $(CI_OUT)/handoff_constraints_fault.log; exit 1)
+	$(MAKE) handoff_scan_fault > $(CI_OUT)/handoff_scan_fault.log 2>&1 || (tail -20 $(CI_OUT)/handoff_scan_fault.log; exit 1)
+	grep -h 'failed as expected' $(CI_OUT)/handoff_constraints_fault.log $(CI_OUT)/handoff_scan_fault.log
 
 # Coverage and mutants of the testbench at both levels, on the RTL. They need no layout, and the top's
 # configuration only the bump sites of its grid.
