@@ -29,7 +29,9 @@ LEVEL.v                                 final netlist with scan chains and clock
 LEVEL.def, LEVEL.spef                   final placement and routing, and its parasitics
 LEVEL.lef                               abstract: outline, pins, blocked layers
 LEVEL_slow.lib, LEVEL_fast.lib          timing views at SS and FF, func mode, one corner a session
-constraints/LEVEL.MODE.sdc              constraints of each mode (func, shift; the top adds peer_off)
+constraints/LEVEL.MODE.CORNER.sdc       plain SDC of each mode (func, shift; the top adds peer_off)
+                                        at the slow, typical and fast corner, see below
+LEVEL.scan_chains.txt                   scan chains traced on the final database, see Test
 timing/MODE.CORNER.{setup,hold}.rpt     the sign-off's path reports for each mode at SS, TT and FF
 ir/RAIL.log, ir/RAIL.voltage.csv        the sign-off's static IR drop per rail, with the node voltages
 signoff_report.json                     the sign-off's report and verdict
@@ -37,6 +39,8 @@ hanley_rsp.upf                          power intent: both domains, the clamps a
 bumps.csv                               every supply bump, by net and centre
 ir_over_levels.txt, flat_timing.txt,    the project's own figures over both levels: IR drop summed
 clock_skew.txt                          per rail, flat timing, clock skew between levels
+constraints_check.txt, scan_check.txt   the checks of the plain constraints and the chain
+                                        descriptions (top folder)
 ======================================  ===========================================================
 
 The timing views are written from the func constraints without a driving
@@ -78,14 +82,84 @@ AHB 1.0 ns of external delay. They count from the mean clock arrival at the
 block's port registers, so the chip's clock tree only has to deliver
 ``clk_l2`` with the insertion delay that it balances elsewhere. The port
 registers of the top stand within 24.4 ps of their mean (sign-off
-``hanley_rsp-signoff-5``). The constraint files source the sign-off
-installation's ``sdc.tcl`` for ``at_mean_arrival``, which a chip-level run
-must provide or replace with the insertion delay of the block's own tree.
+``hanley_rsp-signoff-5``). The constraint files in ``constraints/`` find
+that register through a procedure of the sign-off installation, so the chip
+team reads the plain copies of the hand-off instead (next section).
 
 The modes are func (peers on), peer_off (clamps on and the region's clock
 gate closed) and shift (both clocks at 10 ns, ``scan_en``, ``scan_mode`` and
 ``pwr_peer_ack`` held at 1). The setup and hold slacks of each mode and
 corner are in the README.
+
+
+Constraints for chip-level timing
+---------------------------------
+
+The hand-off carries one plain SDC file for every mode and corner of both
+levels, 15 in all. Each is written by the timer after it has read the mode's
+source constraints on the final database and parasitics of the level, with
+one corner loaded, which is how the sign-off reads them. The files hold only
+standard SDC commands (``set_units`` first) and need nothing outside
+themselves. Load each corner's file in that corner's timing run, for example
+``hanley_rsp.func.fast.sdc`` in the FF run of func mode.
+
+Every port delay keeps a standard ``-reference_pin [get_pins {...}]`` on the
+register clock pin nearest the mean clock arrival at that corner, so the
+budget counts from that pin's clock arrival. The first line of each file
+gives the latency of each reference pin at all three corners, early and late,
+with the 5% derates of the constraints. For func mode these are:
+
+=============  =======  ====================================================  ============================================
+Level          Corner   clk_l2 reference pin                                  Latency, early / late (ps): SS, TT, FF
+=============  =======  ====================================================  ============================================
+rsp_partition  slow     ``g_slice[6].u_slice.u_tracker.wb_clear[1][25]...``   225.8/268.7, 167.0/197.3, 134.4/158.1
+rsp_partition  typical  ``g_slice[1].u_slice.u_tracker.wb_clear[0][39]...``   226.0/269.9, 166.7/197.4, 133.9/157.9
+rsp_partition  fast     ``g_slice[7].u_slice.u_tracker.wb_set[1][50]...``     225.5/269.4, 166.5/197.7, 134.0/158.3
+hanley_rsp     slow     ``u_collector.promo_num[1][0]...``                    443.6/512.4, 336.1/386.6, 274.4/314.5
+hanley_rsp     typical  ``u_fence.promo_requester[6]...``                     442.9/513.5, 334.7/385.9, 272.8/313.1
+hanley_rsp     fast     ``u_fence.wait_clear[7]...``                          439.5/509.1, 333.4/384.3, 272.6/313.1
+=============  =======  ====================================================  ============================================
+
+At the top, ``clk_fab`` has a reference pin of its own in the AHB bridge,
+at about 146/172, 109/128 and 89/104 ps. The figures are those of the layouts
+built from this commit, and the files always state their own.
+
+We keep the reference pin rather than resolving each delay to a plain number
+because the timer gives a path credit for the clock path that the reference
+register shares with the port's own register. A plain number counted from the
+clock port would lose that credit, and it would also have to pick one of the
+early and late latencies for both checks. We write one file per corner
+because the register nearest the mean differs between corners, and that
+credit changes with the register. A single pin chosen over all three corners
+moved the worst port slack by up to 16.7 ps in the partition (``scan_out``
+ports at the typical corner) and 8.4 ps at the top against the per-corner
+reading of the source constraints.
+
+``make handoff_constraints_check`` reads every file back in a session that
+never loads the sign-off installation (a ``source`` command fails there), one
+command at a time, and compares the worst setup and hold slack at every data
+port with those under the source constraints, at all three corners. It fails
+on any difference over 0.01 ps, on a port missing from either side, on a line
+the timer can't run, on a warning while the constraints are read, and on a
+session that ends without its figures. On the layouts of this commit every
+port matched:
+
+=============  ========  =====  ================  ===================================
+Level          Mode      Ports  Timed ports       Largest difference, setup and hold
+=============  ========  =====  ================  ===================================
+rsp_partition  func      552    446               0.000 ps at SS, TT and FF
+rsp_partition  shift     552    446               0.000 ps at SS, TT and FF
+hanley_rsp     func      2514   2014              0.000 ps at SS, TT and FF
+hanley_rsp     peer_off  2514   1753              0.000 ps at SS, TT and FF
+hanley_rsp     shift     2514   2012              0.000 ps at SS, TT and FF
+=============  ========  =====  ================  ===================================
+
+Ports without a timed path (unused data bits, ``scan_en`` and ``scan_mode``
+held by case analysis, and the peer ports while the region is off) must be
+untimed on both sides. The sign-off extracts its own parasitics and may choose another
+register near the mean, so its reported port slack can differ from a
+chip-level run on these files by the shared-path credit of the two registers.
+That difference was not measured.
 
 
 Power control
@@ -138,6 +212,55 @@ a chain of odd length inverts the pattern. The test procedure is:
 4. End with ``rst_l2_n`` and ``rst_fab_n``, each at its minimum length. Every
    functional output carries no meaning from the first cycle of
    ``scan_en`` until both resets are over.
+
+Each level's ``LEVEL.scan_chains.txt`` is traced on its final database from
+every scan output back to its scan input. It lists the chains in order, each
+with one line for the chain and one line for each segment, lockup latch and
+gate on it, from the scan input on. A segment is a run of flops on one clock
+port, or at the top one partition chain, whose length and inversion count are
+taken from the partition's own description. This is chain 17 of the top:
+
+.. code-block:: text
+
+   chain 17 in scan_in[17] out scan_out[17] flops 1564 inversions 1564 parity even segments 2 lockup_latches 1 buffers 378 inverters 0
+   segment 17 1 clock clk_fab partition - flops 84 inversions 84
+   lockup 17 2 scan_lockup_chain17 DLLx1_ASAP7_75t_R clock clk_fab x 2.943 y 307.125
+   segment 17 3 clock clk_l2 partition - flops 1480 inversions 1480
+
+It starts with the 84 flops of the register bridge on ``clk_fab``, hands
+over through a latch that is transparent while ``clk_fab`` is low, and ends
+with 1,480 flops on ``clk_l2``. The fields are:
+
+=================  ================================================================
+Field              Meaning
+=================  ================================================================
+in, out            scan input and output port
+flops              scan flops between them
+inversions         inverting hand-overs: one for each flop, since each feeds the
+                   next from QN, and one for each inverter on the path
+parity             even or odd inversions, so odd means that the chain shifts out
+                   the complement of what was shifted in
+clock              the clock port behind the clock pins of the segment or latch
+partition          the partition instance of a segment at the top (``-`` for the
+                   top's own flops), with its chain number as ``partition_chain``
+x, y               centre of the latch or gate, in um from the block's origin
+=================  ================================================================
+
+Chains 0 to 15 of the top cross the partitions in order, with a latch on
+``clk_l2`` in each channel (at x of about 176, 351 and 525 um). Chain 18
+holds the peer region's flops and leaves it through the AND gate
+``u_clamp_scan``, which passes only while the region's clamps are open. Repair
+put inverter pairs on some of the partition's chains, so a chain can show more
+inversions than flops and still have the parity of its length.
+
+``make handoff_scan_check`` compares the descriptions with the chains that
+the scan shift simulation runs. The simulation takes each length from the
+stitching report (``reports/scan_chains.txt``), four times the partition's
+length for chains 0 to 15 of the top, and expects a chain to invert exactly
+when its length is odd. The check fails where a chain is missing or extra, its
+length or parity differs from those, its lines don't add up, a partition
+segment at the top differs from the partition's description, or the count of
+lockup latches differs from the stitching report. All 35 chains pass.
 
 
 Known limits
