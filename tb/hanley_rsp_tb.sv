@@ -1179,7 +1179,7 @@ module hanley_rsp_tb;
   // L2 so that the completion port stays busy too. S1: the stores go on while
   // flush-and-invalidate passes run. R5: a store in each cycle around a
   // promotion start, one offset per slice. S2: a store while the L2 writes
-  // the line back by itself.
+  // the line back by itself. Then clean events against the walker's reads.
   task automatic run_store_storm();
     watchdog_cycles = 40000;
     bring_up();
@@ -1252,6 +1252,7 @@ module hanley_rsp_tb;
     $display("store_storm: %0d stores and %0d clean events in all", u_l2.store_count, u_l2.clean_count);
 
     clean_burst(32);
+    clean_at_row_read();
 
     // Line 40 of each row is stored, written back by the L2 and stored again
     // meanwhile, so no clean event may clear it; line 41 is written back with
@@ -1319,8 +1320,56 @@ module hanley_rsp_tb;
     reg_write(A_CTRL, saved_ctrl);
   endtask
 
+  // B2: a clean event whose clear enters the write buffer in the cycle in
+  // which the walker starts to read the line's row must still reach the
+  // walker. Row 20 holds three dirty lines and row 21 only the line to be
+  // cleaned, so the walker reads row 21 two cycles after row 20. A clear that
+  // the read misses sends the clean line after the three lines of row 20,
+  // which check_clean_flush rejects. Over the rounds every slice cleans each
+  // column once.
+  task automatic clean_at_row_read();
+    logic [31:0] saved_ctrl = reg_ctrl;
+    int clean_offset = 9;
+    configure(1'b1, reg_ctrl[2:1], 3'b000);
+    writeback_cycles = 6;
+    for (int round = 0; round < 64; round++) begin
+      longint accepted;
+      longint first_flush;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < 3; i++)
+          u_l2.push_store(s, 20 * 64 + 7 + 19 * i);
+        u_l2.push_store(s, 21 * 64 + (round + 2 * s) % 64);
+      end
+      wait_cycles(12);
+      u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
+      while (u_sync.pending() > 0)
+        @(posedge clk_l2);
+      accepted = model.ops[u_sync.last_tag].accepted;
+
+      // The clean event is transferred as the walker reads row 20 and is in
+      // E1 two cycles later, as row 21 is read. Row 20's first flush shows
+      // five cycles after its read, which sets the offset for the next round.
+      // The first round takes the 9 cycles that the RTL gives.
+      while (l2_cycle < accepted + clean_offset)
+        @(posedge clk_l2);
+      #(period_ns / 4.0);
+      for (int s = 0; s < SLICES; s++)
+        u_l2.clean_now(s, 21 * 64 + (round + 2 * s) % 64);
+      first_flush = -1;
+      while (model.ops.size() > 0) begin
+        @(posedge clk_l2);
+        if (first_flush < 0 && slc_flush_valid[0] === 1'b1)
+          first_flush = l2_cycle;
+      end
+      if (first_flush >= 0)
+        clean_offset = int'(first_flush - accepted) - 6;
+    end
+    writeback_cycles = WRITEBACK_CYCLES;
+    reg_write(A_CTRL, saved_ctrl);
+  endtask
+
   // R2: pre-cleaning under back-to-back promotions and steady stores, then
-  // the limit between passes
+  // the limit between passes and passes whose last completion comes late
   task automatic run_preclean();
     longint flushes;
     watchdog_cycles = 40000;
@@ -1379,11 +1428,67 @@ module hanley_rsp_tb;
     store_pct = 0;
     u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE);
     quiesce();
+    late_entry_passes();
     check_registers();
     check_counters();
   endtask
 
-  // R3: sixteen remote requests back to back against slow peers
+  // A pass stays outstanding until its last flush has completed, whatever
+  // the order of the completions, so background flushes wait for it. Each
+  // slice flushes 20 lines of rows 0 to 7 in a pass, and the L2 answers one
+  // entry of each slice 50 cycles after the others. Pre-cleaning is switched
+  // on while the pass runs, with new lines stored in two rows that the pass
+  // does not walk, and no slice may flush those before its late entry
+  // completes. Over the rounds each entry of every slice is the late one.
+  // A first pass clears the summary bits of rows left clean by the earlier
+  // traffic, since a pass walks every row still marked there.
+  task automatic late_entry_passes();
+    logic [31:0] saved_ctrl = reg_ctrl;
+    configure(1'b1, reg_ctrl[2:1], 3'b000);
+    u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
+    wait_quiet();
+    writeback_cycles = 30;
+    u_l2.any_order = 1'b1;
+    u_l2.late_extra = 50;
+    u_l2.pass_rows = 8;
+    for (int round = 0; round < FLUSH_ENTRIES; round++) begin
+      bit started;
+      for (int s = 0; s < SLICES; s++) begin
+        u_l2.late_entry[s] = (round + s) % FLUSH_ENTRIES;
+        u_l2.pass_out[s] = 0;
+        for (int i = 0; i < FLUSH_ENTRIES; i++)
+          u_l2.push_store(s, (i % 8) * 64 + (5 * i + round + s) % 64);
+      end
+      wait_cycles(FLUSH_ENTRIES + 8);
+      u_l2.watch_pass = 1'b1;
+      u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
+      do begin
+        @(posedge clk_l2);
+        started = 1'b1;
+        for (int s = 0; s < SLICES; s++)
+          if (u_l2.pass_out[s] == 0)
+            started = 1'b0;
+      end while (!started);
+      reg_write(A_PRECLEAN, 32'h0000_0801);
+      for (int s = 0; s < SLICES; s++) begin
+        u_l2.push_store(s, (20 + 2 * round) * 64 + (round + s) % 64);
+        u_l2.push_store(s, (21 + 2 * round) * 64 + (round + 3 * s) % 64);
+      end
+      wait_quiet();
+      wait_flushes();
+      reg_write(A_PRECLEAN, 32'h0000_0800);
+      u_l2.watch_pass = 1'b0;
+    end
+    for (int s = 0; s < SLICES; s++)
+      u_l2.late_entry[s] = -1;
+    u_l2.any_order = 1'b0;
+    u_l2.late_extra = 0;
+    writeback_cycles = WRITEBACK_CYCLES;
+    reg_write(A_CTRL, saved_ctrl);
+  endtask
+
+  // R3: sixteen remote requests back to back against slow peers, then
+  // peer give-ups with REQs held back
   task automatic run_remote_burst();
     watchdog_cycles = 30000;
     bring_up();
@@ -1416,8 +1521,69 @@ module hanley_rsp_tb;
     wait_quiet();
     peer_mode[0] = PEER_NORMAL;
     check_error(3'b100);
+    given_up_behind_acks();
     quiesce();
     check_counters();
+  endtask
+
+  // A peer given up while a REQ to it waits in the collector's output
+  // register, because the broadcast engine's holding register cannot empty
+  // into the TX queue, must lose that REQ as well. Twelve inbound REQs wait
+  // on held completions, so that the ACKs of the last ten leave in a burst
+  // that blocks the TX queue for ten cycles. The first acquire's wait on
+  // peer 1, which drops REQs, expires inside that burst, while the second
+  // acquire's REQ to peer 0 is in the holding register and its REQ to peer 1
+  // in the output register. Peer 1 holds its MARK_ACK meanwhile, so a REQ
+  // that survives the give-up reaches it before the link is synchronized.
+  //
+  // The collector's 64-cycle ticks start two cycles after rst_l2_n rises,
+  // which gives the expiry cycle. Counted back from it, the completions are
+  // let go 158 cycles ahead, which starts the burst five cycles before the
+  // expiry, and the second acquire is issued 7 cycles ahead.
+  task automatic given_up_behind_acks();
+    longint accepted;
+    longint expiry;
+    longint tick_zero;
+    sync_op second;
+    quiesce();
+    reg_write(A_PEER_TIMEOUT, 32'h0000_0004);
+    writeback_cycles = 20;
+    u_l2.hold_completions = 1'b1;
+    for (int i = 0; i < INBOUND_PER_PEER; i++)
+      for (int p = 0; p < PEERS; p++)
+        u_peers.send_req(p);
+    wait_cycles(100);
+
+    peer_mode[1] = PEER_DROP;
+    mark_answers[1] = 0;
+    u_sync.issue(1, KIND_ACQUIRE, SCOPE_REMOTE, STATUS_PEER_LOST);
+    while (u_sync.pending() > 0)
+      @(posedge clk_l2);
+    accepted = model.ops[u_sync.last_tag].accepted;
+    tick_zero = l2_reset_end + 2;
+    expiry = tick_zero + ((accepted + 2 - tick_zero) / 64 + 4) * 64;
+    while (l2_cycle < expiry - 158)
+      @(posedge clk_l2);
+    u_l2.hold_completions = 1'b0;
+    while (l2_cycle < expiry - 7)
+      @(posedge clk_l2);
+    u_sync.issue(2, KIND_ACQUIRE, SCOPE_REMOTE, STATUS_PEER_LOST);
+    while (u_sync.pending() > 0)
+      @(posedge clk_l2);
+    second = model.ops[u_sync.last_tag];
+    wait_quiet();
+    wait_inbound();
+
+    // The REQ to peer 0 must have waited behind the burst until the MARK to
+    // peer 1 had gone, or the expiry missed the REQs it was aimed at
+    if (second.req_time[0] < u_peers.last_mark[1])
+      fail("remote_burst: the wait on peer 1 did not expire while REQs waited behind the ACKs");
+    mark_answers[1] = -1;
+    peer_mode[1] = PEER_NORMAL;
+    writeback_cycles = WRITEBACK_CYCLES;
+    wait_cycles(100);
+    check_peer_status(ST_ON);
+    check_error(3'b100);
   endtask
 
   // R4: one peer answers late while the others keep sending REQs, so that the

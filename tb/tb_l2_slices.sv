@@ -89,6 +89,21 @@ module tb_l2_slices
   logic [SLICES-1:0] last_flush_valid;
   logic [SLICES*FR_W-1:0] last_flush_req;
 
+  // Completions in the order they fall due rather than the order of the
+  // requests, with one entry of each slice answered late_extra cycles later
+  // than the others
+  bit any_order = 1'b0;
+  int late_entry[SLICES];
+  int late_extra = 0;
+  int answer_index[SLICES];
+
+  // Flushes still in flight of the lines below row pass_rows, which a run
+  // leaves to one pass. While watch_pass is set, a flush of any other line
+  // is a background flush.
+  bit watch_pass = 1'b0;
+  int pass_rows = 0;
+  int pass_out[SLICES];
+
   function automatic void clear_slice(int s);
     events[s].clear();
     flushes[s].clear();
@@ -115,6 +130,9 @@ module tb_l2_slices
     busy_max[s] = 0;
     ready_rise[s] = -1;
     ready_seen[s] = 1'b0;
+    late_entry[s] = -1;
+    answer_index[s] = 0;
+    pass_out[s] = 0;
   endfunction
 
   function automatic void clear_recent(int s);
@@ -144,6 +162,7 @@ module tb_l2_slices
       own[s].clear();
       line_requests[s] = 0;
       inval_requests[s] = 0;
+      pass_out[s] = 0;
       for (int l = 0; l < LINES_PER_SLICE; l++) begin
         in_flight[s][l] = 0;
         taken_last[s][l] = -1;
@@ -271,12 +290,12 @@ module tb_l2_slices
     end
   endfunction
 
-  // A flush of a line that the slice already knows to be clean is redundant.
-  // It is allowed only when the walker loaded the line's row into its
-  // candidate register before the clean event or completion reached W2, two
-  // cycles after its transfer. Until the line is picked, the walker then only
-  // sends the lower lines of that row, after at most one request of the row
-  // before it, which may still wait in W4.
+  // A flush of a line that the slice already knows to be clean is redundant
+  // (specification, Slice pipeline, B2). It is allowed only when the walker
+  // loaded the line's row into its candidate register before the clean event
+  // or completion reached W2, two cycles after its transfer. Until the line
+  // is picked, the walker then only sends the lower lines of that row, after
+  // at most one request of the row before it, which may still wait in W4.
   function automatic void check_clean_flush(int s, logic [11:0] line);
     longint since = clean_since[s][line];
     longint seen = valid_since[s];
@@ -327,6 +346,12 @@ module tb_l2_slices
         if (op == OP_FLUSH && background_banned[s] && inval_requests[s] != 0)
           fail($sformatf("slice %0d line 0x%03x flushed in the background while its invalidate-all is outstanding",
                          s, line));
+        // Specification, Slice pipeline: passes and epochs
+        if (watch_pass && int'(line[11:6]) < pass_rows)
+          pass_out[s]++;
+        else if (watch_pass && pass_out[s] > 0)
+          fail($sformatf("slice %0d line 0x%03x flushed in the background while %0d flushes of the pass are in flight",
+                         s, line, pass_out[s]));
         line_requests[s]++;
         if (line_requests[s] > busy_max[s])
           busy_max[s] = line_requests[s];
@@ -345,7 +370,8 @@ module tb_l2_slices
       entry_busy[s][entry] = 1'b1;
       in_flight[s][line]++;
     end
-    wb.due = 64'(l2_cycle + writeback_cycles + ((op == OP_INVAL_ALL) ? inval_all_extra : 0));
+    wb.due = 64'(l2_cycle + writeback_cycles + ((op == OP_INVAL_ALL) ? inval_all_extra : 0) +
+                 ((op != OP_INVAL_ALL && int'(entry) == late_entry[s]) ? late_extra : 0));
     wb.start = 64'(l2_cycle);
     wb.seen = 64'(valid_since[s]);
     wb.line = line;
@@ -357,7 +383,8 @@ module tb_l2_slices
 
   // Completion accepted by the slice
   function automatic void complete(int s);
-    writeback_t wb = writeback_t'(flushes[s].pop());
+    writeback_t wb = writeback_t'(flushes[s].at(answer_index[s]));
+    flushes[s].remove(answer_index[s]);
     if (wb.op == OP_INVAL_ALL) begin
       model.inval_all_done(s, longint'(wb.start), l2_cycle);
       inval_requests[s]--;
@@ -367,6 +394,8 @@ module tb_l2_slices
         clean_since[s][wb.line] = l2_cycle;
       entry_busy[s][wb.entry] = 1'b0;
       in_flight[s][wb.line]--;
+      if (watch_pass && int'(wb.line[11:6]) < pass_rows)
+        pass_out[s]--;
       line_requests[s]--;
       completions++;
       if (measuring) begin
@@ -499,7 +528,14 @@ module tb_l2_slices
         slc_dirty_valid[s] = 1'b0;
         slc_dirty_event[s*EV_W+:EV_W] = '0;
       end
-      wb = (flushes[s].size() > 0) ? writeback_t'(flushes[s].head()) : '0;
+      answer_index[s] = 0;
+      if (any_order)
+        for (int i = flushes[s].size() - 1; i >= 0; i--) begin
+          wb = writeback_t'(flushes[s].at(i));
+          if (longint'(wb.due) <= l2_cycle)
+            answer_index[s] = i;
+        end
+      wb = (flushes[s].size() > 0) ? writeback_t'(flushes[s].at(answer_index[s])) : '0;
       if (flushes[s].size() > 0 && longint'(wb.due) <= l2_cycle && !hold_completions) begin
         slc_wbc_valid[s] = 1'b1;
         slc_wbc_data[s*WBC_W+:WBC_W] = {10'd0, wb.entry};

@@ -72,6 +72,7 @@ module tb_peer_link
   int rx_flits;
   int strays_sent;
   int strays_delivered;
+  longint last_mark[PEERS];
 
   function automatic logic [FLIT_W-1:0] make_flit(logic [1:0] kind, logic [1:0] source, logic [1:0] dest,
                                                   logic [3:0] slot, logic gen, logic [7:0] epoch);
@@ -114,6 +115,7 @@ module tb_peer_link
       own_mark_out[p] = 1'b0;
       own_mark_delivered[p] = -1;
       own_mark_next[p] = 8'(17 * p + 3);
+      last_mark[p] = -1;
       own_mark_epoch[p] = '0;
       dut_epoch[p] = '0;
       dut_marked[p] = 1'b0;
@@ -307,6 +309,7 @@ module tb_peer_link
         int key = model.req_key(k, slot, gen);
         if (!peer_mask[k])
           fail($sformatf("REQ to peer index %0d, which CTRL.peer_mask leaves out", k));
+        // Specification, Broadcast engine: link synchronization
         if (!dut_marked[k] || !model.synced[k])
           fail($sformatf("REQ to peer index %0d before its MARK_ACK arrived", k));
         if (model.unanswered[k] >= 4)
@@ -349,6 +352,7 @@ module tb_peer_link
         if (epoch_known[k] && (8'(epoch - dut_epoch[k]) == 8'd0 || 8'(epoch - dut_epoch[k]) >= 8'd128))
           fail($sformatf("MARK to peer index %0d with epoch %0d, not newer than its last %0d", k, epoch, dut_epoch[k]));
         mark_credit[k] = 1'b0;
+        last_mark[k] = l2_cycle;
         dut_marked[k] = 1'b1;
         dut_epoch[k] = epoch;
         epoch_known[k] = 1'b1;
