@@ -4,8 +4,11 @@ Testbench against the top's surviving mutants
 The whole top sign-off ``hanley_rsp-signoff-4`` passed its mutant bars with
 27 of 30 mutants caught over all modules and 14 of 20 in control logic, the
 second exactly at its bar. Each survivor was traced to the rule of the
-specification that it breaks at the ports, and the testbench (f285b73) now
-checks that rule where a run reaches it. The RTL and the draw are unchanged.
+specification that it breaks at the ports, and the testbench (f285b73) checks
+that rule where a run reaches it. ``hanley_rsp-signoff-5`` then caught 28 of
+30 and 18 of 20, but left three draws to chance or uncaught, because no run
+made the timing that they need. The testbench of 253c939 gives each of them a
+directed part of a run. The RTL and the draw are unchanged.
 
 What the bench checks now
 -------------------------
@@ -29,65 +32,132 @@ Draw   Survivor                                         Rule now checked, and th
 110    partition controller pair choice inverted        ``prm_done_num`` follows the slice furthest behind,
        (u_part1)                                        with one partition lagging at a time
                                                         (``slow_slices``)
-3      tracker clear of one bit of a row lost           a line known to be clean is never flushed
-       (u_part0, slice 1, bit 53)                       (``store_storm``), see below
+3      tracker clear of one bit of a row lost           a clean event whose clear reaches the write buffer
+       (u_part0, slice 1, bit 53)                       as the walker starts to read the line's row is
+                                                        seen by that read (B2), so the clean line is not
+                                                        flushed (``store_storm``)
+26     flush table entry epoch inverted                 a pass is outstanding until its last flush has
+       (u_part2, slice 4, entry 10)                     completed, in whatever order the L2 answers, and
+                                                        no background flush leaves before then
+                                                        (``preclean``)
+90     collector ``req_dropped`` stuck at 0             a REQ still in the collector's output register
+                                                        when its peer is given up is dropped, also while
+                                                        the broadcast engine cannot take it, so no REQ
+                                                        reaches that peer before its new MARK_ACK
+                                                        (``remote_burst``)
 =====  ===============================================  ==================================================
 
-Two more checks came with them: a REQ that no open promotion still owes its
+Two more checks came with f285b73: a REQ that no open promotion still owes its
 peer fails the run (the peer link model), and in ``late_peer`` a second
 acquire that still waits for another peer when the first one's time-out gives
 up peer 0 must end ``peer_lost``.
 
-To keep the twelve runs within the sign-off's 40 s, ``store_storm`` runs four
-storm rounds instead of six, a 1,500-cycle phase instead of 2,500 and a clean
-burst of 32 rounds instead of 64, the workload's tail after the drain window
-is 600 cycles instead of 1,500, and ``fast_peer`` issues one promotion of each
-kind instead of two. The workload's three figures are unchanged (1,973 lines
-per kcycle, 20 entries, 3 cycles).
+The directed parts of 253c939
+-----------------------------
+
+**Draw 3** (``store_storm``, ``clean_at_row_read``). The mutant keeps one bit
+of the clear that sits at the head of the write buffer while W1 merges the
+row. That happens only when a clean event of the line reaches E1 in the very
+cycle in which the walker reads its row from an empty buffer. Each round
+stores three lines in row 20 and one line in row 21 of every slice and issues
+a release with no peers, so the walker reads row 21 two cycles after row 20.
+The clean event for the row 21 line is timed to reach E1 in that cycle, and
+the existing clean-flush check then rejects a flush of the line that follows
+the three flushes of row 20. The offset is taken again in every round from
+the first flush of row 20, five cycles after its read. Over 64 rounds every
+slice cleans each column once.
+
+**Draw 26** (``preclean``, ``late_entry_passes``). The mutant makes the slice
+count one entry in the next pass's epoch, so its pass ends early whenever that
+entry is the last to complete. The L2 model may now answer in the order in
+which completions fall due (the interface allows any order), and answers one
+entry of each slice 50 cycles after the others. Each round stores 20 lines in
+rows 0 to 7 of every slice, issues a release and, once every slice has sent a
+flush, switches pre-cleaning on and stores two lines in rows that the pass
+does not walk. A flush of those lines while a flush of the pass is in flight
+fails the run. Over 20 rounds each entry of every slice is the late one. A
+first empty pass clears the summary bits that earlier traffic left on clean
+rows, since a pass walks every row still marked there.
+
+**Draw 90** (``remote_burst``, ``given_up_behind_acks``). The mutant keeps a
+REQ in the collector's output register after its peer is given up, when the
+broadcast engine's holding register is full in that cycle. Twelve inbound REQs
+wait on held completions, so that once the L2 lets go, the ACKs of the last
+ten block the TX queue for ten cycles. The wait of a first acquire on peer 1,
+which drops REQs, expires inside that burst, while a second acquire's REQ to
+peer 0 is in the holding register and its REQ to peer 1 in the output
+register. Peer 1 holds its MARK_ACK, so a REQ that survives reaches it before
+the link is synchronized and fails the run. The collector's time-out ticks
+start two cycles after the L2 reset ends, which gives the expiry cycle, and
+the completions and the second acquire are timed back from it (158 and 7
+cycles, measured on the RTL). A sweep kept the check working from 155 to 161
+cycles and from 5 to 10 cycles. The run fails if the REQ to peer 0 left
+before the MARK to peer 1, which is how an expiry that misses the burst shows
+at the ports.
+
+Each check was first shown by hand: the mutation applied to a scratch copy of
+the RTL, one run of the simulator on it, and the same run on the RTL.
+
+=====  ================  ==========  ===================================================================
+Draw   Run               RTL         Mutant
+=====  ================  ==========  ===================================================================
+3      ``store_storm``   BENCH PASS  slice 1 line 0x575 flushed in cycle 21014, clean since cycle 21005,
+                                     after 3 requests from elsewhere
+26     ``preclean``      BENCH PASS  slice 20 line 0xa1e flushed in the background while 1 flushes of
+                                     the pass are in flight
+90     ``remote_burst``  BENCH PASS  REQ to peer index 1 before its MARK_ACK arrived
+=====  ================  ==========  ===================================================================
 
 Results
 -------
 
+The new column comes from runs of the sign-off on 253c939, each with its own
+output folder: ``top-bench`` and ``part-bench`` (``--only lock,design,bench``),
+``top-mut`` and ``part-mut`` (``--only coverage,mutants``). The old column is
+from the whole runs ``hanley_rsp-signoff-5`` and ``rsp_partition-signoff-8``
+on f285b73.
+
 =================================  ========================  ========================
-Figure                             testbench 8f25dd1         testbench f285b73
+Figure                             testbench f285b73         testbench 253c939
 =================================  ========================  ========================
-top mutants, all                   27 of 30                  28 of 30
-top mutants, control               14 of 20                  18 of 20
+top mutants, all                   28 of 30                  29 of 30
+top mutants, control               18 of 20                  19 of 20
 partition mutants, all / control   30 of 30 / 20 of 20       30 of 30 / 20 of 20
-simulation time, partition / top   32.7 s / 37.2 s           27.8 s / 31.8 s
-top coverage, lines / branches     97.5% / 97.5%             97.5% / 97.5%
-gate-level runs, partition / top   24 of 24 / 24 of 24       24 of 24 / 24 of 24
+top coverage, lines / branches     97.5% / 97.5%             97.7% / 97.8%
+partition coverage                 100% / 100%               100% / 100%
+simulation time, partition / top   27.8 s / 31.8 s           25.7 s / 25.6 s
+gate-level runs, partition / top   24 of 24 / 24 of 24       not run
 =================================  ========================  ========================
 
-The first column comes from ``rsp_partition-signoff-7`` and
-``hanley_rsp-signoff-4``, the second from the whole sign-off runs on the new
-testbench, ``rsp_partition-signoff-8`` and ``hanley_rsp-signoff-5``, which
-both passed on the same layouts. Their simulation time is the sign-off's own
-figure for the twelve runs on the RTL. The sign-off's mutant report lists
-the same survivors::
+The simulation time is the CPU time of the twelve runs and moves with the
+machine's load. The previous bench, run with ``--only bench`` a few minutes
+before ``top-bench``, gave 22.2 s, and the new one 22.6 s in a run beside it.
+The simulated time of the twelve runs grew from 140 us to 149 us, which
+would take the whole sign-off's 31.8 s to about 34 s. The workload's three
+figures are unchanged (1,973 lines per kcycle, 20 entries, 3 cycles).
+Coverage now also reaches the collector's dropped-request branch and the
+broadcast engine's drop of a REQ that arrives for a peer being synchronized
+again.
 
-    PASS  mutants      2 of 2 items passed, 2121 s
+The mutant report of ``top-mut``::
+
+    PASS  coverage     3 of 3 items passed, 144 s
+    PASS  mutants      2 of 2 items passed, 816 s
             note: survivor 21 (all): rtl/rsp_reset_sync.sv:10: u_ahb.u_fab_reset_l2.stage1 is never reset
-            note: survivor 26 (all): rtl/rsp_flush_table.sv:164: u_part2.g_slice[4].u_slice.u_table.g_entry[10].entry_epoch inverted
-    SIGNOFF PASS hanley_rsp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+            note: survivor 106 (control): rtl/rsp_collector.sv:545: the case match for 'if (slot_start_valid && (slot_start_slot == SLOT_W'(s))) begin' stuck at 1, in the logic of u_collector.promo_peer_next
+
+The sign-off credits a mutant to the first run that fails. It lists draw 3
+under ``store_storm``, where the random start state of the mutant runs lets
+the older clean-flush case fire first (cycle 8633), and draw 26 under
+``remote_burst``, where the mutant changes the timing of the passes enough to
+fail the reach check of the draw 90 part. Run on the sign-off's own mutated
+netlist with ``+max_errors``, ``store_storm`` also fails on draw 3 in its
+directed part (cycle 21173), and ``preclean`` fails on draw 26 in its
+directed part (slice 20, line 0xa1e).
 
 What stays
 ----------
 
-- Draw 3 is caught only because the trimmed runs changed the random draw.
-  The bench cannot see when the walker reads a row, so its clean-line check
-  bounds the read only when other flush requests show that it came after the
-  clean event. The check is weak for this case.
-- Draw 90 (the collector's dropped-request case) needs a REQ in the
-  collector's output register in the very cycle its peer is given up, while
-  the broadcast engine's hold register is blocked. No run makes that, and
-  coverage shows those lines unreached. Filling the 128-flit TX queue to force
-  it does not fit in the bench's time.
-- Draw 26 (one flush table entry's epoch inverted) makes that slice report its
-  pass early. It shows at the ports only when that entry is the slice's last
-  completion and the slice is the last of all 32 by more than about ten
-  cycles. The L2 model answers in order at a fixed latency, so no run does
-  that.
 - Draw 21 (the fabric reset's first synchronizer stage not reset) releases
   the L2 half's view of the fabric reset one ``clk_l2`` edge early. The
   fabric half is still held for two to three ``clk_fab`` edges, so no request
@@ -95,3 +165,18 @@ What stays
   minimum hold, which still holds. It changes nothing at the ports.
 - Draw 106 (``promo_peer_next`` written while idle) is rewritten on every way
   out of idle and read only later, so its idle value never reaches an output.
+- The checks for draws 3 and 90 rest on cycle timing that the specification
+  does not fix. Draw 3's offset follows the RTL from round to round, but
+  draw 90's two offsets are constants. Its reach check catches a burst that
+  misses the expiry and a second acquire issued too late, but not one issued
+  too early, which passes on the mutant. A change of the collector's or the
+  band's latency needs them measured again. The reach check also fails on a
+  change that only moves that timing, which the specification allows, and a
+  mutant that does so counts as caught without breaking a rule, as draw 26
+  did in ``top-mut``.
+- The peer link model answers a MARK in the cycle in which the adapter
+  forwards it, and takes flits delivered at an edge before the flits sent at
+  it. A REQ that trails its MARK by a cycle or two then meets the MARK_ACK in
+  the same edge and passes the MARK_ACK check. The first version of the
+  draw 90 check passed on the mutant for this reason, which is why peer 1
+  holds its MARK_ACK there. Elsewhere the check is still that lenient.

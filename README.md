@@ -30,7 +30,7 @@ Figures come from the whole sign-off runs `rsp_partition-signoff-8` and `hanley_
 | placed cells, chiplet (own script) | about 310,000 | 342,944 (within 15%; the corrected estimate is 330,000) | targets on hanley_rsp-route-11 |
 | drain rate, fence grant, flush entries (bench FIGUREs) | at least 97 lines per kcycle per entry, at most 4 cycles, 20 to 48 | 1,973 lines per kcycle with 20 entries (98.7 per entry), 3 cycles, 20 | rsp_partition-signoff-8, hanley_rsp-signoff-5 |
 | testbench: runs, simulation time, coverage (sign-off) | at most 12 runs under 40 s | 12 runs; 27.8 s (partition), 31.8 s (top); lines and branches 100% (partition), 97.5% (top) | rsp_partition-signoff-8, hanley_rsp-signoff-5 |
-| mutants caught, partition / top (sign-off) | 85% (26 of 30) | 30 of 30 (control 20 of 20) / 28 of 30 (control 18 of 20, bar 70%) | rsp_partition-signoff-8, hanley_rsp-signoff-5 |
+| mutants caught, partition / top (sign-off) | 85% (26 of 30) | 30 of 30 (control 20 of 20) / 29 of 30 (control 19 of 20, bar 70%) | coverage and mutant runs on 253c939 ([runs/bench_survivors.rst](runs/bench_survivors.rst)) |
 | gate-level simulation (sign-off) | every run passes from any start state | partition 24 of 24, top 24 of 24 (12 runs on both netlists from four start states) | rsp_partition-signoff-8, hanley_rsp-signoff-5 |
 | scan shift through every chain, both levels (own simulation) | every chain | pass, 16 + 19 chains | CI |
 | four-state reset and region power cycling (own simulations) | no unknown control output, no unknown past a clamp | pass | CI |
@@ -41,7 +41,7 @@ Figures come from the whole sign-off runs `rsp_partition-signoff-8` and `hanley_
 Closed: the specification, interface and review table; the two protocol models (`make model`, outside CI); the full-size RTL of both levels, frozen at 51aaf7c with one later change to the peer power controller's scan-mode clamps, for a failing gate-level test ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)); the testbench (twelve runs) with the partition's and the top's mutants over their bar, the top's survivors answered by tests where the specification defines a difference at the ports ([runs/bench_survivors.rst](runs/bench_survivors.rst)); constraints of every mode; both levels through synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS, with the partition's abstract and timing views (one corner a session) and the top's UPF ([upf/hanley_rsp.upf](upf/hanley_rsp.upf)); the equivalence proof of both routed netlists; static IR drop at both levels ([runs/power_grid_ir.rst](runs/power_grid_ir.rst)); the top's clock balance against the partitions ([runs/top_clock_balance.rst](runs/top_clock_balance.rst)); flat timing across both levels; the project's own target scripts ([doc/targets.rst](doc/targets.rst)), with no listed miss in [flow/targets/misses](flow/targets/misses); the scan shift and four-state simulations; the top's own abstract and timing views, the hand-off collection (`make handoff`) and the integration notes ([doc/integration.rst](doc/integration.rst)). The partition's whole sign-off passes (SIGNOFF PASS). The top's whole sign-off passes too (SIGNOFF PASS), with gate-level simulation of every run on both netlists, port skew, DRC, levels, goals and the record of its figures ([runs/signoff_closure.rst](runs/signoff_closure.rst), [runs/bench_survivors.rst](runs/bench_survivors.rst)).
 
 Open, or known weaknesses:
-- The top's mutants stand at 28 of 30 (control 18 of 20). Of the four survivors, two change nothing at the ports (a reset synchronizer stage whose only effect is one edge that the specification leaves free, and a collector register rewritten before it is read), and two are gaps of the bench that no run within the bench's time reaches (the collector's dropped-request case, one flush-table entry's epoch). Draw 3, a lost tracker clear, is caught only through the random draw of `store_storm`, since the bench cannot see when the walker reads a row. See [runs/bench_survivors.rst](runs/bench_survivors.rst).
+- The top's mutants stand at 29 of 30 (control 19 of 20) with the testbench of 253c939, in a coverage and mutant run of the sign-off. The two survivors change nothing at the ports (a reset synchronizer stage whose only effect is one edge that the specification leaves free, and a collector register rewritten before it is read). Draws 3, 26 and 90 now have directed checks, of which those for draws 3 and 90 rest on cycle offsets measured on this RTL. No whole sign-off, and so no gate-level run, has used that testbench yet. See [runs/bench_survivors.rst](runs/bench_survivors.rst).
 - The top's hold slack at FF is +9.2 ps and flat timing's +9.0 ps, thin but positive. Flat setup is +12.2 ps, inside the partitions' walker.
 - The chiplet comes to 342,944 placed cells at FLUSH_ENTRIES = 20, 10.6% over the plan's 310,000. The specification gives the measured counts and the corrected estimate.
 - The register files have only a typical timing view and their power is the sign-off's macro estimate, so slack through them and the IR figures are estimates.
