@@ -141,12 +141,14 @@ include flow/ci.mk
 include flow/handoff.mk
 
 # Sign-off from a clean checkout: both levels to GDS and views, the sign-off of each level in turn,
-# then the project's own target scripts and simulations on the final files, and the hand-off
+# then the project's own target scripts and simulations on the final files, and the hand-off.
+# SIGNOFF_FLAGS passes options to both runs, for example --release --record for a release.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) LEVEL=rsp_partition all equivalence
 	$(MAKE) top_gds top_views top_region_check top_partition_view
-	signoff run signoff/rsp_partition.toml --out build/signoff/rsp_partition
-	signoff run signoff/hanley_rsp.toml --out build/signoff/hanley_rsp
+	signoff run signoff/rsp_partition.toml --out build/signoff/rsp_partition $(SIGNOFF_FLAGS)
+	signoff run signoff/hanley_rsp.toml --out build/signoff/hanley_rsp $(SIGNOFF_FLAGS)
 	$(MAKE) targets scan_sim xsim_reset xsim_region
 	$(MAKE) handoff
