@@ -2,20 +2,20 @@ name,figure,value
 hanley_rsp,bench_drain_lines_per_kcycle,1973
 hanley_rsp,bench_fence_grant_cycles_max,3
 hanley_rsp,bench_flush_entries,20
-hanley_rsp,cell_area_um2,3242.36
+hanley_rsp,cell_area_um2,3237.05
 hanley_rsp,core_area_um2,240373
 hanley_rsp,die_area_um2,242626
 hanley_rsp,drain_per_entry_pct,98.65
-hanley_rsp,excepted_endpoints,524
+hanley_rsp,excepted_endpoints,522
 hanley_rsp,exceptions,24
-hanley_rsp,hold_slack_ns,0.009208
+hanley_rsp,hold_slack_ns,0.009839
 hanley_rsp,max_delays_ns,0.892
 hanley_rsp,period_ns,0.892
-hanley_rsp,power_mw,352.831
-hanley_rsp,setup_slack_ns,0.031429
+hanley_rsp,power_mw,351.825
+hanley_rsp,setup_slack_ns,0.037712
 hanley_rsp,synth_cells,12770
 hanley_rsp,timed_endpoints,28231
-hanley_rsp,wire_length_um,147432
+hanley_rsp,wire_length_um,147291
 rsp_partition,bench_drain_lines_per_kcycle,1973
 rsp_partition,bench_fence_grant_cycles_max,3
 rsp_partition,bench_flush_entries,20
