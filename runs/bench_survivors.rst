@@ -167,13 +167,19 @@ What stays
   out of idle and read only later, so its idle value never reaches an output.
 - The checks for draws 3 and 90 rest on cycle timing that the specification
   does not fix. Draw 3's offset follows the RTL from round to round, but
-  draw 90's two offsets are constants. Its reach check catches a burst that
-  misses the expiry and a second acquire issued too late, but not one issued
-  too early, which passes on the mutant. A change of the collector's or the
-  band's latency needs them measured again. The reach check also fails on a
-  change that only moves that timing, which the specification allows, and a
-  mutant that does so counts as caught without breaking a rule, as draw 26
-  did in ``top-mut``.
+  draw 90's two offsets are constants. A change of the collector's or the
+  band's latency needs them measured again.
+- The reach check of draw 90 failed the partition's gate-level runs of
+  ``remote_burst`` from two of their four start states (seed 1 and all ones)
+  in the first release run. From those start states the flushes behind the
+  held completions end sooner, and the ACK burst leaves 13 cycles ahead of
+  the expiry (first ACK 83 instead of 96 cycles after the release), so the
+  REQs are not held when peer 1 is given up. The timing is free under the
+  specification, so the reach check now prints a note instead of failing,
+  and the dropped-REQ case is reached only from the start states where the
+  burst meets the expiry (the RTL runs' own, and seeds 2 and 3). The REQ and
+  MARK_ACK checks stay on in every run. Draw 26, which the reach check had
+  caught in ``top-mut``, is then left to ``preclean``'s directed part.
 - The peer link model answers a MARK in the cycle in which the adapter
   forwards it, and takes flits delivered at an edge before the flits sent at
   it. A REQ that trails its MARK by a cycle or two then meets the MARK_ACK in
