@@ -854,18 +854,24 @@ about 2,200 a slice at 40 entries and about 1,900 at 20, and every flop
 brings the logic that loads and selects it.
 
 No value in the accepted range reaches 310,000 cells. Even at 20 entries,
-the low end of the range, the chiplet comes to roughly 330,000 placed cells,
-so ``FLUSH_ENTRIES`` is 20 and the estimate is corrected here rather than
-met. In the table below the partition at 20 entries is taken from the
-24-entry run at 620 cells an entry. The placed row is filled in from the run
-records in ``runs/``.
+the low end of the range, trial synthesis put the chiplet at roughly 330,000
+placed cells, so ``FLUSH_ENTRIES`` is 20 and the estimate is corrected here
+rather than met. The routed layouts of release 1.0 measure 342,926 placed
+standard cells (taps, fillers, decaps and macros not counted), 10.6% over the
+first estimate and 3.9% over the trial figure, and that measured count now
+stands as the design's size. Most of the growth is at the top, where port
+buffers, the clock tree and timing and hold repair took its 12,770
+synthesized cells to 23,062. In the table below the trial partition
+at 20 entries is taken from the 24-entry run at 620 cells an entry, and the
+placed row comes from the targets run on the release layouts (``make
+targets-cells``).
 
 =================  =============  ============  ============  ===========================
 Source             FLUSH_ENTRIES  Partition     Top           Chiplet
 =================  =============  ============  ============  ===========================
 first estimate     40             72,000        20,000        308,000 and 36 SRAM macros
 trial synthesis    20             about 79,200  about 12,800  about 330,000
-placed             20
+placed             20             79,966        23,062        342,926 and 36 SRAM macros
 =================  =============  ============  ============  ===========================
 
 The 36 macros are 32 tracker SRAMs and four queue macros. At most 35% of
