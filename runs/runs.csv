@@ -32,3 +32,9 @@ rsp_partition-drc-seed3,rsp_partition,0056557 (RTL) / d4f275a (flow),sign-off DR
 hanley_rsp-drc-seed2,hanley_rsp,0056557 (RTL) / 2e5dcf7 (flow),sign-off DRC alone (--only drc --seed 2),not timed,not timed,not timed,0,0,"die 696.6 x 348.3 um","PASS: deck on 490 of 2,450 windows of another draw, 522,544 markers in 16 stock rules not judged"
 rsp_partition-signoff-8,rsp_partition,0056557 (RTL) / f285b73 (bench) / d4f275a (flow),whole sign-off,+16.4,0.0,+8.6,0,0,"core 162.432 x 143.640 um; 78.1 mW","SIGNOFF PASS: 28 checks pass, record included; mutants 30 of 30 (control 20 of 20), gatesim 24 of 24, simulation 27.8 s; see bench_survivors.rst"
 hanley_rsp-signoff-5,hanley_rsp,0056557 (RTL) / f285b73 (bench) / 2e5dcf7 (flow),whole sign-off,+31.4,0.0,+9.2,0,0,"die 696.6 x 348.3 um; 351.8 mW","SIGNOFF PASS: 30 checks pass, record included; mutants 28 of 30 (control 18 of 20), gatesim 24 of 24, simulation 31.8 s, port skew 24.4 ps, ir 0.89% / 0.89% / 1.44%; see bench_survivors.rst"
+hanley_rsp-route-12,hanley_rsp,0056557 (RTL) / 6a84f73 (flow),"final and GDS, rebuilt from the clock tree stage with the partitions' insertion delay read from the partition's layout (247.3 ps)",+18.3 (flow; slow),0.0,+10.7 (flow; fast),0,0,"die 696.6 x 348.3 um; 23,062 placed cells at the top","targets: flat setup +12.2 ps, hold +9.0 ps, partitions 5.8 to 11.0 ps after the top's registers, band registers 18.0 ps from their partition's mean; see partition_clock_root.rst"
+hanley_rsp-timing-1,hanley_rsp,0056557 (RTL) / c10aa3b (constraints) / 6a84f73 (flow),sign-off timing alone (--only timing) on route-12,+37.7,0.0,+9.8,0,not run,"die 696.6 x 348.3 um","PASS: 63 of 63 slack items with the shift clocks synchronous; chain 17 hand-over setup +4.79 ns, hold +4.60 ns at FF; see shift_handover.rst"
+hanley_rsp-record-1,hanley_rsp,0587c72 (run) / 474dfb4 (record),"sign-off --only exceptions,constrained,slack,placement,routing,power --record on route-12",+37.7,0.0,+9.8,0,0 (router),"cell area 3,237.1 um2; 351.8 mW","12 figures written to runs/signoff.csv, among them 522 excepted endpoints (was 524)"
+rsp_partition-release-1,rsp_partition,474dfb4,make signoff SIGNOFF_FLAGS=--release from a fresh clone,+16.4,0.0,+8.6,0,0,"core 162.432 x 143.640 um","SIGNOFF FAIL: gatesim 22 of 24, remote_burst's reach check from start states seed1 and ones; the top was not run; see release_1_0.rst"
+rsp_partition-release-2,rsp_partition,4282ae1,make signoff SIGNOFF_FLAGS=--release from a fresh clone,+16.4,0.0,+8.6,0,0,"core 162.432 x 143.640 um, die 23,997.5 um2; 78.1 mW","SIGNOFF PASS (release): 29 checks pass, goals on die_area_um2 and record included; mutants 30 of 30 (control 20 of 20), gatesim 24 of 24, simulation 30.2 s, IR 0.45% / 0.44%, port skew 8.7 ps"
+hanley_rsp-release-2,hanley_rsp,4282ae1,make signoff SIGNOFF_FLAGS=--release from a fresh clone,+37.7,0.0,+9.8,0,0,"die 696.6 x 348.3 um, 242,625.8 um2; 351.8 mW","SIGNOFF PASS (release): 30 checks pass, levels, goals on die_area_um2 and record included; mutants 29 of 30 (control 18 of 20), gatesim 24 of 24, simulation 34.4 s, port skew 24.5 ps, IR 0.89% / 0.89% / 1.44%; own targets, simulations and hand-off checks pass; see release_1_0.rst"

@@ -1,0 +1,115 @@
+Release 1.0
+===========
+
+Release 1.0 of Hanley-RSP is cut from commit 4282ae1. It contains the RTL of
+both levels, the testbench, the constraints of every mode, the flow that
+builds both levels to GDS, the sign-off configurations and the hand-off that
+``make handoff`` collects: GDS, DEF, netlists and SPEF of both levels, their
+abstracts and slow and fast timing views, plain constraints for every mode
+and corner, the UPF, the bump map, the sign-off's timing reports per mode and
+corner and IR reports per rail, the scan chain descriptions, and a manifest
+of checksums with the commit.
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once on a fresh clone of that
+commit with an empty ``build/``. It rebuilt both levels from the RTL to GDS,
+ran the whole sign-off of each level with the release bars, then every own
+target script and simulation, and collected the hand-off. The run is
+recorded in ``runs/release_1_0.rst``.
+
+Requirements
+------------
+
+The release runs are ``rsp_partition-release-2`` and
+``hanley_rsp-release-2``, with the targets, simulations and hand-off checks
+of the same ``make signoff``, and CI on the same commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Requirement
+     - Met by
+     - Shown by
+   * - 1. Clocks, 1.12 GHz and 500 MHz, 27 ps and 8 ps uncertainty, shift at
+       100 MHz on both clocks
+     - ``clk_l2`` at 892 ps and ``clk_fab`` at 2.0 ns, asynchronous in func
+       and peer_off, both at 10 ns from one tester waveform in shift
+     - sign-off ``sdc`` and ``slack`` at both levels; setup and hold met in
+       every mode at SS, TT and FF
+   * - 2. Modes, full scan and clock gating
+     - func, peer_off and shift constraints; every flop but the reset
+       synchronizers on 16 partition and 19 top chains; clock gates with
+       their test enable on ``scan_en``
+     - sign-off ``slack`` in all three modes; ``make scan_sim``; the chain
+       descriptions and their check in the hand-off
+   * - 3. Port delays
+     - slice 360 ps, sync 450 ps, peer 320 ps, AHB 1.0 ns, counted from the
+       mean clock arrival at the port registers
+     - sign-off ``sdc`` (budgets no easier than the specification's) and
+       ``clocks`` (port registers within 44.6 ps of their mean)
+   * - 4. Store match in the cycle after the store, fence grant within 4
+       cycles
+     - the slice pipeline and the fence unit
+     - the testbench, fence grant 3 cycles (goal at most 4)
+   * - 5. Outline, pin edges, 62% partitions, channels at most 12 um,
+       outline frozen
+     - 696.6 x 348.3 um less the northeast quarter, partitions
+       164.592 x 145.8 um
+     - sign-off ``goals`` on ``die_area_um2`` at both levels;
+       ``targets-floorplan`` (61.6%, channels 10.0 um)
+   * - 6. Layers
+     - partitions route on M1 to M6, the top on M1 to M7, M8 and M9 carry
+       power
+     - the router's layer settings; sign-off ``routing``
+   * - 7. SLVT at most 35%
+     - 4.5% in the partition, 3.1% at the top, 4.4% over the chiplet
+     - ``targets-slvt``
+   * - 8. Switched domain
+     - the peer region on VDD_PEER with AND clamps enabled from the always-on
+       side, its own scan chain 18 and its reset held while the rail is off
+     - ``upf/hanley_rsp.upf``; sign-off ``ir`` on VDD_PEER; the region
+       supply check (``make top_region_check``); ``make xsim_region``
+   * - 9. Power grid, 50 um bumps, VDD_PEER bumps only over the region, IR
+       at most 3% at 1.25 times peak power
+     - two VDD_PEER bumps over the region, 29 VDD and 32 VSS bumps elsewhere
+     - sign-off ``ir`` at both levels; ``targets-ir`` for the sum
+   * - 10. Four-state region power cycle
+     - the region switched off mid-workload with its outputs forced unknown,
+       then restored
+     - ``make xsim_region``: no unknown past a clamp, acquires complete
+       chiplet-local, peer traffic resumes
+   * - Exit: hand-off
+     - ``make handoff``
+     - ``build/handoff/MANIFEST.sha256``
+   * - Exit: every level passes sign-off
+     - both levels
+     - ``signoff run --release``: SIGNOFF PASS at both levels
+
+Estimates
+---------
+
+The register files (the 32 tracker SRAMs and the four queue macros) have
+only a typical timing view and no power view. Every figure that passes
+through them is therefore an estimate: slack on paths to and from the
+register files (the sign-off derates them by 10%), the power figures (the
+register files are taken at 1.5 mW and 2.5 mW as the requirements state)
+and every IR drop figure, at each level and summed.
+
+What stays open
+---------------
+
+* Three of the top's mutant draws survive: draw 21 of the 30 over all
+  modules (29 of 30, bar 85%) and draws 90 and 106 of the 20 in control
+  logic (18 of 20, bar 70%). Draws 21 and 106 change nothing at the ports.
+  Draw 90 has a directed check that catches it from the RTL runs' reset
+  state but not from the random start state of the sign-off's mutant runs
+  (``runs/bench_survivors.rst``).
+* Hold slack at FF is thin but positive (+9.8 ps at the top, +9.0 ps in
+  flat timing), and flat setup is +12.2 ps.
+* The sign-off's DRC runs on a sample of windows, and no run covered every
+  window.
+* The chiplet has 342,926 placed cells, 10.6% over the first estimate of
+  310,000. The specification carries the measured count.
+* In test mode only, there is a window between ``pwr_peer_ack`` and the
+  region's first reset edge in which the clamps pass the region's start
+  state.
