@@ -68,7 +68,7 @@ VSS is one net across the region's edge. The package must route VDD_PEER
 from a regulator output that can be switched off. The static IR drop summed
 over both levels at 1.25 times peak power is 1.67% on VDD and VSS and 1.80%
 on VDD_PEER, against the chip's 3%, with the bumps as the only sources
-(route-11, ``doc/targets.rst``). Drop in the package and bumps is not
+(release 1.0, ``doc/targets.rst``). Drop in the package and bumps is not
 included.
 
 
@@ -81,8 +81,8 @@ requirements: slice ports 360 ps, sync port 450 ps, peer flits 320 ps and
 AHB 1.0 ns of external delay. They count from the mean clock arrival at the
 block's port registers, so the chip's clock tree only has to deliver
 ``clk_l2`` with the insertion delay that it balances elsewhere. The port
-registers of the top stand within 24.4 ps of their mean (sign-off
-``hanley_rsp-signoff-5``). The constraint files in ``constraints/`` find
+registers of the top stand within 24.5 ps of their mean (sign-off
+``hanley_rsp-release-2``). The constraint files in ``constraints/`` find
 that register through a procedure of the sign-off installation, so the chip
 team reads the plain copies of the hand-off instead (next section).
 
@@ -115,14 +115,14 @@ Level          Corner   clk_l2 reference pin                                  La
 rsp_partition  slow     ``g_slice[6].u_slice.u_tracker.wb_clear[1][25]...``   225.8/268.7, 167.0/197.3, 134.4/158.1
 rsp_partition  typical  ``g_slice[1].u_slice.u_tracker.wb_clear[0][39]...``   226.0/269.9, 166.7/197.4, 133.9/157.9
 rsp_partition  fast     ``g_slice[7].u_slice.u_tracker.wb_set[1][50]...``     225.5/269.4, 166.5/197.7, 134.0/158.3
-hanley_rsp     slow     ``u_collector.promo_num[1][0]...``                    443.6/512.4, 336.1/386.6, 274.4/314.5
-hanley_rsp     typical  ``u_fence.promo_requester[6]...``                     442.9/513.5, 334.7/385.9, 272.8/313.1
-hanley_rsp     fast     ``u_fence.wait_clear[7]...``                          439.5/509.1, 333.4/384.3, 272.6/313.1
+hanley_rsp     slow     ``u_fence.wait_parked[7][9]...``                      441.0/511.3, 333.1/384.0, 271.4/311.6
+hanley_rsp     typical  ``u_fence.check_tag[7]...``                           442.0/511.0, 333.5/384.0, 271.4/311.2
+hanley_rsp     fast     ``u_fence.park_requester[4][1]...``                   439.8/509.2, 332.7/383.7, 271.4/311.8
 =============  =======  ====================================================  ============================================
 
 At the top, ``clk_fab`` has a reference pin of its own in the AHB bridge,
-at about 146/172, 109/128 and 89/104 ps. The figures are those of the layouts
-built from this commit, and the files always state their own.
+at about 146/172, 109/128 and 89/104 ps. The figures are those of the
+release 1.0 layouts, and the files always state their own.
 
 We keep the reference pin rather than resolving each delay to a plain number
 because the timer gives a path credit for the clock path that the reference
@@ -271,7 +271,7 @@ Known limits
 
 * The register files have only a typical timing view and a power estimate,
   so slack through them and the IR figures are estimates.
-* Hold slack at FF is +9.2 ps at the top and +9.0 ps in flat timing over
+* Hold slack at FF is +9.8 ps at the top and +9.0 ps in flat timing over
   both levels, with 8 ps of hold uncertainty in the constraints.
 * The sign-off's DRC runs on a sample of windows. The figures in the README
   say which were drawn.

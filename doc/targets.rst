@@ -89,12 +89,11 @@ targets without ``-j`` to keep to that.
 Last run
 --------
 
-The last run read the layouts of ``hanley_rsp-route-11`` (flow 2e5dcf7, RTL
-0056557) and ``rsp_partition-route-3`` with its pins in pieces, the same
-layouts that the whole sign-off runs ``rsp_partition-signoff-7`` and
-``hanley_rsp-signoff-4`` judged, and again ``rsp_partition-signoff-8`` and
-``hanley_rsp-signoff-5`` with the testbench of f285b73. The IR sum was read
-again from the last two runs' reports.
+The last run is the one of release 1.0: ``make signoff SIGNOFF_FLAGS=--release``
+on a fresh clone of 4282ae1, after the whole sign-off runs
+``rsp_partition-release-2`` and ``hanley_rsp-release-2``, on the layouts that
+they judged (the partition of flow d4f275a and the top of route-12, flow
+6a84f73). The IR sum was read from those two runs' reports.
 
 .. list-table::
    :header-rows: 1
@@ -104,11 +103,11 @@ again from the last two runs' reports.
      - Figure
      - Result
    * - SLVT share
-     - Partition 4.52% (3,612 of 79,966), top 3.93% (906 of 23,080),
-       chiplet 4.48% (15,354 of 342,944)
+     - Partition 4.52% (3,612 of 79,966), top 3.06% (706 of 23,062),
+       chiplet 4.42% (15,154 of 342,926)
      - met
    * - Placed cells
-     - 342,944, which is 1.106 of 310,000 and 1.039 of 330,000
+     - 342,926, which is 1.106 of 310,000 and 1.039 of 330,000
      - met
    * - Utilization and channels
      - 61.57% (14,366.0 of 23,331.7 um²). The channels are 10.032, 9.984
@@ -116,7 +115,7 @@ again from the last two runs' reports.
      - met
    * - Clock skew
      - See the table below. The band registers get their edge at most
-       15.0 ps from their partition's register mean (budget 45 ps).
+       18.0 ps from their partition's register mean (budget 45 ps).
      - met
    * - IR drop
      - At 1.25 times peak power, VDD 1.67% (partition 0.45% and top 0.89% at
@@ -135,39 +134,36 @@ Flat timing, slack in ps:
 ========  ======  =========  ========  ===========  ==========  ================  ===============
 Mode      Corner  Setup WNS  Hold WNS  Slice setup  Slice hold  Completion setup  Completion hold
 ========  ======  =========  ========  ===========  ==========  ================  ===============
-func      slow    12.2       23.8      28.8         50.8        225.8             149.2
-func      fast    231.6      9.0       251.8        16.2        569.4             66.3
-peer_off  slow    12.2       23.8      28.3         50.3        225.8             149.2
-peer_off  fast    231.2      9.0       251.4        15.8        569.4             66.3
-shift     slow    345.8      23.8      6496.8       50.8        9333.8            149.2
-shift     fast    610.2      9.0       6719.8       16.2        9677.4            66.3
+func      slow    12.2       23.8      29.8         51.8        237.5             143.0
+func      fast    222.6      9.0       239.7        17.5        569.0             63.8
+peer_off  slow    12.2       23.8      29.8         51.8        237.5             143.0
+peer_off  fast    223.3      9.0       240.4        18.2        569.0             63.8
+shift     slow    342.4      23.8      6497.8       51.8        9345.5            143.0
+shift     fast    608.4      9.0       6707.7       17.5        9677.0            63.8
 ========  ======  =========  ========  ===========  ==========  ================  ===============
 
 Total negative slack is 0 everywhere. Every loaded net had parasitics, and
-the 119 drivers without them drive no load. The worst path at the slow corner
-lies inside each partition, in the walker of slice 2, from
-``g_slice[2].u_slice.u_walker.candidates[0]`` to ``candidates[63]``, 4 ps
-below the partition's own sign-off slack.
+the 120 drivers without them drive no load.
 
 Clock arrival of ``clk_l2`` in func, in ps:
 
 =======  ======  ========  ========  =========  =========  ========  ========  =========  =========
 Level    Pins    Slow min  Slow max  Slow mean  Slow skew  Fast min  Fast max  Fast mean  Fast skew
 =======  ======  ========  ========  =========  =========  ========  ========  =========  =========
-all      63,926  453.8     531.9     483.6      78.1       283.0     316.6     297.1      33.5
-top      3,522   453.8     531.9     478.0      78.1       283.0     316.6     292.9      33.5
-u_part0  15,101  464.7     497.1     482.3      32.4       288.8     310.2     298.3      21.4
-u_part1  15,101  469.1     501.5     486.7      32.4       287.2     308.6     296.6      21.4
-u_part2  15,101  468.2     500.6     485.8      32.4       287.2     308.6     296.6      21.4
-u_part3  15,101  463.4     495.9     481.1      32.4       288.4     309.8     297.8      21.4
+all      63,926  451.7     530.2     484.3      78.5       281.3     315.5     298.3      34.2
+top      3,522   451.7     530.2     476.1      78.5       281.3     315.5     291.6      34.2
+u_part0  15,101  465.5     497.9     483.1      32.4       290.3     311.7     299.7      21.4
+u_part1  15,101  469.6     502.0     487.2      32.4       288.4     309.8     297.9      21.4
+u_part2  15,101  469.0     501.4     486.6      32.4       288.5     309.9     297.9      21.4
+u_part3  15,101  464.4     496.8     482.0      32.4       289.8     311.2     299.2      21.4
 =======  ======  ========  ========  =========  =========  ========  ========  =========  =========
 
 The pins include both clock pins of the 36 register files, which are counted
 in the rows but not in the register means. The register means of the
-partitions lie +3.0 to +8.7 ps after the top's at the slow corner, within
-45 ps. Registers on port paths lie at most 19.7 ps from the chiplet's
+partitions lie +5.8 to +11.0 ps after the top's at the slow corner, within
+45 ps. Registers on port paths lie at most 20.7 ps from the chiplet's
 register mean, within the 44.6 ps bar. The largest skew between two
-registers that meet through a completion pin is 20.2 ps, from
+registers that meet through a completion pin is 18.5 ps, from
 ``u_band.part_start_num[7]`` to ``u_part1/u_ctrl.start_num[1]``.
 
 What is not checked

@@ -155,6 +155,23 @@ netlist with ``+max_errors``, ``store_storm`` also fails on draw 3 in its
 directed part (cycle 21173), and ``preclean`` fails on draw 26 in its
 directed part (slice 20, line 0xa1e).
 
+Release runs
+------------
+
+The release runs on 4282ae1 (``rsp_partition-release-2`` and ``hanley_rsp-release-2``), with the
+reach check of draw 90 as a note, give the partition 30 of 30 and 20 of 20 and the top 29 of 30 and
+18 of 20, coverage 97.7% of lines and 97.8% of branches at the top, 30.2 s and 34.4 s of simulation,
+and 24 of 24 gate-level runs at each level. The mutant report lists::
+
+    note: survivor 21 (all): rtl/rsp_reset_sync.sv:10: u_ahb.u_fab_reset_l2.stage1 is never reset
+    note: survivor 90 (control): rtl/rsp_collector.sv:265: the value after 'req_dropped = 1'b1;' stuck at 0
+    note: survivor 106 (control): rtl/rsp_collector.sv:545: the case match ... stuck at 1
+
+Draw 90 survives because the mutant runs start from a random state, from which the ACK burst misses
+the expiry, so the dropped-REQ case is not reached. It was caught in ``top-mut`` only by the reach
+check. From the RTL runs' reset state the directed part reaches the case, and the hand-applied
+mutant fails there on the MARK_ACK check.
+
 What stays
 ----------
 

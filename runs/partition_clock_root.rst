@@ -45,7 +45,10 @@ top flow setup / hold at the final stage            +25.1 / +10.9 ps       +18.3
 ==================================================  =====================  =====================
 
 The budget for the band registers is 45 ps and for the port registers 44.6 ps, so both keep more
-than half their margin. Flat setup and hold are unchanged because their worst paths lie inside the
+than half their margin. The release run rebuilt the same layout from a fresh clone (4282ae1, same
+DEF checksum), and its sign-off measured the top's port registers within 24.5 ps of their mean
+(``hanley_rsp-release-2``; 24.4 ps on route-11 in ``hanley_rsp-signoff-5``) and gave the same
+targets as the table. Flat setup and hold are unchanged because their worst paths lie inside the
 partitions' walker and between top registers.
 
 The top's placement-based estimate still shortens on routing (the top's register mean falls from

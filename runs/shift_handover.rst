@@ -57,6 +57,9 @@ latch to first L2 flop, setup / hold at SS   +0.79 ns / not       +4.78 ns / +4.
 last fabric flop to latch, hold at FF        +0.037 ns            +0.037 ns
 ===========================================  ===================  ===========================
 
+The release run (``hanley_rsp-release-2``, a fresh clone of 4282ae1 with the same layout) gives
+the same four lines in its ``timing/shift/SS`` and ``FF`` reports, and passes 63 of 63 slack items.
+
 The hold slack of about half the shift period is the latch's doing: the L2 flop receives the bit
 after the falling edge of ``clk_fab``, half a period after the fabric flop launched it. The scan
 shift simulation of every chain at both levels stays in CI (``make scan_sim``).
