@@ -42,6 +42,12 @@ Verdicts
     SIGNOFF PASS rsp_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS hanley_rsp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+The goals on the frozen outline, from each run's ``report.json``::
+
+    rsp_partition  goals  die_area_um2  pass  23998 (at most 23998)
+    hanley_rsp     goals  die_area_um2  pass  2.4263e+05 (at most 2.4263e+05)
+    hanley_rsp     levels rsp_partition pass  build/signoff/rsp_partition/report.json says PASS
+
 ==================================  ==================================  ==================================
 Figure                              runs/signoff.csv before the run     release run
 ==================================  ==================================  ==================================
