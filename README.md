@@ -57,7 +57,7 @@ The test command, run by CI on a clean checkout, is
 
     make ci
 
-It runs the sign-off's lock, design and bench checks for both levels, takes the partition and then the top through routing, fill and GDS with their floorplan, route, region supply and equivalence checks, runs the sign-off's early checks on both placed levels, the scan shift and four-state simulations, flat timing and the own target scripts, each own check on a damaged input, and the sign-off's coverage and mutants at both levels. A clean run took 45 minutes on this machine beside other work (commit 0587c72). `make signoff` builds both levels from a clean checkout, runs the whole sign-off of each and then every own script; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. `make model` runs the protocol models (apt package rumur). `make LEVEL=rsp_partition all` builds the partition to GDS and views; `make top_gds top_views` builds the top and its views. `make handoff`, the last step of `make signoff`, collects both levels' GDS, netlists, parasitics, LEF and Liberty views, constraints by mode, the UPF, the bump map and the sign-off's timing reports by mode and corner and IR reports by rail into build/handoff, with a manifest; [doc/integration.rst](doc/integration.rst) gives the integration notes. Its plain constraints (every mode and corner, read back against the source ones) and scan chain descriptions (checked against the scan shift simulation's chains) are written and checked by `make handoff_views` on the final databases of both levels, which CI runs with each check on damaged copies (`handoff_constraints_fault`, `handoff_scan_fault`).
+It runs the sign-off's lock, design and bench checks for both levels, takes the partition and then the top through routing, fill and GDS with their floorplan, route, region supply and equivalence checks, runs the sign-off's early checks on both placed levels, the scan shift and four-state simulations, flat timing and the own target scripts, each own check on a damaged input, and the sign-off's coverage and mutants at both levels. A clean run with an empty HOME passed in 72 minutes on 4282ae1, the release commit, while the release sign-off ran beside it, and in 45 minutes on 0587c72. `make signoff` builds both levels from a clean checkout, runs the whole sign-off of each and then every own script; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. `make model` runs the protocol models (apt package rumur). `make LEVEL=rsp_partition all` builds the partition to GDS and views; `make top_gds top_views` builds the top and its views. `make handoff`, the last step of `make signoff`, collects both levels' GDS, netlists, parasitics, LEF and Liberty views, constraints by mode, the UPF, the bump map and the sign-off's timing reports by mode and corner and IR reports by rail into build/handoff, with a manifest; [doc/integration.rst](doc/integration.rst) gives the integration notes. Its plain constraints (every mode and corner, read back against the source ones) and scan chain descriptions (checked against the scan shift simulation's chains) are written and checked by `make handoff_views` on the final databases of both levels, which CI runs with each check on damaged copies (`handoff_constraints_fault`, `handoff_scan_fault`).
 
 The project needs the installed `signoff` command (the sign-off; only SIGNOFF PASS signs off) and the tools listed in [tools/README.rst](tools/README.rst), which also says which tool runs each step. `build/` is a working folder and is never committed.
 
