@@ -137,6 +137,9 @@ include flow/hanley_rsp/top.mk
 # Continuous integration and the protocol models
 include flow/ci.mk
 
+# Release 1.1, the engineering change on the 1.0 layouts
+include flow/eco.mk
+
 # Hand-off to chip integration
 include flow/handoff.mk
 
