@@ -5,7 +5,9 @@ The plan was reviewed before design work began, by working concrete cases
 through it. Findings R1 to R14 come from the first review and S1 to S6 from a
 second one. C1 to C3 are later changes, each with the case that led to it. C1
 changes the slice pipeline and also gives the case that it brings. C2 was
-found by the message model and C3 in the AHB slave's reset. Each row gives
+found by the message model and C3 in the AHB slave's reset. E1 to E5 come
+from the review of the release 1.1 engineering change, the chiplet id
+interlock, and its ECO method. Each row gives
 the failing case, its severity, the fix that the specification now carries
 (or why there is none) and the test or run that covers it. Testbench runs are
 given by their run names. The message model and the slice pipeline model run
@@ -223,3 +225,53 @@ with ``make model``.
      - The slave's response flops work in reset. A transfer that arrives
        while the slave is in reset ends with the two-cycle ERROR response.
      - ``resets``
+   * - E1
+     - In 1.0 the six CTRL flops load on one condition and share one inferred
+       clock gate. Synthesis of the patched RTL gives the two id flops a gate
+       of their own, and copying that cone adds a clock gate and moves two
+       sinks of the released clock tree. Qualifying the shared gate with the
+       state instead would lose a write of ``enable`` in state 2.
+     - serious
+     - The shared gate stays. Each id flop gets a hold multiplexer on D that
+       keeps its value unless the region is off or the reset is asserted.
+     - ECO sign-off (frozen ``clock_tree``, the no-clock-gate-added goal),
+       equivalence with the patched RTL
+   * - E2
+     - Spare cells spread over the top's core land in free sites of the peer
+       region's box, on VDD_PEER rows, and the region supply check fails them
+       as always-on cells inside the region.
+     - serious
+     - Always-on spares stay outside the box. Any spares inside it belong to
+       the region, on VDD_PEER, and the check counts them with it.
+     - region supply check on the ECO database
+   * - E3
+     - The testbench's register shadow and peer models take the id from
+       every CTRL write. A refused write (a new id in state 2) leaves the
+       design at the old id while the peer models address the new one, so
+       the directed case fails by construction. The reset sweep's first CTRL
+       write also lands in state 2 with traffic running.
+     - serious
+     - The shadow takes the id from a read of CTRL after the write and
+       checks that it changed only in state 0. The reset sweep stops traffic
+       and powers the region down before it writes CTRL.
+     - directed interlock case in ``power_cycle``, ``resets``, from random
+       start states
+   * - E4
+     - The router moves wires beside the nets that it routes, so the
+       partition's spare ties can move its clock and port wires. The top's
+       timing then rests on the partition's 1.0 views, which no longer
+       describe the ECO layout.
+     - serious
+     - The partition's views are written again from its ECO database and
+       compared with those of 1.0. The top reads them and the partition's
+       new GDS.
+     - partition ECO sign-off, top levels check, flat timing on the new
+       views
+   * - E5
+     - Taking the state straight from the power controller's flops, which
+       the plan places beside the peer region, adds about 250 um of
+       unbuffered wire per bit to the register block at the west edge.
+     - minor
+     - The new gates take the state from nets that already reach the
+       register block's read path.
+     - electrical checks of the top's ECO sign-off

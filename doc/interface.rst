@@ -518,7 +518,7 @@ Fields (bits not listed read 0 and ignore writes):
 Register        Bits     Field               Function
 ==============  =======  ==================  ==================================================
 CTRL            [0]      enable              0 answers every remote-scope request as disabled
-CTRL            [2:1]    chiplet_id          own chiplet id, 0 to 3
+CTRL            [2:1]    chiplet_id          own chiplet id, 0 to 3, takes a write only in state 0
 CTRL            [6:4]    peer_mask           bit k set: peer index k is expected
 PEER_CTRL       [0]      power               1 asks for the peer region on, 0 off
 PEER_CTRL       [31:16]  drain_timeout       drain time-out in units of 16 cycles, 0 ends the drain at once
@@ -545,11 +545,38 @@ is counted by no counter. Writing 1 to an ``ERROR`` bit clears it. When an
 error is raised in the cycle of a clearing write, the bit stays set.
 
 ``CTRL.enable`` is sampled when a request is accepted and ``CTRL.peer_mask``
-when a peer phase starts, so a write affects later requests only.
-``CTRL.chiplet_id`` should be written only while the peer region is off. A
+when a peer phase starts, so a write affects later requests only. A
 ``PRECLEAN`` write takes effect in the slices a few cycles later. Background
 flushes already issued complete normally. A limit of 0 issues none, and a
 limit above FLUSH_ENTRIES allows the whole table.
+
+**Chiplet id.** ``CTRL.chiplet_id`` takes a write only while
+``PEER_STATUS.state`` is 0 (off) in the cycle in which the L2 side performs
+the write. In any other state a CTRL write sets ``enable`` and ``peer_mask``
+as usual and leaves ``chiplet_id`` as it was. A read of CTRL returns the id
+in use, so software sees a refused write when it reads CTRL back. For
+example, with the region on and the id at 1, a write of 0x75 (enable, id 2,
+every peer) reads back as 0x73, and the peer traffic goes on with id 1. An
+L2 reset clears the field in any state, as it clears the rest of CTRL.
+
+To give the chiplet another id, software powers the region down, waits until
+``PEER_STATUS.state`` reads 0, writes CTRL and then asks for power again. The
+MARKs of that power-up already carry the new id. The state stays 0 while
+``PEER_CTRL.power`` is 0, and a write ends only after the L2 side has
+performed it, so a CTRL write that ends before the power request is always
+taken.
+
+Release 1.0 takes the write in every state. A new id written there while the
+region is up is used at once, under the promotions in flight. The broadcast
+engine takes the id as the source of every flit, derives each flit's
+destination from the peer index with it, and uses it to decide whether a
+received flit is ours and from which peer index it came. The peers are
+therefore re-mapped. ACKs and MARK_ACKs from the real peers are dropped as
+unexpected flits, the waits run to the peer time-out, and the promotions are
+answered ``peer_lost``, or never while ``PEER_TIMEOUT`` is 0. On release 1.0,
+software must write a new id only while the region is off, and must write
+back the id it read whenever it writes CTRL to change ``enable`` or
+``peer_mask``.
 
 **A power request during a sequence.** A sequence that has started runs to
 its end before ``PEER_CTRL.power`` is looked at again, with one exception.

@@ -586,6 +586,67 @@ arrives and ``ahb_hreadyout`` stays high, as AHB requires during reset. The
 register map is in the interface document.
 
 
+Engineering changes
+-------------------
+
+Release 1.0 is frozen. A later change reaches its layout only as an
+engineering change order (ECO) on the routed databases of 1.0, and the RTL
+and the 1.0 scripts stay as released, so make can still rebuild 1.0. Release
+1.1 is the first such change, the chiplet id interlock of the register block
+(the interface document gives the rule).
+
+**Start.** An ECO starts from each level's release 1.0 final database as
+make rebuilds it from the committed RTL and scripts. Before the change is
+applied, make checks that the rebuilt final DEF, netlist and GDS of both
+levels have the checksums of release 1.0, which are committed in a run
+record, so the change always lands on the layout that was signed off.
+
+**Sources.** ``rtl/`` is locked. The change to the RTL is ``eco/rtl.patch``
+and the change to the testbench is ``eco/tb.patch``. ``make eco_src`` copies
+``rtl/`` and ``tb/`` to ``build/eco/src`` and applies every patch of
+``eco/`` in name order. The ECO's equivalence reference and its testbench
+runs are built from that copy.
+
+**Top.** The patched RTL is synthesized, but only as the equivalence
+reference. Synthesis gives the two id flops a clock gate of their own once
+they load on a different condition from the other CTRL flops, and copying
+that cone would add a clock gate and move two sinks of the released clock
+tree (the design review, case E1). We write the netlist change by hand
+instead, as a hold multiplexer on the D pin of each ``u_regs.cfg_chiplet_id``
+flop. The two flops keep the clock gate that they share with the other four
+CTRL flops. The multiplexer selects the flop's old D (the written bit,
+cleared in reset) while the region is off or the reset is asserted, and the
+flop's own output otherwise, so a CTRL write in any other state clocks the
+flop with its own value.
+
+The "off" term is an AND of the inverted outputs of the four ``u_pwr.state``
+flops, since state 0 is ``S_OFF``. These nets already feed the PEER_STATUS
+read decode of the register block. In the 1.0 layout the four flops stand
+within about 10 um of the id flops, so no long wire is added (case E5). The
+change adds about six cells. They are placed in free sites next to their
+loads with every start cell locked, so no start cell moves or is removed.
+Fill is removed before the placement and put back after it, and only the
+touched nets are routed again, by an incremental global route and a detailed
+route.
+
+**Partition.** Both levels get the spare cells (see Spare cells) in the same
+round, and the partition's ECO adds nothing else. Its function, pins and
+abstract stay as released. The router still moves wires beside the nets it
+routes, so the partition's timing views are written again from its ECO
+database and compared with those of 1.0. The top reads the new views and the
+partition's new GDS (case E4).
+
+**Sign-off.** Each level has an ECO configuration
+(``signoff/rsp_partition_eco.toml`` and ``signoff/hanley_rsp_eco.toml``) with
+the same locked limits as 1.0. Its [frozen] table names the start database
+and keeps its placement, pins, pin order, outline and clock tree. The
+partition also keeps its logic, with the spare cells excepted. Goals of its
+own cover the change itself: the cells added, no cell moved or removed, no
+clock gate added, and the nets rerouted. Equivalence is proved against the
+patched RTL. ``make signoff`` rebuilds release 1.0, applies both ECOs and
+signs off the result, which is release 1.1.
+
+
 Clocks and modes
 ----------------
 
