@@ -143,12 +143,25 @@ include flow/eco.mk
 # Hand-off to chip integration
 include flow/handoff.mk
 
-# Sign-off from a clean checkout: both levels to GDS and views, the sign-off of each level in turn,
-# then the project's own target scripts and simulations on the final files, and the hand-off.
-# SIGNOFF_FLAGS passes options to both runs, for example --release --record for a release.
+# Sign-off of release 1.1 from a clean checkout: both levels of release 1.0 to GDS and views, checked
+# against the 1.0 checksums, both ECO rounds on them with the project's own ECO checks, the sign-off of
+# each ECO level in turn, then the own target scripts and simulations on the ECO files, and the
+# hand-off. SIGNOFF_FLAGS passes options to both runs, for example --release.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff_1_0
 signoff:
+	$(MAKE) LEVEL=rsp_partition all equivalence
+	$(MAKE) top_gds top_views top_region_check top_partition_view
+	$(MAKE) eco_release_check
+	$(MAKE) eco_layouts
+	$(MAKE) eco_checks
+	signoff run signoff/rsp_partition_eco.toml --out build/eco/signoff/rsp_partition $(SIGNOFF_FLAGS)
+	signoff run signoff/hanley_rsp_eco.toml --out build/eco/signoff/hanley_rsp $(SIGNOFF_FLAGS)
+	$(MAKE) eco_own
+	$(MAKE) eco_handoff
+
+# Release 1.0 as it was signed off, on the 1.0 layouts
+signoff_1_0:
 	$(MAKE) LEVEL=rsp_partition all equivalence
 	$(MAKE) top_gds top_views top_region_check top_partition_view
 	signoff run signoff/rsp_partition.toml --out build/signoff/rsp_partition $(SIGNOFF_FLAGS)

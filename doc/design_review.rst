@@ -227,15 +227,16 @@ with ``make model``.
      - ``resets``
    * - E1
      - In 1.0 the six CTRL flops load on one condition and share one inferred
-       clock gate. Synthesis of the patched RTL gives the two id flops a gate
-       of their own, and copying that cone adds a clock gate and moves two
-       sinks of the released clock tree. Qualifying the shared gate with the
+       clock gate. Synthesis of the patched RTL takes the two id flops off
+       that gate (ours puts them on the free clock with a feedback
+       multiplexer, the case expected a gate of their own), and copying that
+       cone moves two sinks of the released clock tree. Qualifying the shared gate with the
        state instead would lose a write of ``enable`` in state 2.
      - serious
      - The shared gate stays. Each id flop gets a hold multiplexer on D that
        keeps its value unless the region is off or the reset is asserted.
-     - ECO sign-off (frozen ``clock_tree``, the no-clock-gate-added goal),
-       equivalence with the patched RTL
+     - ECO sign-off (frozen ``clock_tree``), the ECO targets script (no
+       clock gate added), equivalence with the patched RTL
    * - E2
      - Spare cells spread over the top's core land in free sites of the peer
        region's box, on VDD_PEER rows, and the region supply check fails them

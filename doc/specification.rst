@@ -608,12 +608,15 @@ and the change to the testbench is ``eco/tb.patch``. ``make eco_src`` copies
 runs are built from that copy.
 
 **Top.** The patched RTL is synthesized, but only as the equivalence
-reference. Synthesis gives the two id flops a clock gate of their own once
-they load on a different condition from the other CTRL flops, and copying
-that cone would add a clock gate and move two sinks of the released clock
-tree (the design review, case E1). We write the netlist change by hand
-instead, as a hold multiplexer on the D pin of each ``u_regs.cfg_chiplet_id``
-flop. The two flops keep the clock gate that they share with the other four
+reference. Once the two id flops load on a different condition from the
+other CTRL flops, synthesis takes them off the shared clock gate. The design
+review (case E1) expected a gate of their own; our synthesis puts them on the
+free-running clock with a feedback multiplexer instead
+(``build/eco/hanley_rsp/1_synth.v``, 478 clock gates as in 1.0). Either way,
+copying that cone would move two sinks of the released clock tree. The
+netlist change is therefore written by a script
+(``flow/eco/interlock.tcl``), as a hold multiplexer on the D pin of each
+``u_regs.cfg_chiplet_id`` flop. The two flops keep the clock gate that they share with the other four
 CTRL flops. The multiplexer selects the flop's old D (the written bit,
 cleared in reset) while the region is off or the reset is asserted, and the
 flop's own output otherwise, so a CTRL write in any other state clocks the
@@ -623,7 +626,7 @@ The "off" term is an AND of the inverted outputs of the four ``u_pwr.state``
 flops, since state 0 is ``S_OFF``. These nets already feed the PEER_STATUS
 read decode of the register block. In the 1.0 layout the four flops stand
 within about 10 um of the id flops, so no long wire is added (case E5). The
-change adds about six cells. They are placed in free sites next to their
+change adds six cells (an AND4, three inverters and two AO32 gates). They are placed in free sites next to their
 loads with every start cell locked, so no start cell moves or is removed.
 Fill is removed before the placement and put back after it, and only the
 touched nets are routed again, by an incremental global route and a detailed
@@ -642,7 +645,7 @@ the same locked limits as 1.0. Its [frozen] table names the start database
 and keeps its placement, pins, pin order, outline and clock tree. The
 partition also keeps its logic, with the spare cells excepted. Goals of its
 own cover the change itself: the cells added, no cell moved or removed, no
-clock gate added, and the nets rerouted. Equivalence is proved against the
+clock gate added (counted by ``flow/eco/eco_check.py``), and the nets rerouted. Equivalence is proved against the
 patched RTL. ``make signoff`` rebuilds release 1.0, applies both ECOs and
 signs off the result, which is release 1.1.
 

@@ -5,7 +5,10 @@
 # first, rebuilds no layout, and a missing file stops it.
 
 HANDOFF := build/handoff
-HANDOFF_SIGNOFF := build/signoff
+# Levels' layouts and sign-off reports; an ECO names its own folders
+HANDOFF_ROOT ?= build
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_EXTRA ?=
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_VIEWS := build/handoff_views
 HANDOFF_LEVELS := rsp_partition hanley_rsp
@@ -18,13 +21,13 @@ handoff_rails_hanley_rsp := VDD VSS VDD_PEER
 
 # Source and place in the hand-off, as pairs source:place
 handoff_layout = \
-  build/$(1)/final.gds:$(1)/$(1).gds \
-  build/$(1)/final.def:$(1)/$(1).def \
-  build/$(1)/final.v:$(1)/$(1).v \
-  build/$(1)/final.spef:$(1)/$(1).spef \
-  build/$(1)/$(1).lef:$(1)/$(1).lef \
-  build/$(1)/$(1).lib:$(1)/$(1)_slow.lib \
-  build/$(1)/$(1)_fast.lib:$(1)/$(1)_fast.lib
+  $(HANDOFF_ROOT)/$(1)/final.gds:$(1)/$(1).gds \
+  $(HANDOFF_ROOT)/$(1)/final.def:$(1)/$(1).def \
+  $(HANDOFF_ROOT)/$(1)/final.v:$(1)/$(1).v \
+  $(HANDOFF_ROOT)/$(1)/final.spef:$(1)/$(1).spef \
+  $(HANDOFF_ROOT)/$(1)/$(1).lef:$(1)/$(1).lef \
+  $(HANDOFF_ROOT)/$(1)/$(1).lib:$(1)/$(1)_slow.lib \
+  $(HANDOFF_ROOT)/$(1)/$(1)_fast.lib:$(1)/$(1)_fast.lib
 
 handoff_constraints = $(foreach mode,$(handoff_modes_$(1)),$(foreach corner,$(HANDOFF_CORNER_NAMES), \
   $(HANDOFF_VIEWS)/$(1)/$(1).$(mode).$(corner).sdc:$(1)/constraints/$(1).$(mode).$(corner).sdc))
@@ -43,11 +46,11 @@ handoff_level = $(call handoff_layout,$(1)) $(call handoff_constraints,$(1)) $(c
 HANDOFF_FILES := $(call handoff_level,rsp_partition) $(call handoff_level,hanley_rsp) \
   upf/hanley_rsp.upf:hanley_rsp/hanley_rsp.upf \
   build/hanley_rsp/bumps.csv:hanley_rsp/bumps.csv \
-  build/targets/ir.txt:hanley_rsp/ir_over_levels.txt \
-  build/targets/flat_timing.txt:hanley_rsp/flat_timing.txt \
-  build/targets/clock_skew.txt:hanley_rsp/clock_skew.txt \
+  $(TARGETS_BUILD)/ir.txt:hanley_rsp/ir_over_levels.txt \
+  $(TARGETS_BUILD)/flat_timing.txt:hanley_rsp/flat_timing.txt \
+  $(TARGETS_BUILD)/clock_skew.txt:hanley_rsp/clock_skew.txt \
   $(HANDOFF_VIEWS)/constraints_check.txt:constraints_check.txt \
-  $(HANDOFF_VIEWS)/scan_check.txt:scan_check.txt
+  $(HANDOFF_VIEWS)/scan_check.txt:scan_check.txt $(HANDOFF_EXTRA)
 
 .PHONY: handoff
 handoff: handoff_views
@@ -78,7 +81,7 @@ handoff_libs_hanley_rsp_fast = $(LIBS_FF) $(PARTITION_LIB_FAST)
 
 # Names, sizes and dates of the layouts and views that the sessions read. These targets never rebuild a
 # layout: the listing changes when one was rebuilt, and a missing file stops them.
-HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),build/$(level)/final.odb build/$(level)/final.spef) \
+HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROOT)/$(level)/final.odb $(HANDOFF_ROOT)/$(level)/final.spef) \
   $(PARTITION_LIB) $(PARTITION_LIB_FAST) $(PARTITION_LIB_TYPICAL) $(SCAN_PART_CHAINS) $(SCAN_TOP_CHAINS)
 HANDOFF_INPUT_STAMP := $(HANDOFF_VIEWS)/inputs.txt
 
@@ -92,7 +95,7 @@ handoff_cases = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level).,$(handof
 # Sessions of one level, one line each on standard input; $(1) is the level, $(2) the script, and
 # $(3) the shell line that sets the session's own variables from its words $$1, $$2 and $$3
 define handoff_sessions
-	LEVEL=$(1) LEVEL_BUILD=build/$(1) THREADS=2 HANDOFF_LIBS_SLOW="$(handoff_libs_$(1)_slow)" \
+	LEVEL=$(1) LEVEL_BUILD=$(HANDOFF_ROOT)/$(1) THREADS=2 HANDOFF_LIBS_SLOW="$(handoff_libs_$(1)_slow)" \
 	  HANDOFF_LIBS_TYPICAL="$(handoff_libs_$(1)_typical)" HANDOFF_LIBS_FAST="$(handoff_libs_$(1)_fast)" \
 	  xargs -P $(HANDOFF_SESSIONS) -L 1 sh -c '$(3); \
 	  $(PNR_TOOL) -no_init -no_splash -threads 2 -exit $(2) > $$log 2>&1 \
@@ -185,14 +188,14 @@ SCAN_CHAINS_TOP := $(HANDOFF_VIEWS)/hanley_rsp/hanley_rsp.scan_chains.txt
 
 $(SCAN_CHAINS_PARTITION): $(HANDOFF_INPUT_STAMP) flow/handoff/scan_chains.tcl flow/common.tcl
 	mkdir -p $(@D) $(HANDOFF_VIEWS)/logs
-	LEVEL=rsp_partition LEVEL_BUILD=build/rsp_partition THREADS=2 HANDOFF_CHAINS=$@ \
+	LEVEL=rsp_partition LEVEL_BUILD=$(HANDOFF_ROOT)/rsp_partition THREADS=2 HANDOFF_CHAINS=$@ \
 	  $(PNR_TOOL) -no_init -no_splash -threads 2 -exit flow/handoff/scan_chains.tcl \
 	  > $(HANDOFF_VIEWS)/logs/rsp_partition.scan_chains.log 2>&1 \
 	  || (rm -f $@; tail -5 $(HANDOFF_VIEWS)/logs/rsp_partition.scan_chains.log; exit 1)
 
 $(SCAN_CHAINS_TOP): $(HANDOFF_INPUT_STAMP) $(SCAN_CHAINS_PARTITION) flow/handoff/scan_chains.tcl flow/common.tcl
 	mkdir -p $(@D) $(HANDOFF_VIEWS)/logs
-	LEVEL=hanley_rsp LEVEL_BUILD=build/hanley_rsp THREADS=2 HANDOFF_CHAINS=$@ HANDOFF_PARTITION_CHAINS=$(SCAN_CHAINS_PARTITION) \
+	LEVEL=hanley_rsp LEVEL_BUILD=$(HANDOFF_ROOT)/hanley_rsp THREADS=2 HANDOFF_CHAINS=$@ HANDOFF_PARTITION_CHAINS=$(SCAN_CHAINS_PARTITION) \
 	  $(PNR_TOOL) -no_init -no_splash -threads 2 -exit flow/handoff/scan_chains.tcl \
 	  > $(HANDOFF_VIEWS)/logs/hanley_rsp.scan_chains.log 2>&1 \
 	  || (rm -f $@; tail -5 $(HANDOFF_VIEWS)/logs/hanley_rsp.scan_chains.log; exit 1)

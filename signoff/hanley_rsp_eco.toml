@@ -1,12 +1,13 @@
-# Hanley-RSP top, release 1.1: the engineering change on the 1.0 layout. The power grid stage writes the bumps'
-# feed points on M9 (power.sources) into build/hanley_rsp/bumps.toml.
+# Hanley-RSP top, release 1.1: the chiplet id interlock and spare cells as an ECO on the routed 1.0
+# database, signed off against the same limits. The bump feed points are those of the 1.0 grid stage.
 include = ["signoff/hanley_rsp.limits.toml", "build/hanley_rsp/bumps.toml"]
 design = "designs/hanley_rsp_eco.json"
 
+# The synthesized netlist of the patched RTL is the reference of equivalence
 [files]
-synth = "build/hanley_rsp/1_synth.v"
-def = "build/hanley_rsp/final.def"
-gds = "build/hanley_rsp/final.gds"
+synth = "build/eco/hanley_rsp/1_synth.v"
+def = "build/eco/hanley_rsp/final.def"
+gds = "build/eco/hanley_rsp/final.gds"
 
 [[mode]]
 name = "func"
@@ -32,9 +33,29 @@ model = ["rtl/sram/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rsp_partition"
-lef = "build/rsp_partition/rsp_partition.lef"
-gds = "build/rsp_partition/final.gds"
-lib = { slow = "build/rsp_partition/rsp_partition.lib", typical = "build/hanley_rsp/views/rsp_partition_typical.lib", fast = "build/rsp_partition/rsp_partition_fast.lib" }
+lef = "build/eco/rsp_partition/rsp_partition.lef"
+gds = "build/eco/rsp_partition/final.gds"
+lib = { slow = "build/eco/rsp_partition/rsp_partition.lib", typical = "build/eco/hanley_rsp/views/rsp_partition_typical.lib", fast = "build/eco/rsp_partition/rsp_partition_fast.lib" }
+
+# The ECO keeps the 1.0 placement, pins, outline and clock tree. The logic changes at the id flops'
+# D pins, and spare cells are added.
+[frozen]
+start = "build/eco/hanley_rsp/start.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "nets_rerouted"
 
 # Scan and the clamp of the region's chain
 [[inserted]]
