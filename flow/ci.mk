@@ -2,19 +2,21 @@
 
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-top-function ci-partition ci-top ci-early ci-sims ci-targets ci-handoff ci-mutants model
+.PHONY: ci ci-function ci-top-function ci-partition ci-top ci-eco ci-early ci-sims ci-targets ci-handoff ci-mutants \
+  model
 
-ci: ci-function ci-partition ci-top-function ci-top ci-early ci-sims ci-targets ci-handoff ci-mutants
+ci: ci-function ci-partition ci-top-function ci-top ci-eco ci-early ci-sims ci-targets ci-handoff ci-mutants
 
-# Lock, design description and the testbench on the RTL, each level in a folder of its own. The
-# top's configuration reads the bump sites that its power grid stage writes, so it waits for the grid.
+# Lock, design description and the testbench on the RTL, each level in a folder of its own. The top
+# runs the patched RTL and testbench of release 1.1. Its configuration reads the bump sites that its
+# power grid stage writes, so it waits for the grid.
 ci-function:
 	mkdir -p $(CI_OUT)
 	signoff run signoff/rsp_partition.toml --only lock,design,bench --out $(CI_OUT)/rsp_partition-function
 
 ci-top-function: ci-partition
-	$(MAKE) top_grid
-	signoff run signoff/hanley_rsp.toml --only lock,design,bench --out $(CI_OUT)/hanley_rsp-function
+	$(MAKE) top_grid eco_src
+	signoff run signoff/hanley_rsp_eco.toml --only lock,design,bench --out $(CI_OUT)/hanley_rsp-function
 
 # The partition through detailed routing, its floorplan check and the equivalence of its final netlist
 ci-partition:
@@ -35,37 +37,48 @@ ci-top: ci-partition
 	! $(MAKE) top_equivalence_fault > $(CI_OUT)/top_equivalence_fault.log 2>&1
 	grep -q "NOT-EQUIVALENT" build/hanley_rsp/equivalence_fault/run.log
 
+# Release 1.1: the rebuilt 1.0 layouts against their checksums, both ECO rounds, their route reports,
+# the own ECO checks with their faults and the equivalence of both ECO netlists
+ci-eco: ci-partition ci-top
+	$(MAKE) eco_release_check
+	$(MAKE) eco_layouts
+	tclsh flow/check_route.tcl rsp_partition $(ECO_PARTITION)/reports
+	tclsh flow/check_route.tcl hanley_rsp $(ECO_TOP)/reports
+	$(MAKE) eco_checks
+
 # Constraints and taps of each placed level in every mode and corner
 ci-early: ci-partition ci-top
 	signoff run signoff/rsp_partition.toml --early build/rsp_partition/7_detail_place.def --out $(CI_OUT)/rsp_partition-early
 	signoff run signoff/hanley_rsp.toml --early build/hanley_rsp/7_detail_place.def --out $(CI_OUT)/hanley_rsp-early
 
-# Scan shift through every chain of both routed levels, the four-state reset and region runs, and
-# each of them on its bad input
-ci-sims: ci-top
-	$(MAKE) scan_sim xsim_reset xsim_region sims-faults
+# Scan shift through every chain of both ECO levels, the four-state reset and region runs on the
+# patched RTL, and each of them on its bad input
+ci-sims: ci-eco
+	$(MAKE) $(ECO_OWN) scan_sim xsim_reset xsim_region sims-faults
 
-# The targets that the sign-off does not measure, flat timing among them, and each script on its bad
-# input. The IR sum needs both levels' whole sign-off runs and is left to make signoff.
-ci-targets: ci-top
-	$(MAKE) targets-slvt targets-cells targets-floorplan targets-clock-skew targets-clock-slew targets-flat-timing
-	$(MAKE) targets-faults
+# The targets that the sign-off does not measure, on the ECO layouts, flat timing among them, and each
+# script on its bad input. The IR sum needs both levels' whole sign-off runs and is left to make signoff.
+ci-targets: ci-eco
+	$(MAKE) $(ECO_OWN) targets-slvt targets-cells targets-floorplan targets-clock-skew targets-clock-slew \
+	  targets-flat-timing
+	$(MAKE) $(ECO_OWN) targets-faults
 
-# Plain constraints of every mode and corner read back against the source ones, and the scan chain
+# Plain constraints of every mode and corner of the ECO layouts read back against the source ones, and the scan chain
 # descriptions against the scan shift simulation's chains, each check also on damaged copies. The
 # sign-off's reports that make handoff collects are left to make signoff.
-ci-handoff: ci-top
-	$(MAKE) handoff_views
-	$(MAKE) handoff_constraints_fault > $(CI_OUT)/handoff_constraints_fault.log 2>&1 \
+ci-handoff: ci-eco
+	$(MAKE) $(ECO_OWN) handoff_views
+	$(MAKE) $(ECO_OWN) handoff_constraints_fault > $(CI_OUT)/handoff_constraints_fault.log 2>&1 \
 	  || (tail -20 $(CI_OUT)/handoff_constraints_fault.log; exit 1)
-	$(MAKE) handoff_scan_fault > $(CI_OUT)/handoff_scan_fault.log 2>&1 || (tail -20 $(CI_OUT)/handoff_scan_fault.log; exit 1)
+	$(MAKE) $(ECO_OWN) handoff_scan_fault > $(CI_OUT)/handoff_scan_fault.log 2>&1 \
+	  || (tail -20 $(CI_OUT)/handoff_scan_fault.log; exit 1)
 	grep -h 'failed as expected' $(CI_OUT)/handoff_constraints_fault.log $(CI_OUT)/handoff_scan_fault.log
 
-# Coverage and mutants of the testbench at both levels, on the RTL. They need no layout, and the top's
-# configuration only the bump sites of its grid.
+# Coverage and mutants of the testbench at both levels, on the RTL, the top's patched. They need no
+# layout, and the top's configuration only the bump sites of its grid.
 ci-mutants: ci-top-function
 	signoff run signoff/rsp_partition.toml --only coverage,mutants --out $(CI_OUT)/rsp_partition-mutants
-	signoff run signoff/hanley_rsp.toml --only coverage,mutants --out $(CI_OUT)/hanley_rsp-mutants
+	signoff run signoff/hanley_rsp_eco.toml --only coverage,mutants --out $(CI_OUT)/hanley_rsp-mutants
 
 # The protocol models, outside CI
 model:

@@ -36,6 +36,7 @@ name = "rsp_partition"
 lef = "build/eco/rsp_partition/rsp_partition.lef"
 gds = "build/eco/rsp_partition/final.gds"
 lib = { slow = "build/eco/rsp_partition/rsp_partition.lib", typical = "build/eco/hanley_rsp/views/rsp_partition_typical.lib", fast = "build/eco/rsp_partition/rsp_partition_fast.lib" }
+report = "build/eco/signoff/rsp_partition/report.json"
 
 # The ECO keeps the 1.0 placement, pins, outline and clock tree. The logic changes at the id flops'
 # D pins, and spare cells are added.
