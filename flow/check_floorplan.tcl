@@ -31,6 +31,7 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used / $core_area}]
@@ -147,6 +148,9 @@ proc scan_port_reached {net depth} {
   return $ports
 }
 
+# Hold repair on a routed database puts up to five buffers ahead of a scan input, so the trace looks
+# eight deep
+set buffer_depth 8
 set chained [dict create]
 set chains 0
 set band_heights {}
@@ -155,8 +159,8 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   set flops {}
   set reached {}
   while {$net ne "NULL"} {
-    set next [scan_loads $net 4]
-    set reached [lsearch -all -inline -glob [scan_port_reached $net 4] scan_out*]
+    set next [scan_loads $net $buffer_depth]
+    set reached [lsearch -all -inline -glob [scan_port_reached $net $buffer_depth] scan_out*]
     if {[llength $reached] || [llength $next] != 1} break
     set flop [lindex $next 0]
     if {[dict exists $chained [$flop getName]]} {
@@ -198,17 +202,29 @@ if {$chains != $scan_chains} {
 if {$band_heights ne [lsort -integer $band_heights]} {
   miss "the chains' bands are not in order from the south"
 }
+
+# Spare flops (spare_<cluster>_<n>, under the region's instance too) are plain flops with their clock
+# tied low, kept off the chains and out of these counts; a spare on a chain is a miss
+set spare_pattern {^(.*\.)?spare_[0-9]+_[0-9]+$}
 set scan_flops 0
 set unchained 0
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match SDFH* $master_name]} {
+  if {![string match SDFH* $master_name] && ![string match DFFHQN* $master_name]} continue
+  set name [$inst getName]
+  if {[regexp $spare_pattern $name]} {
+    incr spare_flops
+    if {[dict exists $chained $name]} {
+      miss "spare flop $name is on chain [dict get $chained $name]"
+    }
+  } elseif {[string match SDFH* $master_name]} {
     incr scan_flops
-    if {![dict exists $chained [$inst getName]]} {
+    if {![dict exists $chained $name]} {
       incr unchained
     }
-  } elseif {[string match DFFHQN* $master_name]} {
+  } else {
     incr plain
   }
 }
@@ -219,6 +235,7 @@ if {$plain} {
   miss "$plain flops have no scan input"
 }
 puts "scan flops $scan_flops, chained [dict size $chained]"
+puts "spare flops $spare_flops, outside the chains and not counted above"
 
 # The level's own floorplan: macro places and orientations, pin sides and order
 source flow/$level/check.tcl

@@ -22,6 +22,9 @@ ci-partition:
 	$(MAKE) LEVEL=rsp_partition all check equivalence
 	tclsh flow/check_route.tcl rsp_partition
 	! $(MAKE) LEVEL=rsp_partition check CHECK_CASE=tests/cases/rsp_partition_floorplan_faults.tcl > $(CI_OUT)/floorplan_fault.log 2>&1
+	! $(MAKE) LEVEL=rsp_partition check CHECK_CASE=tests/cases/rsp_partition_spare_scan_faults.tcl > $(CI_OUT)/spare_scan_fault.log 2>&1
+	grep -q "MISS spare flop spare_9999_0 is on chain" $(CI_OUT)/spare_scan_fault.log
+	grep -q "MISS 1 flops have no scan input" $(CI_OUT)/spare_scan_fault.log
 	! tclsh flow/check_route.tcl rsp_partition tests/cases/route_reports_bad > $(CI_OUT)/route_fault.log 2>&1
 
 # The top on the partition's views through detailed routing, fill, GDS and its own views, its region

@@ -208,9 +208,14 @@ $(HANDOFF_VIEWS)/scan_check.txt: $(SCAN_CHAINS_PARTITION) $(SCAN_CHAINS_TOP) flo
 
 # The check on damaged descriptions, one for each case; each must fail as its case expects
 SCAN_FAULT := $(HANDOFF_VIEWS)/scan_fault
-SCAN_FAULT_CASES := handoff_scan_length_fault handoff_scan_parity_fault
+SCAN_FAULT_CASES := handoff_scan_length_fault handoff_scan_parity_fault handoff_scan_spare_fault
 scan_fault_expected_handoff_scan_length_fault := FAIL hanley_rsp: chain 17 has
 scan_fault_expected_handoff_scan_parity_fault := FAIL rsp_partition: chain 4 parity is
+scan_fault_expected_handoff_scan_spare_fault := FAIL hanley_rsp: 1 flops that are not spares stand on no chain
+
+# The partition's description written from a damaged database: a chained flop named as a spare and a
+# plain flop left off the chains
+SCAN_SPARE_CASE := tests/cases/handoff_scan_spare_faults.tcl
 
 handoff_scan_fault: $(SCAN_CHAINS_PARTITION) $(SCAN_CHAINS_TOP)
 	rm -rf $(SCAN_FAULT) && mkdir -p $(SCAN_FAULT)
@@ -228,6 +233,17 @@ handoff_scan_fault: $(SCAN_CHAINS_PARTITION) $(SCAN_CHAINS_TOP)
 	  > $(SCAN_FAULT)/handoff_scan_parity_fault.txt
 	grep -q '^$(scan_fault_expected_handoff_scan_parity_fault)' $(SCAN_FAULT)/handoff_scan_parity_fault.txt \
 	  || (cat $(SCAN_FAULT)/handoff_scan_parity_fault.txt; exit 1)
+	! $(call check_chains,$(SCAN_FAULT)/handoff_scan_spare_fault.partition.txt,$(SCAN_FAULT)/handoff_scan_spare_fault.top.txt) \
+	  > $(SCAN_FAULT)/handoff_scan_spare_fault.txt
+	grep -q '^$(scan_fault_expected_handoff_scan_spare_fault)' $(SCAN_FAULT)/handoff_scan_spare_fault.txt \
+	  || (cat $(SCAN_FAULT)/handoff_scan_spare_fault.txt; exit 1)
+	LEVEL=rsp_partition LEVEL_BUILD=build/rsp_partition THREADS=2 HANDOFF_CHAINS=$(SCAN_FAULT)/spare_database.partition.txt \
+	  HANDOFF_CASE=$(SCAN_SPARE_CASE) $(PNR_TOOL) -no_init -no_splash -threads 2 -exit flow/handoff/scan_chains.tcl \
+	  > $(SCAN_FAULT)/spare_database.log 2>&1 || (tail -5 $(SCAN_FAULT)/spare_database.log; exit 1)
+	! $(call check_chains,$(SCAN_FAULT)/spare_database.partition.txt,$(SCAN_CHAINS_TOP)) > $(SCAN_FAULT)/spare_database_fault.txt
+	grep -q '^FAIL rsp_partition: 1 spare flops .* stand on a chain' $(SCAN_FAULT)/spare_database_fault.txt \
+	  && grep -q '^FAIL rsp_partition: 1 flops that are not spares stand on no chain' $(SCAN_FAULT)/spare_database_fault.txt \
+	  || (cat $(SCAN_FAULT)/spare_database_fault.txt; exit 1)
 	@echo "handoff_scan_fault: failed as expected"; grep -h '^FAIL' $(SCAN_FAULT)/*_fault.txt
 
 .PHONY: handoff_views handoff_constraints handoff_constraints_check handoff_constraints_fault handoff_scan \

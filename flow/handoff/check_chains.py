@@ -12,10 +12,12 @@ SEGMENT = re.compile(r"segment (\d+) (\d+) clock (\S+)(?: partition (\S+)(?: par
                      r"inversions (\d+)")
 LOCKUP = re.compile(r"lockup (\d+) (\d+) (\S+) (\S+) clock (\S+) x (-?[0-9.]+) y (-?[0-9.]+)")
 GATE = re.compile(r"gate (\d+) (\d+) (\S+) (\S+) input (\S+) enable (\S+) x (-?[0-9.]+) y (-?[0-9.]+)")
+OFF_CHAINS = re.compile(r"off_chains spare_flops (\d+) names (\S+) spares_on_chains (\d+) other_flops (\d+)")
 
 
 def read_description(path, problems):
-    """{chain: {fields, segments, lockups}} from a description; every line must parse"""
+    """{chain: {fields, segments, lockups}} from a description, and the flops off the chains under the
+    key "off"; every line must parse"""
     if not path.is_file():
         problems.append(f"{path}: missing")
         return {}
@@ -24,6 +26,11 @@ def read_description(path, problems):
         if not line.strip() or line.startswith("#"):
             continue
         where = f"{path.name}:{number}"
+        if match := OFF_CHAINS.fullmatch(line):
+            spares, names, spares_chained, others = match.groups()
+            chains["off"] = {"spares": int(spares), "names": names, "spares_chained": int(spares_chained),
+                             "others": int(others)}
+            continue
         if match := CHAIN.fullmatch(line):
             chain, scan_in, scan_out, flops, inversions, parity, segments, lockups, buffers, inverters = match.groups()
             chains[int(chain)] = {"in": scan_in, "out": scan_out, "flops": int(flops), "inversions": int(inversions),
@@ -66,6 +73,20 @@ def read_chain_report(path, problems):
         elif line.strip():
             problems.append(f"{path}: unparsed line '{line}'")
     return lengths, latches
+
+
+def check_off_chains(name, chains, problems):
+    """Spare flops stand outside the chains and are not counted in their lengths; every other flop is
+    on a chain"""
+    off = chains.pop("off", None)
+    if off is None:
+        problems.append(f"{name}: the description does not count the flops off the chains")
+        return
+    print(f"{name}: {off['spares']} spare flops ({off['names']}) stand outside the chains and are not counted")
+    if off["spares_chained"]:
+        problems.append(f"{name}: {off['spares_chained']} spare flops ({off['names']}) stand on a chain")
+    if off["others"]:
+        problems.append(f"{name}: {off['others']} flops that are not spares stand on no chain")
 
 
 def check_level(name, chains, expected, problems):
@@ -116,6 +137,8 @@ def main():
     problems = []
     partition = read_description(arguments.partition, problems)
     top = read_description(arguments.top, problems)
+    check_off_chains("rsp_partition", partition, problems)
+    check_off_chains("hanley_rsp", top, problems)
     partition_lengths, _ = read_chain_report(arguments.partition_report, problems)
     top_lengths, top_latches = read_chain_report(arguments.top_report, problems)
 

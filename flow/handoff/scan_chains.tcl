@@ -3,6 +3,11 @@ source flow/common.tcl
 read_db $build/final.odb
 set description $::env(HANDOFF_CHAINS)
 
+# A case from tests/cases may damage the database first, to see the chain check fail
+if {[info exists ::env(HANDOFF_CASE)] && $::env(HANDOFF_CASE) ne ""} {
+  source $::env(HANDOFF_CASE)
+}
+
 set chain_count [expr {[info exists region_chain] ? $region_chain + 1 : $scan_chains}]
 set partition_master [expr {[info exists partition_cell] ? $partition_cell : ""}]
 set lockup_master [expr {[info exists lockup_cell] ? $lockup_cell : ""}]
@@ -135,6 +140,7 @@ proc trace_chain {chain} {
 
 set stream [open $description w]
 puts $stream "# $level scan chains, traced on the final database; positions are cell centres in um"
+set chained [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set lines {}
   set flops 0
@@ -160,6 +166,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       continue
     }
     if {$kind eq "flop"} {
+      dict set chained [$inst getName] $chain
       set clock [clock_port $inst CLK]
       if {$open_segment ne "" && [dict get $open_segment clock] eq $clock} {
         dict incr open_segment flops
@@ -207,4 +214,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts $stream $line
   }
 }
+
+# Flops off the chains. Spare flops (spare_<cluster>_<n>, under the region's instance too) are plain
+# flops with their clock tied low and stand outside every chain; any other flop must be on one.
+set spare_pattern {^(.*\.)?spare_[0-9]+_[0-9]+$}
+set spare_flops 0
+set spares_chained 0
+set other_flops 0
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match DFFHQN* $master]} continue
+  set spare [regexp $spare_pattern [$inst getName]]
+  set on_chain [dict exists $chained [$inst getName]]
+  if {$spare && $on_chain} {
+    incr spares_chained
+  } elseif {$spare} {
+    incr spare_flops
+  } elseif {!$on_chain} {
+    incr other_flops
+  }
+}
+puts $stream "off_chains spare_flops $spare_flops names spare_<cluster>_<n> spares_on_chains $spares_chained other_flops $other_flops"
 close $stream

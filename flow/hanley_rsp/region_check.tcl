@@ -17,6 +17,7 @@ set ground [[block] findNet VSS]
 
 set counts [dict create]
 set misses {}
+set spare_pattern {^(.*\.)?spare_[0-9]+_[0-9]+$}
 proc miss {text} {
   lappend ::misses $text
 }
@@ -69,6 +70,11 @@ foreach inst [[block] getInsts] {
   }
   set origin [expr {$named ? "named" : ($region_cell ? "rows" : "always_on")}]
   dict incr counts "${origin}_${kind}_$power_net"
+
+  # Spare cells (spare_<cluster>_<n>) are among the cells above and are counted again on their own
+  if {[regexp $spare_pattern $name]} {
+    dict incr counts "${origin}_spare_$power_net"
+  }
 }
 
 # Bumps of the region's rail, from the grid stage
