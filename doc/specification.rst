@@ -800,6 +800,110 @@ Chains 0 to 15 run through the four partitions in order, with a lockup latch
 between partitions. Chains 16 and 17 hold the always-on top flops and chain
 18 holds the region's flops.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 on, both levels carry spare cells, so that a later fix can
+be made in the metal layers alone. The ECO script ``flow/eco/spares.tcl``
+places them in free sites of the start database while every start cell is
+locked, so no start cell moves. The spares stand in clusters, and every
+standard cell must lie within 40 um of a cluster on its own supply. We
+measure that distance from the cell's centre to the cluster's bounding box
+along x plus along y, because a fix is wired along the routing tracks. A cell
+of the peer region can only be mended with a cell on VDD_PEER, and an
+always-on cell with one on VDD, so each supply has clusters of its own.
+
+A cluster repeats a unit of 13 RVT cells: a TIELO, an INVx1, two NAND2x1, two
+NOR2x1, an AOI21x1, an OAI21x1, a DFFHQNx1, an AO22x1, an OA22x2, an INVx2
+and a TIEHI. None of them is on the flow's dont-use list. The TIELO holds
+every input of its unit, including the flop's clock and data, and every
+output is left open. The TIEHI is a spare tie. A cluster smaller than a unit
+takes the unit's first four cells (TIELO, INVx1, NAND2x1 and NOR2x1), so it
+can still invert, NAND and NOR. The gates and ties are dont_touch. The flops
+are not, because the clock tree builder stops at a dont_touch flop.
+
+A spare flop is a plain flop, not a scan flop. Its clock pin is tied low, so
+it takes no clock from the tree, and it stands outside the scan chains. The
+checks find spares by name. A spare is named ``spare_<cluster>_<n>`` (for
+example ``spare_12_3``), and a spare of the peer region is named under the
+region's instance like its other cells (``u_peer.spare_2_0``). The floorplan
+check and the scan chain descriptions leave spare flops out of the chain
+counts, report how many they found, and fail if a spare stands on a chain or
+a flop that is no spare stands off the chains.
+
+The reach sets the pitch. A cluster in the middle of a square tile of side p
+reaches the tile's corners at p/2 + p/2 = p. Legal placement spreads a
+cluster over a few microns around its planned point, so we plan with 36 um
+and keep 4 um of the 40 um for that spread. In the partition, whose cells
+fill the core evenly, this comes to about 5 by 4 clusters over the 162.4 by
+143.6 um core. The top's cells lie thinly in a few places (the strip of port
+buffers under the partitions, the channels, the band and the quadrant), and
+a fixed grid would put most of its clusters where there is nothing to mend.
+The script therefore proposes a point in every 9 um tile that has at least
+10 um² of free rows, namely the point of those rows nearest the tile's
+centre. It then takes the point that reaches the most cells not yet reached
+within 36 um, and repeats until every cell is reached. A cell that no
+proposed point reaches becomes a point itself. At the top this happens only
+in the column of rows, about 1 um wide, between an outer partition and the
+core's edge, which holds scan port buffers and has room for a few small cells.
+
+Each cluster holds 1% of the cells it reaches, and at least four cells. A
+cell reached by several clusters counts as a share in each. The partition
+therefore carries 1% of its cells as spares. At the top the reach sets the
+count rather than the share, because 55 of its 67 clusters serve so few
+cells that they take the minimum of four.
+
+Always-on spares stay outside the peer region's box, and the region's spares
+inside it. The region is 100 um square, so its middle lies 50 um from any
+always-on row, and its cells need clusters of their own. These spares are
+members of the region's group, which keeps legal placement inside the box,
+are named under ``u_peer`` and are on VDD_PEER, and the region supply check
+counts them on their own (``named_spare_VDD_PEER``). An always-on cluster
+that is planned inside a fence (the band or the clamp strip) joins the
+fence's group for the same reason. The script stops if a start cell has
+moved, if a spare stands on the wrong side of the region's edge, or if a
+cell lies more than 40 um from its nearest cluster.
+
+The run ``eco-spares-1`` placed the spares on copies of the release 1.0 final
+databases (4282ae1), with the fill removed and nothing routed:
+
+=================================  ==========  ===============  ===========
+Figure                             Partition   Top, always on   Top, region
+=================================  ==========  ===============  ===========
+standard cells before the spares   79,966      19,523           3,539
+spare cells                        800         349              40
+share of the cells                 1.00%       1.79%            1.13%
+clusters                           21          61               6
+cells in a cluster                 17 to 101   4 to 46          4 to 14
+farthest cell from a cluster       32.5 um     35.5 um          34.5 um
+=================================  ==========  ===============  ===========
+
+==========  =========  =====
+Spare cell  Partition  Top
+==========  =========  =====
+TIELOx1     71         75
+INVx1       71         74
+NAND2x1     122        82
+NOR2x1      120        82
+AOI21x1     64         17
+OAI21x1     64         13
+DFFHQNx1    62         12
+AO22x1      61         9
+OA22x2      59         9
+INVx2       55         8
+TIEHIx1     51         8
+total       800        389
+==========  =========  =====
+
+Legal placement moved no spare more than 7.0 um from its planned point, and
+the largest cluster box is 7.8 by 6.8 um, in the partition. The spares take
+82.4 um² of the partition's core, which raises its utilization from 61.57% to
+61.93%. That is inside the floorplan target's band of 61.5% to 62.5% and
+under the floorplan check's ceiling of 62%. The chiplet then holds
+4 x 80,766 + 23,451 = 346,515 placed cells, inside the cell target's upper
+bound of 356,500. The region supply check passed on the top's result, with
+349 always-on spares on VDD and 40 spares of the region on VDD_PEER.
+
 
 Sizes and margins
 -----------------
