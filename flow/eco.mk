@@ -259,3 +259,15 @@ eco_own:
 
 eco_handoff:
 	$(MAKE) $(ECO_OWN) handoff
+
+# Pictures of both ECO layouts with the spare cells marked (always-on green, region yellow, the
+# interlock's cells magenta), drawn by the open viewer
+.PHONY: eco_pictures
+eco_pictures: $(ECO_PARTITION)/reports/spares.png $(ECO_TOP)/reports/spares.png
+
+$(ECO_BUILD)/%/reports/spares.png: $(ECO_BUILD)/%/final.odb flow/eco/picture.tcl flow/eco/picture_view.tcl
+	PICTURE_DEF=$(ECO_BUILD)/$*/final.def PICTURE_PNG=$@ PICTURE_ROWS=$(if $(filter hanley_rsp,$*),700.0,400.0) \
+	  MACRO_LEFS="$(MACRO_LEFS) $(QUEUE_LEF) $(ECO_PARTITION)/rsp_partition.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/eco/picture.tcl \
+	  > $(ECO_BUILD)/$*/logs/spares_picture.log 2>&1 || (tail -20 $(ECO_BUILD)/$*/logs/spares_picture.log; exit 1)
+	magick $@ -colors 32 PNG8:$(@:.png=_small.png)

@@ -2,6 +2,8 @@
 # database, signed off against the same limits. The bump feed points are those of the 1.0 grid stage.
 include = ["signoff/hanley_rsp.limits.toml", "build/hanley_rsp/bumps.toml"]
 design = "designs/hanley_rsp_eco.json"
+# The level keeps its name, so the run is judged against the level's record in runs/signoff.csv
+name = "hanley_rsp"
 
 # The synthesized netlist of the patched RTL is the reference of equivalence
 [files]
@@ -39,10 +41,12 @@ lib = { slow = "build/eco/rsp_partition/rsp_partition.lib", typical = "build/eco
 report = "build/eco/signoff/rsp_partition/report.json"
 
 # The ECO keeps the 1.0 placement, pins, outline and clock tree. The logic changes at the id flops'
-# D pins, and spare cells are added.
+# D pins, and spare cells are added; their names match *spare_*, inside the peer region u_peer.spare_*.
 [frozen]
 start = "build/eco/hanley_rsp/start.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["*spare_*"]
+reason = "spare cells for later metal-only fixes, with tied inputs and open outputs; the spare flops take no clock from the tree"
 
 [[goal]]
 figure = "cells_moved"

@@ -2,6 +2,8 @@
 # against the same limits. The RTL is unchanged, so the 1.0 synthesis stays the reference.
 include = "signoff/rsp_partition.limits.toml"
 design = "designs/rsp_partition.json"
+# The level keeps its name, so the run is judged against the level's record in runs/signoff.csv
+name = "rsp_partition"
 
 [files]
 synth = "build/rsp_partition/1_synth.v"

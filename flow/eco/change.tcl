@@ -22,29 +22,35 @@ foreach {layers adjustment} $routing_adjustments {
 }
 global_route -start_incremental
 
-# Netlist change of the level, then the spare cells. Each script appends to the lists of new cells
-# and touched nets.
-set eco_new_cells {}
+# Netlist change of the level, then the spare cells. Each script appends the nets whose pins it
+# changed to eco_touched_nets; its new cells are legalized before the next script runs, with every
+# cell that stood before it locked, so only the new cells move.
 set eco_touched_nets {}
 foreach script $::env(ECO_CHANGES) {
+  set standing {}
+  foreach inst [[block] getInsts] {
+    dict set standing $inst [$inst getPlacementStatus]
+  }
   source $script
-}
-
-# Only the new cells move: every start cell is locked while they are legalized
-foreach inst [[block] getInsts] {
-  if {[dict exists $start_status $inst]} {
+  dict for {inst status} $standing {
     $inst setPlacementStatus LOCKED
   }
+  detailed_placement
+  dict for {inst status} $standing {
+    $inst setPlacementStatus $status
+  }
 }
-detailed_placement
-dict for {inst status} $start_status {
-  $inst setPlacementStatus $status
+set eco_new_cells {}
+foreach inst [[block] getInsts] {
+  if {![dict exists $start_status $inst]} {
+    lappend eco_new_cells $inst
+  }
 }
 check_placement
+global_connect
 if {$top_level} {
   connect_region_supply
 }
-global_connect
 
 # Touched nets lose their wires and are routed again with the new ones
 set eco_touched_nets [lsort -unique $eco_touched_nets]
@@ -61,11 +67,11 @@ hook detail_route
 
 # Fill again, on the right supply
 filler_placement $filler_cells
+global_connect
 if {$top_level} {
   connect_region_supply
   write_region_counts $reports/region_supply_eco.txt
 }
-global_connect
 check_placement
 
 set summary [open $reports/eco_change.txt w]
