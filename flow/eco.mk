@@ -159,12 +159,18 @@ eco_top_region_check: $(ECO_TOP)/reports/region_check.txt
 $(ECO_TOP)/reports/region_check.txt: $(ECO_TOP)/final.odb $(call eco_stamped,flow/hanley_rsp/region_check.tcl)
 	$(call layout_script,region_check,flow/hanley_rsp/region_check.tcl)
 
+# The 1.0 damage and the spares' own: an always-on spare moved into the box, a region spare on VDD
 eco_top_region_fault: $(ECO_TOP)/final.odb FORCE
 	! $(MAKE) --no-print-directory $(ECO_TOP)/reports/region_fault.txt > $(ECO_BUILD)/region_fault.log 2>&1
 	grep -q "peer region supply" $(ECO_TOP)/logs/region_check_fault.log
+	! $(MAKE) --no-print-directory $(ECO_TOP)/reports/region_spare_fault.txt > $(ECO_BUILD)/region_spare_fault.log 2>&1
+	grep -q "peer region supply" $(ECO_TOP)/logs/region_check_spare_fault.log
 
 $(ECO_TOP)/reports/region_fault.txt: $(ECO_TOP)/final.odb FORCE
 	$(call layout_script,region_check_fault,flow/hanley_rsp/region_check.tcl,REGION_CASE=$(REGION_FAULT_CASE))
+
+$(ECO_TOP)/reports/region_spare_fault.txt: $(ECO_TOP)/final.odb FORCE
+	$(call layout_script,region_check_spare_fault,flow/hanley_rsp/region_check.tcl,REGION_CASE=tests/cases/hanley_rsp_region_spare_fault.tcl)
 
 # The ECO's own targets at each level: no clock gate added, no start cell removed or moved, and every
 # added cell the change's or a spare
