@@ -1,7 +1,8 @@
 # Hanley-RSP partition, release 1.1: spare cells as an ECO on the routed 1.0 database, signed off
-# against the same limits. The RTL is unchanged, so the 1.0 synthesis stays the reference.
+# against the same limits. The RTL is unchanged, so the 1.0 synthesis stays the reference. The
+# partition is tested where it stands, by the top's patched testbench on the patched top RTL.
 include = "signoff/rsp_partition.limits.toml"
-design = "designs/rsp_partition.json"
+design = "designs/rsp_partition_eco.json"
 # The level keeps its name, so the run is judged against the level's record in runs/signoff.csv
 name = "rsp_partition"
 
