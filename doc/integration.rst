@@ -13,11 +13,16 @@ chip's own timing, power and test. The behaviour at the ports is in
 Hand-off
 --------
 
-``make signoff`` builds both levels from a clean checkout, signs each off and
-then runs ``make handoff``, which collects the files below into
-``build/handoff``. It rebuilds nothing and stops on a missing file. The
-folder also holds ``COMMIT`` (the commit and any changed tracked file) and
-``MANIFEST.sha256``.
+The hand-off is release 1.1: the layouts of release 1.0 with the chiplet id
+interlock and spare cells added by an ECO (specification, Engineering
+changes). ``make signoff`` rebuilds release 1.0 from a clean checkout, checks
+it against the 1.0 checksums, applies the ECO to both levels, signs each ECO
+level off and then runs ``make eco_handoff``, which collects the files below
+from ``build/eco`` into ``build/handoff``. It rebuilds nothing and stops on a
+missing file. The folder also holds ``COMMIT`` (the commit and any changed
+tracked file), ``MANIFEST.sha256`` and an ``eco/`` folder with the 1.0
+checksum check, each level's list of added cells, the ECO targets and the
+compare of the partition's views with those of 1.0.
 
 ======================================  ===========================================================
 File (per level, under LEVEL/)          Contents
@@ -70,6 +75,16 @@ over both levels at 1.25 times peak power is 1.67% on VDD and VSS and 1.80%
 on VDD_PEER, against the chip's 3%, with the bumps as the only sources
 (release 1.0, ``doc/targets.rst``). Drop in the package and bumps is not
 included.
+
+Both levels carry spare cells for later metal-only fixes, in clusters so
+that every standard cell lies within 40 um of one (specification, Spare
+cells): 800 in the partition and 389 at the top, 40 of them inside the peer
+region on VDD_PEER. A cluster holds inverters, NAND2, NOR2, AOI21, OAI21,
+AO22 and OA22 gates, a plain flop and tie cells. Every input is tied low
+through the cluster's TIELO, outputs are open, and the spare flops' clocks are
+tied low, so they take no clock from the tree and stand on no scan chain.
+Their names are ``spare_<cluster>_<n>`` (``u_peer.spare_<cluster>_<n>`` in the
+region), and the gates are marked do-not-touch.
 
 
 Clocks, constraints and timing
@@ -256,14 +271,21 @@ holds the peer region's flops and leaves it through the AND gate
 put inverter pairs on some of the partition's chains, so a chain can show more
 inversions than flops and still have the parity of its length.
 
+The last line of each description counts the flops that stand on no chain:
+the spare flops, by their name pattern, and any other flop, which must be
+none (``off_chains spare_flops 12 names spare_<cluster>_<n>
+spares_on_chains 0 other_flops 0`` at the top, 62 spare flops in the
+partition).
+
 ``make handoff_scan_check`` compares the descriptions with the chains that
 the scan shift simulation runs. The simulation takes each length from the
 stitching report (``reports/scan_chains.txt``), four times the partition's
 length for chains 0 to 15 of the top, and expects a chain to invert exactly
 when its length is odd. The check fails where a chain is missing or extra, its
 length or parity differs from those, its lines don't add up, a partition
-segment at the top differs from the partition's description, or the count of
-lockup latches differs from the stitching report. All 35 chains pass.
+segment at the top differs from the partition's description, the count of
+lockup latches differs from the stitching report, a spare flop stands on a
+chain or another flop on none. All 35 chains pass.
 
 
 Known limits

@@ -641,13 +641,18 @@ partition's new GDS (case E4).
 
 **Sign-off.** Each level has an ECO configuration
 (``signoff/rsp_partition_eco.toml`` and ``signoff/hanley_rsp_eco.toml``) with
-the same locked limits as 1.0. Its [frozen] table names the start database
-and keeps its placement, pins, pin order, outline and clock tree. The
-partition also keeps its logic, with the spare cells excepted. Goals of its
-own cover the change itself: the cells added, no cell moved or removed, no
-clock gate added (counted by ``flow/eco/eco_check.py``), and the nets rerouted. Equivalence is proved against the
-patched RTL. ``make signoff`` rebuilds release 1.0, applies both ECOs and
-signs off the result, which is release 1.1.
+the same locked limits as 1.0 and the level's own name, so its figures are
+held to the level's record. Its [frozen] table names the start DEF and keeps
+its placement, pins, pin order, outline and clock tree, with the spare cells
+excepted (a spare flop is a new register, though it takes no clock). The
+partition also keeps its logic. Goals cover the change itself: no cell
+moved or removed, with the cells added and the nets rerouted recorded.
+``flow/eco/eco_check.py`` checks the same on the DEFs and also that no clock
+gate was added. Equivalence is proved against the patched RTL at the top and
+the unchanged RTL in the partition. The partition is tested where it stands,
+by the top's patched testbench on the patched top RTL. ``make signoff``
+rebuilds release 1.0, applies both ECOs and signs off the result, which is
+release 1.1.
 
 
 Clocks and modes

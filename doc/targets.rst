@@ -86,6 +86,24 @@ The sessions use at most four threads together: the census sessions take one
 thread each, and the flat sessions run two at a time with two threads. Run the
 targets without ``-j`` to keep to that.
 
+ECO targets
+-----------
+
+Release 1.1 is an ECO on the 1.0 layouts, and its own targets are checked by
+two scripts in ``flow/eco/``. ``eco_check.py`` reads a level's start DEF (the
+1.0 final DEF) and its ECO DEF, leaves fill out, and fails if a start cell was
+removed or moved, if the count of clock gates changed, or if an added cell is
+neither one of the change's (``u_regs.chiplet_id_*``) nor a spare
+(``*spare_*``). It prints the cells added, removed, moved and resized.
+``compare_views.py`` compares the partition's abstract and timing views
+written from its ECO database with those of 1.0: size and pin shapes must be
+equal, pins and timing arcs must match, and no table value may move by more
+than 5 ps. ``make eco_targets_faults`` runs both on damaged copies (a clock
+gate in the top's DEF, a changed arc in the slow view) and passes only if both
+fail. With release 1.1, ``make signoff`` and CI run the targets above on the
+ECO layouts in ``build/eco``, through ``TARGET_TOP``, ``TARGET_PARTITION``
+and ``TARGET_SIGNOFF``.
+
 Last run
 --------
 

@@ -38,3 +38,7 @@ hanley_rsp-record-1,hanley_rsp,0587c72 (run) / 474dfb4 (record),"sign-off --only
 rsp_partition-release-1,rsp_partition,474dfb4,make signoff SIGNOFF_FLAGS=--release from a fresh clone,+16.4,0.0,+8.6,0,0,"core 162.432 x 143.640 um","SIGNOFF FAIL: gatesim 22 of 24, remote_burst's reach check from start states seed1 and ones; the top was not run; see release_1_0.rst"
 rsp_partition-release-2,rsp_partition,4282ae1,make signoff SIGNOFF_FLAGS=--release from a fresh clone,+16.4,0.0,+8.6,0,0,"core 162.432 x 143.640 um, die 23,997.5 um2; 78.1 mW","SIGNOFF PASS (release): 29 checks pass, goals on die_area_um2 and record included; mutants 30 of 30 (control 20 of 20), gatesim 24 of 24, simulation 30.2 s, IR 0.45% / 0.44%, port skew 8.7 ps"
 hanley_rsp-release-2,hanley_rsp,4282ae1,make signoff SIGNOFF_FLAGS=--release from a fresh clone,+37.7,0.0,+9.8,0,0,"die 696.6 x 348.3 um, 242,625.8 um2; 351.8 mW","SIGNOFF PASS (release): 30 checks pass, levels, goals on die_area_um2 and record included; mutants 29 of 30 (control 18 of 20), gatesim 24 of 24, simulation 34.4 s, port skew 24.5 ps, IR 0.89% / 0.89% / 1.44%; own targets, simulations and hand-off checks pass; see release_1_0.rst"
+eco-spares-1,both,c3aa863,spares on copies of the 1.0 final databases (fill removed; not routed),not timed,not timed,not timed,not routed,not routed,"partition utilization 61.93%","800 spares in the partition, 389 at the top (349 always-on, 40 in the peer region); farthest cell from a cluster 32.5 / 35.5 / 34.5 um; no start cell moved"
+eco-top-0,hanley_rsp,acddc35,ECO round with the interlock alone (no spares) on the 1.0 top,+18.3 (flow),0.0,+10.7 (flow),0,0 (router),"6 cells added","hold multiplexer on the id flops: 15 nets touched; sign-off frozen 5 of 5, equiv and rtl against the patched RTL pass, timing checks of a partial run pass"
+eco-partition-1,rsp_partition,d0a8ad1,ECO round on the 1.0 partition: spares routed and fill,+12.2 (flow),0.0,+9.0 (flow),0,0 (router),"84,000 cells (800 added), utilization 61.9%","detailed route of the tie nets 2.4 s; views written again: largest change 0.37 ps (slow) and 0.18 ps (fast), pins and size unchanged"
+eco-top-1,hanley_rsp,d0a8ad1,ECO round on the 1.0 top: interlock and spares routed and fill,+18.3 (flow),0.0,+10.7 (flow),0,0 (router),"38,036 cells (395 added)","interlock 6 cells, 389 spares; 15 nets touched by the interlock; region supply check passes with the spares; own equivalence against the patched RTL proved"
