@@ -293,11 +293,14 @@ Known limits
 
 * The register files have only a typical timing view and a power estimate,
   so slack through them and the IR figures are estimates.
-* Hold slack at FF is +9.8 ps at the top and +9.0 ps in flat timing over
-  both levels, with 8 ps of hold uncertainty in the constraints.
+* Hold slack at FF is +10.1 ps at the top and +9.0 ps in flat timing over
+  both levels, with 8 ps of hold uncertainty in the constraints (release
+  1.1).
 * The sign-off's DRC runs on a sample of windows. The figures in the README
   say which were drawn.
 * The top's clock tree stage reads the partitions' insertion delay from the
   partition's routed layout (``build/rsp_partition/clock_insertion.txt``,
   247.3 ps at SS). A rebuilt partition therefore moves the top's clock root
-  with it, and the top must be rebuilt from its clock tree stage on.
+  with it, and the top must be rebuilt from its clock tree stage on. The
+  1.1 ECO keeps both clock trees as built for 1.0; its partition views moved
+  by at most 0.37 ps.

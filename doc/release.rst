@@ -1,3 +1,104 @@
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with two changes, both made as an ECO on the
+routed 1.0 databases (specification, Engineering changes):
+
+* ``CTRL.chiplet_id`` takes a write only while ``PEER_STATUS.state`` is 0
+  (interface, CTRL). Release 1.0 takes it in every state, and a whole-word
+  CTRL write with another id while the region is up re-maps the peers under
+  the promotions in flight. At the top this is a hold multiplexer of six
+  cells on the D pins of the two id flops, which keep their shared clock
+  gate.
+* Spare cells at both levels for later metal-only fixes: 800 in the
+  partition and 389 at the top, 40 of them in the peer region on VDD_PEER,
+  in clusters that every standard cell has within 40 um.
+
+The RTL and testbench of 1.0 stay as released. ``eco/rtl.patch`` and
+``eco/tb.patch`` hold the change, and make applies them to a copy under
+``build/eco/src``. The testbench patch adds the interlock case to the
+``power_cycle`` run, takes the id from a read of CTRL after each write,
+powers the region down before the reset sweeps, and times the directed part
+for the top's mutant draw 90 from events that the bench sees. Its proof of
+failure on the 1.0 RTL is in ``runs/eco_interlock_case.rst``.
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once on a fresh clone of commit
+dca9f4e with an empty ``build/``. It rebuilt release 1.0 from the RTL, found
+its final DEF, netlists and GDS equal to those of release 1.0 by checksum,
+applied both ECOs with their own checks, ran the whole sign-off of each ECO
+level with the release bars (``signoff/rsp_partition_eco.toml`` and
+``signoff/hanley_rsp_eco.toml``), then every own target script and
+simulation on the ECO layouts, and collected the 1.1 hand-off. The run is
+recorded in ``runs/eco_1_1.rst``.
+
+Verdicts::
+
+    SIGNOFF PASS rsp_partition: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS hanley_rsp: 31 passed; not applicable: antenna, rebuilt, faults
+
+The figures that moved, 1.0 (``*-release-2``) against 1.1 (the same run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Placed cells, partition / top own logic
+     - 79,966 / 23,062
+     - 80,766 / 23,457
+   * - Setup slack at SS, partition / top
+     - +16.4 / +37.7 ps
+     - +16.4 / +37.7 ps
+   * - Hold slack at FF, partition / top
+     - +8.6 / +9.8 ps
+     - +8.6 / +10.1 ps
+   * - Flat timing over both levels, setup / hold
+     - +12.2 / +9.0 ps
+     - +12.2 / +9.0 ps
+   * - Static IR drop, partition VDD / top VDD / top VDD_PEER
+     - 0.45% / 0.89% / 1.44%
+     - 0.45% / 0.89% / 1.44%
+   * - Power, partition / chiplet
+     - 78.1 / 351.8 mW
+     - 78.1 / 351.7 mW
+   * - Partition utilization
+     - 61.6%
+     - 61.9%
+   * - Simulation time of the twelve runs, partition / top
+     - 30.2 / 34.4 s
+     - 32.0 / 34.4 s
+   * - Mutants, partition / top (control)
+     - 30 of 30 (20) / 29 of 30 (18)
+     - 29 of 30 (20) / 29 of 30 (19)
+   * - Coverage of lines and branches at the top
+     - 97.7% / 97.8%
+     - 98.0% / 98.1%
+
+The sign-off's frozen check kept the 1.0 placement, pins, pin order, outline
+and clock tree at both levels, and the partition's logic, with the spare
+cells excepted. It counted 749 cells added in the partition and 387 at the
+top (its count leaves out the spare TIEHI cells, which connect to nothing),
+none moved or removed, and 93 and 95 nets rerouted.
+
+What stays open in 1.1
+----------------------
+
+* Mutant survivors: draws 21 and 106 at the top, which change nothing at
+  the ports, and draw 20 in the partition, caught by 1.0's ``power_cycle``
+  but not by the patched one. Draw 20 only delays the end of a pass, and it
+  has no test of its own yet (``runs/bench_survivors.rst``).
+* The draw 90 part still rests on three offsets measured on this RTL, and
+  the interlock case leaves about five cycles around the fall of the
+  regulator acknowledge unjudged.
+* Hold slack at FF stays thin (+10.1 ps at the top, +9.0 ps flat), the
+  register files' figures are estimates, and the sign-off's DRC runs on a
+  sample of windows, as in 1.0.
+* The test-mode window between ``pwr_peer_ack`` and the region's first reset
+  edge is unchanged.
+
+
 Release 1.0
 ===========
 

@@ -107,6 +107,13 @@ and ``TARGET_SIGNOFF``.
 Last run
 --------
 
+The targets of release 1.1 ran on the ECO layouts in ``build/eco`` within
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of dca9f4e
+(``runs/eco_1_1.rst``). Every target passed, with the figures of release 1.0
+below except these: partition utilization 61.93% with the spares, 346,521
+placed cells (80,766 in the partition, 23,457 at the top), SLVT 4.47%, 3.01%
+and 4.37%, and the partitions' register means 5.8 to 11.1 ps after the top's.
+
 The last run is the one of release 1.0: ``make signoff SIGNOFF_FLAGS=--release``
 on a fresh clone of 4282ae1, after the whole sign-off runs
 ``rsp_partition-release-2`` and ``hanley_rsp-release-2``, on the layouts that

@@ -203,3 +203,35 @@ What stays
   the same edge and passes the MARK_ACK check. The first version of the
   draw 90 check passed on the mutant for this reason, which is why peer 1
   holds its MARK_ACK there. Elsewhere the check is still that lenient.
+
+Release 1.1
+-----------
+
+The testbench patch of release 1.1 (``eco/tb.patch``) times the draw 90 part from events that the
+bench sees: a release cleans the slices first, so the ACK burst follows the L2 release by a fixed
+39 cycles, and the expiry follows from the MARK five cycles after the earlier peer 0 time-out and
+from the first acquire's REQ to peer 1. The reach check fails again when the case is not reached.
+A sweep of both offsets by four cycles either way still reached it. The patch also adds
+``wait_table_turns`` to ``fence_contention`` for draw 6, which ``mutants-1`` of the patched bench
+left alive: 1.0 had caught it only through the all-ones contents of an unused fence wait entry.
+The part frees the eight wait entries one at a time, so that the next ready entry lies 1 to 8
+places after the last one answered.
+
+The release runs of 1.1 (``release11``) give the top 29 of 30 and 19 of 20, with draw 90 caught
+by ``remote_burst`` and draw 6 by ``fence_contention``::
+
+    note: survivor 21 (all): build/eco/src/rtl/rsp_reset_sync.sv:10: u_ahb.u_fab_reset_l2.stage1 is never reset
+    note: survivor 106 (control): build/eco/src/rtl/rsp_collector.sv:545: the case match ... stuck at 1
+
+Draws 21 and 106 keep the argument above. The partition gives 29 of 30 and 20 of 20, with one
+survivor that 1.0 had caught in ``power_cycle``::
+
+    20,all,survived,,"rtl/rsp_flush_table.sv:236: g_slice[3].u_slice.u_table.epoch[1] stuck at 1 in 'valid & epoch', in the logic of g_slice[3].u_slice.u_table.epoch_busy"
+
+Draw 20 counts flush-table entry 1 as busy for pass epoch 1 whenever it is valid, so a pass of
+epoch 1 waits for that entry's flush even when the entry belongs to epoch 0. It adds a wait and
+never ends a pass early, so it can only make a promotion answer later. The entry always drains,
+because no background flush starts while a pass is open. 1.0's ``power_cycle`` caught it through
+timing that the interlock case changed (the regulator model is slower there). A test of its own
+needs a bound on the time from the last flush of a pass's epoch to the pass's end, which the
+specification does not give, so it is left open.

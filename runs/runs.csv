@@ -42,3 +42,5 @@ eco-spares-1,both,c3aa863,spares on copies of the 1.0 final databases (fill remo
 eco-top-0,hanley_rsp,acddc35,ECO round with the interlock alone (no spares) on the 1.0 top,+18.3 (flow),0.0,+10.7 (flow),0,0 (router),"6 cells added","hold multiplexer on the id flops: 15 nets touched; sign-off frozen 5 of 5, equiv and rtl against the patched RTL pass, timing checks of a partial run pass"
 eco-partition-1,rsp_partition,d0a8ad1,ECO round on the 1.0 partition: spares routed and fill,+12.2 (flow),0.0,+9.0 (flow),0,0 (router),"84,000 cells (800 added), utilization 61.9%","detailed route of the tie nets 2.4 s; views written again: largest change 0.37 ps (slow) and 0.18 ps (fast), pins and size unchanged"
 eco-top-1,hanley_rsp,d0a8ad1,ECO round on the 1.0 top: interlock and spares routed and fill,+18.3 (flow),0.0,+10.7 (flow),0,0 (router),"38,036 cells (395 added)","interlock 6 cells, 389 spares; 15 nets touched by the interlock; region supply check passes with the spares; own equivalence against the patched RTL proved"
+rsp_partition-release11,rsp_partition,dca9f4e,make signoff SIGNOFF_FLAGS=--release from a fresh clone: 1.0 rebuilt with its checksums and the ECO signed off,+16.4,0.0,+8.6,0,0,"core 162.432 x 143.640 um, die 23,997.5 um2; 78.1 mW; 80,766 cells","SIGNOFF PASS (release): 30 checks pass, frozen on the 1.0 DEF (logic, placement, pins, pin order, outline, clock tree), goals and record included; 749 cells added (sign-off count), 93 nets rerouted; mutants 29 of 30 (survivor 20), control 20 of 20; simulation 32.0 s; IR 0.45% / 0.44%"
+hanley_rsp-release11,hanley_rsp,dca9f4e,make signoff SIGNOFF_FLAGS=--release from a fresh clone: 1.0 rebuilt with its checksums and the ECO signed off,+37.7,0.0,+10.1,0,0,"die 696.6 x 348.3 um; 351.7 mW; 23,457 cells","SIGNOFF PASS (release): 31 checks pass, frozen on the 1.0 DEF, levels, goals and record included; 387 cells added (sign-off count), 95 nets rerouted; mutants 29 of 30, control 19 of 20 (draw 90 caught); simulation 34.4 s; IR 0.89% / 0.89% / 1.44%; own targets, simulations and hand-off checks pass; see eco_1_1.rst"

@@ -4,51 +4,59 @@ Hanley-RSP is the remote-scope promotion controller that sits beside the L2 of o
 
 ![Routed top hanley_rsp](runs/hanley_rsp_layout.png)
 
-The picture is the routed top of release 1.0: the four partitions in a row along the south edge, the band above them, the top's logic in the northwest quarter, the peer region with its four queue register files, and the die-to-die PHY in the blocked northeast quarter. The partition is in [runs/rsp_partition_layout.png](runs/rsp_partition_layout.png).
+The picture is the routed top of release 1.0: the four partitions in a row along the south edge, the band above them, the top's logic in the northwest quarter, the peer region with its four queue register files, and the die-to-die PHY in the blocked northeast quarter. Release 1.1 changes it only by its spare cells and the six cells of the interlock, marked in [runs/hanley_rsp_eco_spares.png](runs/hanley_rsp_eco_spares.png) and [runs/rsp_partition_eco_spares.png](runs/rsp_partition_eco_spares.png). The partition is in [runs/rsp_partition_layout.png](runs/rsp_partition_layout.png).
 
-**Status: release 1.0, cut from commit 4282ae1.** `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of that commit, with an empty build folder, rebuilt both levels from the RTL, ran the whole sign-off of each with the release bars and every own script, and collected the hand-off. Both levels give SIGNOFF PASS: `rsp_partition-release-2` (29 checks passed) and `hanley_rsp-release-2` (30 checks passed, among them levels, goals on the frozen outline and the record of [runs/signoff.csv](runs/signoff.csv)). [signoff/pending](signoff/pending) is empty. The release is described in [doc/release.rst](doc/release.rst) and the run in [runs/release_1_0.rst](runs/release_1_0.rst). The figures below come from those runs and from the same `make signoff`; the README and records were written after them.
+**Status: release 1.1, cut from commit dca9f4e.** Release 1.1 is release 1.0 (4282ae1) with the chiplet id interlock and spare cells at both levels, both added as an ECO on the routed 1.0 databases. `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of dca9f4e, with an empty build folder, rebuilt release 1.0 from the RTL with the checksums of its final DEF, netlists and GDS ([runs/release_1_0_checksums.txt](runs/release_1_0_checksums.txt)), applied both ECOs, ran the whole sign-off of each ECO level with the release bars and every own script on the ECO layouts, and collected the 1.1 hand-off. Both levels give SIGNOFF PASS: `rsp_partition` (30 checks passed) and `hanley_rsp` (31 checks passed, among them frozen on the 1.0 database, levels, goals and the record of [runs/signoff.csv](runs/signoff.csv)). [signoff/pending](signoff/pending) is empty. The release is described in [doc/release.rst](doc/release.rst) and the ECO in [runs/eco_1_1.rst](runs/eco_1_1.rst). The figures below come from that run (`release11`); the commits after dca9f4e change only documents, run records and pictures.
 
 ## Targets and measured results
 
-Figures that rest on the register files' typical-only timing view, or on the sign-off's macro power estimate, are estimates.
+Figures that rest on the register files' typical-only timing view, or on the sign-off's macro power estimate, are estimates. Runs named `release11` are the sign-off runs and own scripts of the 1.1 `make signoff`; `*-release-2` are those of release 1.0.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_l2 setup at SS / hold at FF, partition (sign-off) | 892 ps, slack >= 0 | +16.4 ps / +8.6 ps | rsp_partition-release-2 |
-| setup / hold, top, func, peer_off and shift at SS, TT and FF (sign-off) | slack >= 0 | setup +37.7 ps (func, SS), hold +9.8 ps (FF); 63 of 63 items pass | hanley_rsp-release-2 |
-| chain 17 hand-over in shift, fabric to L2 through its lockup latch (sign-off, FF) | slack >= 0 | setup +4.79 ns, hold +4.60 ns | hanley_rsp-release-2 ([runs/shift_handover.rst](runs/shift_handover.rst)) |
-| flat timing over both levels, every mode, SS and FF (own script) | slack >= 0 | setup +12.2 ps (func and peer_off, SS), hold +9.0 ps (FF) | targets of the release run |
-| static IR drop, partition (sign-off) | 0.6% | 0.45% VDD, 0.44% VSS | rsp_partition-release-2 |
-| static IR drop, top (sign-off) | 1.8% | 0.89% VDD, 0.89% VSS, 1.44% VDD_PEER | hanley_rsp-release-2 |
-| static IR drop summed over levels at 1.25 x peak (own script) | 3% | VDD 1.67%, VSS 1.67%, VDD_PEER 1.80% | targets of the release run |
-| power at the peak workload (sign-off, typical corner) | none | partition 78.1 mW, chiplet 351.8 mW | rsp_partition-release-2, hanley_rsp-release-2 |
-| port skew at the registers, partition / top (sign-off) | within 5% of the period (44.6 ps) of the mean | 8.7 ps / 24.5 ps | rsp_partition-release-2, hanley_rsp-release-2 |
-| clock skew across levels (own script) | band registers within 45 ps of their partition's mean | 18.0 ps; the partitions' register means lie 5.8 to 11.0 ps after the top's | targets of the release run ([runs/partition_clock_root.rst](runs/partition_clock_root.rst)) |
-| outline (sign-off goals) | partition 23,998 um2, top 242,626 um2 | 23,997.5 um2 (164.592 x 145.8 um), 242,625.8 um2 (696.6 x 348.3 um) | rsp_partition-release-2, hanley_rsp-release-2 |
-| routing overflow, router DRC, DRC and LVS, both levels | 0, 0, clean | 0, 0, pass at both levels (the DRC deck on a sample of windows) | both release runs |
-| equivalence of each level's routed netlist with its RTL (own flow step and sign-off) | proved | proved | both release runs, CI |
-| partition utilization / channels (own script) | 62% / at most 12 um | 61.6% / 10.0 um | targets of the release run |
-| SLVT share, partition / top / chiplet (own script) | at most 35% | 4.5% / 3.1% / 4.4% | targets of the release run |
-| placed cells, chiplet (own script) | about 310,000 | 342,926 (within 15%), the measured size in the specification | targets of the release run |
-| drain rate, fence grant, flush entries (bench FIGUREs) | at least 97 lines per kcycle per entry, at most 4 cycles, 20 to 48 | 1,973 lines per kcycle with 20 entries (98.7 per entry), 3 cycles, 20 | both release runs |
-| testbench: runs, simulation time, coverage (sign-off) | at most 12 runs under 40 s | 12 runs; 30.2 s (partition), 34.4 s (top); lines and branches 100% (partition), 97.7% / 97.8% (top) | both release runs |
-| mutants caught, partition / top (sign-off) | 85% (26 of 30) | 30 of 30 (control 20 of 20) / 29 of 30 (control 18 of 20, bar 70%) | both release runs ([runs/bench_survivors.rst](runs/bench_survivors.rst)) |
-| gate-level simulation (sign-off) | every run passes from any start state | partition 24 of 24, top 24 of 24 (12 runs on both netlists from four start states) | both release runs |
-| scan shift through every chain, and the chain descriptions against it (own) | every chain | pass, 16 + 19 chains | release run, CI |
-| plain constraints read back against the source ones (own) | every port within 0.01 ps | pass, every mode and corner of both levels | release run, CI |
-| four-state reset and region power cycling (own simulations) | no unknown control output, no unknown past a clamp | pass | release run, CI |
-| peer region supply: cells, taps and fill on VDD_PEER (own script) | no miss | 0 misses | release run, CI |
+| clk_l2 setup at SS / hold at FF, partition (sign-off) | 892 ps, slack >= 0 | +16.4 ps / +8.6 ps | release11 |
+| setup / hold, top, func, peer_off and shift at SS, TT and FF (sign-off) | slack >= 0 | setup +37.7 ps (func, SS), hold +10.1 ps (FF); 63 of 63 items pass | release11 |
+| chain 17 hand-over in shift, fabric to L2 through its lockup latch (sign-off, FF) | slack >= 0 | setup +4.79 ns, hold +4.60 ns | release11 (`timing/shift/FF/sta.tsv`; [runs/shift_handover.rst](runs/shift_handover.rst)) |
+| flat timing over both levels, every mode, SS and FF (own script) | slack >= 0 | setup +12.2 ps (func and peer_off, SS), hold +9.0 ps (FF) | release11 targets |
+| static IR drop, partition (sign-off) | 0.6% | 0.45% VDD, 0.44% VSS | release11 |
+| static IR drop, top (sign-off) | 1.8% | 0.89% VDD, 0.89% VSS, 1.44% VDD_PEER | release11 |
+| static IR drop summed over levels at 1.25 x peak (own script) | 3% | VDD 1.67%, VSS 1.67%, VDD_PEER 1.80% | release11 targets |
+| power at the peak workload (sign-off, typical corner) | none | partition 78.1 mW, chiplet 351.7 mW | release11 |
+| port skew at the registers, partition / top (sign-off) | within 5% of the period (44.6 ps) of the mean | 8.7 ps / 24.5 ps | release11 |
+| clock skew across levels (own script) | band registers within 45 ps of their partition's mean | 18.0 ps; the partitions' register means lie 5.8 to 11.1 ps after the top's | release11 targets |
+| outline (sign-off goals) | partition 23,998 um2, top 242,626 um2 | 23,997.5 um2 (164.592 x 145.8 um), 242,625.8 um2 (696.6 x 348.3 um) | release11 |
+| ECO: start cells moved or removed, clock gates added (sign-off frozen and goals, own script) | 0 | 0 at both levels; placement, pins, pin order, outline and clock tree of 1.0 kept, and the partition's logic | release11 |
+| ECO: cells added, nets rerouted (sign-off figures) | recorded | partition 749 (800 spares with the 51 unconnected TIEHI), 93 nets; top 387 (6 interlock cells and 389 spares with 8 TIEHI), 95 nets | release11 ([runs/eco_1_1.rst](runs/eco_1_1.rst)) |
+| ECO: partition views written again against 1.0's (own script) | pins and size equal, arcs within 5 ps | equal pins and size; largest change 0.37 ps (slow), 0.18 ps (fast) | release11 |
+| spare cells within reach (own placement check) | every standard cell within about 40 um of a cluster | 32.5 um partition, 35.5 um top always-on, 34.5 um peer region | eco-spares-1 |
+| routing overflow, router DRC, DRC and LVS, both levels | 0, 0, clean | 0, 0, pass at both levels (the DRC deck on a sample of windows) | release11 |
+| equivalence of each level's routed netlist with its RTL, the top's with the patched RTL (own flow step and sign-off) | proved | proved | release11, CI |
+| partition utilization / channels (own script) | 62% / at most 12 um | 61.9% with the spares / 10.0 um | release11 targets |
+| SLVT share, partition / top / chiplet (own script) | at most 35% | 4.5% / 3.0% / 4.4% | release11 targets |
+| placed cells, chiplet (own script) | about 310,000 | 346,521 (within 15%) | release11 targets |
+| drain rate, fence grant, flush entries (bench FIGUREs) | at least 97 lines per kcycle per entry, at most 4 cycles, 20 to 48 | 1,973 lines per kcycle with 20 entries (98.7 per entry), 3 cycles, 20 | release11 |
+| testbench: runs, simulation time, coverage (sign-off) | at most 12 runs under 40 s | 12 runs; 32.0 s (partition), 34.4 s (top); lines and branches 100% (partition), 98.0% / 98.1% (top) | release11 |
+| mutants caught, partition / top (sign-off) | 85% (26 of 30); control 70% | 29 of 30 (control 20 of 20) / 29 of 30 (control 19 of 20); draw 90 caught | release11 ([runs/bench_survivors.rst](runs/bench_survivors.rst)) |
+| interlock case: fails on 1.0, passes on 1.1 (testbench) | as stated | fails on the 1.0 RTL (`CTRL.chiplet_id changed from 2 to 3 in power state 2`), passes on 1.1 | rtl10-bench-2, eco-bench-2 ([runs/eco_interlock_case.rst](runs/eco_interlock_case.rst)), release11 |
+| gate-level simulation (sign-off) | every run passes from any start state | partition 24 of 24, top 24 of 24 (12 runs on both netlists from four start states) | release11 |
+| scan shift through every chain, and the chain descriptions against it (own) | every chain, spare flops on none | pass, 16 + 19 chains; 62 and 12 spare flops off the chains | release11, CI |
+| plain constraints read back against the source ones (own) | every port within 0.01 ps | pass, every mode and corner of both levels | release11, CI |
+| four-state reset and region power cycling (own simulations) | no unknown control output, no unknown past a clamp | pass, on the patched RTL | release11, CI |
+| peer region supply: cells, spares, taps and fill on VDD_PEER (own script) | no miss | 0 misses; 349 always-on spares outside the box, 40 region spares on VDD_PEER | release11, CI |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the protocol models (`make model`, outside CI); the full-size RTL of both levels, frozen at 51aaf7c with one later change for a failing gate-level test ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)); the testbench of twelve runs over its mutant bars; constraints of every mode, with the shift mode's clock crossing timed; both levels through synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS, frozen at the outline of the locked goals; the partitions' clock root placed from the partition's measured insertion delay; equivalence, IR drop, flat timing and the own target scripts ([doc/targets.rst](doc/targets.rst)); the hand-off with standalone constraints and scan chain descriptions ([doc/integration.rst](doc/integration.rst)); release 1.0 with both levels at SIGNOFF PASS under the release bars.
+Closed: the specification, interface and review table, with the ECO review's cases E1 to E5; the protocol models (`make model`, outside CI); the full-size RTL of both levels, frozen at 51aaf7c with one later change for a failing gate-level test ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) and locked as released since 1.0; the testbench of twelve runs over its mutant bars; constraints of every mode, with the shift mode's clock crossing timed; both levels through synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS, frozen at the outline of the locked goals; equivalence, IR drop, flat timing and the own target scripts ([doc/targets.rst](doc/targets.rst)); the hand-off with standalone constraints and scan chain descriptions ([doc/integration.rst](doc/integration.rst)); release 1.0; and release 1.1: the chiplet id interlock as an RTL and testbench patch in [eco/](eco/), applied as an ECO to the rebuilt 1.0 databases with spare cells at both levels, both levels at SIGNOFF PASS under the release bars, the interlock case failing on 1.0 and passing on 1.1, and the top's mutant draw 90 caught.
 
 Open, or known weaknesses:
-- Three of the top's mutant draws survive: draw 21 of the 30 over all modules, and draws 90 and 106 of the 20 in control logic. Draws 21 and 106 change nothing at the ports. Draw 90, the collector's dropped REQ, has a directed check in `remote_burst` that catches it from the reset state of the RTL runs, but from the random start state of the sign-off's mutant runs the ACK burst misses the peer's expiry and the case is not reached. See [runs/bench_survivors.rst](runs/bench_survivors.rst).
-- Hold slack at FF is thin but positive: +9.8 ps at the top and +9.0 ps in flat timing. Flat setup is +12.2 ps, inside the partitions' walker.
+- Mutant survivors of release 1.1: draw 21 (all) and draw 106 (control) at the top, which change nothing at the ports ([runs/bench_survivors.rst](runs/bench_survivors.rst)), and at the partition draw 20 (all), which 1.0's `power_cycle` caught and the patched bench no longer does. Draw 20 makes one flush-table entry count as busy for the newer pass epoch, so a pass can finish later than it should but never wrongly. It has no test of its own yet: it needs a check on the latency of a pass behind an entry of the older epoch, which the specification does not bound.
+- The draw 90 part of `remote_burst` is timed from events that the bench sees, but still rests on three offsets measured on this RTL (5, 44 and 7 cycles). The interlock case leaves about five cycles around the fall of the regulator acknowledge unjudged, and three of its writes land there in each run.
+- Hold slack at FF is thin but positive: +10.1 ps at the top and +9.0 ps in flat timing. Flat setup is +12.2 ps, inside the partitions' walker.
 - The register files have only a typical timing view and their power is the sign-off's macro estimate, so slack through them, power and every IR figure are estimates.
 - The sign-off's DRC deck runs on a sample of windows per draw. No run covered every window.
+- The sign-off's frozen figure counts 749 and 387 cells added where our own count has 800 and 395: it leaves out the spare TIEHI cells, which connect to nothing.
 - In scan mode the shift constraints hold `pwr_peer_ack` high, as the test procedure must. Between the acknowledge and the region's first reset edge the clamps pass the region's start state, in test mode only.
+- The clean CI run of the release commit took 62 minutes beside the release sign-off; it was not timed alone.
 - No limit was found to misstate the requirements.
 
 ## Building and testing
@@ -57,7 +65,7 @@ The test command, run by CI on a clean checkout, is
 
     make ci
 
-It runs the sign-off's lock, design and bench checks for both levels, takes the partition and then the top through routing, fill and GDS with their floorplan, route, region supply and equivalence checks, runs the sign-off's early checks on both placed levels, the scan shift and four-state simulations, flat timing and the own target scripts, each own check on a damaged input, and the sign-off's coverage and mutants at both levels. A clean run with an empty HOME passed in 72 minutes on 4282ae1, the release commit, while the release sign-off ran beside it, and in 45 minutes on 0587c72. `make signoff` builds both levels from a clean checkout, runs the whole sign-off of each and then every own script; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. `make model` runs the protocol models (apt package rumur). `make LEVEL=rsp_partition all` builds the partition to GDS and views; `make top_gds top_views` builds the top and its views. `make handoff`, the last step of `make signoff`, collects both levels' GDS, netlists, parasitics, LEF and Liberty views, constraints by mode, the UPF, the bump map and the sign-off's timing reports by mode and corner and IR reports by rail into build/handoff, with a manifest; [doc/integration.rst](doc/integration.rst) gives the integration notes. Its plain constraints (every mode and corner, read back against the source ones) and scan chain descriptions (checked against the scan shift simulation's chains) are written and checked by `make handoff_views` on the final databases of both levels, which CI runs with each check on damaged copies (`handoff_constraints_fault`, `handoff_scan_fault`).
+It runs the sign-off's lock, design and bench checks (the top's on the patched RTL and testbench), takes the partition and then the top through routing, fill and GDS with their floorplan, route, region supply and equivalence checks, rebuilds the 1.0 layouts against their checksums and runs both ECO rounds with their route reports, own checks and equivalence, runs the sign-off's early checks on both placed levels, the scan shift and four-state simulations, flat timing and the own target scripts on the ECO layouts, each own check on a damaged input, and the sign-off's coverage and mutants at both levels. A clean run with an empty HOME passed in 62 minutes on 94ecc66, with the release sign-off running beside it. `make signoff` rebuilds release 1.0 from a clean checkout, applies the ECO (`make eco_layouts eco_checks`), runs the whole sign-off of each ECO level (`signoff/*_eco.toml`) and then every own script on the ECO layouts; `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and `make signoff_1_0` signs off release 1.0 as it was. `make model` runs the protocol models (apt package rumur). `make LEVEL=rsp_partition all` builds the 1.0 partition to GDS and views, `make top_gds top_views` the 1.0 top, and `make eco_src` the patched sources under build/eco/src. `make eco_handoff`, the last step of `make signoff`, collects both ECO levels' GDS, netlists, parasitics, LEF and Liberty views, constraints by mode, the UPF, the bump map, the sign-off's timing and IR reports and the ECO's own reports into build/handoff, with a manifest; [doc/integration.rst](doc/integration.rst) gives the integration notes.
 
 The project needs the installed `signoff` command (the sign-off; only SIGNOFF PASS signs off) and the tools listed in [tools/README.rst](tools/README.rst), which also says which tool runs each step. `build/` is a working folder and is never committed.
 
@@ -65,15 +73,16 @@ The project needs the installed `signoff` command (the sign-off; only SIGNOFF PA
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file; rtl/sram/ holds the register-file models |
-| tb/ | self-checking top-level testbench and reference model; tb/scan and tb/four_state hold the scan shift and four-state benches |
+| rtl/ | SystemVerilog RTL of release 1.0, one module per file; rtl/sram/ holds the register-file models |
+| eco/ | the release 1.1 change: patches of the RTL and the testbench, applied to a copy under build/eco/src |
+| tb/ | self-checking top-level testbench and reference model of release 1.0; tb/scan and tb/four_state hold the scan shift and four-state benches |
 | doc/ | specification, interface, integration notes, release notes, design review, protocol models, own targets |
 | model/ | Murphi models of the peer messages and the slice pipeline |
 | constraints/ | SDC by level and mode |
 | upf/ | power intent of the top |
-| flow/ | layout stage scripts, per-level settings, checks and target scripts |
+| flow/ | layout stage scripts, per-level settings, checks and target scripts; flow/eco/ holds the ECO stages |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
-| signoff/ | sign-off configurations, the locked limits and the pending list |
-| designs/ | design descriptions of both levels |
-| runs/ | run table, run records and layout pictures |
+| signoff/ | sign-off configurations of both releases, the locked limits and the pending list |
+| designs/ | design descriptions of both levels, and of the ECO's patched copy |
+| runs/ | run table, run records, checksums of release 1.0 and layout pictures |
 | tests/cases/ | inputs that the project's own checks are seen to fail on |
