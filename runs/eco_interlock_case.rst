@@ -136,3 +136,8 @@ states (``+verilator+rand+reset+2``, seeds 1 to 3) and from all ones, 48 of
 48. The simulator passed them with the top's registers started from two
 random seeds and from all ones, 36 of 36. Gate-level runs were not made,
 because no ECO netlist was built here, and neither was a whole sign-off.
+
+The release run of 1.1 (``release11``, ``runs/eco_1_1.rst``) later ran the
+patched bench at both levels on the synthesized and final ECO netlists from
+three random start states and from all ones: 24 of 24 at each level, with
+34.4 s (top) and 32.0 s (partition) for the twelve RTL runs.
