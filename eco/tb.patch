@@ -1,5 +1,5 @@
 diff --git a/tb/hanley_rsp_tb.sv b/tb/hanley_rsp_tb.sv
-index 9e1af5c..991619e 100644
+index 9e1af5c..75140ea 100644
 --- a/tb/hanley_rsp_tb.sv
 +++ b/tb/hanley_rsp_tb.sv
 @@ -225,7 +225,7 @@ module hanley_rsp_tb;
@@ -254,9 +254,96 @@ index 9e1af5c..991619e 100644
    // One REQ for each reserved flit bit (bit 11 and bits 127:20), each with
    // only that bit set. Every one must be dropped with ERROR bit 0, so an ACK
    // to any of them fails the run.
-@@ -1488,8 +1597,12 @@ module hanley_rsp_tb;
+@@ -1429,6 +1538,7 @@ module hanley_rsp_tb;
+     u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE);
+     quiesce();
+     late_entry_passes();
++    older_pass_first();
+     check_registers();
+     check_counters();
+   endtask
+@@ -1487,9 +1597,91 @@ module hanley_rsp_tb;
+     reg_write(A_CTRL, saved_ctrl);
    endtask
  
++  // A pass ends on the flushes of its own epoch and the pass before it
++  // (specification, passes and epochs), so a flush of the pass after it never
++  // holds it up. Each slice flushes one line in a first pass, and one more in
++  // a second pass that begins while the first flush is in flight, so the
++  // second flush takes entry 1. The L2 answers entry 1 600 cycles late, and
++  // the first promotion must be answered while that flush is still out.
++  // Passes alternate epochs, so the second round puts one empty pass ahead
++  // and the older pass has each epoch once.
++  task automatic older_pass_first();
++    logic [31:0] saved_ctrl = reg_ctrl;
++    configure(1'b1, reg_ctrl[2:1], 3'b000);
++    writeback_cycles = 100;
++    u_l2.any_order = 1'b1;
++    u_l2.late_extra = 600;
++    for (int s = 0; s < SLICES; s++)
++      u_l2.late_entry[s] = 1;
++    for (int round = 0; round < 2; round++) begin
++      int answered;
++      bit started;
++      bit held;
++      if (round == 1) begin
++        u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
++        wait_quiet();
++      end
++
++      // First pass: one line per slice
++      for (int s = 0; s < SLICES; s++)
++        u_l2.push_store(s, (63 - round) * 64 + s);
++      wait_cycles(10);
++      answered = u_sync.answered;
++      u_sync.issue(1, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
++      do begin
++        @(posedge clk_l2);
++        started = 1'b1;
++        for (int s = 0; s < SLICES; s++)
++          if (u_l2.flushes_out(s) == 0)
++            started = 1'b0;
++      end while (!started);
++
++      // Second pass: one line per slice, in entry 1. The walker reads rows
++      // in ascending order, so a lower row is out of the first pass's reach
++      // once its flush is out.
++      for (int s = 0; s < SLICES; s++)
++        u_l2.push_store(s, (61 - round) * 64 + s);
++      wait_cycles(10);
++      u_sync.issue(2, KIND_RELEASE, SCOPE_REMOTE, STATUS_DONE);
++      do begin
++        @(posedge clk_l2);
++        held = 1'b1;
++        for (int s = 0; s < SLICES; s++)
++          if (!u_l2.entry_busy[s][1])
++            held = 1'b0;
++      end while (!held && u_sync.answered == answered);
++      if (!held)
++        fail($sformatf("older_pass: round %0d, a second-pass flush was not in entry 1", round));
++
++      // The first answer must come while every entry 1 is still held
++      while (held && u_sync.answered == answered) begin
++        @(posedge clk_l2);
++        for (int s = 0; s < SLICES; s++)
++          if (!u_l2.entry_busy[s][1])
++            held = 1'b0;
++      end
++      if (!held)
++        fail($sformatf("older_pass: round %0d, the first promotion waited for a flush of the next pass", round));
++      $display("older_pass: round %0d, first promotion answered in cycle %0d with every entry 1 held", round,
++               l2_cycle);
++      wait_quiet();
++      wait_flushes();
++    end
++    for (int s = 0; s < SLICES; s++)
++      u_l2.late_entry[s] = -1;
++    u_l2.any_order = 1'b0;
++    u_l2.late_extra = 0;
++    writeback_cycles = WRITEBACK_CYCLES;
++    reg_write(A_CTRL, saved_ctrl);
++  endtask
++
    // R3: sixteen remote requests back to back against slow peers, then
 -  // peer give-ups with REQs held back
 +  // peer give-ups with REQs held back. A MARK leaves 5 cycles after the
@@ -268,7 +355,7 @@ index 9e1af5c..991619e 100644
      watchdog_cycles = 30000;
      bring_up();
      for (int p = 0; p < PEERS; p++) begin
-@@ -1516,12 +1629,15 @@ module hanley_rsp_tb;
+@@ -1516,12 +1708,15 @@ module hanley_rsp_tb;
        peer_delay_max[p] = 40;
      end
      peer_mode[0] = PEER_DROP;
@@ -285,7 +372,7 @@ index 9e1af5c..991619e 100644
      quiesce();
      check_counters();
    endtask
-@@ -1529,25 +1645,31 @@ module hanley_rsp_tb;
+@@ -1529,25 +1724,31 @@ module hanley_rsp_tb;
    // A peer given up while a REQ to it waits in the collector's output
    // register, because the broadcast engine's holding register cannot empty
    // into the TX queue, must lose that REQ as well. Twelve inbound REQs wait
@@ -327,7 +414,7 @@ index 9e1af5c..991619e 100644
      u_l2.hold_completions = 1'b1;
      for (int i = 0; i < INBOUND_PER_PEER; i++)
        for (int p = 0; p < PEERS; p++)
-@@ -1556,13 +1678,18 @@ module hanley_rsp_tb;
+@@ -1556,13 +1757,18 @@ module hanley_rsp_tb;
  
      peer_mode[1] = PEER_DROP;
      mark_answers[1] = 0;
@@ -350,7 +437,7 @@ index 9e1af5c..991619e 100644
        @(posedge clk_l2);
      u_l2.hold_completions = 1'b0;
      while (l2_cycle < expiry - 7)
-@@ -1574,16 +1701,11 @@ module hanley_rsp_tb;
+@@ -1574,16 +1780,11 @@ module hanley_rsp_tb;
      wait_quiet();
      wait_inbound();
  
@@ -371,7 +458,7 @@ index 9e1af5c..991619e 100644
      mark_answers[1] = -1;
      peer_mode[1] = PEER_NORMAL;
      writeback_cycles = WRITEBACK_CYCLES;
-@@ -1799,9 +1921,50 @@ module hanley_rsp_tb;
+@@ -1799,9 +2000,50 @@ module hanley_rsp_tb;
      check_counters();
      inbound_one_by_one();
      check_counters();

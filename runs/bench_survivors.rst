@@ -232,6 +232,25 @@ Draw 20 counts flush-table entry 1 as busy for pass epoch 1 whenever it is valid
 epoch 1 waits for that entry's flush even when the entry belongs to epoch 0. It adds a wait and
 never ends a pass early, so it can only make a promotion answer later. The entry always drains,
 because no background flush starts while a pass is open. 1.0's ``power_cycle`` caught it through
-timing that the interlock case changed (the regulator model is slower there). A test of its own
-needs a bound on the time from the last flush of a pass's epoch to the pass's end, which the
-specification does not give, so it is left open.
+timing that the interlock case changed (the regulator model is slower there). The specification
+gives no bound on the time from the last flush of a pass's epoch to the pass's end, but it does fix
+which flushes a pass waits for, and that is what the part below tests.
+
+The patch adds ``older_pass_first`` to the end of ``preclean`` for draw 20. A pass is done when no
+entry of its own epoch is left and the pass before it is done, so a flush of the pass that follows
+it can never hold it up. Each slice flushes one line in a first pass and one more in a second pass
+that begins while the first flush is out, so the second flush takes entry 1. The L2 model answers
+entry 1 600 cycles late, and the first promotion must be answered while every slice's entry 1 is
+still held. A second round puts one empty pass ahead, so that the older pass has epoch 1 in one of
+the two rounds, which is the case that the mutant delays. With the mutant applied by hand to
+slice 3 of a scratch copy of the patched RTL, ``preclean`` fails in its first round::
+
+    BENCH FAIL cycle 25984: older_pass: round 0, the first promotion waited for a flush of the next pass
+
+On the patched RTL the part passes, and in the partition's run ``d20-part-mutants`` the draw is
+unchanged and gives 30 of 30 and 20 of 20, with draw 20 caught by ``preclean`` in the same check.
+The top's run ``d20-top-mutants`` keeps 29 of 30 and 19 of 20, with the survivors 21 and 106 above
+and draw 90 caught by ``remote_burst``. The part adds 1 us of simulated time to ``preclean``
+(24 us against 23 us). The twelve runs of ``d20-bench2`` took 28.3 s of simulator CPU time, with
+``preclean`` at 3.7 s. The same runs took 39.3 s in ``d20-bench``, made while two other bench
+builds ran on the machine, so the total comes close to the 40 s bar when the machine is busy.
