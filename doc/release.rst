@@ -86,9 +86,11 @@ What stays open in 1.1
 ----------------------
 
 * Mutant survivors: draws 21 and 106 at the top, which change nothing at
-  the ports, and draw 20 in the partition, caught by 1.0's ``power_cycle``
-  but not by the patched one. Draw 20 only delays the end of a pass, and it
-  has no test of its own yet (``runs/bench_survivors.rst``).
+  the ports. The release run also left the partition's draw 20, which 1.0's
+  ``power_cycle`` had caught. A directed part added to ``eco/tb.patch``
+  after the release (75af473, ``older_pass_first`` in ``preclean``) catches
+  it in the mutant run ``d20-part-mutants`` (30 of 30), but that patch has
+  not yet been through a whole ``make signoff`` (``runs/bench_survivors.rst``).
 * The draw 90 part still rests on three offsets measured on this RTL, and
   the interlock case leaves about five cycles around the fall of the
   regulator acknowledge unjudged.

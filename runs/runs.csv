@@ -44,3 +44,8 @@ eco-partition-1,rsp_partition,d0a8ad1,ECO round on the 1.0 partition: spares rou
 eco-top-1,hanley_rsp,d0a8ad1,ECO round on the 1.0 top: interlock and spares routed and fill,+18.3 (flow),0.0,+10.7 (flow),0,0 (router),"38,036 cells (395 added)","interlock 6 cells, 389 spares; 15 nets touched by the interlock; region supply check passes with the spares; own equivalence against the patched RTL proved"
 rsp_partition-release11,rsp_partition,dca9f4e,make signoff SIGNOFF_FLAGS=--release from a fresh clone: 1.0 rebuilt with its checksums and the ECO signed off,+16.4,0.0,+8.6,0,0,"core 162.432 x 143.640 um, die 23,997.5 um2; 78.1 mW; 80,766 cells","SIGNOFF PASS (release): 30 checks pass, frozen on the 1.0 DEF (logic, placement, pins, pin order, outline, clock tree), goals and record included; 749 cells added (sign-off count), 93 nets rerouted; mutants 29 of 30 (survivor 20), control 20 of 20; simulation 32.0 s; IR 0.45% / 0.44%"
 hanley_rsp-release11,hanley_rsp,dca9f4e,make signoff SIGNOFF_FLAGS=--release from a fresh clone: 1.0 rebuilt with its checksums and the ECO signed off,+37.7,0.0,+10.1,0,0,"die 696.6 x 348.3 um; 351.7 mW; 23,457 cells","SIGNOFF PASS (release): 31 checks pass, frozen on the 1.0 DEF, levels, goals and record included; 387 cells added (sign-off count), 95 nets rerouted; mutants 29 of 30, control 19 of 20 (draw 90 caught); simulation 34.4 s; IR 0.89% / 0.89% / 1.44%; own targets, simulations and hand-off checks pass; see eco_1_1.rst"
+d20-part-mutants,rsp_partition,75af473 (bench patch),"sign-off --only coverage,mutants with older_pass_first",not timed,not timed,not timed,not routed,not routed,-,"coverage 100% of lines and branches; mutants 30 of 30, control 20 of 20 (draw 20 caught by preclean)"
+d20-top-mutants,hanley_rsp,75af473 (bench patch),"sign-off --only coverage,mutants with older_pass_first",not timed,not timed,not timed,not routed,not routed,-,"mutants 29 of 30, control 19 of 20; survivors 21 and 106; draw 90 caught by remote_burst, draw 6 by fence_contention"
+d20-bench2,hanley_rsp,75af473 (bench patch),"sign-off --only design,bench on a quiet machine",not timed,not timed,not timed,not routed,not routed,-,"12 of 12 pass, 28.3 s of simulator CPU time (39.3 s in d20-bench beside other simulations)"
+d20-gatesim-top,hanley_rsp,75af473 (bench patch),sign-off --only gatesim on the ECO netlists of the working build,not timed,not timed,not timed,-,-,-,"24 of 24: twelve runs on the synthesized and final netlists from three random starts and all ones"
+d20-gatesim-part,rsp_partition,75af473 (bench patch),sign-off --only gatesim on the ECO netlists of the working build,not timed,not timed,not timed,-,-,-,"24 of 24: twelve runs on the synthesized and final netlists from three random starts and all ones"

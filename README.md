@@ -6,7 +6,7 @@ Hanley-RSP is the remote-scope promotion controller that sits beside the L2 of o
 
 The picture is the routed top of release 1.0: the four partitions in a row along the south edge, the band above them, the top's logic in the northwest quarter, the peer region with its four queue register files, and the die-to-die PHY in the blocked northeast quarter. Release 1.1 changes it only by its spare cells and the six cells of the interlock, marked in [runs/hanley_rsp_eco_spares.png](runs/hanley_rsp_eco_spares.png) and [runs/rsp_partition_eco_spares.png](runs/rsp_partition_eco_spares.png). The partition is in [runs/rsp_partition_layout.png](runs/rsp_partition_layout.png).
 
-**Status: release 1.1, cut from commit dca9f4e.** Release 1.1 is release 1.0 (4282ae1) with the chiplet id interlock and spare cells at both levels, both added as an ECO on the routed 1.0 databases. `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of dca9f4e, with an empty build folder, rebuilt release 1.0 from the RTL with the checksums of its final DEF, netlists and GDS ([runs/release_1_0_checksums.txt](runs/release_1_0_checksums.txt)), applied both ECOs, ran the whole sign-off of each ECO level with the release bars and every own script on the ECO layouts, and collected the 1.1 hand-off. Both levels give SIGNOFF PASS: `rsp_partition` (30 checks passed) and `hanley_rsp` (31 checks passed, among them frozen on the 1.0 database, levels, goals and the record of [runs/signoff.csv](runs/signoff.csv)). [signoff/pending](signoff/pending) is empty. The release is described in [doc/release.rst](doc/release.rst) and the ECO in [runs/eco_1_1.rst](runs/eco_1_1.rst). The figures below come from that run (`release11`); the commits after dca9f4e change only documents, run records and pictures.
+**Status: release 1.1, cut from commit dca9f4e.** Release 1.1 is release 1.0 (4282ae1) with the chiplet id interlock and spare cells at both levels, both added as an ECO on the routed 1.0 databases. `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of dca9f4e, with an empty build folder, rebuilt release 1.0 from the RTL with the checksums of its final DEF, netlists and GDS ([runs/release_1_0_checksums.txt](runs/release_1_0_checksums.txt)), applied both ECOs, ran the whole sign-off of each ECO level with the release bars and every own script on the ECO layouts, and collected the 1.1 hand-off. Both levels give SIGNOFF PASS: `rsp_partition` (30 checks passed) and `hanley_rsp` (31 checks passed, among them frozen on the 1.0 database, levels, goals and the record of [runs/signoff.csv](runs/signoff.csv)). [signoff/pending](signoff/pending) is empty. The release is described in [doc/release.rst](doc/release.rst) and the ECO in [runs/eco_1_1.rst](runs/eco_1_1.rst). The figures below come from that run (`release11`). The commits after dca9f4e change documents, run records and pictures, and one more thing: 75af473 adds a directed part for the partition's mutant draw 20 to `eco/tb.patch`. That patch was run on its own: all twelve runs pass (`d20-bench2`), the mutant runs give 30 of 30 in the partition and 29 of 30 at the top (`d20-part-mutants`, `d20-top-mutants`), and the gate-level runs pass 24 of 24 at both levels (`d20-gatesim-part`, `d20-gatesim-top`). It has not yet been through a whole `make signoff`.
 
 ## Targets and measured results
 
@@ -36,7 +36,7 @@ Figures that rest on the register files' typical-only timing view, or on the sig
 | placed cells, chiplet (own script) | about 310,000 | 346,521 (within 15%) | release11 targets |
 | drain rate, fence grant, flush entries (bench FIGUREs) | at least 97 lines per kcycle per entry, at most 4 cycles, 20 to 48 | 1,973 lines per kcycle with 20 entries (98.7 per entry), 3 cycles, 20 | release11 |
 | testbench: runs, simulation time, coverage (sign-off) | at most 12 runs under 40 s | 12 runs; 32.0 s (partition), 34.4 s (top); lines and branches 100% (partition), 98.0% / 98.1% (top) | release11 |
-| mutants caught, partition / top (sign-off) | 85% (26 of 30); control 70% | 29 of 30 (control 20 of 20) / 29 of 30 (control 19 of 20); draw 90 caught | release11 ([runs/bench_survivors.rst](runs/bench_survivors.rst)) |
+| mutants caught, partition / top (sign-off) | 85% (26 of 30); control 70% | 29 of 30 (control 20 of 20) / 29 of 30 (control 19 of 20); draw 90 caught; with 75af473 the partition 30 of 30 | release11, d20-part-mutants, d20-top-mutants ([runs/bench_survivors.rst](runs/bench_survivors.rst)) |
 | interlock case: fails on 1.0, passes on 1.1 (testbench) | as stated | fails on the 1.0 RTL (`CTRL.chiplet_id changed from 2 to 3 in power state 2`), passes on 1.1 | rtl10-bench-2, eco-bench-2 ([runs/eco_interlock_case.rst](runs/eco_interlock_case.rst)), release11 |
 | gate-level simulation (sign-off) | every run passes from any start state | partition 24 of 24, top 24 of 24 (12 runs on both netlists from four start states) | release11 |
 | scan shift through every chain, and the chain descriptions against it (own) | every chain, spare flops on none | pass, 16 + 19 chains; 62 and 12 spare flops off the chains | release11, CI |
@@ -49,7 +49,8 @@ Figures that rest on the register files' typical-only timing view, or on the sig
 Closed: the specification, interface and review table, with the ECO review's cases E1 to E5; the protocol models (`make model`, outside CI); the full-size RTL of both levels, frozen at 51aaf7c with one later change for a failing gate-level test ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) and locked as released since 1.0; the testbench of twelve runs over its mutant bars; constraints of every mode, with the shift mode's clock crossing timed; both levels through synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS, frozen at the outline of the locked goals; equivalence, IR drop, flat timing and the own target scripts ([doc/targets.rst](doc/targets.rst)); the hand-off with standalone constraints and scan chain descriptions ([doc/integration.rst](doc/integration.rst)); release 1.0; and release 1.1: the chiplet id interlock as an RTL and testbench patch in [eco/](eco/), applied as an ECO to the rebuilt 1.0 databases with spare cells at both levels, both levels at SIGNOFF PASS under the release bars, the interlock case failing on 1.0 and passing on 1.1, and the top's mutant draw 90 caught.
 
 Open, or known weaknesses:
-- Mutant survivors of release 1.1: draw 21 (all) and draw 106 (control) at the top, which change nothing at the ports ([runs/bench_survivors.rst](runs/bench_survivors.rst)), and at the partition draw 20 (all), which 1.0's `power_cycle` caught and the patched bench no longer does. Draw 20 makes one flush-table entry count as busy for the newer pass epoch, so a pass can finish later than it should but never wrongly. It has no test of its own yet: it needs a check on the latency of a pass behind an entry of the older epoch, which the specification does not bound.
+- Mutant survivors: draw 21 (all) and draw 106 (control) at the top, which change nothing at the ports ([runs/bench_survivors.rst](runs/bench_survivors.rst)). In the release run the partition also left draw 20 alive. 1.0's `power_cycle` had caught it, but the patched bench no longer did. The part `older_pass_first` of 75af473 catches it (`d20-part-mutants`, 30 of 30), but no whole `make signoff` has run with that patch yet.
+- The twelve runs took 28.3 s of simulator CPU time on a quiet machine with 75af473 (`d20-bench2`), but 39.3 s while other simulations ran (`d20-bench`), close to the 40 s bar.
 - The draw 90 part of `remote_burst` is timed from events that the bench sees, but still rests on three offsets measured on this RTL (5, 44 and 7 cycles). The interlock case leaves about five cycles around the fall of the regulator acknowledge unjudged, and three of its writes land there in each run.
 - Hold slack at FF is thin but positive: +10.1 ps at the top and +9.0 ps in flat timing. Flat setup is +12.2 ps, inside the partitions' walker.
 - The register files have only a typical timing view and their power is the sign-off's macro estimate, so slack through them, power and every IR figure are estimates.
