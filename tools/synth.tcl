@@ -41,6 +41,10 @@ set_design_rules -same_polarity
 set_clock_gating -cells $env(CLOCK_GATE_CELL)
 
 read_sdc -read_dir /opt/signoff $env(FUNC_SDC)
+# Constraints for synthesis alone, where the level's grade has them
+if {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne ""} {
+  read_sdc $env(SYNTH_SDC)
+}
 
 synthesize -stages $out/stages
 write_hints $out/hints
