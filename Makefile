@@ -3,22 +3,31 @@
 LEVEL ?= rsp_partition
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
-LEVEL_BUILD := build/$(LEVEL)
+
+# Speed grade: empty for the 1.12 GHz grade, 1250 for the 1.25 GHz grade, whose levels, constraints,
+# settings and build folders carry the suffix _1250
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+LEVEL_BUILD := build/$(LEVEL)$(GRADE_SUFFIX)
 
 include flow/asap7.mk
 include tools/tools.mk
 include tools/sim.mk
 include flow/targets.mk
 
-DESIGN := designs/$(LEVEL).json
+DESIGN := designs/$(LEVEL)$(GRADE_SUFFIX).json
 TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN))
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 CLOCK_PORTS := $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN))
-FUNC_SDC := constraints/$(LEVEL).func.sdc
-SETTINGS := flow/$(LEVEL)/settings.tcl
-COMMON := flow/common.tcl $(SETTINGS) $(FUNC_SDC) flow/asap7.mk $(LAYOUT_HOOK_FILES)
+FUNC_SDC := constraints/$(LEVEL)$(GRADE_SUFFIX).func.sdc
+SETTINGS := flow/$(LEVEL)/settings.tcl $(if $(GRADE),flow/$(LEVEL)/grade_$(GRADE).tcl)
+COMMON := flow/common.tcl $(SETTINGS) $(FUNC_SDC) flow/asap7.mk $(LAYOUT_HOOK_FILES) $(if $(GRADE),flow/eco/spares.tcl)
 
-export LEVEL TOP THREADS LEVEL_BUILD RTL_FILES FUNC_SDC KEEP_MODULES
+# Constraints that synthesis alone reads, where the grade has them
+SYNTH_SDC := $(if $(GRADE),$(wildcard constraints/$(LEVEL)$(GRADE_SUFFIX).synth.sdc))
+export SYNTH_SDC
+
+export LEVEL GRADE TOP THREADS LEVEL_BUILD RTL_FILES FUNC_SDC KEEP_MODULES
 export SYNTH_DIR := $(LEVEL_BUILD)/synth
 
 .PHONY: all synth floorplan place_io grid scan global_place detail_place place cts global_route \
@@ -52,7 +61,7 @@ detail_route: $(LEVEL_BUILD)/10_detail_route.odb
 route final: $(LEVEL_BUILD)/final.odb
 gds: $(LEVEL_BUILD)/final.gds
 
-$(LEVEL_BUILD)/1_synth.v: $(call stamped,$(RTL_FILES) $(DESIGN) $(FUNC_SDC) $(SYNTH_SCRIPT) flow/asap7.mk)
+$(LEVEL_BUILD)/1_synth.v: $(call stamped,$(RTL_FILES) $(DESIGN) $(FUNC_SDC) $(SYNTH_SDC) $(SYNTH_SCRIPT) flow/asap7.mk)
 	$(synthesize)
 
 $(LEVEL_BUILD)/2_floorplan.odb: $(LEVEL_BUILD)/1_synth.v $(call stamped,flow/floorplan.tcl $(COMMON))

@@ -5,6 +5,9 @@ set build $::env(LEVEL_BUILD)
 set reports $build/reports
 file mkdir $reports
 source flow/$level/settings.tcl
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/$level/grade_$::env(GRADE).tcl
+}
 
 set_thread_count $::env(THREADS)
 
@@ -30,7 +33,11 @@ proc read_libraries {{corners {}}} {
 # Constraints and wire estimates. Behind the tree the clock is propagated, and clock wires are estimated
 # on the tree's own layer where the level names one.
 proc read_timing {} {
-  read_sdc constraints/$::level.func.sdc
+  set sdc $::env(FUNC_SDC)
+  if {![string match "constraints/$::level*.func.sdc" $sdc]} {
+    error "$sdc is not a constraint file of $::level"
+  }
+  read_sdc $sdc
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -28,6 +28,11 @@ report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/placed_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt
 
+# Spare cells for later metal-only fixes, where the level's settings ask for them
+if {[info exists spare_cells] && $spare_cells} {
+  source flow/eco/spares.tcl
+}
+
 # Summary
 set core [[block] getCoreArea]
 set used 0.0

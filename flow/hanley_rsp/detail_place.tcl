@@ -48,6 +48,11 @@ detailed_placement
 check_placement
 set moved [expr {$moved + [connect_region_supply]}]
 set renamed [name_region_cells]
+
+# Spare cells for later metal-only fixes, where the level's settings ask for them
+if {[info exists spare_cells] && $spare_cells} {
+  source flow/eco/spares.tcl
+}
 write_region_counts $reports/region_supply_placed.txt
 
 estimate_parasitics -placement

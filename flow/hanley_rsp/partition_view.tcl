@@ -9,7 +9,11 @@ foreach lib $::env(LIBS_TT) {
 read_db $partition_build/final.odb
 
 set ::clock_tree_built 1
-set source [open constraints/rsp_partition.func.sdc]
+set partition_sdc constraints/rsp_partition.func.sdc
+if {[info exists ::env(PARTITION_SDC)]} {
+  set partition_sdc $::env(PARTITION_SDC)
+}
+set source [open $partition_sdc]
 set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell}]
 close $source
 file mkdir [file dirname $::env(VIEW_LIB)]

@@ -1,11 +1,11 @@
 # Top level hanley_rsp on four hardened partitions
 
-TOP_BUILD := build/hanley_rsp
+TOP_BUILD := build/hanley_rsp$(GRADE_SUFFIX)
 TOP_FLOW := flow/hanley_rsp
 
 # Partition views and layout, written by the partition's flow. The top reads them as they are and
 # never rebuilds them: make views gds in the partition's own run first.
-PARTITION_BUILD := build/rsp_partition
+PARTITION_BUILD := build/rsp_partition$(GRADE_SUFFIX)
 PARTITION_LEF ?= $(PARTITION_BUILD)/rsp_partition.lef
 PARTITION_LIB ?= $(PARTITION_BUILD)/rsp_partition.lib
 PARTITION_LIB_FAST ?= $(PARTITION_BUILD)/rsp_partition_fast.lib
@@ -38,6 +38,13 @@ PARTITION_ONLY := rtl/rsp_partition.sv rtl/rsp_part_ctrl.sv rtl/rsp_slice.sv rtl
   rtl/rsp_tracker_ram.sv rtl/rsp_flush_table.sv rtl/rsp_walker.sv
 TOP_RTL := rtl/rsp_pkg.sv $(filter-out rtl/rsp_pkg.sv $(PARTITION_ONLY),$(wildcard rtl/*.sv))
 
+# The 1.25 GHz grade builds the RTL of release 1.1, with the patches of eco/ applied (make eco_src)
+ifneq ($(GRADE),)
+TOP_RTL := $(patsubst rtl/%,build/eco/src/rtl/%,$(TOP_RTL))
+endif
+TOP_SDC := constraints/hanley_rsp$(GRADE_SUFFIX).func.sdc
+PARTITION_SDC := constraints/rsp_partition$(GRADE_SUFFIX).func.sdc
+
 # Content stamps of the top's inputs, the partition views among them. A stamp is rewritten only when
 # the content changes, and its rule never asks make to rebuild the file it reads.
 TOP_STAMPS := $(TOP_BUILD)/stamps
@@ -47,8 +54,8 @@ $(TOP_STAMPS)/%.md5: FORCE
 	@mkdir -p $(@D)
 	@md5sum $* | cmp -s - $@ || md5sum $* > $@
 
-TOP_SETTINGS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/region.tcl
-TOP_COMMON := $(call top_stamped,flow/common.tcl $(TOP_SETTINGS) constraints/hanley_rsp.func.sdc flow/asap7.mk \
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/region.tcl $(if $(GRADE),$(TOP_FLOW)/grade_$(GRADE).tcl)
+TOP_COMMON := $(call top_stamped,flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC) flow/asap7.mk $(if $(GRADE),flow/eco/spares.tcl) \
   $(PARTITION_VIEWS) $(LAYOUT_HOOK_FILES))
 
 # Every stage of the top runs with the top's level, views and thread count
@@ -56,7 +63,7 @@ $(TOP_BUILD)/%: LEVEL := hanley_rsp
 $(TOP_BUILD)/%: TOP := hanley_rsp
 $(TOP_BUILD)/%: LEVEL_BUILD := $(TOP_BUILD)
 $(TOP_BUILD)/%: SYNTH_DIR := $(TOP_BUILD)/synth
-$(TOP_BUILD)/%: FUNC_SDC := constraints/hanley_rsp.func.sdc
+$(TOP_BUILD)/%: FUNC_SDC := $(TOP_SDC)
 $(TOP_BUILD)/%: RTL_FILES := $(TOP_RTL)
 $(TOP_BUILD)/%: LIBS_SS += $(PARTITION_LIB)
 $(TOP_BUILD)/%: LIBS_FF += $(PARTITION_LIB_FAST)
@@ -92,7 +99,7 @@ top_partition_view: $(PARTITION_LIB_TYPICAL)
 top_equivalence: $(TOP_BUILD)/equivalence/passed
 top_equivalence_fault: $(TOP_BUILD)/equivalence_fault/passed
 
-$(TOP_BUILD)/1_synth.v: $(QUEUE_LEF) $(call top_stamped,$(TOP_RTL) constraints/hanley_rsp.func.sdc $(SYNTH_SCRIPT) flow/asap7.mk $(PARTITION_LIB))
+$(TOP_BUILD)/1_synth.v: $(QUEUE_LEF) $(call top_stamped,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/asap7.mk $(PARTITION_LIB))
 	$(synthesize)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(QUEUE_LEF) $(call top_stamped,$(TOP_FLOW)/floorplan.tcl) $(TOP_COMMON)
@@ -120,8 +127,8 @@ $(TOP_BUILD)/7_detail_place.odb: $(TOP_BUILD)/6_global_place.odb $(call top_stam
 export PARTITION_INSERTION := $(PARTITION_BUILD)/clock_insertion.txt
 $(PARTITION_INSERTION): LEVEL := rsp_partition
 $(PARTITION_INSERTION): LEVEL_BUILD := $(PARTITION_BUILD)
-$(PARTITION_INSERTION): FUNC_SDC := constraints/rsp_partition.func.sdc
-$(PARTITION_INSERTION): $(call top_stamped,flow/clock_insertion.tcl flow/common.tcl constraints/rsp_partition.func.sdc \
+$(PARTITION_INSERTION): FUNC_SDC := $(PARTITION_SDC)
+$(PARTITION_INSERTION): $(call top_stamped,flow/clock_insertion.tcl flow/common.tcl $(PARTITION_SDC) \
   $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef)
 	$(call layout_script,clock_insertion,flow/clock_insertion.tcl,INSERTION_OUT=$@)
 	cat $@
@@ -160,9 +167,9 @@ $(TOP_BUILD)/hanley_rsp.lib $(TOP_BUILD)/hanley_rsp_fast.lib: $(TOP_BUILD)/final
   $(call top_stamped,flow/timing_view.tcl) $(TOP_COMMON)
 	$(call layout_script,timing_view_$(VIEW_CORNER),flow/timing_view.tcl,VIEW_LIB=$@)
 
-$(PARTITION_LIB_TYPICAL): $(call top_stamped,$(TOP_FLOW)/partition_view.tcl constraints/rsp_partition.func.sdc \
+$(PARTITION_LIB_TYPICAL): $(call top_stamped,$(TOP_FLOW)/partition_view.tcl $(PARTITION_SDC) \
   $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef)
-	$(call layout_script,partition_view,$(TOP_FLOW)/partition_view.tcl,VIEW_LIB=$@ LIBS_TT="$(LIBS_TT)" PARTITION_BUILD=$(PARTITION_BUILD))
+	$(call layout_script,partition_view,$(TOP_FLOW)/partition_view.tcl,VIEW_LIB=$@ LIBS_TT="$(LIBS_TT)" PARTITION_BUILD=$(PARTITION_BUILD) PARTITION_SDC=$(PARTITION_SDC))
 
 # Supply of the peer region on the final layout, counted by query; any miss fails
 $(TOP_BUILD)/reports/region_check.txt: $(TOP_BUILD)/final.odb $(call top_stamped,$(TOP_FLOW)/region_check.tcl) $(TOP_COMMON)
