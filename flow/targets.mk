@@ -5,8 +5,13 @@ TARGETS_BUILD := build/targets
 TARGET_TOP ?= build/hanley_rsp
 TARGET_PARTITION ?= build/rsp_partition
 TARGET_SIGNOFF ?= build/signoff
+TARGET_SIGNOFF_PARTITION ?= $(TARGET_SIGNOFF)/rsp_partition
+TARGET_SIGNOFF_TOP ?= $(TARGET_SIGNOFF)/hanley_rsp
 TARGET_SDCS ?= $(wildcard constraints/*.sdc)
 FLAT_MODES := func peer_off shift
+# Flat timing reads PREFIX.MODE.sdc, and clock slew knows the top's constraint files by this level name
+FLAT_SDC_PREFIX ?= constraints/hanley_rsp
+TARGET_TOP_LEVEL ?= hanley_rsp
 FLAT_CORNERS := slow fast
 
 # Bars
@@ -81,7 +86,7 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 define flat_session
 	mode=$${1%_*}; corner=$${1##*_}; \
 	LEVEL=hanley_rsp LEVEL_BUILD=$(1) THREADS=2 FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(1)/$$1 \
-	  FLAT_SDC=constraints/hanley_rsp.$$mode.sdc FLAT_CASE=$(2) \
+	  FLAT_SDC=$(FLAT_SDC_PREFIX).$$mode.sdc FLAT_CASE=$(2) \
 	  TOP_NETLIST=$(TARGET_TOP)/final.v TOP_SPEF=$(TARGET_TOP)/final.spef \
 	  PARTITION_NETLIST=$(TARGET_PARTITION)/final.v PARTITION_SPEF=$(TARGET_PARTITION)/final.spef \
 	  $(PNR_TOOL) -no_init -no_splash -threads 2 -log $(1)/$$1.log -exit flow/targets/flat_timing.tcl > /dev/null 2>&1 \
@@ -120,14 +125,15 @@ IR_ARGUMENTS = --partition-rails VDD VSS --top-rails VDD VSS VDD_PEER --limit-pc
   --power-scale $(IR_POWER_SCALE)
 
 targets-ir:
-	$(call judge,ir,python3 flow/targets/ir_drop.py --partition $(TARGET_SIGNOFF)/rsp_partition \
-	  --partition-def $(TARGET_PARTITION)/final.def --top $(TARGET_SIGNOFF)/hanley_rsp --top-def $(TARGET_TOP)/final.def \
+	$(call judge,ir,python3 flow/targets/ir_drop.py --partition $(TARGET_SIGNOFF_PARTITION) \
+	  --partition-def $(TARGET_PARTITION)/final.def --top $(TARGET_SIGNOFF_TOP) --top-def $(TARGET_TOP)/final.def \
 	  $(IR_ARGUMENTS))
 
-# 6. Clock slew, where a constraint file limits it on clock paths
+# 6. Clock slew, where a constraint file limits it on clock paths. The top's level name is passed
+# only where it is not the script's default.
 targets-clock-slew: $(FLAT)/finished
 	$(call judge,clock_slew,python3 flow/targets/clock_slew.py --sdc $(TARGET_SDCS) --root $(FLAT) \
-	  --corners $(FLAT_CORNERS))
+	  --corners $(FLAT_CORNERS)$(if $(filter-out hanley_rsp,$(TARGET_TOP_LEVEL)), --top-level $(TARGET_TOP_LEVEL)))
 
 # 7. Flat timing: setup and hold in every mode and corner, and the paths across the partition pins
 targets-flat-timing: $(FLAT)/finished

@@ -13,6 +13,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--sdc", required=True, nargs="+", help="constraint files, named LEVEL.MODE.sdc")
 parser.add_argument("--root", required=True, help="flat timing sessions, one folder MODE_CORNER each")
 parser.add_argument("--corners", required=True, nargs="+")
+parser.add_argument("--top-level", default="hanley_rsp", help="level name of the top's constraint files")
 args = parser.parse_args()
 
 limits = []
@@ -41,7 +42,7 @@ for path, level, mode, limit in limits:
                 sys.exit(f"FAIL {table} is missing: the flat timing session did not finish")
             with open(table) as source:
                 pins = [row for row in csv.DictReader(source, delimiter="\t")
-                        if (row["level"] == "top") == (level == "hanley_rsp")]
+                        if (row["level"] == "top") == (level == args.top_level)]
             if not pins:
                 sys.exit(f"FAIL {table} holds no clock pin of {level}")
             worst = max(pins, key=lambda row: float(row["slew_ps"]))
