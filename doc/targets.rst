@@ -104,6 +104,107 @@ fail. With release 1.1, ``make signoff`` and CI run the targets above on the
 ECO layouts in ``build/eco``, through ``TARGET_TOP``, ``TARGET_PARTITION``
 and ``TARGET_SIGNOFF``.
 
+The 1.25 GHz grade
+------------------
+
+The grade runs the same scripts on its own levels. ``make grade_targets``
+reads ``build/rsp_partition_1250`` and ``build/hanley_rsp_1250``, the sign-off
+reports in ``build/signoff/rsp_partition_1250`` and
+``build/signoff/hanley_rsp_1250``, and the grade's constraint files. Flat
+timing reads ``hanley_rsp_1250.MODE.sdc``, so every session is timed at
+800 ps. The partition's shift constraints are the same in both grades. The
+results go to ``build/grade/targets`` (``GRADE_TARGETS_BUILD``), and the
+grade's listed misses stand in ``flow/grade/misses``. ``make targets`` keeps
+the 1.12 GHz files, bars and commands, since every new make variable
+defaults to them.
+
+Only two bars follow the period. The others are absolute or belong to the
+outline, which the grade keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Bar
+     - 1.12 GHz
+     - 1.25 GHz
+     - Where it comes from
+   * - Port registers from the chiplet's register mean
+     - 44.6 ps
+     - 40.0 ps
+     - The sign-off's clock bar, the larger of 5% of the period and
+       30 ps. The script takes the period from each flat session's
+       constraints, and the 30 ps floor does not depend on it.
+   * - Skew between levels (``LEVEL_SKEW_PS``)
+     - 45 ps
+     - 40 ps
+     - 5% of the period, in func and peer_off at the slow and the fast
+       corner.
+   * - Flat timing
+     - 892 ps
+     - 800 ps
+     - The period of the constraint files read. The bar stays at no
+       negative slack.
+   * - IR drop summed over levels
+     - 3%
+     - 3%
+     - 1.25 times peak power. Each grade reads its own sign-off reports,
+       and the DEF hash in each report must match the grade's layout.
+   * - SLVT share, placed cells, utilization and channels
+     - as above
+     - as above
+     - Not derived from the period.
+
+The cell and utilization bands still hold the grade's area budget of at
+most 0.5 points of utilization and about 2,000 cells per partition over
+release 1.1: 61.93% becomes at most 62.43%, below 62.5%, and 346,521 cells
+become at most about 354,500, below 356,500.
+
+``make grade_targets_faults`` runs every script on release 1.1's layouts
+(``build/eco``, named in ``tests/cases/grade_flat_timing_1_1/inputs.mk``)
+with the grade's constraints and bars. It first runs the damaged inputs of
+``targets-faults`` and then three cases of the grade. The table gives the
+figures of this target's run at e8027b2, with the include line added to a
+copy of the Makefile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Case
+     - Input
+     - Result
+   * - ``grade_flat_timing``
+     - Release 1.1's layouts timed at 800 ps. The run must miss setup in
+       func at the slow corner.
+     - Setup WNS -79.8 ps in func and peer_off at the slow corner (TNS
+       -95,058 ps), on ``u_walker.candidates[0]`` to ``candidates[63]`` in
+       every partition. Slice paths -61.4 ps. Hold 9.0 ps, and the fast
+       corner and shift are met. At 892 ps the same layouts had
+       +12.2 ps in the release 1.1 run below.
+   * - ``grade_clock_skew``
+     - Hand-written sessions at 800 ps and the fast corner. A band register
+       lies 42.0 ps from its partition's register mean (func) and a port
+       register 41.7 ps from the chiplet's (peer_off). Both lie inside the
+       1.12 GHz bars.
+     - Fails on both items.
+   * - ``grade_clock_slew``
+     - A 20 ps clock-path slew limit in a file named
+       ``hanley_rsp_1250.func.sdc``. It must be applied to the top's pins,
+       never to a partition's.
+     - 2,955 top pins over the limit in func at the slow corner.
+
+On the same run's flat sessions, ``clock_skew.py`` with the grade's bars
+passes on release 1.1's layouts. Band registers lie at most 18.0 ps from
+their partition's register mean at the slow corner and 14.5 ps at the fast
+corner, and port registers at most 20.7 ps from the chiplet's mean.
+
+``make grade_targets`` has not run on the grade's layouts, which do not
+exist yet. Run at e8027b2 without them, every target fails on the missing
+layouts or sign-off reports. The scripts expect the grade's netlists to keep
+the module names ``hanley_rsp`` and ``rsp_partition``, and a renamed module
+makes the sessions fail rather than pass.
+
 Last run
 --------
 
