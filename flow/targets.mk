@@ -7,7 +7,7 @@ TARGET_PARTITION ?= build/rsp_partition
 TARGET_SIGNOFF ?= build/signoff
 TARGET_SIGNOFF_PARTITION ?= $(TARGET_SIGNOFF)/rsp_partition
 TARGET_SIGNOFF_TOP ?= $(TARGET_SIGNOFF)/hanley_rsp
-TARGET_SDCS ?= $(wildcard constraints/*.sdc)
+TARGET_SDCS ?= $(filter-out %_1250.func.sdc %_1250.peer_off.sdc %_1250.shift.sdc %.synth.sdc,$(wildcard constraints/*.sdc))
 FLAT_MODES := func peer_off shift
 # Flat timing reads PREFIX.MODE.sdc, and clock slew knows the top's constraint files by this level name
 FLAT_SDC_PREFIX ?= constraints/hanley_rsp
