@@ -46,7 +46,12 @@ if {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne ""} {
   read_sdc $env(SYNTH_SDC)
 }
 
-synthesize -stages $out/stages
+# Effort, where the level's grade sets one
+set options {}
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+  lappend options -effort $env(SYNTH_EFFORT)
+}
+synthesize {*}$options -stages $out/stages
 write_hints $out/hints
 
 # Results
