@@ -46,6 +46,35 @@ proc read_timing {} {
     set_wire_rc -clock -layer $::clock_wire_layer
   }
   set_dont_use $::env(DONT_USE)
+  # Cells that the level's threshold plan keeps out of repair
+  if {[info exists ::vt_plan_dont_use]} {
+    set_dont_use $::vt_plan_dont_use
+  }
+}
+
+# Hold repair, with the delay cells that the level's settings free for it
+proc repair_hold {margin} {
+  if {[info exists ::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[info exists ::hold_cells]} {
+    set_dont_use $::hold_cells
+  }
+}
+
+# Every clock gate on one master, where the level's settings fix its threshold
+proc fix_clock_gates {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach inst [[block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name] && $name ne $master_name} {
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  return $count
 }
 
 proc open_stage {name {corners {}}} {
@@ -100,8 +129,10 @@ proc stage_summary {path} {
     set slews [dict create flop 0.0 gate 0.0 ram 0.0]
     foreach pin [get_pins -hierarchical */CLK] {
       set kind [expr {[get_property $pin is_register_clock] ? "flop" : "gate"}]
-      if {$kind eq "flop"} {
-        lappend arrivals [get_property $pin arrival_max_rise]
+      set arrival [get_property $pin arrival_max_rise]
+      # Spare flops have their clock tied and no arrival
+      if {$kind eq "flop" && [string is double -strict $arrival] && abs($arrival) < 1e20} {
+        lappend arrivals $arrival
       }
       dict set slews $kind [expr {max([dict get $slews $kind], [get_property $pin slew_max])}]
     }

@@ -2,6 +2,11 @@
 source flow/common.tcl
 open_stage 7_detail_place {slow fast}
 
+# Clock gates on the one threshold that the level's settings give them, so that repair leaves the tree
+if {[info exists clock_gate_master]} {
+  puts "clock gates moved to $clock_gate_master: [fix_clock_gates $clock_gate_master]"
+}
+
 # Register file clock pins stay off the tree while it is built. The tree builder would give them a macro
 # tree of their own, clocked well before the flops that talk to them, and hold repair would pay for it.
 set ram_clock_pins {}
@@ -155,7 +160,7 @@ read_sdc $::env(FUNC_SDC)
 repair_design -case_ports
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -13,7 +13,7 @@ stage_summary $reports/global_route_before_repair.summary.txt
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -25,7 +25,7 @@ set_case_analysis 0 $region_off_pins
 repair_timing -setup -setup_margin $region_off_setup_margin
 unset_case_analysis $region_off_pins
 
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set claimed [claim_region_cells]
 set evicted [evict_strangers]
 connect_region_supply
