@@ -63,19 +63,6 @@ proc repair_hold {margin} {
   }
 }
 
-# Every clock gate on one master, where the level's settings fix its threshold
-proc fix_clock_gates {master_name} {
-  set master [[ord::get_db] findMaster $master_name]
-  set count 0
-  foreach inst [[block] getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match ICG* $name] && $name ne $master_name} {
-      $inst swapMaster $master
-      incr count
-    }
-  }
-  return $count
-}
 
 proc open_stage {name {corners {}}} {
   read_libraries $corners

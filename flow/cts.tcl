@@ -2,11 +2,6 @@
 source flow/common.tcl
 open_stage 7_detail_place {slow fast}
 
-# Clock gates on the one threshold that the level's settings give them, so that repair leaves the tree
-if {[info exists clock_gate_master]} {
-  puts "clock gates moved to $clock_gate_master: [fix_clock_gates $clock_gate_master]"
-}
-
 # Register file clock pins stay off the tree while it is built. The tree builder would give them a macro
 # tree of their own, clocked well before the flops that talk to them, and hold repair would pay for it.
 set ram_clock_pins {}
@@ -21,10 +16,22 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# Cells that the tree builder may use and repair may not, where the level's settings name them
+if {[info exists tree_cells]} {
+  unset_dont_use $tree_cells
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts -out_file $reports/cts.txt
+if {[info exists tree_cells]} {
+  set_dont_use $tree_cells
+  foreach inst [[block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch true
+    }
+  }
+}
 
 # Nets of the free-running tree, from the clock port through buffers alone, with the driver of each
 proc free_tree {port_name} {

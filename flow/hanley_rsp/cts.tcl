@@ -3,11 +3,6 @@ source flow/common.tcl
 source flow/$level/region.tcl
 open_stage 7_detail_place {slow fast}
 
-# Clock gates on the one threshold that the level's settings give them, so that repair leaves the tree
-if {[info exists clock_gate_master]} {
-  puts "clock gates moved to $clock_gate_master: [fix_clock_gates $clock_gate_master]"
-}
-
 # The queue register files' clock pins stay off the tree while it is built. The tree builder would
 # give them a macro tree of their own, clocked well before the region's flops, and hold repair would
 # pay for it. The partitions stay on: the tree takes their insertion delay from their views.
@@ -69,10 +64,22 @@ insert_buffer -buffer_cell [lindex $partition_clock_root_cells 0] -load_pins $pa
   -location [list $pin_x [expr {$pin_y + $partition_clock_root_offset}]] \
   -buffer_name partition_clock_root -net_name partition_clock
 
+# Cells that the tree builder may use and repair may not, where the level's settings name them
+if {[info exists tree_cells]} {
+  unset_dont_use $tree_cells
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts -out_file $reports/cts.txt
+if {[info exists tree_cells]} {
+  set_dont_use $tree_cells
+  foreach inst [[block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch true
+    }
+  }
+}
 
 # The tree builder counts the partitions' root buffer as one more sink, which would leave the
 # partitions a whole subtree late. The root joins the top's tree at the branch, and takes the cell,

@@ -65,6 +65,7 @@ $(TOP_BUILD)/%: LEVEL_BUILD := $(TOP_BUILD)
 $(TOP_BUILD)/%: SYNTH_DIR := $(TOP_BUILD)/synth
 $(TOP_BUILD)/%: FUNC_SDC := $(TOP_SDC)
 $(TOP_BUILD)/%: RTL_FILES := $(TOP_RTL)
+$(TOP_BUILD)/%: SYNTH_SDC := $(if $(GRADE),$(wildcard constraints/hanley_rsp$(GRADE_SUFFIX).synth.sdc))
 $(TOP_BUILD)/%: LIBS_SS += $(PARTITION_LIB)
 $(TOP_BUILD)/%: LIBS_FF += $(PARTITION_LIB_FAST)
 $(TOP_BUILD)/%: MACRO_LEFS := $(filter-out $(QUEUE_LEF_KIT),$(MACRO_LEFS)) $(QUEUE_LEF) $(PARTITION_LEF)
@@ -99,7 +100,7 @@ top_partition_view: $(PARTITION_LIB_TYPICAL)
 top_equivalence: $(TOP_BUILD)/equivalence/passed
 top_equivalence_fault: $(TOP_BUILD)/equivalence_fault/passed
 
-$(TOP_BUILD)/1_synth.v: $(QUEUE_LEF) $(call top_stamped,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/asap7.mk $(PARTITION_LIB))
+$(TOP_BUILD)/1_synth.v: $(QUEUE_LEF) $(call top_stamped,$(TOP_RTL) $(TOP_SDC) $(if $(GRADE),$(wildcard constraints/hanley_rsp$(GRADE_SUFFIX).synth.sdc)) $(SYNTH_SCRIPT) flow/asap7.mk $(PARTITION_LIB))
 	$(synthesize)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(QUEUE_LEF) $(call top_stamped,$(TOP_FLOW)/floorplan.tcl) $(TOP_COMMON)
