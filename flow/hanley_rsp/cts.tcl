@@ -72,14 +72,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts -out_file $reports/cts.txt
-if {[info exists tree_cells]} {
-  set_dont_use $tree_cells
-  foreach inst [[block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch true
-    }
-  }
-}
 
 # The tree builder counts the partitions' root buffer as one more sink, which would leave the
 # partitions a whole subtree late. The root joins the top's tree at the branch, and takes the cell,
@@ -351,6 +343,16 @@ report_clock_latency > $reports/cts_latency.txt
 # Port budgets count from the mean arrival at the registers, which the constraints can read only now
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+
+# Repair leaves the clock gates as the tree and its balancing built them
+if {[info exists tree_cells]} {
+  set_dont_use $tree_cells
+  foreach inst [[block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch true
+    }
+  }
+}
 
 # Repair: slew and load first, then setup at the slow corner, then hold with a margin for flat timing
 repair_design -case_ports
