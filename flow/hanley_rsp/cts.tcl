@@ -133,23 +133,53 @@ estimate_parasitics -placement
 set top_mean [mean_arrival $top_clock_pins]
 set pin_target [expr {$top_mean - $partition_clock_insertion}]
 
+# Where the level's settings name a delay cell, the root may also take one stage of it at its input,
+# for a target later than the root alone reaches
+set stages {0}
+if {[info exists partition_clock_delay_cell]} {
+  set delay [odb::dbInst_create [block] [[ord::get_db] findMaster $partition_clock_delay_cell] partition_clock_delay]
+  $delay setLocation {*}[$partition_root getLocation]
+  $delay setPlacementStatus PLACED
+  [$delay findITerm VDD] connect [[block] findNet VDD]
+  [$delay findITerm VSS] connect [[block] findNet VSS]
+  set delayed [odb::dbNet_create [block] partition_clock_delayed]
+  [$delay findITerm Y] connect $delayed
+  lappend stages 1
+}
+
+proc feed_root {index stage} {
+  global root_input feeds delay delayed
+  $root_input disconnect
+  if {$stage} {
+    [$delay findITerm A] disconnect
+    [$delay findITerm A] connect [lindex $feeds $index]
+    $root_input connect $delayed
+  } else {
+    $root_input connect [lindex $feeds $index]
+  }
+}
+
 set best {}
 for {set index 0} {$index < [llength $feeds]} {incr index} {
-  foreach cell $partition_clock_root_cells {
-    $partition_root swapMaster [[ord::get_db] findMaster $cell]
-    $root_input disconnect
-    $root_input connect [lindex $feeds $index]
-    estimate_parasitics -placement
-    set gap [expr {abs([mean_arrival $partition_pins] - $pin_target)}]
-    if {$best eq "" || $gap < [lindex $best 2]} {
-      set best [list $index $cell $gap]
+  foreach stage $stages {
+    foreach cell $partition_clock_root_cells {
+      $partition_root swapMaster [[ord::get_db] findMaster $cell]
+      feed_root $index $stage
+      estimate_parasitics -placement
+      set gap [expr {abs([mean_arrival $partition_pins] - $pin_target)}]
+      if {$best eq "" || $gap < [lindex $best 2]} {
+        set best [list $index $cell $gap $stage]
+      }
     }
   }
 }
-lassign $best index cell gap
+lassign $best index cell gap stage
 $partition_root swapMaster [[ord::get_db] findMaster $cell]
-$root_input disconnect
-$root_input connect [lindex $feeds $index]
+feed_root $index $stage
+if {[info exists delay] && !$stage} {
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delayed
+}
 
 # The branch that the tree builder made for the root alone now drives nothing
 set net [lindex $feeds 0]
@@ -176,6 +206,7 @@ puts $pin_report [format "top register mean %.1f ps, partition insertion %.1f ps
   $partition_clock_insertion $pin_target]
 puts $pin_report [format "root %s %s, fed %d levels above its own branch, pins' mean %.1f ps from the target" \
   [$partition_root getName] $cell $index $gap]
+puts $pin_report "delay stages ahead of the root: $stage"
 puts $pin_report "buffers of the unused branch removed: $dropped"
 foreach pin $partition_pins {
   puts $pin_report [format "%s arrival %.1f ps, slew %.1f ps" [get_full_name $pin] \

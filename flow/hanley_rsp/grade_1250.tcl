@@ -13,3 +13,8 @@ set vt_plan_dont_use [concat $tree_cells {SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL D
 # Hold repair may use the kit's delay cells, which give about 2.5 times the delay of the smallest
 # buffer at the fast corner for 1.4 times its area
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# The grade's partitions have 24 ps less insertion delay than 1.1's, and no root cell fed from the
+# lowest branch reached the later target: the root fell 20.7 ps short of it and the slice ports into
+# the partitions missed setup by 3.9 ps (run t2). The root may take one LVT tree buffer ahead of it.
+set partition_clock_delay_cell BUFx8_ASAP7_75t_L

@@ -78,7 +78,7 @@ $(TOP_BUILD)/%: SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 
 .PHONY: top_synth top_floorplan top_place_io top_grid top_scan top_global_place top_place top_cts \
   top_global_route top_detail_route top_final top_gds top_region_check top_region_fault top_picture top_layout_picture \
-  top_partition_view top_equivalence top_equivalence_fault top_views
+  top_partition_view top_equivalence top_equivalence_fault top_views top_band_paths
 
 top_synth: $(TOP_BUILD)/1_synth.v
 top_floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -171,6 +171,12 @@ $(TOP_BUILD)/hanley_rsp.lib $(TOP_BUILD)/hanley_rsp_fast.lib: $(TOP_BUILD)/final
 $(PARTITION_LIB_TYPICAL): $(call top_stamped,$(TOP_FLOW)/partition_view.tcl $(PARTITION_SDC) \
   $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef)
 	$(call layout_script,partition_view,$(TOP_FLOW)/partition_view.tcl,VIEW_LIB=$@ LIBS_TT="$(LIBS_TT)" PARTITION_BUILD=$(PARTITION_BUILD) PARTITION_SDC=$(PARTITION_SDC))
+
+# Worst path of each hop through the band on the routed top
+top_band_paths: $(TOP_BUILD)/reports/band_paths.txt
+
+$(TOP_BUILD)/reports/band_paths.txt: $(TOP_BUILD)/final.odb $(call top_stamped,$(TOP_FLOW)/band_paths.tcl) $(TOP_COMMON)
+	$(call layout_script,band_paths,$(TOP_FLOW)/band_paths.tcl)
 
 # Supply of the peer region on the final layout, counted by query; any miss fails
 $(TOP_BUILD)/reports/region_check.txt: $(TOP_BUILD)/final.odb $(call top_stamped,$(TOP_FLOW)/region_check.tcl) $(TOP_COMMON)
