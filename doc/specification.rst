@@ -1220,6 +1220,69 @@ and its port register, which holds a port buffer and a short route. The
 minimum delays are 0. These figures go into the partition's constraints.
 
 
+Budgets of the 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 800 ps the skew allowance is 40 ps (5% of the period), so the band budgets are derived again
+with the same cell and wire figures. The slice budget does not depend on the period and stays.
+
+=================================  =========  =========================================
+Partition port                     Delay      Derivation
+=================================  =========  =========================================
+``slc_*`` inputs and outputs       420 ps     as in the 1.12 GHz grade
+``prm_start_*``, ``cfg_*``,        210 ps     band flop 110 ps, route 60 ps, skew 40 ps
+``rst_l2_n`` inputs
+``prm_done_num`` output            140 ps     route 60 ps, setup 40 ps, skew 40 ps
+``scan_*``                         30%        240 ps in ``func``
+=================================  =========  =========================================
+
+The partition then keeps 800 - 420 - 27 = 353 ps between a slice port and its port register. The
+slice budget holds only while the partitions' registers are clocked at the top's register mean. In
+run t2 they were clocked 48 ps before it, and the slice inputs into the partitions missed setup by
+3.9 ps (see the grade below).
+
+
+Speed grades
+------------
+
+Release 1.2 adds a 1.25 GHz grade (``clk_l2`` at 800 ps) of the 1.1 function: the RTL of ``rtl/``
+with the patches of ``eco/``, built from synthesis to GDS in the same outlines, pins, grid, UPF,
+scan structure and spare-cell plan. Its levels are ``rsp_partition_1250`` and
+``hanley_rsp_1250``, built by ``make GRADE=1250 ...`` into ``build/*_1250``, with the
+constraints ``constraints/*_1250.*.sdc`` and the settings ``flow/*/grade_1250.tcl``. The fabric
+clock, the shift clocks, the absolute port delays, the uncertainty, the OCV and every other limit
+stay.
+
+At 800 ps release 1.1's layouts miss by up to 79.8 ps (run ``grade-profile``,
+*Timing profile of release 1.1 at 800 ps* in ``runs/``). The largest single cause is the walker's
+candidate clear, which 1.1's synthesis had mapped as a ripple of 17 AND gates (655 ps). The grade
+closes with these changes, each a setting of the grade:
+
+* Synthesis asks the candidate clear for 520 ps through the walker's one-hot
+  (``constraints/rsp_partition_1250.synth.sdc``, read by synthesis alone), which keeps the
+  prefix of ``rsp_first_one`` in log depth, and maps at high effort. Keeping the
+  ``rsp_first_one`` instances untouched instead cost 8,600 cells, and the constraint at medium
+  effort 870 cells; at high effort the partition's synthesis is 71,762 cells, 372 more than 1.1's.
+* Threshold plan. Repair swaps combinational cells only. Flops keep the threshold that synthesis
+  mapped them to, and clock gates the one that the tree builder gave them, after which every
+  gate is held for repair. The tree's buffers are LVT as in 1.1. Hold repair may use the kit's
+  delay cells (``HB1xp67`` to ``HB4xp67``).
+* The top's tree aims the partitions' clock pins at its register mean less the partitions' own
+  insertion delay, measured on the grade's routed partition (222.8 ps at SS against 247.3 ps in
+  1.1). No root cell on the lowest branch came nearer than 20.7 ps to that later target, so the
+  grade lets one LVT tree buffer stand ahead of the root, which brings it within 1.9 ps. No
+  useful skew is used.
+* The band's two stages were timed on the grade's routed top (``make GRADE=1250
+  top_band_paths``). The longest hop, from the stage flops across the die to the partition
+  flops, takes 424 ps of data path with 41 ps of wire and has 262 ps of slack. The hop into the
+  partitions has 187 ps, and the done numbers' hops 169 ps or more.
+
+The area budget of each partition over 1.1 is 0.5 points of utilization and about 2,000 cells,
+shared by synthesis, hold repair and spares. The grade's partition (run g4) uses 62.24% and
+83,047 standard cells, against 61.93% and 80,766 in 1.1. How each closure round moved timing,
+cells and utilization is in *Closure of the 1.25 GHz grade* in ``runs/``.
+
+
 Protocol models
 ---------------
 

@@ -18,3 +18,14 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # lowest branch reached the later target: the root fell 20.7 ps short of it and the slice ports into
 # the partitions missed setup by 3.9 ps (run t2). The root may take one LVT tree buffer ahead of it.
 set partition_clock_delay_cell BUFx8_ASAP7_75t_L
+
+# The peer region's subtree took BUFx4 stages with 18 fF loads, and its flit stage flops came 46 ps
+# after the port registers' mean at SS (own clock skew target, bar 40 ps, run t3). The grade's tree
+# takes no BUFx4.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Flat timing of t3 missed by 3.3 ps at the sync port (450 ps of the 800 ps outside) and by 15.2 ps
+# in the collector with the region off, which the top's repair had met on its own estimates. Repair
+# keeps a margin for the extracted wires.
+set setup_margin 15
+set region_off_setup_margin 60
