@@ -350,12 +350,144 @@ def most_common(values):
     return ", ".join(f"{name} {count}" for name, count in counted)
 
 
+# Followed endpoints: a run's failing setup endpoints, timed again on other layouts
+FOLLOW_FIELDS = 10
+
+
+def read_gated(netlist):
+    """{clock gate instance: the flops and gates behind it}, through the tree's buffers and inverters."""
+    if not os.path.isfile(netlist):
+        fail(f"no netlist {netlist}")
+    with open(netlist) as source:
+        text = source.read()
+    gates = {}
+    users = collections.defaultdict(list)
+    buffers = collections.defaultdict(list)
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\S+)\s+\((.*?)\);", text, re.M | re.S):
+        cell, instance, body = match.groups()
+        instance = instance.lstrip("\\")
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        if cell.startswith("ICG"):
+            gates[instance] = pins.get("GCLK")
+        if "CLK" in pins:
+            users[pins["CLK"]].append(instance)
+        elif re.match(r"(BUF|INV|CKINV|HB)", cell) and "A" in pins and "Y" in pins:
+            buffers[pins["A"]].append(pins["Y"])
+    gated = {}
+    for gate, net in gates.items():
+        found, pending, seen = [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            found += users[current]
+            pending += buffers[current]
+        gated[gate] = tuple(sorted(found))
+    return gated
+
+
+def follow_pin(found, session, netlists):
+    """The endpoint pin of a path on the other layouts. A clock gate is found by the registers it gates,
+    because synthesis numbers the gates afresh."""
+    last = found["points"][-1]
+    if not last["cell"].startswith("ICG"):
+        return last["pin"]
+    instance, pin = last["pin"].rsplit("/", 1)
+    prefix, own = "", instance
+    partition = re.match(r"^(u_part\d+/)(.*)$", instance)
+    if partition:
+        prefix, own = partition.groups()
+        level = "partition"
+    else:
+        level = "partition" if session.startswith("partition") else "top"
+    before, after = netlists[level]
+    registers = before.get(own)
+    if not registers:
+        fail(f"{session}: clock gate {own} gates nothing in the earlier netlist")
+    matches = after.get(registers, [])
+    if len(matches) != 1:
+        fail(f"{session}: {len(matches)} clock gates gate the registers of {own}")
+    return f"{prefix}{matches[0]}/{pin}"
+
+
+def write_follow(sessions, netlist_files, path):
+    netlists = {}
+    for level, before, after in (("partition", *netlist_files[:2]), ("top", *netlist_files[2:])):
+        gates = collections.defaultdict(list)
+        for gate, gated in read_gated(after).items():
+            gates[gated].append(gate)
+        netlists[level] = (read_gated(before), gates)
+    with open(path, "w") as target:
+        for name, summary, setup, _, _ in sessions:
+            for found in setup:
+                counts = found["thresholds"]
+                fields = [name, path_class(found, summary["level"]), found["points"][-1]["pin"],
+                          follow_pin(found, name, netlists), f"{found['slack']:.2f}", str(found["depth"])]
+                fields += [str(counts[key]) for key in ("R", "L", "SL", "other")]
+                target.write("\t".join(fields) + "\n")
+
+
+def read_follow(path, names):
+    """{session: [(class, earlier pin, pin, slack, depth, thresholds)]} from a list made by write_follow."""
+    if not os.path.isfile(path):
+        fail(f"no list of followed endpoints {path}")
+    followed = collections.defaultdict(list)
+    with open(path) as source:
+        for number, raw in enumerate(source, 1):
+            fields = raw.rstrip("\n").split("\t")
+            try:
+                if len(fields) != FOLLOW_FIELDS or fields[0] not in names or not all(fields[1:4]):
+                    raise ValueError
+                counts = collections.Counter(dict(zip(("R", "L", "SL", "other"), map(int, fields[6:]))))
+                followed[fields[0]].append((fields[1], fields[2], fields[3], float(fields[4]), int(fields[5]), counts))
+            except ValueError:
+                fail(f"cannot read line {number} of {path}: {raw.rstrip()!r}")
+    return followed
+
+
+def report_follow(sessions, root, followed):
+    for name, _, _, _, _ in sessions:
+        if name not in followed:
+            continue
+        paths = {}
+        for found in read_paths(os.path.join(root, name, "setup_followed.rpt")):
+            found.update(profile(found))
+            pin = found["points"][-1]["pin"]
+            if pin not in paths or found["slack"] < paths[pin]["slack"]:
+                paths[pin] = found
+        classes = collections.defaultdict(list)
+        for key, _, pin, slack, depth, counts in followed[name]:
+            if pin not in paths:
+                fail(f"{name}: no path to followed endpoint {pin}")
+            classes[key].append((slack, depth, counts, paths[pin]))
+        print(f"\n{name}: the earlier run's failing setup endpoints by class, timed again")
+        rows = []
+        for key, members in sorted(classes.items(), key=lambda item: sum(member[0] for member in item[1])):
+            before = min(members, key=lambda member: member[0])
+            after = min(members, key=lambda member: member[3]["slack"])[3]
+            rows.append([key, len(members), f"{before[0]:.1f}", f"{sum(member[0] for member in members):.0f}",
+                         f"{after['slack']:.1f}", sum(1 for member in members if member[3]["slack"] < 0),
+                         f"{statistics.median(member[3]['slack'] for member in members):.1f}",
+                         before[1], after["depth"], mix(before[2]), mix(after["thresholds"]),
+                         group_of(end_name(after))])
+        print(table(["class", "count", "WNS before", "TNS before", "WNS after", "failing", "median after",
+                     "depth before", "depth after", "R/L/SL % before", "R/L/SL % after", "worst endpoint after"],
+                    rows))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True, help="folder holding one session folder each")
     parser.add_argument("--sessions", required=True, nargs="+")
     parser.add_argument("--libs", nargs="*", default=[], help="slow-corner cell libraries of every threshold")
+    parser.add_argument("--follow-out", help="write the failing setup endpoints of the sessions to this list")
+    parser.add_argument("--netlists", nargs=4, metavar="NETLIST",
+                        help="partition and top netlists of these sessions and of the layouts to follow them on")
+    parser.add_argument("--follow", help="list of an earlier run's endpoints, timed again in these sessions")
     args = parser.parse_args()
+    if args.follow_out and not args.netlists:
+        parser.error("--follow-out needs --netlists")
 
     sessions = []
     for name in args.sessions:
@@ -375,6 +507,11 @@ def main():
         for found in setup + hold + [path for paths in focus.values() for path in paths]:
             found.update(profile(found))
         sessions.append((name, summary, setup, hold, focus))
+
+    if args.follow_out:
+        write_follow(sessions, args.netlists, args.follow_out)
+        return
+    followed = read_follow(args.follow, args.sessions) if args.follow else {}
 
     print("Sessions")
     rows = []
@@ -494,6 +631,9 @@ def main():
             rows.append([kind, len(values["R"]), f"{r:.1f}", f"{l:.1f}", f"{sl:.1f}",
                          f"{100 * (r - l) / r:.0f}", f"{100 * (r - sl) / r:.0f}"])
         print(table(["cell", "arcs", "R", "L", "SL", "L saves %", "SL saves %"], rows))
+
+    if followed:
+        report_follow(sessions, args.root, followed)
 
 
 if __name__ == "__main__":

@@ -48,6 +48,35 @@ if {$scope ne "partition"} {
   read_spef $::env(TOP_SPEF)
 }
 
+# Endpoints that failed setup in an earlier run of this session. They are found before the summary is
+# written, so that a session with a bad list leaves no summary behind.
+set followed {}
+if {[info exists ::env(PROFILE_FOLLOW)] && $::env(PROFILE_FOLLOW) ne ""} {
+  set session ${scope}_${mode}_${corner}
+  set list [open $::env(PROFILE_FOLLOW)]
+  set number 0
+  while {[gets $list line] >= 0} {
+    incr number
+    set entry [split $line \t]
+    if {[llength $entry] != 10} {
+      error "cannot read line $number of $::env(PROFILE_FOLLOW)"
+    }
+    if {[lindex $entry 0] ne $session} {
+      continue
+    }
+    set name [lindex $entry 3]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+      error "followed endpoint $name not found"
+    }
+    lappend followed $pin
+  }
+  close $list
+}
+
 # Slack over every path
 set summary [open $out/summary.txt w]
 puts $summary "level [expr {$scope eq "partition" ? "rsp_partition" : "hanley_rsp"}]"
@@ -93,4 +122,9 @@ if {$scope ne "partition"} {
 dict for {name selection} $focus {
   report_checks -path_delay max {*}$selection -group_path_count 3 -endpoint_path_count 1 {*}$fields \
     > $out/focus_$name.rpt
+}
+
+# Worst path to each followed endpoint
+if {[llength $followed]} {
+  report_checks -path_delay max -to $followed {*}$every {*}$fields > $out/setup_followed.rpt
 }
