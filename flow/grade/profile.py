@@ -18,13 +18,17 @@ CLOCK_PIN = re.compile(rf"^\s*({NUMBER})\s+([v^])\s+(\S+)\s+\((\S+)\)$")
 LABEL = re.compile(rf"^\s*(?:({NUMBER})\s+)?({NUMBER})\s+(?:[v^]\s+)?(clock \S+ \((?:rise|fall) edge\)|clock network delay "
                    r"\((?:propagated|ideal)\)|clock source latency|clock uncertainty|clock reconvergence pessimism|"
                    r"input external delay|output external delay|library setup time|library hold time|"
-                   r"max_delay|min_delay|time borrowed from endpoint|data check setup time|data check hold time)$")
+                   r"max_delay|min_delay|time borrowed from endpoint|time given to startpoint|data check setup time|"
+                   r"data check hold time)$")
 TOTAL = re.compile(rf"^\s*({NUMBER})\s+(data arrival time|data required time)$")
 SLACK = re.compile(rf"^\s*({NUMBER})\s+slack \((MET|VIOLATED)\)$")
 HEADER = re.compile(r"^(Startpoint|Endpoint): (\S+)(?:\s+\((.*)\))?$")
 CONTINUED = re.compile(r"^\s+\((.*)\)$")
 FIXED = re.compile(r"^(Path Group: \S+|Path Type: (?:max|min)|Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description|-+|"
                    r"No paths found\.|)$")
+BORROWING = re.compile(rf"^(?:\S+ (?:nominal )?pulse width|clock latency difference|library setup time|CRPR difference|"
+                       r"(?:user )?max time borrow|actual time borrow|open edge uncertainty|open edge CRPR|"
+                       rf"time given to startpoint)\s+{NUMBER}$")
 THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 THRESHOLDS = ("R", "L", "SL")
 
@@ -82,6 +86,12 @@ def read_paths(path):
                 if FIXED.match(line):
                     if line.startswith("Fanout"):
                         section = "arrival"
+                    continue
+                # A latch endpoint adds its time borrowing after the slack
+                if line == "Time Borrowing Information" and current is not None and section is None:
+                    section = "borrowing"
+                    continue
+                if section == "borrowing" and BORROWING.match(line):
                     continue
                 if current is None:
                     raise Unreadable()
