@@ -227,3 +227,133 @@ Plan for the first grade run
    tree. Useful skew is used only where a report shows the
    margin.
 5. The profile is run again after each of these steps, and hold is checked at FF in every round.
+
+After the grade's closure
+-------------------------
+
+Run ``grade-profile-after`` timed the grade's own layouts in the same sessions, with the same
+constraints, and followed every endpoint that failed setup in ``grade-profile``. It read
+``build/rsp_partition_1250`` (``final.v``, ``final.spef`` and the timing views ``rsp_partition.lib``
+and ``rsp_partition_fast.lib``, written at 04:47) and ``build/hanley_rsp_1250`` (``final.v`` and
+``final.spef`` written at 05:02, sha256 ``d2f0a200`` and ``be836b54``)::
+
+    make -j 4 grade_profile GRADE_PROFILE_BEFORE=build/grade_profile \
+      GRADE_PROFILE_PARTITION=build/rsp_partition_1250 GRADE_PROFILE_TOP=build/hanley_rsp_1250 \
+      GRADE_PROFILE_BUILD=build/grade_profile_after
+
+With ``GRADE_PROFILE_BEFORE`` set, the classifier lists the earlier run's failing setup endpoints with
+their classes, each session reports the worst path to every endpoint of its own list, and the
+classifier gives each class its worst slack and the endpoints still failing. Registers, ports and
+partition pins keep their names between the two netlists. Clock gates are matched by the registers
+that they gate, because synthesis numbers them, and every gate in the list found its match under
+its old name. The run used the flow of 0a1c90d, except that its session script read the endpoint
+list at the end of the session rather than before the summary. The commands are the same.
+
+The classes of ``grade-profile`` (flat, ``func``, SS) on these layouts are given below. Depth
+and the threshold shares (R/L/SL, percent of the combinational cells) are those of each class's
+worst path, before and after.
+
+=====================================  =====  ======  ======  =======  ======  =====  ========  ========
+class (start unit to end unit)         count  WNS     WNS     failing  depth   depth  R/L/SL %  R/L/SL %
+                                              before  after   after    before  after  before    after
+=====================================  =====  ======  ======  =======  ======  =====  ========  ========
+partition: tracker to tracker          1916   -45.5   +42.1   0        18      14     11/28/61  21/29/50
+partition: walker to walker            840    -79.8   +27.5   0        19      15     32/26/42  20/80/0
+partition: walker to clock gate        474    -63.6   +34.6   0        13      7      54/15/31  29/29/43
+slice port to partition flush table    598    -61.4   +6.4    0        9       9      78/11/11  44/11/44
+slice port to partition clock gate     197    -58.5   +17.5   0        9       9      22/0/78   22/22/56
+partition: walker to slice             137    -59.6   +12.9   0        12      8      83/17/0   62/12/25
+partition: walker to flush table       110    -51.2   +10.9   0        15      9      47/20/33  56/11/33
+partition: tracker to clock gate       144    -32.0   +48.4   0        15      14     7/33/60   7/29/64
+partition: flush table to tracker      120    -25.3   +99.0   0        14      14     21/14/64  36/21/43
+partition: flush table to flush table  62     -67.6   +17.3   0        13      8      92/8/0    50/0/50
+partition: slice to tracker            96     -23.8   +87.2   0        15      15     93/7/0    20/33/47
+top: power control to collector        47     -42.4   +71.3   0        17      15     71/12/18  20/13/67
+slice port to partition slice          37     -61.1   +13.7   0        10      9      40/10/50  44/22/33
+top: power control to peer port        91     -17.8   +37.2   0        9       4      44/0/56   25/25/50
+partition: slice to flush table        124    -12.3   +52.0   0        13      13     69/23/8   46/54/0
+partition: walker to tracker           24     -37.9   +113.0  0        15      12     80/20/0   42/50/8
+slice port to partition walker         12     -38.6   +68.2   0        8       8      50/0/50   50/0/50
+top: sync port to clock gate           10     -42.4   +48.7   0        5       3      60/0/40   33/0/67
+top: collector to collector            7      -73.7   +84.2   0        16      15     6/81/12   20/40/40
+top: collector to bcast                5      -42.0   +28.2   0        15      15     67/33/0   67/27/7
+top: fence to sync port                14     -39.8   +70.9   0        18      16     11/44/44  19/19/62
+top: sync port to sync port            2      -28.6   +0.4    0        7       8      29/29/43  38/0/62
+top: power control to peer region      2      -21.8   +116.7  0        19      12     5/47/47   0/75/25
+top: regs to regs                      1      -14.8   +90.0   0        21      16     0/0/100   0/0/100
+partition: slice to clock gate         4      -3.3    +120.8  0        11      10     45/45/9   40/60/0
+=====================================  =====  ======  ======  =======  ======  =====  ========  ========
+
+None of the 5,074 endpoints fails, and neither do the followed endpoints of the other sessions
+(1,110 in the partition alone, 221 and 60 at the top on the views, 4,994 flat in ``peer_off``). The
+walker's candidate clear is now 10 cells deep with no AND run longer than two, and has +85.6 ps in
+the partition alone (``partition_func_slow/focus_walker_candidates.rpt``), so synthesis kept the
+prefix. The walker's worst class path is now the row mask, mostly in LVT. The slice port classes
+and the sync port pair keep the smallest margins (+6.4 ps to the flush table, +0.4 ps to
+``u_sync_if.skid_valid``).
+
+On this top, three sessions find endpoints that did not fail before, all at SS. Flat in ``func``,
+three paths from ``sync_req_data`` into ``u_sync_if.req_tag`` and ``req_requester`` miss by up to 3.3
+ps, and 193 ps of such a path is hold buffers behind the port buffer (the first run's
+``flat_func_slow/setup_failing.rpt``)::
+
+    962.05 v input external delay
+    995.09 v hold10569/Y (BUFx2_ASAP7_75t_R)
+   1035.33 v port_buffer3376/Y (BUFx4_ASAP7_75t_R)
+   1138.50 v hold5778/Y (HB4xp67_ASAP7_75t_R)
+   1197.66 v hold5779/Y (HB2xp67_ASAP7_75t_R)
+   1197.69 v u_sync_if.req_tag[3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+     -3.33   slack (VIOLATED)
+
+In ``peer_off`` the collector's ``req_valid`` to ``req_peer`` misses by 15.2 ps flat and by 2.2 ps at
+the top on the views. Its first inverter (``_11162_``, INVx1 SL) drives 17.6 fF with a slew of 192 ps.
+Flat ``peer_off`` also has the sync port paths at -2.0 ps. The top flow's own final report for this
+layout gives +7.1 ps of setup slack at SS. Hold passes in every session (worst +9.7 ps at FF).
+
+The top was laid out twice more while this record was written, with the same partition (``final.v``
+written at 05:13, sha256 ``476a151c``, and at 05:19, sha256 ``2b44508f``). Runs
+``grade-profile-after-2`` and ``grade-profile-after-3`` (flow f1055b6, the same command) timed them.
+The scan lockup latches of the 05:13 top reach zero slack, and their paths carry a time borrowing
+section, which the classifier could not read before f1055b6. Each top was unchanged from the start
+of its run to the end. Setup at SS compares as follows, as WNS in ps with the failing endpoints in
+parentheses.
+
+======================  ============  ==========  ============  ============
+session at SS           1.1 (before)  05:02 top   05:13 top     05:19 top
+======================  ============  ==========  ============  ============
+partition, func         -79.8 (1110)  +21.6 (0)   +21.6 (0)     +21.6 (0)
+top on views, func      -73.7 (221)   +5.4 (0)    -60.2 (64)    +0.4 (0)
+top on views, peer_off  -73.7 (60)    -2.2 (1)    -51.5 (12)    -16.9 (3)
+flat, func              -79.8 (5074)  -3.3 (3)    -60.2 (539)   -24.7 (210)
+flat, peer_off          -79.8 (4994)  -15.2 (4)   -66.5 (515)   -32.7 (197)
+======================  ============  ==========  ============  ============
+
+On the rebuilt tops some of the followed endpoints fail again, 184 and 82 of them flat in ``func``
+(172 and 81 flat in ``peer_off``, 36 and none at the top on the views). The partition alone is
+unchanged, so its own classes fail only flat, where the partitions' clock comes from the top's tree.
+An endpoint's worst path may now start elsewhere (from a slice port, for example) and is still
+counted in its old class. The classes that fail flat in ``func`` on either rebuilt top are these.
+
+=====================================  =====  ======  =========  =======  =========  =======
+class (start unit to end unit)         count  WNS     WNS        failing  WNS        failing
+                                              before  05:13 top           05:19 top
+=====================================  =====  ======  =========  =======  =========  =======
+partition: walker to walker            840    -79.8   -6.4       4        -5.9       2
+partition: walker to clock gate        474    -63.6   -1.0       1        +0.6       0
+slice port to partition flush table    598    -61.4   -23.1      91       -21.9      41
+slice port to partition clock gate     197    -58.5   -15.6      19       -3.6       3
+partition: walker to slice             137    -59.6   -13.8      15       -13.3      9
+partition: walker to flush table       110    -51.2   -23.3      14       -21.6      14
+partition: flush table to flush table  62     -67.6   -16.2      14       -15.7      5
+top: power control to collector        47     -42.4   -43.8      15       +100.7     0
+slice port to partition slice          37     -61.1   -19.1      10       -18.6      6
+top: sync port to sync port            2      -28.6   -5.8       1        -5.7       2
+=====================================  =====  ======  =========  =======  =========  =======
+
+The classifier output of each run is kept in ``build/grade_profile_after/top_0502``, ``top_0513``
+and ``top_0519``. The session reports in ``build/grade_profile_after`` are those of the 05:19 top,
+so the reports cited above for the 05:02 top were replaced.
+
+We ran no layout stage, no sign-off check and no leakage or power figure. The before run was not
+repeated, and its reports in ``build/grade_profile`` were read as they were. The threshold shares
+are of the worst path of each class, not of all its paths.
