@@ -25,6 +25,12 @@ set_case_analysis 0 $region_off_pins
 repair_timing -setup -setup_margin $region_off_setup_margin
 unset_case_analysis $region_off_pins
 
+# Where the level's settings ask for it, the functional state is repaired once more, since the
+# region-off round may buffer nets that the functional paths share
+if {[info exists repair_func_after_region_off] && $repair_func_after_region_off} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+
 repair_hold $hold_margin
 set claimed [claim_region_cells]
 set evicted [evict_strangers]

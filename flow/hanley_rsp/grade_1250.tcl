@@ -19,13 +19,15 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # the partitions missed setup by 3.9 ps (run t2). The root may take one LVT tree buffer ahead of it.
 set partition_clock_delay_cell BUFx8_ASAP7_75t_L
 
-# The peer region's subtree took BUFx4 stages with 18 fF loads, and its flit stage flops came 46 ps
-# after the port registers' mean at SS (own clock skew target, bar 40 ps, run t3). The grade's tree
-# takes no BUFx4.
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The own clock skew target allows 40 ps at 800 ps against 44.6 ps at 892 ps, and the tree builder
+# spends skew on timing up to its bound. In t3 the peer region's flit stage flops came 46.0 ps after
+# the port registers' mean at SS, and a tree without BUFx4 (t4, t5) moved the top's registers 25 ps
+# against the partitions', so the bound is tightened instead.
+set clock_max_skew 20
 
-# Flat timing of t3 missed by 3.3 ps at the sync port (450 ps of the 800 ps outside) and by 15.2 ps
-# in the collector with the region off, which the top's repair had met on its own estimates. Repair
-# keeps a margin for the extracted wires.
-set setup_margin 15
-set region_off_setup_margin 60
+# Flat timing of t3 missed by 3.3 ps at the sync port (450 ps of the 800 ps outside), where the
+# top's own repair had met it: flat timing counts the port delays from the mean over the partitions'
+# registers too. The functional repair keeps a margin for that, and runs again after the region-off
+# round, which in t4 (at a 60 ps margin) had left the clamp controller's paths at -89.8 ps.
+set setup_margin 10
+set repair_func_after_region_off 1
