@@ -5,10 +5,17 @@
 # first, rebuilds no layout, and a missing file stops it.
 
 HANDOFF := build/handoff
-# Levels' layouts and sign-off reports; an ECO names its own folders
+# Levels' layouts and sign-off reports; an ECO names its own folders, and a speed grade the suffix of
+# its level folders
 HANDOFF_ROOT ?= build
 HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_SUFFIX ?=
 HANDOFF_EXTRA ?=
+HANDOFF_BUMPS ?= build/hanley_rsp/bumps.csv
+handoff_build = $(HANDOFF_ROOT)/$(1)$(HANDOFF_SUFFIX)
+handoff_signoff = $(HANDOFF_SIGNOFF)/$(1)$(HANDOFF_SUFFIX)
+# Source constraints, a file LEVEL.MODE.sdc for each mode of each level
+HANDOFF_SOURCES ?= constraints
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_VIEWS := build/handoff_views
 HANDOFF_LEVELS := rsp_partition hanley_rsp
@@ -21,31 +28,31 @@ handoff_rails_hanley_rsp := VDD VSS VDD_PEER
 
 # Source and place in the hand-off, as pairs source:place
 handoff_layout = \
-  $(HANDOFF_ROOT)/$(1)/final.gds:$(1)/$(1).gds \
-  $(HANDOFF_ROOT)/$(1)/final.def:$(1)/$(1).def \
-  $(HANDOFF_ROOT)/$(1)/final.v:$(1)/$(1).v \
-  $(HANDOFF_ROOT)/$(1)/final.spef:$(1)/$(1).spef \
-  $(HANDOFF_ROOT)/$(1)/$(1).lef:$(1)/$(1).lef \
-  $(HANDOFF_ROOT)/$(1)/$(1).lib:$(1)/$(1)_slow.lib \
-  $(HANDOFF_ROOT)/$(1)/$(1)_fast.lib:$(1)/$(1)_fast.lib
+  $(handoff_build)/final.gds:$(1)/$(1).gds \
+  $(handoff_build)/final.def:$(1)/$(1).def \
+  $(handoff_build)/final.v:$(1)/$(1).v \
+  $(handoff_build)/final.spef:$(1)/$(1).spef \
+  $(handoff_build)/$(1).lef:$(1)/$(1).lef \
+  $(handoff_build)/$(1).lib:$(1)/$(1)_slow.lib \
+  $(handoff_build)/$(1)_fast.lib:$(1)/$(1)_fast.lib
 
 handoff_constraints = $(foreach mode,$(handoff_modes_$(1)),$(foreach corner,$(HANDOFF_CORNER_NAMES), \
   $(HANDOFF_VIEWS)/$(1)/$(1).$(mode).$(corner).sdc:$(1)/constraints/$(1).$(mode).$(corner).sdc))
 
 handoff_timing = $(foreach mode,$(handoff_modes_$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold, \
-  $(HANDOFF_SIGNOFF)/$(1)/timing/$(mode)/$(corner)/$(check).rpt:$(1)/timing/$(mode).$(corner).$(check).rpt)))
+  $(handoff_signoff)/timing/$(mode)/$(corner)/$(check).rpt:$(1)/timing/$(mode).$(corner).$(check).rpt)))
 
 handoff_ir = $(foreach rail,$(handoff_rails_$(1)), \
-  $(HANDOFF_SIGNOFF)/$(1)/ir/$(rail).log:$(1)/ir/$(rail).log \
-  $(HANDOFF_SIGNOFF)/$(1)/ir/$(rail).voltage.csv:$(1)/ir/$(rail).voltage.csv)
+  $(handoff_signoff)/ir/$(rail).log:$(1)/ir/$(rail).log \
+  $(handoff_signoff)/ir/$(rail).voltage.csv:$(1)/ir/$(rail).voltage.csv)
 
 handoff_level = $(call handoff_layout,$(1)) $(call handoff_constraints,$(1)) $(call handoff_timing,$(1)) \
-  $(call handoff_ir,$(1)) $(HANDOFF_SIGNOFF)/$(1)/report.json:$(1)/signoff_report.json \
+  $(call handoff_ir,$(1)) $(handoff_signoff)/report.json:$(1)/signoff_report.json \
   $(HANDOFF_VIEWS)/$(1)/$(1).scan_chains.txt:$(1)/$(1).scan_chains.txt
 
 HANDOFF_FILES := $(call handoff_level,rsp_partition) $(call handoff_level,hanley_rsp) \
   upf/hanley_rsp.upf:hanley_rsp/hanley_rsp.upf \
-  build/hanley_rsp/bumps.csv:hanley_rsp/bumps.csv \
+  $(HANDOFF_BUMPS):hanley_rsp/bumps.csv \
   $(TARGETS_BUILD)/ir.txt:hanley_rsp/ir_over_levels.txt \
   $(TARGETS_BUILD)/flat_timing.txt:hanley_rsp/flat_timing.txt \
   $(TARGETS_BUILD)/clock_skew.txt:hanley_rsp/clock_skew.txt \
@@ -81,7 +88,7 @@ handoff_libs_hanley_rsp_fast = $(LIBS_FF) $(PARTITION_LIB_FAST)
 
 # Names, sizes and dates of the layouts and views that the sessions read. These targets never rebuild a
 # layout: the listing changes when one was rebuilt, and a missing file stops them.
-HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROOT)/$(level)/final.odb $(HANDOFF_ROOT)/$(level)/final.spef) \
+HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call handoff_build,$(level))/,final.odb final.spef)) \
   $(PARTITION_LIB) $(PARTITION_LIB_FAST) $(PARTITION_LIB_TYPICAL) $(SCAN_PART_CHAINS) $(SCAN_TOP_CHAINS)
 HANDOFF_INPUT_STAMP := $(HANDOFF_VIEWS)/inputs.txt
 
@@ -95,7 +102,7 @@ handoff_cases = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level).,$(handof
 # Sessions of one level, one line each on standard input; $(1) is the level, $(2) the script, and
 # $(3) the shell line that sets the session's own variables from its words $$1, $$2 and $$3
 define handoff_sessions
-	LEVEL=$(1) LEVEL_BUILD=$(HANDOFF_ROOT)/$(1) THREADS=2 HANDOFF_LIBS_SLOW="$(handoff_libs_$(1)_slow)" \
+	LEVEL=$(1) LEVEL_BUILD=$(handoff_build) THREADS=2 HANDOFF_LIBS_SLOW="$(handoff_libs_$(1)_slow)" \
 	  HANDOFF_LIBS_TYPICAL="$(handoff_libs_$(1)_typical)" HANDOFF_LIBS_FAST="$(handoff_libs_$(1)_fast)" \
 	  xargs -P $(HANDOFF_SESSIONS) -L 1 sh -c '$(3); \
 	  $(PNR_TOOL) -no_init -no_splash -threads 2 -exit $(2) > $$log 2>&1 \
@@ -105,14 +112,14 @@ endef
 # Constraints of every mode and corner: the source read on the final layout at one corner and
 # written, then the latency of each reference pin at all three corners put into the file's first line
 write_constraints_line = mode=$$1; corner=$$2; log=$(HANDOFF_VIEWS)/logs/$$LEVEL.$$mode.$$corner.write.log; \
-  export HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SOURCE_SDC=constraints/$$LEVEL.$$mode.sdc \
+  export HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SOURCE_SDC=$(HANDOFF_SOURCES)/$$LEVEL.$$mode.sdc \
   HANDOFF_SDC=$(HANDOFF_VIEWS)/$$LEVEL/$$LEVEL.$$mode.$$corner.sdc
 reference_latency_line = mode=$$1; log=$(HANDOFF_VIEWS)/logs/$$LEVEL.$$mode.latency.log; \
   export HANDOFF_MODE=$$mode HANDOFF_SDCS="$(foreach corner,$(HANDOFF_CORNER_NAMES),$(HANDOFF_VIEWS)/$$LEVEL/$$LEVEL.$$mode.$(corner).sdc)"
 write_constraints_jobs = $(foreach mode,$(handoff_modes_$(1)),$(foreach corner,$(HANDOFF_CORNER_NAMES),"$(mode) $(corner)"))
 
 $(HANDOFF_VIEWS)/constraints.written: $(HANDOFF_INPUT_STAMP) \
-  $(foreach case,$(handoff_cases),constraints/$(case).sdc) flow/handoff/write_constraints.tcl \
+  $(foreach case,$(handoff_cases),$(HANDOFF_SOURCES)/$(case).sdc) flow/handoff/write_constraints.tcl \
   flow/handoff/reference_latency.tcl flow/common.tcl
 	rm -rf $(HANDOFF_VIEWS)/logs $(addprefix $(HANDOFF_VIEWS)/,$(HANDOFF_LEVELS))
 	mkdir -p $(HANDOFF_VIEWS)/logs $(addprefix $(HANDOFF_VIEWS)/,$(HANDOFF_LEVELS))
@@ -129,7 +136,7 @@ $(HANDOFF_VIEWS)/constraints.written: $(HANDOFF_INPUT_STAMP) \
 port_slack_line = mode=$$1; corner=$$2; read=$$3; root=$${HANDOFF_SLACK_ROOT:-$(HANDOFF_VIEWS)/compare}; \
   stem=$$root/$$LEVEL.$$mode.$$corner.$$read; log=$$stem.log; \
   sdc=$${HANDOFF_WRITTEN_SDC:-$(HANDOFF_VIEWS)/$$LEVEL/$$LEVEL.$$mode.$$corner.sdc}; \
-  test $$read = source && sdc=constraints/$$LEVEL.$$mode.sdc; \
+  test $$read = source && sdc=$(HANDOFF_SOURCES)/$$LEVEL.$$mode.sdc; \
   export HANDOFF_CORNER=$$corner HANDOFF_READ=$$read HANDOFF_SDC=$$sdc HANDOFF_SLACK=$$stem.tsv
 
 port_slack_jobs = $(foreach mode,$(handoff_modes_$(1)),$(foreach corner,$(HANDOFF_CORNER_NAMES), \
@@ -188,14 +195,14 @@ SCAN_CHAINS_TOP := $(HANDOFF_VIEWS)/hanley_rsp/hanley_rsp.scan_chains.txt
 
 $(SCAN_CHAINS_PARTITION): $(HANDOFF_INPUT_STAMP) flow/handoff/scan_chains.tcl flow/common.tcl
 	mkdir -p $(@D) $(HANDOFF_VIEWS)/logs
-	LEVEL=rsp_partition LEVEL_BUILD=$(HANDOFF_ROOT)/rsp_partition THREADS=2 HANDOFF_CHAINS=$@ \
+	LEVEL=rsp_partition LEVEL_BUILD=$(call handoff_build,rsp_partition) THREADS=2 HANDOFF_CHAINS=$@ \
 	  $(PNR_TOOL) -no_init -no_splash -threads 2 -exit flow/handoff/scan_chains.tcl \
 	  > $(HANDOFF_VIEWS)/logs/rsp_partition.scan_chains.log 2>&1 \
 	  || (rm -f $@; tail -5 $(HANDOFF_VIEWS)/logs/rsp_partition.scan_chains.log; exit 1)
 
 $(SCAN_CHAINS_TOP): $(HANDOFF_INPUT_STAMP) $(SCAN_CHAINS_PARTITION) flow/handoff/scan_chains.tcl flow/common.tcl
 	mkdir -p $(@D) $(HANDOFF_VIEWS)/logs
-	LEVEL=hanley_rsp LEVEL_BUILD=$(HANDOFF_ROOT)/hanley_rsp THREADS=2 HANDOFF_CHAINS=$@ HANDOFF_PARTITION_CHAINS=$(SCAN_CHAINS_PARTITION) \
+	LEVEL=hanley_rsp LEVEL_BUILD=$(call handoff_build,hanley_rsp) THREADS=2 HANDOFF_CHAINS=$@ HANDOFF_PARTITION_CHAINS=$(SCAN_CHAINS_PARTITION) \
 	  $(PNR_TOOL) -no_init -no_splash -threads 2 -exit flow/handoff/scan_chains.tcl \
 	  > $(HANDOFF_VIEWS)/logs/hanley_rsp.scan_chains.log 2>&1 \
 	  || (rm -f $@; tail -5 $(HANDOFF_VIEWS)/logs/hanley_rsp.scan_chains.log; exit 1)
@@ -219,6 +226,7 @@ scan_fault_expected_handoff_scan_spare_fault := FAIL hanley_rsp: 1 flops that ar
 # The partition's description written from a damaged database: a chained flop named as a spare and a
 # plain flop left off the chains
 SCAN_SPARE_CASE := tests/cases/handoff_scan_spare_faults.tcl
+SCAN_SPARE_PARTITION ?= build/rsp_partition
 
 handoff_scan_fault: $(SCAN_CHAINS_PARTITION) $(SCAN_CHAINS_TOP)
 	rm -rf $(SCAN_FAULT) && mkdir -p $(SCAN_FAULT)
@@ -240,7 +248,7 @@ handoff_scan_fault: $(SCAN_CHAINS_PARTITION) $(SCAN_CHAINS_TOP)
 	  > $(SCAN_FAULT)/handoff_scan_spare_fault.txt
 	grep -q '^$(scan_fault_expected_handoff_scan_spare_fault)' $(SCAN_FAULT)/handoff_scan_spare_fault.txt \
 	  || (cat $(SCAN_FAULT)/handoff_scan_spare_fault.txt; exit 1)
-	LEVEL=rsp_partition LEVEL_BUILD=build/rsp_partition THREADS=2 HANDOFF_CHAINS=$(SCAN_FAULT)/spare_database.partition.txt \
+	LEVEL=rsp_partition LEVEL_BUILD=$(SCAN_SPARE_PARTITION) THREADS=2 HANDOFF_CHAINS=$(SCAN_FAULT)/spare_database.partition.txt \
 	  HANDOFF_CASE=$(SCAN_SPARE_CASE) $(PNR_TOOL) -no_init -no_splash -threads 2 -exit flow/handoff/scan_chains.tcl \
 	  > $(SCAN_FAULT)/spare_database.log 2>&1 || (tail -5 $(SCAN_FAULT)/spare_database.log; exit 1)
 	! $(call check_chains,$(SCAN_FAULT)/spare_database.partition.txt,$(SCAN_CHAINS_TOP)) > $(SCAN_FAULT)/spare_database_fault.txt
