@@ -3,9 +3,9 @@
 CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-top-function ci-partition ci-top ci-eco ci-early ci-sims ci-targets ci-handoff ci-mutants \
-  model
+  ci-grade model
 
-ci: ci-function ci-partition ci-top-function ci-top ci-eco ci-early ci-sims ci-targets ci-handoff ci-mutants
+ci: ci-function ci-partition ci-top-function ci-top ci-eco ci-early ci-sims ci-targets ci-handoff ci-mutants ci-grade
 
 # Lock, design description and the testbench on the RTL, each level in a folder of its own. The top
 # runs the patched RTL and testbench of release 1.1. Its configuration reads the bump sites that its
@@ -82,6 +82,21 @@ ci-handoff: ci-eco
 ci-mutants: ci-top-function
 	signoff run signoff/rsp_partition.toml --only coverage,mutants --out $(CI_OUT)/rsp_partition-mutants
 	signoff run signoff/hanley_rsp_eco.toml --only coverage,mutants --out $(CI_OUT)/hanley_rsp-mutants
+
+# Release 1.2, the 1.25 GHz grade: both levels through routing with their own checks, the early checks
+# of each placed level, the targets that need no sign-off with each script's faults, the scan shift
+# on the grade's netlists with the simulations' faults, and the hand-off's constraint and chain checks.
+# The targets' faults read the ECO layouts that ci-eco builds. The four-state runs are left to
+# ci-sims, since they read the same patched RTL.
+ci-grade: ci-eco
+	$(MAKE) grade_layouts
+	$(MAKE) grade_checks
+	signoff run signoff/rsp_partition_1250.toml --early $(GRADE_PARTITION)/7_detail_place.def --out $(CI_OUT)/rsp_partition_1250-early
+	signoff run signoff/hanley_rsp_1250.toml --early $(GRADE_TOP)/7_detail_place.def --out $(CI_OUT)/hanley_rsp_1250-early
+	$(MAKE) $(GRADE_OWN) $(filter-out targets-ir,$(TARGET_CHECKS))
+	$(MAKE) grade_targets_faults
+	$(MAKE) $(GRADE_SIMS) scan_sim sims-faults
+	$(MAKE) grade_handoff_checks
 
 # The protocol models, outside CI
 model:
