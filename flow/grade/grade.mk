@@ -71,7 +71,8 @@ grade_own:
 	$(MAKE) $(GRADE_SIMS) scan_sim xsim_reset xsim_region
 
 # Hand-off. The levels keep their names in it, and the constraints of each mode are the grade's, copied
-# under the level's name.
+# under the level's name. A mode without a file of the grade's own takes the one that both grades share
+# (the partition's shift).
 GRADE_SOURCES := $(GRADE_BUILD)/constraints
 grade_source = $(or $(filter constraints/$(subst .,_1250.,$(1)).sdc,$(GRADE_SDCS)),$(filter constraints/$(1).sdc,$(GRADE_SDCS)))
 
