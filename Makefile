@@ -154,9 +154,10 @@ include flow/eco.mk
 # Hand-off to chip integration
 include flow/handoff.mk
 
-# Release 1.2, the 1.25 GHz grade: its timing profile and its own targets
+# Release 1.2, the 1.25 GHz grade: its timing profile, own targets, checks, hand-off and sign-off
 include flow/grade/profile.mk
 include flow/grade/targets.mk
+include flow/grade/grade.mk
 
 # Sign-off of release 1.1 from a clean checkout: both levels of release 1.0 to GDS and views, checked
 # against the 1.0 checksums, both ECO rounds on them with the project's own ECO checks, the sign-off of

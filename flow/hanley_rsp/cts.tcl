@@ -73,6 +73,39 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts -out_file $reports/cts.txt
 
+# Tree buffers that drive a net wider than the level's settings allow are sized up, each cell of a
+# pair to the next
+proc net_span {net} {
+  set x0 Inf
+  set y0 Inf
+  set x1 -Inf
+  set y1 -Inf
+  foreach term [$net getITerms] {
+    set box [$term getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [microns [expr {$x1 - $x0 + $y1 - $y0}]]
+}
+
+if {[info exists tree_buffer_upsize]} {
+  set resized 0
+  foreach {small large} $tree_buffer_upsize {
+    foreach inst [[block] getInsts] {
+      if {[[$inst getMaster] getName] ne $small} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      if {[net_span $net] > $tree_buffer_span} {
+        $inst swapMaster [[ord::get_db] findMaster $large]
+        incr resized
+      }
+    }
+  }
+  puts "tree buffers sized up: $resized"
+}
+
 # The tree builder counts the partitions' root buffer as one more sink, which would leave the
 # partitions a whole subtree late. The root joins the top's tree at the branch, and takes the cell,
 # that bring the pins' mean arrival nearest the top's register mean less the partitions' own

@@ -10,10 +10,6 @@ set spare_cells 1
 set tree_cells {ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL}
 set vt_plan_dont_use [concat $tree_cells {SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL DFFH*_ASAP7_75t_L DFFH*_ASAP7_75t_SL}]
 
-# Hold repair may use the kit's delay cells, which give about 2.5 times the delay of the smallest
-# buffer at the fast corner for 1.4 times its area
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-
 # The grade's partitions have 24 ps less insertion delay than 1.1's, and no root cell fed from the
 # lowest branch reached the later target: the root fell 20.7 ps short of it and the slice ports into
 # the partitions missed setup by 3.9 ps (run t2). The root may take one LVT tree buffer ahead of it.
@@ -31,3 +27,15 @@ set clock_max_skew 20
 # round, which in t4 (at a 60 ps margin) had left the clamp controller's paths at -89.8 ps.
 set setup_margin 10
 set repair_func_after_region_off 1
+
+# The tree builder gave the peer region's branch two BUFx4 stages with 18 fF loads and slews of 47 to
+# 68 ps once extracted, and the region's flit stage flops came 46 ps after the port registers' mean
+# (t3, t6). Holding the whole tree for repair changed nothing there and cost 20 ps of setup (t7), and
+# the placement estimate of slew did not find those stages (t8). Tree buffers whose net spans more
+# than 30 um are sized up after the tree is built.
+set tree_buffer_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set tree_buffer_span 30.0
+
+# Hold repair at the top keeps to buffers, as in 1.1. The delay cells give three times their fast
+# corner delay at the slow corner, and on the sync port, whose inputs arrive 450 ps into the 800 ps
+# period, three of them took 198 ps and flat timing missed by 2.0 ps (t8).

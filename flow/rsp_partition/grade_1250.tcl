@@ -1,15 +1,24 @@
 # rsp_partition, 1.25 GHz grade: settings that differ from the 1.12 GHz grade
 
+# The outline of the 1.12 GHz grade. Sized from its own netlist the grade's core came out 1.08 um
+# taller, and the sign-off's outline goal failed (24,175 um2 against 23,998, run so-part-rec1).
+set fixed_core {162.432 143.640}
+
 # Spare cells to the plan of release 1.1, placed after setup repair
 set spare_cells 1
 
-# Threshold plan. Repair swaps combinational cells alone: flops keep the threshold that synthesis
-# mapped them to, and the clock gates the one that the tree builder gave them, so that repair moves
-# no insertion delay. Barred from the builder too, the gates took 3,298 tree buffers in place of
-# 1,878 (run g3).
+# Threshold plan. Repair swaps combinational cells, and flops to LVT alone: g4 kept every flop as
+# synthesis mapped it and took 1,433 more repair buffers than 1.0 (95 um2). Clock gates keep the
+# threshold that the tree builder gave them, so that repair moves no insertion delay. Barred from
+# the builder too, the gates took 3,298 tree buffers in place of 1,878 (run g3).
 set tree_cells {ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL}
-set vt_plan_dont_use [concat $tree_cells {SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL DFFH*_ASAP7_75t_L DFFH*_ASAP7_75t_SL}]
+set vt_plan_dont_use [concat $tree_cells {SDFH*_ASAP7_75t_SL DFFH*_ASAP7_75t_SL}]
 
 # Hold repair may use the kit's delay cells, which give about 2.5 times the delay of the smallest
 # buffer at the fast corner for 1.4 times its area
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Hold margin for the top's flat timing. With LVT flops the partition took 4,206 hold cells in
+# 285 um2 and came to 62.47% on its own outline (g5), over the budget of 62.43%; at 5 ps the flat
+# hold margin had been +9.7 ps (t3).
+set hold_margin 3
