@@ -16,6 +16,8 @@ handoff_build = $(HANDOFF_ROOT)/$(1)$(HANDOFF_SUFFIX)
 handoff_signoff = $(HANDOFF_SIGNOFF)/$(1)$(HANDOFF_SUFFIX)
 # Source constraints, a file LEVEL.MODE.sdc for each mode of each level
 HANDOFF_SOURCES ?= constraints
+# Where the sources are copies, the files that they were copied from, as pairs level.mode=file
+HANDOFF_SOURCE_NAMES ?=
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_VIEWS := build/handoff_views
 HANDOFF_LEVELS := rsp_partition hanley_rsp
@@ -115,7 +117,7 @@ write_constraints_line = mode=$$1; corner=$$2; log=$(HANDOFF_VIEWS)/logs/$$LEVEL
   export HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SOURCE_SDC=$(HANDOFF_SOURCES)/$$LEVEL.$$mode.sdc \
   HANDOFF_SDC=$(HANDOFF_VIEWS)/$$LEVEL/$$LEVEL.$$mode.$$corner.sdc
 reference_latency_line = mode=$$1; log=$(HANDOFF_VIEWS)/logs/$$LEVEL.$$mode.latency.log; \
-  export HANDOFF_MODE=$$mode HANDOFF_SDCS="$(foreach corner,$(HANDOFF_CORNER_NAMES),$(HANDOFF_VIEWS)/$$LEVEL/$$LEVEL.$$mode.$(corner).sdc)"
+  export HANDOFF_MODE=$$mode HANDOFF_SOURCE_NAMES="$(HANDOFF_SOURCE_NAMES)" HANDOFF_SDCS="$(foreach corner,$(HANDOFF_CORNER_NAMES),$(HANDOFF_VIEWS)/$$LEVEL/$$LEVEL.$$mode.$(corner).sdc)"
 write_constraints_jobs = $(foreach mode,$(handoff_modes_$(1)),$(foreach corner,$(HANDOFF_CORNER_NAMES),"$(mode) $(corner)"))
 
 $(HANDOFF_VIEWS)/constraints.written: $(HANDOFF_INPUT_STAMP) \

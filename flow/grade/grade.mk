@@ -59,10 +59,10 @@ grade_floorplan_checks: | $(GRADE_CHECKS)
 	grep -q "MISS 1 flops have no scan input" $(GRADE_CHECKS)/spare_scan_fault.log
 
 # Scan shift on the grade's netlists and chains. The four-state runs read the patched RTL, which both
-# grades share.
+# grades share, with the L2 clock at 800 ps.
 GRADE_SCAN = SCAN_PART_NETLIST=$(GRADE_PARTITION)/final.v SCAN_PART_CHAINS=$(GRADE_PARTITION)/reports/scan_chains.txt \
   SCAN_TOP_NETLIST=$(GRADE_TOP)/final.v SCAN_TOP_CHAINS=$(GRADE_TOP)/reports/scan_chains.txt
-GRADE_SIMS = $(GRADE_SCAN) SIM_OUT=$(GRADE_BUILD)/sims \
+GRADE_SIMS = $(GRADE_SCAN) SIM_OUT=$(GRADE_BUILD)/sims SIM_L2_PERIOD="-G L2_PERIOD_PS=800" \
   SIM_PART_RTL="rtl/sram/fakeregfile_64x64.sv $(call sim_design_files,designs/rsp_partition_1250.json)" \
   SIM_TOP_RTL="rtl/sram/fakeregfile_64x64.sv rtl/sram/fakeregfile_128x64.sv $(call sim_design_files,designs/hanley_rsp_1250.json)"
 
@@ -84,7 +84,8 @@ $(GRADE_SOURCES)/copied: $(GRADE_SDCS)
 # The partition's views are the grade's through GRADE=1250
 GRADE_HANDOFF = GRADE=1250 $(GRADE_SCAN) TARGETS_BUILD=$(GRADE_TARGETS_BUILD) HANDOFF=$(GRADE_BUILD)/handoff \
   HANDOFF_VIEWS=$(GRADE_BUILD)/handoff_views HANDOFF_SUFFIX=_1250 HANDOFF_SIGNOFF=$(GRADE_SIGNOFF) \
-  HANDOFF_BUMPS=$(GRADE_TOP)/bumps.csv HANDOFF_SOURCES=$(GRADE_SOURCES) SCAN_SPARE_PARTITION=$(GRADE_PARTITION)
+  HANDOFF_BUMPS=$(GRADE_TOP)/bumps.csv HANDOFF_SOURCES=$(GRADE_SOURCES) SCAN_SPARE_PARTITION=$(GRADE_PARTITION) \
+  HANDOFF_SOURCE_NAMES="$(foreach case,$(handoff_cases),$(case)=$(call grade_source,$(case)))"
 
 grade_handoff: $(GRADE_SOURCES)/copied
 	$(MAKE) $(GRADE_HANDOFF) handoff

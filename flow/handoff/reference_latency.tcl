@@ -56,9 +56,16 @@ foreach file $files {
     puts "reference [file tail $file] $clock $pin [join $figures {, }]"
   }
 
+  set source constraints/$level.$mode.sdc
+  foreach pair $::env(HANDOFF_SOURCE_NAMES) {
+    lassign [split $pair =] name path
+    if {$name eq "$level.$mode"} {
+      set source $path
+    }
+  }
   set target [open $file w]
   puts $target "# Port delays count from the clock arrival at each -reference_pin, whose latency in ps (early/late) is [join $statements {; }]"
-  puts $target "# $level, mode $mode, [lindex [split [file rootname [file tail $file]] .] end] corner: written from constraints/$level.$mode.sdc on the final layout and parasitics (ps, fF)"
+  puts $target "# $level, mode $mode, [lindex [split [file rootname [file tail $file]] .] end] corner: written from $source on the final layout and parasitics (ps, fF)"
   puts $target "set_units -time ps -capacitance fF"
   puts -nonewline $target [join [dict get $contents $file] "\n"]
   close $target

@@ -4,7 +4,7 @@
 module hanley_rsp_region_tb;
   import rsp_pkg::*;
 
-  localparam int L2_PERIOD_PS = 892;
+  parameter int L2_PERIOD_PS = 892;
   localparam int FAB_PERIOD_PS = 2000;
   localparam int L2_RESET_CYCLES = 16;
   localparam int FAB_RESET_CYCLES = 8;

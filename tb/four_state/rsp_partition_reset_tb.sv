@@ -4,7 +4,7 @@
 module rsp_partition_reset_tb;
   import rsp_pkg::*;
 
-  localparam int L2_PERIOD_PS = 892;
+  parameter int L2_PERIOD_PS = 892;
   localparam int RESET_CYCLES = 16;
   localparam int CHECK_CYCLES = 600;
 
