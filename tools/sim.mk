@@ -71,9 +71,11 @@ scan_sim_top: $(SIM_CELLS)
 # Four-state reset of each level from unknown state
 xsim_reset: xsim_reset_partition xsim_reset_top
 
-XSIM_RESET_PART_RUN := --timescale 1ps/1ps --top rsp_partition_reset_tb $(SIM_CELL_MODELS) $(SIM_PART_RTL) \
+# The four-state benches' L2 period, where a grade sets its own (for example -G L2_PERIOD_PS=800)
+SIM_L2_PERIOD ?=
+XSIM_RESET_PART_RUN := --timescale 1ps/1ps $(SIM_L2_PERIOD) --top rsp_partition_reset_tb $(SIM_CELL_MODELS) $(SIM_PART_RTL) \
   -f tb/four_state/rsp_partition.f tb/four_state/rsp_partition_reset_tb.sv
-XSIM_RESET_TOP_RUN := --timescale 1ps/1ps --top hanley_rsp_reset_tb $(SIM_CELL_MODELS) $(SIM_TOP_RTL) \
+XSIM_RESET_TOP_RUN := --timescale 1ps/1ps $(SIM_L2_PERIOD) --top hanley_rsp_reset_tb $(SIM_CELL_MODELS) $(SIM_TOP_RTL) \
   -f tb/four_state/hanley_rsp.f tb/four_state/hanley_rsp_reset_tb.sv
 
 xsim_reset_partition: $(SIM_CELLS)
@@ -91,7 +93,7 @@ $(REGION_STATE): tb/four_state/region_state.tcl $(SIM_TOP_RTL)
 	REGION_FILES="$(SIM_TOP_RTL)" REGION_PATH=dut.u_peer REGION_STATE=$@ TMPDIR=/tmp \
 	  yosys -q -l $(@D)/region_state.log -c tb/four_state/region_state.tcl
 
-XSIM_REGION_RUN := --timescale 1ps/1ps --top hanley_rsp_region_tb $(SIM_CELL_MODELS) +incdir+$(SIM_OUT)/region \
+XSIM_REGION_RUN := --timescale 1ps/1ps $(SIM_L2_PERIOD) --top hanley_rsp_region_tb $(SIM_CELL_MODELS) +incdir+$(SIM_OUT)/region \
   $(SIM_TOP_RTL) -f tb/four_state/hanley_rsp.f tb/four_state/hanley_rsp_region_tb.sv
 
 xsim_region: $(SIM_CELLS) $(REGION_STATE)
