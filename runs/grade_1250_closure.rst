@@ -69,6 +69,32 @@ taps          3,226 (94)       3,246 (95)
 Areas in um2 are in parentheses. Repair buffering is the larger share of the rise: with flops and
 clock gates out of the swap, setup repair buffers and sizes more.
 
+g4's core was sized from its own netlist, as the 1.12 GHz flow sizes it, and came out one row pair
+taller than 1.1's. The whole sign-off run on g4 (``so-part-rec1``, 44 min) passed every check but
+the outline goal::
+
+    FAIL  goals        0 of 1 items passed, 0 s
+            fail die_area_um2: 24175 (at most 23998)
+
+From g5 on the grade takes 1.1's core (162.432 x 143.640 um). On that outline g4's cells would have
+been 62.71%.
+
+====  =======================================  ========  ========  =======  ======  ======
+run   change                                   setup GR  setup     hold FF  cells   util.
+                                                         final     final
+====  =======================================  ========  ========  =======  ======  ======
+g5    1.1's outline; repair may swap flops to  +13.7               +8.6     85,866  62.47%
+      LVT (stopped after global route)
+g6    hold margin 3 ps in place of 5           +8.7      +9.1      +8.2     85,849  62.52%
+g7    the tree's root cell BUFx8 in place of
+      BUFx16f
+====  =======================================  ========  ========  =======  ======  ======
+
+With LVT flops allowed, g5 took 73 um2 less repair buffering than g4 and 25 um2 more hold cells. The
+3 ps hold margin of g6 gained nothing. The largest single item was in the tree: the builder puts its
+root cell on every gated clock net, and 1,267 of the 1,820 tree buffers were BUFx16f roots that
+each drive one clock gate's few flops, 406 um2 in all.
+
 Top
 ---
 
@@ -110,3 +136,32 @@ The own targets on t3 passed utilization, channels, cells and the SLVT share, an
 - Clock skew: the peer region's flit stage flops came 46.0 ps after the port registers' mean at SS
   (bar 40 ps). Their branch behind the region's clock gate runs through BUFx4 stages with 18 fF
   loads.
+
+The rounds that followed, on g4's views:
+
+====  ===========================================  ========  ========  =======
+run   change                                       setup GR  setup     hold FF
+                                                             final     final
+====  ===========================================  ========  ========  =======
+t4    no BUFx4 in the tree; setup margin 15 ps,    -89.8     -60.2     +19.2
+      region-off margin 60 ps
+t5    the functional state repaired again after    -7.5      +0.4      +17.3
+      the region-off round
+t6    t3's tree and margins, with the tree's       -2.5      +9.3      +11.3
+      skew bound at 20 ps and a 10 ps margin
+t7    the whole tree held for repair               -42.3     -12.3     +12.3
+t8    tree buffers sized up where their slew       -1.2      +8.0      +8.9
+      passed the bound
+====  ===========================================  ========  ========  =======
+
+In t4 the region-off round at a 60 ps margin left the clamp controller's functional paths into the
+collector at -89.8 ps, since no functional repair followed it; t5 adds one. A tree without BUFx4
+moved the top's registers 25 ps early against the partitions' (t4, t5), so t6 went back to t3's
+tree. Flat timing of t6 missed by 0.4 ps at the sync port and by 22.9 ps in the collector with the
+region off, and the region's flit stage flops still came 45.9 ps after the mean. In t7 the
+whole tree was held for repair, to test whether repair had sized the region's branch down: the
+branch was the same at the tree stage, and setup lost 20 ps, so the hold was taken out again. The
+region's BUFx4 stages had a placement slew under the bound, so t8's sizing by slew changed only two
+other buffers. Flat timing of t8 missed by 2.0 ps at the sync port (``sync_req_data[11]`` to
+``u_sync_if.req_tag[3]``), where three delay cells of hold repair took 198 ps of the 323 ps that
+the port leaves inside the period.

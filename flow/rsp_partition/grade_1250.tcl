@@ -18,7 +18,8 @@ set vt_plan_dont_use [concat $tree_cells {SDFH*_ASAP7_75t_SL DFFH*_ASAP7_75t_SL}
 # buffer at the fast corner for 1.4 times its area
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# Hold margin for the top's flat timing. With LVT flops the partition took 4,206 hold cells in
-# 285 um2 and came to 62.47% on its own outline (g5), over the budget of 62.43%; at 5 ps the flat
-# hold margin had been +9.7 ps (t3).
-set hold_margin 3
+# The tree builder puts its root cell on every gated clock net, and 1,267 of the partition's 1,820
+# tree buffers were BUFx16f roots, each driving one clock gate's few flops: 406 um2, 1.7 points of
+# utilization. With the 1.12 GHz grade's root the partition came to 62.52% on its outline (g6), over
+# the floorplan target of 62.5%. A 3 ps hold margin in place of 5 had gained nothing there.
+set clock_root_buffer BUFx8_ASAP7_75t_L
