@@ -31,3 +31,18 @@ rsp_partition,setup_slack_ns,0.016412
 rsp_partition,synth_cells,71390
 rsp_partition,timed_endpoints,67446
 rsp_partition,wire_length_um,488910
+rsp_partition_1250,bench_drain_lines_per_kcycle,1973
+rsp_partition_1250,bench_fence_grant_cycles_max,3
+rsp_partition_1250,bench_flush_entries,20
+rsp_partition_1250,cell_area_um2,12482.4
+rsp_partition_1250,core_area_um2,23331.7
+rsp_partition_1250,die_area_um2,23997.5
+rsp_partition_1250,excepted_endpoints,0
+rsp_partition_1250,exceptions,2
+rsp_partition_1250,hold_slack_ns,0.009391
+rsp_partition_1250,period_ns,0.8
+rsp_partition_1250,power_mw,86.9884
+rsp_partition_1250,setup_slack_ns,0.026713
+rsp_partition_1250,synth_cells,71762
+rsp_partition_1250,timed_endpoints,67446
+rsp_partition_1250,wire_length_um,506932
