@@ -334,64 +334,6 @@ proc mean_region_arrival {} {
   return [expr {$sum / $count}]
 }
 
-# Every buffer of the region's own branch takes one cell, where the level's settings name it
-if {[info exists region_tree_buffer]} {
-  dict for {net inst} $drivers {
-    $inst swapMaster [[ord::get_db] findMaster $region_tree_buffer]
-  }
-  puts "region tree buffers set to $region_tree_buffer: [dict size $drivers]"
-}
-
-# Where the level's settings ask for it, the region's clock gate joins the tree at the branch level
-# that brings the region's flops nearest the top's register mean, and the buffers that fed it alone
-# are removed
-if {[info exists region_gate_feed] && $region_gate_feed} {
-  set gate_clock [$region_gate findITerm CLK]
-  set gate_feeds [list [$gate_clock getNet]]
-  while {1} {
-    set driver [net_driver [lindex $gate_feeds end]]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-    lappend gate_feeds [[$driver findITerm A] getNet]
-  }
-  set best {}
-  for {set index 0} {$index < [llength $gate_feeds]} {incr index} {
-    $gate_clock disconnect
-    $gate_clock connect [lindex $gate_feeds $index]
-    estimate_parasitics -placement
-    set gap [expr {[mean_region_arrival] - $top_mean}]
-    set gate_slew [get_property [get_pins $region_gate_instance.u_icg/CLK] slew_max]
-    if {$index > 0 && $gate_slew > $clock_gate_slew} continue
-    if {$best eq "" || abs($gap) < abs([lindex $best 1])} {
-      set best [list $index $gap]
-    }
-  }
-  lassign $best gate_index gate_gap
-  $gate_clock disconnect
-  $gate_clock connect [lindex $gate_feeds $gate_index]
-  set net [lindex $gate_feeds 0]
-  set gate_dropped 0
-  for {set level 0} {$level < $gate_index} {incr level} {
-    set loads 0
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal]} {
-        incr loads
-      }
-    }
-    set driver [net_driver $net]
-    if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-    set above [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    incr gate_dropped
-    set net $above
-  }
-  estimate_parasitics -placement
-  set gate_report [open $reports/cts_region_gate.txt w]
-  puts $gate_report [format "top register mean %.1f ps; region gate fed %d levels above its own branch, region flops' mean %+.1f ps from it; buffers removed %d" \
-    $top_mean $gate_index $gate_gap $gate_dropped]
-  close $gate_report
-}
-
 # Each register file takes a buffer of its own at its clock pins, fed from the branch of the
 # nearest region leaf at the level that clocks it nearest the mean arrival at the region's flops
 set master [[ord::get_db] findMaster $ram_clock_buffer]

@@ -44,20 +44,3 @@ set tree_buffer_span 30.0
 # into the region took eleven hold buffers and missed setup by 9.0 ps at SS with +80 ps of hold to
 # spare at FF (t9): the placement estimate had the region's flops later at FF than the routes do.
 set hold_after_tree 0
-
-# The region's flit stage flops came 46 to 60 ps after the port registers' mean at SS whatever the
-# tree's bound, sizing or hold (t3, t6 to t10): the builder hangs the region's clock gate on a leaf
-# level, and the region's own branch below it is five stages deep. The gate joins the tree at the
-# level that brings the region's flops nearest the top's register mean, as the partitions' root does.
-set region_gate_feed 1
-# Fed from higher up alone, the gate balanced the region's mean but not its spread: its flit stage
-# outputs stayed late and the link's inputs into the region early, and the gate's clock pin saw a
-# slew of 77 ps (t11). The region's branch takes BUFx12f throughout, and the gate only feeds whose
-# slew stays within the gates' bound.
-set region_tree_buffer BUFx12f_ASAP7_75t_L
-
-# The top's hold margin of 20 ps is for the slice ports into the partitions. On the link's inputs into
-# the region, whose flops the fast corner clocks later against the mean than the slow one does, it
-# padded paths that then missed setup at SS (t9 to t12), while the slice ports kept 12 ps of hold in
-# flat timing.
-set hold_margin 10
