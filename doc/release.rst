@@ -1,3 +1,33 @@
+Release 1.2, the 1.25 GHz grade (not released)
+==============================================
+
+Release 1.2 is to add a second speed grade of the 1.1 function, with ``clk_l2`` at 800 ps (SS,
+0.63 V, 100 C), built from synthesis to GDS in the outlines of 1.1 (specification, Speed grades).
+Its levels are ``rsp_partition_1250`` and ``hanley_rsp_1250``, with the configurations
+``signoff/*_1250.toml`` and the locked limits ``signoff/*_1250.limits.toml``. ``make
+signoff_1250`` builds both levels, runs their own checks, signs off each level (``SIGNOFF_FLAGS``
+passes ``--release``), then runs every own script and collects the hand-off in
+``build/grade/handoff``. Release 1.1 and its ``make signoff`` are unchanged.
+
+The grade is not released. Its partition is closed; its top is not.
+
+* ``rsp_partition_1250``: SIGNOFF PASS in a whole sign-off run (``so-part-rec2``, 28 checks),
+  whose figures are the level's record in ``runs/signoff.csv``: setup +26.7 ps, hold +9.4 ps,
+  87.0 mW, 61.93% utilization on 1.1's outline and 82,707 standard cells (1.1: 80,766).
+* ``hanley_rsp_1250``: routed with no router violation and met by the flow's own figures (setup
+  +6.4 ps, hold +7.2 ps, run t10), but two own targets miss, listed in ``flow/grade/misses``:
+  flat timing (-5.8 ps in ``func`` at the peer link's inputs into the region, -33.2 ps in
+  ``peer_off`` in the collector) and clock skew (the region's flit stage flops 59.8 ps after the
+  port registers' mean, against 40 ps). The top's sign-off (``so-top-1``, without DRC, coverage,
+  mutants and the gate-level runs) passes 24 checks and fails the port skew of ``clocks``: 70.2 ps
+  at SS against 40 ps, listed in ``signoff/pending``. Its setup is +4.6 ps, hold +0.9 ps, IR drop
+  0.99%, 0.99% and 1.60% (VDD_PEER), and the chiplet takes 391.6 mW at the workload.
+
+No ``make signoff_1250`` has run on a fresh clone. How the grade got here, round by round, is in
+*Closure of the 1.25 GHz grade* (``runs/``), and the profile of 1.1 at 800 ps that planned it in
+*Timing profile of release 1.1 at 800 ps*.
+
+
 Release 1.1
 ===========
 

@@ -86,14 +86,25 @@ run   change                                   setup GR  setup     hold FF  cell
 g5    1.1's outline; repair may swap flops to  +13.7               +8.6     85,866  62.47%
       LVT (stopped after global route)
 g6    hold margin 3 ps in place of 5           +8.7      +9.1      +8.2     85,849  62.52%
-g7    the tree's root cell BUFx8 in place of
-      BUFx16f
+g7    the tree's root cell BUFx8 in place of   +8.7      +22.3     +9.5     85,933  61.93%
+      BUFx16f, hold margin 5 ps again
 ====  =======================================  ========  ========  =======  ======  ======
 
 With LVT flops allowed, g5 took 73 um2 less repair buffering than g4 and 25 um2 more hold cells. The
 3 ps hold margin of g6 gained nothing. The largest single item was in the tree: the builder puts its
 root cell on every gated clock net, and 1,267 of the 1,820 tree buffers were BUFx16f roots that
-each drive one clock gate's few flops, 406 um2 in all.
+each drive one clock gate's few flops, 406 um2 in all. With BUFx8 roots g7's tree took 2,381
+buffers in 439 um2 against 1,820 in 526 um2, and the partition came to 61.93% (the targets'
+figure, as 1.1's) and 82,707 standard cells, 1,941 over 1.1. Its insertion delay rose to 258.7 ps
+at SS. g7 is the grade's partition. Its whole sign-off run (``so-part-rec2``, 35 min) gave::
+
+    figures: ... synth_cells=71762 die_area_um2=23998 core_area_um2=23332 cell_area_um2=12482
+      wire_length_um=5.0693e+05 power_mw=86.988 period_ns=0.8 setup_slack_ns=0.026713
+      hold_slack_ns=0.009391 timed_endpoints=67446 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS rsp_partition_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+      faults, record
+
+and its figures are the level's record in ``runs/signoff.csv``.
 
 Top
 ---
@@ -165,3 +176,85 @@ region's BUFx4 stages had a placement slew under the bound, so t8's sizing by sl
 other buffers. Flat timing of t8 missed by 2.0 ps at the sync port (``sync_req_data[11]`` to
 ``u_sync_if.req_tag[3]``), where three delay cells of hold repair took 198 ps of the 323 ps that
 the port leaves inside the period.
+
+The rounds on g7's views. Flat timing and clock skew are the own targets (``make grade_targets``),
+setup at SS in ``func`` and ``peer_off``; the skew column gives the farthest port register from the
+mean (bar 40 ps).
+
+=====  ======================================  ========  =======  ==============  =============
+run    change                                  setup     hold FF  flat setup      port skew
+                                               final     final    func / off
+=====  ======================================  ========  =======  ==============  =============
+t9     g7's views; tree buffers sized up       -9.0      +11.7    not run         not run
+       where their net spans more than 30 um
+t10    hold repaired on the global routes      +6.4      +7.2     -5.8 / -33.2    +59.8 / -47.2
+       alone
+t11    the region's clock gate fed from the    -7.2      +9.1     -20.5 / -34.3   -44.2
+       level nearest the top's mean
+t12    as t11 within the gates' slew bound,    -0.4      +3.1     -19.0 / -44.7   -48.0
+       the region's branch in BUFx12f
+t13    as t12, hold margin 10 ps               -1.5      +3.9     -18.3 / -46.5   -46.7
+t14    t10's settings again                    +6.4      +7.2     -5.8 / -33.2    +59.8 / -47.2
+=====  ======================================  ========  =======  ==============  =============
+
+In t9 the peer link's inputs into the region missed by 9.0 ps with eleven hold buffers on each path
+and +80 ps of hold to spare at FF: the placement estimate had clocked the region's flops later at FF
+than the routes do, and hold repaired at the tree stage padded them for it. t10 repairs hold on the
+global routes alone. The region's branch hangs on a leaf level below its clock gate and runs five
+stages deep over long nets, so its flops lie later than the rest at SS and later still, against the
+mean, at FF. Feeding the gate from higher up balanced the region's mean but not its spread (t11 to
+t13), and moved other port registers out of the bar.
+
+Open after t14, listed in ``flow/grade/misses``:
+
+- Flat timing: -5.8 ps in ``func`` at ``peer_rx_flit`` into ``u_peer.u_stage.rx_push_flit``, and
+  -33.2 ps in ``peer_off`` from ``u_collector.req_valid`` to ``req_peer`` and ``promo_sent``, whose
+  launch and capture clocks lie about 60 ps apart. The top's own timing on the partition's views
+  met both (+6.4 ps).
+- Clock skew: ``u_peer.u_stage.peer_tx_flit[12]`` 59.8 ps after the port registers' mean at SS,
+  and ``u_fence.park_valid[6]`` 47.2 ps before it with the region off.
+
+Sign-off of the top
+-------------------
+
+t14's top ran the sign-off with every check but DRC, coverage, mutants and the gate-level runs
+(``so-top-1``, 28 min), with the partition's report of ``so-part-rec2`` for the levels check::
+
+    FAIL  clocks       21 of 24 items passed, 1302 s
+            fail port_skew/func/SS/clk_l2: 0.070193 ns (at most 0.04),
+              u_peer.u_stage.peer_tx_flit[12]$_SDFFE_PP0P_/CLK at 0.5658, mean 0.4957; 220 of 328
+              port registers over
+            fail port_skew/func/TT/clk_l2: 0.056946 ns (at most 0.04), ...; 194 of 328 over
+            fail port_skew/func/FF/clk_l2: 0.048535 ns (at most 0.04), ...; 124 of 328 over
+    figures: ... synth_cells=12498 cell_area_um2=3307.6 wire_length_um=1.5112e+05 power_mw=391.64
+      period_ns=0.8 setup_slack_ns=0.004631 hold_slack_ns=0.000861 ...
+    SIGNOFF FAIL hanley_rsp_1250 (not signed off): 24 passed; failed: clocks; not run: coverage,
+      mutants, gatesim, frozen, antenna, drc, rebuilt, faults, record
+
+Slack passes in every mode and corner (63 items), with +4.6 ps of setup and +0.9 ps of hold, the
+latter from ``slc_flush_ready[0]`` into ``u_part0`` with the region off at FF. IR drop is 0.99%
+(VDD), 0.99% (VSS) and 1.60% (VDD_PEER), against 1.8%. The three port skew items are listed in
+``signoff/pending``.
+
+Both grades side by side, the 1.12 GHz figures from ``release11``:
+
+=============================  ======================  ======================
+figure                         1.12 GHz                1.25 GHz
+=============================  ======================  ======================
+partition setup / hold         +16.4 / +8.6 ps         +26.7 / +9.4 ps
+partition power, leakage       78.1 mW, 1.13 mW        87.0 mW, 1.11 mW
+partition IR VDD / VSS         0.45 / 0.44%            0.50 / 0.49%
+partition cells, utilization   80,766, 61.93%          82,699, 61.93%
+top setup / hold               +37.7 / +10.1 ps        +4.6 / +0.9 ps
+top port skew at SS            24.5 ps                 70.2 ps
+top IR VDD / VSS / VDD_PEER    0.89 / 0.89 / 1.44%     0.99 / 0.99 / 1.60%
+chiplet power, top leakage     351.7 mW, 0.53 mW       391.6 mW, 0.54 mW
+=============================  ======================  ======================
+
+Power rose by 11.4% in the partition and 11.4% over the chiplet, close to the clock ratio of 11.5%,
+and leakage stayed, since the SLVT share barely moved. VDD_PEER's drop rose as the register files'
+power did (2.5 to 2.8 mW each in the limits).
+
+The next step is the region's own tree: built as a subtree of its own, balanced to the top's mean
+at both corners, in place of the builder's branch under a leaf-level gate. With the top open, the
+grade is not released, and no ``make signoff_1250`` ran on a fresh clone.

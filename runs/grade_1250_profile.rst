@@ -231,6 +231,10 @@ Plan for the first grade run
 After the grade's closure
 -------------------------
 
+The first part of this section timed tops that were laid out again later, on a partition whose core
+was later brought back to 1.1's outline. The grade's layouts of its last round (partition g7, top
+t14) are timed at the end of the section.
+
 Run ``grade-profile-after`` timed the grade's own layouts in the same sessions, with the same
 constraints, and followed every endpoint that failed setup in ``grade-profile``. It read
 ``build/rsp_partition_1250`` (``final.v``, ``final.spef`` and the timing views ``rsp_partition.lib``
@@ -357,3 +361,61 @@ so the reports cited above for the 05:02 top were replaced.
 We ran no layout stage, no sign-off check and no leakage or power figure. The before run was not
 repeated, and its reports in ``build/grade_profile`` were read as they were. The threshold shares
 are of the worst path of each class, not of all its paths.
+
+On the layouts of the last round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``grade-profile-final`` (the same command, ``GRADE_PROFILE_BUILD=build/grade_profile_final``,
+2 min 29 s on 4 threads) timed partition g7 and top t14 (``final.v`` sha256 ``9d8a257e`` and
+``45266b0f``, the top's ``final.spef`` ``5cefd09d``). Every endpoint that failed in
+``grade-profile`` passes in every session.
+
+=============================================  =====  ======  ======  =======  ======  =====
+class (flat, ``func``, SS)                     count  WNS     WNS     failing  depth   depth
+                                                      before  after   after    before  after
+=============================================  =====  ======  ======  =======  ======  =====
+partition: tracker to tracker                  1916   -45.5   +41.8   0        18      16
+partition: walker to walker                    840    -79.8   +26.9   0        19      17
+partition: walker to clock gate                474    -63.6   +26.2   0        13      7
+top to partition: slice port to flush table    598    -61.4   +11.7   0        9       9
+top to partition: slice port to clock gate     197    -58.5   +8.8    0        9       8
+partition: walker to slice                     137    -59.6   +13.5   0        12      9
+partition: walker to flush table               110    -51.2   +21.5   0        15      8
+partition: tracker to clock gate               144    -32.0   +36.2   0        15      14
+partition: flush table to tracker              120    -25.3   +65.0   0        14      13
+partition: flush table to flush table          62     -67.6   +17.6   0        13      9
+partition: slice to tracker                    96     -23.8   +64.5   0        15      13
+top: power control to collector                47     -42.4   +81.3   0        17      13
+top to partition: slice port to slice          37     -61.1   +10.1   0        10      8
+top: power control to peer port                91     -17.8   +62.0   0        9       4
+partition: slice to flush table                124    -12.3   +45.2   0        13      15
+partition: walker to tracker                   24     -37.9   +110.1  0        15      12
+top to partition: slice port to walker         12     -38.6   +62.8   0        8       8
+top: sync port to clock gate                   10     -42.4   +22.7   0        5       4
+top: collector to collector                    7      -73.7   +47.8   0        16      16
+top: collector to bcast                        5      -42.0   +40.6   0        15      15
+top: fence to sync port                        14     -39.8   +61.4   0        18      15
+top: sync port to sync port                    2      -28.6   +10.6   0        7       6
+top: power control to peer region              2      -21.8   +83.1   0        19      13
+top: regs to regs                              1      -14.8   +107.3  0        21      13
+partition: slice to clock gate                 4      -3.3    +154.2  0        11      8
+=============================================  =====  ======  ======  =======  ======  =====
+
+The sessions at SS give:
+
+==========================  =========  ==========  ================================================
+session                     setup WNS  failing     class of the failing endpoints
+==========================  =========  ==========  ================================================
+partition, func             +24.2      0
+top on views, func          +0.3       0
+top on views, peer_off      -29.9      4           collector to collector (``req_peer`` to
+                                                   ``req_gen`` and ``promo_sent``), 17 deep
+flat, func                  -5.8       11          peer link inputs into the region, 344 ps of hold
+                                                   buffers on the worst path
+flat, peer_off              -33.2      7           collector to collector, 18 deep, 60% SLVT
+==========================  =========  ==========  ================================================
+
+Hold passes in every session (worst +6.0 ps at FF, the top on views in ``peer_off``). The new
+failures are the top's open items in *Closure of the 1.25 GHz grade*. The classifier's estimate for
+the collector class is that SLVT on its remaining RVT and LVT cells would leave +51.1 ps; the flow
+repairs the region-off state only on the global routes.

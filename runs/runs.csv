@@ -49,3 +49,28 @@ d20-top-mutants,hanley_rsp,75af473 (bench patch),"sign-off --only coverage,mutan
 d20-bench2,hanley_rsp,75af473 (bench patch),"sign-off --only design,bench on a quiet machine",not timed,not timed,not timed,not routed,not routed,-,"12 of 12 pass, 28.3 s of simulator CPU time (39.3 s in d20-bench beside other simulations)"
 d20-gatesim-top,hanley_rsp,75af473 (bench patch),sign-off --only gatesim on the ECO netlists of the working build,not timed,not timed,not timed,-,-,-,"24 of 24: twelve runs on the synthesized and final netlists from three random starts and all ones"
 d20-gatesim-part,rsp_partition,75af473 (bench patch),sign-off --only gatesim on the ECO netlists of the working build,not timed,not timed,not timed,-,-,-,"24 of 24: twelve runs on the synthesized and final netlists from three random starts and all ones"
+grade-profile,rsp_partition_1250 / hanley_rsp_1250,d7b972e (flow) on the 1.1 layouts,"timing of the 1.1 routed layouts at 800 ps, every mode, SS and FF","-79.8 (flat, func)","-95058 (flat, func)","+9.0 (flat, FF)",-,-,1.1's,"5,074 failing endpoints flat; walker candidate clear 17 AND gates, 655 ps"
+g1,rsp_partition_1250,5ca3333,GDS and views,+13.4 (flow; slow),0.0,+8.1 (flow; fast),0 after repair's last pass,0 (router),"63.0%; 88,489 cells with taps","800 ps synthesis with the candidate clear constrained; 1,878 tree buffers, 5,173 hold buffers"
+g2,rsp_partition_1250,edceaca,GDS and views,+12.8,0.0,+8.8,0,0,"63.2%; 88,712 cells","threshold plan with clock gates moved to LVT before the tree; delay cells for hold; 2,460 tree buffers"
+g3,rsp_partition_1250,edceaca (clock gates in RVT),GDS and views,+13.9,0.0,+4.9,0,0,"63.1%; 88,800 cells","3,298 tree buffers with the gates barred from the tree builder"
+g4,rsp_partition_1250,5cbeab9,GDS and views,+24.7,0.0,+9.7,0,0,"62.24% on a core 1.08 um taller than 1.1's; 83,047 standard cells","high-effort synthesis, gates sized by the tree builder and held after it; 1,789 tree buffers"
+g4-slack,rsp_partition_1250,5cbeab9,"sign-off --only slack,electrical",+23.9 (sign-off),0.0,+9.0 (sign-off),-,-,-,13 of 13 electrical items pass
+so-part-rec1,rsp_partition_1250,5cbeab9,whole sign-off --record,+23.9,0.0,+9.0,-,0,"die 24,175 um2","SIGNOFF FAIL on goals alone: die_area_um2 24175, at most 23998; its record rows were not kept"
+g5,rsp_partition_1250,e6ce36b (hold margin 5),global route (stopped in detailed route),+13.7 (GR),0.0,+8.6 (GR),-,-,62.47% on 1.1's outline,1.1's outline; LVT flops allowed in repair
+g6,rsp_partition_1250,e6ce36b,GDS and views,+9.1,0.0,+8.2,0,0,"62.52%; 85,849 cells with taps",hold margin 3 ps; over the floorplan target
+g7,rsp_partition_1250,baedcfb,GDS and views,+22.3,0.0,+9.5,0,0,"61.93%; 82,707 standard cells","BUFx8 as the tree's root cell on every gated net; 2,381 tree buffers in 439 um2"
+so-part-rec2,rsp_partition_1250,baedcfb,whole sign-off --record,+26.7 (sign-off),0.0,+9.4 (sign-off),-,0,"61.93%; 82,699 placed cells","SIGNOFF PASS, 28 checks; mutants 30 of 30, control 20 of 20; IR 0.50% / 0.49%; 87.0 mW"
+t1,hanley_rsp_1250,edceaca,GDS and views on g2's views,+6.0,0.0,+10.8,0,0,42.5%,1.1's top settings
+t2,hanley_rsp_1250,5cbeab9,GDS and views on g4's views,-3.9,-8.6,+16.5,0,0,42.2%,slice inputs into the partitions; the partitions' registers 48 ps before the top's mean
+t3,hanley_rsp_1250,5cbeab9 + delay stage ahead of the partitions' root,GDS and views,+7.1,0.0,+12.0,0,0,42.2%,"own targets: flat -3.3 / -15.2 ps (func / peer_off), port skew +46.0 ps"
+t4,hanley_rsp_1250,0bb5691,GDS and views,-60.2,-881.9,+19.2,0,0,42.2%,"no BUFx4 in the tree, margins 15 / 60 ps"
+t5,hanley_rsp_1250,0bb5691 + func repair after region-off,GDS and views,+0.4,0.0,+17.3,0,0,42.2%,"own targets: flat -24.7 / -32.7 ps, skew -55.1 ps"
+t6,hanley_rsp_1250,70e40e0,GDS and views,+9.3,0.0,+11.3,0,0,42.2%,"own targets: flat -0.4 / -22.9 ps, skew +45.9 ps"
+t7,hanley_rsp_1250,70e40e0 + whole tree held,GDS and views,-12.3,-21.2,+12.3,0,0,42.2%,holding the tree for repair cost 20 ps of setup
+t8,hanley_rsp_1250,70e40e0 + sizing by slew,GDS and views,+8.0,0.0,+8.9,0,0,42.2%,"own targets: flat -2.0 / -1.0 ps, skew +46.6 ps"
+t9,hanley_rsp_1250,baedcfb + sizing by span,GDS and views on g7's views,-9.0,-70.2,+11.7,0,0,42.0%,peer link inputs with eleven hold buffers each
+t10,hanley_rsp_1250,630b378 without the region gate feed,GDS and views,+6.4,0.0,+7.2,0,0,42.0%,"hold on the global routes alone; own targets: flat -5.8 / -33.2 ps, skew +59.8 / -47.2 ps"
+t11,hanley_rsp_1250,region gate fed higher,GDS and views,-7.2,-56.9,+9.1,0,0,42.0%,"own targets: flat -20.5 / -34.3 ps, skew -44.2 ps; gate clock slew 77 ps"
+t12,hanley_rsp_1250,"as t11 within the slew bound, region branch BUFx12f",GDS and views,-0.4,-0.4,+3.1,0,0,41.9%,"own targets: flat -19.0 / -44.7 ps, skew -48.0 ps"
+t13,hanley_rsp_1250,630b378,GDS and views,-1.5,-1.7,+3.9,0,0,41.9%,"hold margin 10 ps; own targets: flat -18.3 / -46.5 ps, skew -46.7 ps"
+t14,hanley_rsp_1250,3df3b0a,GDS and views,+6.4,0.0,+7.2,0,0,42.0%,equal to t10; equivalence passes
