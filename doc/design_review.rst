@@ -7,7 +7,8 @@ second one. C1 to C3 are later changes, each with the case that led to it. C1
 changes the slice pipeline and also gives the case that it brings. C2 was
 found by the message model and C3 in the AHB slave's reset. E1 to E5 come
 from the review of the release 1.1 engineering change, the chiplet id
-interlock, and its ECO method. Each row gives
+interlock, and its ECO method. G1 to G5 come from the review of the 1.25 GHz
+grade's plan. Each row gives
 the failing case, its severity, the fix that the specification now carries
 (or why there is none) and the test or run that covers it. Testbench runs are
 given by their run names. The message model and the slice pipeline model run
@@ -276,3 +277,46 @@ with ``make model``.
      - The new gates take the state from nets that already reach the
        register block's read path.
      - electrical checks of the top's ECO sign-off
+   * - G1
+     - The partition is at 61.9% of its outline with its spares, about 1% of
+       cell area from 62%. Mapping the whole partition for delay, upsizing
+       and hold buffers all add area, and swapping the walker's flops to
+       SLVT costs about one hold buffer per scan hop.
+     - serious
+     - An area budget per partition (0.5 points, about 2,000 cells). The
+       log-depth prefix is asked for by a synthesis constraint on the
+       candidate clear alone, repair swaps flops to LVT at most, and the
+       utilization and cell targets run after every round.
+     - partition rounds g1 to g7 (61.93%, 82,707 cells in g7), grade
+       targets
+   * - G2
+     - The own target scripts read the 892 ps constraints, the 1.12 GHz
+       sign-off folders and a 45 ps skew bar, so on the grade's layouts
+       flat timing would pass at the wrong period.
+     - serious
+     - The grade's targets take its constraints, sign-off folders and
+       40 ps bar (``make grade_targets``).
+     - fault case: flat timing of the 1.1 layouts at 800 ps misses by
+       79.8 ps (``grade_targets_faults``)
+   * - G3
+     - The locked macro powers are 1.12 GHz figures, and VDD_PEER has the
+       least IR margin.
+     - minor
+     - The grade's limits scale them to 1.7 and 2.8 mW.
+     - top sign-off ``so-top-1``: VDD_PEER 1.60% of 1.8%
+   * - G4
+     - A threshold swap in either clock tree moves the insertion delay
+       differently at SS and FF, which the cross-level skew measures at SS
+       alone.
+     - minor
+     - Repair holds every clock gate after the tree is built, tree buffers
+       stay LVT, and clock skew is judged at SS and FF.
+     - grade clock skew target at both corners (open at the top, see the
+       README)
+   * - G5
+     - At 800 ps against 2.0 ns the bench's clocks repeat every 4 ns, and
+       the bench is near its 40 s bar.
+     - minor
+     - None needed: the locked bench passes all twelve runs at 800 ps.
+     - partition sign-off ``so-part-rec2`` (33.6 s), top ``so-top-1``
+       (31.5 s)

@@ -1263,24 +1263,32 @@ closes with these changes, each a setting of the grade:
   prefix of ``rsp_first_one`` in log depth, and maps at high effort. Keeping the
   ``rsp_first_one`` instances untouched instead cost 8,600 cells, and the constraint at medium
   effort 870 cells; at high effort the partition's synthesis is 71,762 cells, 372 more than 1.1's.
-* Threshold plan. Repair swaps combinational cells only. Flops keep the threshold that synthesis
-  mapped them to, and clock gates the one that the tree builder gave them, after which every
-  gate is held for repair. The tree's buffers are LVT as in 1.1. Hold repair may use the kit's
-  delay cells (``HB1xp67`` to ``HB4xp67``).
+* Threshold plan. Repair swaps combinational cells, and flops to LVT but not SLVT. Clock gates
+  keep the threshold that the tree builder gave them, after which every gate is held for repair,
+  and the tree's buffers are LVT as in 1.1. In the partition hold repair may use the kit's delay
+  cells (``HB1xp67`` to ``HB4xp67``), and the tree's root cell on each gated net is BUFx8 in place
+  of BUFx16f, which keeps the partition inside its area budget.
+* The partition keeps 1.1's outline (a core of 162.432 x 143.640 um), which the grade names in
+  place of sizing the core from its netlist.
 * The top's tree aims the partitions' clock pins at its register mean less the partitions' own
-  insertion delay, measured on the grade's routed partition (222.8 ps at SS against 247.3 ps in
-  1.1). No root cell on the lowest branch came nearer than 20.7 ps to that later target, so the
-  grade lets one LVT tree buffer stand ahead of the root, which brings it within 1.9 ps. No
-  useful skew is used.
+  insertion delay, measured on the grade's routed partition (258.7 ps at SS against 247.3 ps in
+  1.1). With a partition of 222.8 ps no root cell on the lowest branch came nearer than 20.7 ps
+  to the target, so the grade lets one LVT tree buffer stand ahead of the root; in the last round
+  the pins' mean lies 4.4 ps from the target. No useful skew is used.
 * The band's two stages were timed on the grade's routed top (``make GRADE=1250
-  top_band_paths``). The longest hop, from the stage flops across the die to the partition
-  flops, takes 424 ps of data path with 41 ps of wire and has 262 ps of slack. The hop into the
-  partitions has 187 ps, and the done numbers' hops 169 ps or more.
+  top_band_paths``, last round t14). The longest hop, from the stage flops across the die to the
+  partition flops, takes 461 ps of data path with 44 ps of wire and has 246 ps of slack. The hop
+  into the partitions has 182 ps, and the done numbers' hops 194 ps or more.
 
 The area budget of each partition over 1.1 is 0.5 points of utilization and about 2,000 cells,
-shared by synthesis, hold repair and spares. The grade's partition (run g4) uses 62.24% and
-83,047 standard cells, against 61.93% and 80,766 in 1.1. How each closure round moved timing,
+shared by synthesis, hold repair and spares. The grade's partition (run g7) uses 61.93% and
+82,707 standard cells, against 61.93% and 80,766 in 1.1. How each closure round moved timing,
 cells and utilization is in *Closure of the 1.25 GHz grade* in ``runs/``.
+
+The grade's top is not closed. The peer region's flops hang five stages deep under the region's
+clock gate, and the sign-off puts the region's flit stage flops 70.2 ps after the port registers'
+mean at SS, against 40 ps. A region tree balanced to the top's mean at both corners is the open
+step.
 
 
 Protocol models
