@@ -65,7 +65,8 @@ Figures of the layouts that the current commit builds (partition g7, top t14), b
 | chiplet power at the workload (sign-off) | none | 351.7 mW | 391.6 mW | so-top-1 |
 | flat timing, setup func / peer_off at SS (own script) | >= 0 | +12.2 / +12.2 ps | -5.8 / -33.2 ps (listed miss) | t14 targets |
 | port registers from their mean at SS (own script) | 5% of the period | 20.7 ps | 59.8 ps (listed miss) | t14 targets |
-| SLVT share, partition / top / chiplet (own script) | 35% | 4.5 / 3.0 / 4.4% | 4.3 / 6.3 / 4.5% | t14 targets |
+| SLVT share, partition / top / chiplet (own script) | 35% | 4.5 / 3.0 / 4.4% | 4.4 / 5.9 / 4.5% | t14 targets |
+| IR drop summed over levels at 1.25 x peak, VDD / VSS / VDD_PEER (own script) | 3% | 1.67 / 1.67 / 1.80% | 1.86 / 1.86 / 2.00% | t14 targets |
 | placed cells, chiplet (own script) | 310,000 + 15% | 346,521 | 354,456 | t14 targets |
 
 ## What is closed and what is open
