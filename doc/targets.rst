@@ -199,11 +199,15 @@ passes on release 1.1's layouts. Band registers lie at most 18.0 ps from
 their partition's register mean at the slow corner and 14.5 ps at the fast
 corner, and port registers at most 20.7 ps from the chiplet's mean.
 
-``make grade_targets`` has not run on the grade's layouts, which do not
-exist yet. Run at e8027b2 without them, every target fails on the missing
-layouts or sign-off reports. The scripts expect the grade's netlists to keep
-the module names ``hanley_rsp`` and ``rsp_partition``, and a renamed module
-makes the sessions fail rather than pass.
+On the grade's last round (partition g7, top t14, with the sign-off reports of
+``so-part-rec2`` and ``so-top-1``), ``make grade_targets`` passes SLVT (4.4%,
+5.9% and 4.5%), cells (354,456), utilization and channels (61.93%, 10.0 um)
+and the IR sum (VDD and VSS 1.86%, VDD_PEER 2.00% at 1.25 times peak), and
+misses flat timing (-5.8 ps in ``func``, -33.2 ps in ``peer_off``) and clock
+skew (a port register 59.8 ps from the mean), both listed in
+``flow/grade/misses``. The scripts expect the grade's netlists to keep the
+module names ``hanley_rsp`` and ``rsp_partition``, and a renamed module makes
+the sessions fail rather than pass.
 
 Last run
 --------
