@@ -106,11 +106,11 @@ The project needs the installed `signoff` command (the sign-off; only SIGNOFF PA
 | tb/ | self-checking top-level testbench and reference model of release 1.0; tb/scan and tb/four_state hold the scan shift and four-state benches |
 | doc/ | specification, interface, integration notes, release notes, design review, protocol models, own targets |
 | model/ | Murphi models of the peer messages and the slice pipeline |
-| constraints/ | SDC by level and mode |
+| constraints/ | SDC by level and mode, the 1.25 GHz grade's with the suffix _1250, and its synthesis-only constraints |
 | upf/ | power intent of the top |
-| flow/ | layout stage scripts, per-level settings, checks and target scripts; flow/eco/ holds the ECO stages |
+| flow/ | layout stage scripts, per-level settings (flow/*/grade_1250.tcl for the 1.25 GHz grade), checks and target scripts; flow/eco/ holds the ECO stages, flow/grade/ the grade's profile, targets, checks and sign-off targets |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
-| signoff/ | sign-off configurations of both releases, the locked limits and the pending list |
-| designs/ | design descriptions of both levels, and of the ECO's patched copy |
+| signoff/ | sign-off configurations of every release and grade, the locked limits and the pending list |
+| designs/ | design descriptions of both levels, of the ECO's patched copy and of the 1.25 GHz grade |
 | runs/ | run table, run records, checksums of release 1.0 and layout pictures |
 | tests/cases/ | inputs that the project's own checks are seen to fail on |
