@@ -75,6 +75,7 @@ Closed: the specification, interface and review table, with the ECO review's cas
 
 Open, or known weaknesses:
 - Release 1.2, the 1.25 GHz grade, is not released. Its partition is closed (SIGNOFF PASS in `so-part-rec2`), but its top misses two own targets, listed in [flow/grade/misses](flow/grade/misses): flat timing, -5.8 ps in `func` at the peer link's inputs into the region and -33.2 ps in `peer_off` in the collector, and clock skew, the region's flit stage flops 59.8 ps after the port registers' mean against a bar of 40 ps. The top's own timing and the sign-off's on the partitions' views meet both (setup +4.6 ps, hold +0.9 ps in `so-top-1`), but the sign-off's port skew check fails with 70.2 ps at SS, listed in [signoff/pending](signoff/pending). The cause is the region's clock branch, which hangs five stages deep under its clock gate: its flops are clocked later against the mean at FF than at SS, so hold padding on the link's inputs costs setup at SS. Eleven top rounds tried the tree's skew bound, sizing, holding the tree for repair, feeding the region's gate higher and the hold margins ([runs/grade_1250_closure.rst](runs/grade_1250_closure.rst)). The next step is a region tree balanced to the top's mean at both corners. The top's sign-off ran without DRC, mutants, coverage and the gate-level runs (`so-top-1`), and no `make signoff_1250` has run on a fresh clone. Its hold slack is +0.9 ps, on a slice port into a partition with the region off.
+- The grade's hand-off chain description stops at the top's scan chain 18: the input of the region's scan clamp comes through an OAI22 of synthesis that repair joined to it, which the description can't name. The scan shift simulation passes on that netlist and equivalence with scan off passes, but the rewiring was not traced. It is a listed miss of `make grade_handoff_checks` (the description must fail there and nowhere else), and `make grade_handoff` stops on it.
 - The grade's partition uses the tree's BUFx8 as the root of each gated clock net, where 1.1 used BUFx16f, to stay inside its area budget. Its four-state runs are at 800 ps; the bench period is a parameter of those benches.
 - Mutant survivors: draw 21 (all) and draw 106 (control) at the top, which change nothing at the ports ([runs/bench_survivors.rst](runs/bench_survivors.rst)). In the release run the partition also left draw 20 alive. 1.0's `power_cycle` had caught it, but the patched bench no longer did. The part `older_pass_first` of 75af473 catches it (`d20-part-mutants`, 30 of 30), but no whole `make signoff` has run with that patch yet.
 - The twelve runs took 28.3 s of simulator CPU time on a quiet machine with 75af473 (`d20-bench2`), but 39.3 s while other simulations ran (`d20-bench`), close to the 40 s bar.
