@@ -255,6 +255,17 @@ Power rose by 11.4% in the partition and 11.4% over the chiplet, close to the cl
 and leakage stayed, since the SLVT share barely moved. VDD_PEER's drop rose as the register files'
 power did (2.5 to 2.8 mW each in the limits).
 
+A clean CI run on 3df3b0a (``ci12-1``) rebuilt 1.0 to its checksums and the grade's netlists to
+the working build's, and stopped in the grade's hand-off checks::
+
+    Error: scan_chains.tcl, 216 chain 18 passes OAI22x1_ASAP7_75t_SL _11001_
+
+In t14's top the region's scan clamp ``u_clamp_scan`` takes its input from ``rebuffer354``, which
+repair fed from ``_03812_``, an inverter of the synthesized OAI22 ``_11001_`` (its inputs include
+``u_pwr.clamp_q``). The scan shift simulation passes on this netlist and equivalence with scan off
+passes, but the rewiring was not traced further. The chain description stands as a listed miss of
+``make grade_handoff_checks``, which must fail there and nowhere else.
+
 The next step is the region's own tree: built as a subtree of its own, balanced to the top's mean
 at both corners, in place of the builder's branch under a leaf-level gate. With the top open, the
 grade is not released, and no ``make signoff_1250`` ran on a fresh clone.
