@@ -76,3 +76,4 @@ t13,hanley_rsp_1250,630b378,GDS and views,-1.5,-1.7,+3.9,0,0,41.9%,"hold margin 
 t14,hanley_rsp_1250,3df3b0a,GDS and views,+6.4,0.0,+7.2,0,0,42.0%,equal to t10; equivalence passes
 ci12-1,both grades,3df3b0a,"make ci on a clean clone, empty HOME",-,-,-,-,-,-,stopped in ci-grade after 79 min: the grade's hand-off chain description stops at 'chain 18 passes OAI22x1_ASAP7_75t_SL'; the 1.0 rebuild matched its checksums and the grade's netlists matched the working build's
 so-top-1,hanley_rsp_1250,3df3b0a,"sign-off without DRC, coverage, mutants and gate-level runs",+4.6 (sign-off),0.0,+0.9 (sign-off),-,-,41.95%,"SIGNOFF FAIL on clocks alone (port skew 70.2 ps at SS, 40 ps bar); IR 0.99 / 0.99 / 1.60%; 391.6 mW; 24 checks pass"
+ci12-2,both grades,6eee212,"make ci on a clean clone, empty HOME",-,-,-,-,-,-,passed in 85 min; 1.0 rebuilt to its checksums; the grade's chain 18 description failed as its listed miss

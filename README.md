@@ -85,7 +85,7 @@ Open, or known weaknesses:
 - The sign-off's DRC deck runs on a sample of windows per draw. No run covered every window.
 - The sign-off's frozen figure counts 749 and 387 cells added where our own count has 800 and 395: it leaves out the spare TIEHI cells, which connect to nothing.
 - In scan mode the shift constraints hold `pwr_peer_ack` high, as the test procedure must. Between the acknowledge and the region's first reset edge the clamps pass the region's start state, in test mode only.
-- The clean CI run of the release commit took 62 minutes beside the release sign-off; it was not timed alone.
+- CI now takes 85 minutes (`ci12-2`), within the 120-minute bound but far from the 30-minute aim; the 1.25 GHz grade's layouts and checks added about 35.
 - No limit was found to misstate the requirements.
 
 ## Building and testing
@@ -94,7 +94,7 @@ The test command, run by CI on a clean checkout, is
 
     make ci
 
-It runs the sign-off's lock, design and bench checks (the top's on the patched RTL and testbench), takes the partition and then the top through routing, fill and GDS with their floorplan, route, region supply and equivalence checks, rebuilds the 1.0 layouts against their checksums and runs both ECO rounds with their route reports, own checks and equivalence, builds the 1.25 GHz grade's partition and top through routing with their floorplan, route, region supply, equivalence and hand-off checks, own targets and scan shift, runs the sign-off's early checks on every placed level, the scan shift and four-state simulations, flat timing and the own target scripts on the ECO layouts, each own check on a damaged input, and the sign-off's coverage and mutants at both levels. A clean run with an empty HOME passed in 62 minutes on 94ecc66, with the release sign-off running beside it. `make signoff` rebuilds release 1.0 from a clean checkout, applies the ECO (`make eco_layouts eco_checks`), runs the whole sign-off of each ECO level (`signoff/*_eco.toml`) and then every own script on the ECO layouts; `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and `make signoff_1_0` signs off release 1.0 as it was. `make signoff_1250` builds the 1.25 GHz grade (`make grade_layouts`, the patched RTL at 800 ps), runs its own checks (`make grade_checks`), signs off `signoff/rsp_partition_1250.toml` and `signoff/hanley_rsp_1250.toml`, runs every own script on the grade (`make grade_own`) and collects its hand-off in build/grade/handoff (`make grade_handoff`); `make GRADE=1250 LEVEL=rsp_partition all` and `make GRADE=1250 top_gds top_views` build its levels alone, and `make grade_profile` times two layouts at 800 ps against the profile of 1.1. `make model` runs the protocol models (apt package rumur). `make LEVEL=rsp_partition all` builds the 1.0 partition to GDS and views, `make top_gds top_views` the 1.0 top, and `make eco_src` the patched sources under build/eco/src. `make eco_handoff`, the last step of `make signoff`, collects both ECO levels' GDS, netlists, parasitics, LEF and Liberty views, constraints by mode, the UPF, the bump map, the sign-off's timing and IR reports and the ECO's own reports into build/handoff, with a manifest; [doc/integration.rst](doc/integration.rst) gives the integration notes.
+It runs the sign-off's lock, design and bench checks (the top's on the patched RTL and testbench), takes the partition and then the top through routing, fill and GDS with their floorplan, route, region supply and equivalence checks, rebuilds the 1.0 layouts against their checksums and runs both ECO rounds with their route reports, own checks and equivalence, builds the 1.25 GHz grade's partition and top through routing with their floorplan, route, region supply, equivalence and hand-off checks, own targets and scan shift, runs the sign-off's early checks on every placed level, the scan shift and four-state simulations, flat timing and the own target scripts on the ECO layouts, each own check on a damaged input, and the sign-off's coverage and mutants at both levels. A clean run with an empty HOME passed in 85 minutes on 6eee212 (`ci12-2`, on its own but for a few short own runs beside it); the commits after it change documents and run records only. It rebuilt 1.0 to its checksums, and the grade's netlists came out equal to the working build's. `make signoff` rebuilds release 1.0 from a clean checkout, applies the ECO (`make eco_layouts eco_checks`), runs the whole sign-off of each ECO level (`signoff/*_eco.toml`) and then every own script on the ECO layouts; `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and `make signoff_1_0` signs off release 1.0 as it was. `make signoff_1250` builds the 1.25 GHz grade (`make grade_layouts`, the patched RTL at 800 ps), runs its own checks (`make grade_checks`), signs off `signoff/rsp_partition_1250.toml` and `signoff/hanley_rsp_1250.toml`, runs every own script on the grade (`make grade_own`) and collects its hand-off in build/grade/handoff (`make grade_handoff`); `make GRADE=1250 LEVEL=rsp_partition all` and `make GRADE=1250 top_gds top_views` build its levels alone, and `make grade_profile` times two layouts at 800 ps against the profile of 1.1. `make model` runs the protocol models (apt package rumur). `make LEVEL=rsp_partition all` builds the 1.0 partition to GDS and views, `make top_gds top_views` the 1.0 top, and `make eco_src` the patched sources under build/eco/src. `make eco_handoff`, the last step of `make signoff`, collects both ECO levels' GDS, netlists, parasitics, LEF and Liberty views, constraints by mode, the UPF, the bump map, the sign-off's timing and IR reports and the ECO's own reports into build/handoff, with a manifest; [doc/integration.rst](doc/integration.rst) gives the integration notes.
 
 The project needs the installed `signoff` command (the sign-off; only SIGNOFF PASS signs off) and the tools listed in [tools/README.rst](tools/README.rst), which also says which tool runs each step. `build/` is a working folder and is never committed.
 
