@@ -274,6 +274,399 @@ dict for {net pins} $slow_gates {
   }
 }
 
+# The tree builder keeps the buffers above a fence's leaves out of the fence, and it balances a gated
+# branch against the rest only coarsely. Under the region's clock gate it set its inner buffers on the
+# fence's top and bottom edges, ran the branch 100 um to the far edge and back through chains of
+# single-load buffers, and hung the region's flops five stages below the gate: they came 64 ps after
+# the top's register mean and 66 ps apart (t14). Where the level's settings ask for it, the branch is
+# built again. The flops under the gate go in clusters by halving, each with a leaf buffer at its
+# middle; middle buffers drive groups of leaves; a root at the middle of those is fed by a trunk buffer
+# beside the gate. The clock gates under the region's gate take buffers of their own in small groups,
+# each fed from the trunk, the root, the nearest middle or the nearest leaf, whichever brings the flops
+# behind it nearest the mean of the leaves' flops. The gate then joins the tree at the level above it,
+# and takes the delay stages between it and the trunk, that bring the region's flops nearest the top's
+# register mean.
+proc split_by_place {items cap diameter} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $cap && ([llength $items] == 1 || [microns [expr {$width + $height}]] <= $diameter)} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $cap $diameter] \
+    [split_by_place [lrange $sorted $half end] $cap $diameter]]
+}
+
+proc place_cell {name cell x y} {
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create [block] $master $name]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm VDD] connect [[block] findNet VDD]
+  [$inst findITerm VSS] connect [[block] findNet VSS]
+  set net [odb::dbNet_create [block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# Drives each group's members from a new cell at the middle of the group; returns the new cells'
+# inputs as {iterm x y inst}
+proc drive_groups {groups prefix cell} {
+  set inputs {}
+  set index 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    set inst [place_cell ${prefix}_$index $cell $x $y]
+    set net [[$inst findITerm Y] getNet]
+    foreach item $group {
+      set term [lindex $item 0]
+      if {[$term getNet] ne "NULL"} {
+        $term disconnect
+      }
+      $term connect $net
+    }
+    lappend inputs [list [$inst findITerm A] $x $y $inst]
+    incr index
+  }
+  return $inputs
+}
+
+proc nearest_input {inputs x y} {
+  set found ""
+  set best 1e30
+  foreach item $inputs {
+    set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set found [lindex $item 3]
+    }
+  }
+  return $found
+}
+
+# Clock pins of the flops behind a net, through buffers and clock gates
+proc flop_clock_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    } elseif {[string match BUF* $master]} {
+      lappend pins {*}[flop_clock_pins [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master]} {
+      lappend pins {*}[flop_clock_pins [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $pins
+}
+
+proc region_flop_mean {} {
+  set sum 0.0
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![under_prefix $inst $::region_instance]} continue
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Connects a pin to a net through the first count cells of a chain, leaving the others free
+proc chain_to {net term cells count} {
+  foreach cell $cells {
+    set input [$cell findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+  }
+  if {[$term getNet] ne "NULL"} {
+    $term disconnect
+  }
+  foreach cell [lrange $cells 0 [expr {$count - 1}]] {
+    [$cell findITerm A] connect $net
+    set net [[$cell findITerm Y] getNet]
+  }
+  $term connect $net
+}
+
+proc destroy_cells {cells} {
+  set nets {}
+  foreach cell $cells {
+    set net [[$cell findITerm Y] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc mean_of {pins} {
+  return [expr {[llength $pins] ? [mean_arrival $pins] : 0.0}]
+}
+
+# A path of straight runs from one point to another that stays out of the region's box: an L either
+# way, or round the box through a corridor along one of its sides, the shortest that keeps out
+proc crosses_box {a b box margin} {
+  lassign $a ax ay
+  lassign $b bx by
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  if {$ay == $by} {
+    return [expr {$ay > $y0 && $ay < $y1 && max($ax, $bx) > $x0 && min($ax, $bx) < $x1}]
+  }
+  return [expr {$ax > $x0 && $ax < $x1 && max($ay, $by) > $y0 && min($ay, $by) < $y1}]
+}
+
+proc path_around_region {x0 y0 x1 y1} {
+  set box [region_box]
+  set margin 0
+  set side [dbu 2.0]
+  set start [list $x0 $y0]
+  set end [list $x1 $y1]
+  set paths [list [list $start [list $x1 $y0] $end] [list $start [list $x0 $y1] $end]]
+  foreach x [list [expr {[$box xMin] - $side}] [expr {[$box xMax] + $side}]] {
+    lappend paths [list $start [list $x $y0] [list $x $y1] $end]
+  }
+  foreach y [list [expr {[$box yMin] - $side}] [expr {[$box yMax] + $side}]] {
+    lappend paths [list $start [list $x0 $y] [list $x1 $y] $end]
+  }
+  set best {}
+  foreach path $paths {
+    set length 0.0
+    set clear 1
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+      set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+      if {$a ne $b && [crosses_box $a $b $box $margin]} {
+        set clear 0
+      }
+    }
+    if {$clear && ($best eq "" || $length < [lindex $best 0])} {
+      set best [list $length $path]
+    }
+  }
+  if {$best eq ""} {
+    error "no path round the region from $x0 $y0 to $x1 $y1"
+  }
+  return [lindex $best 1]
+}
+
+# The point a given length along a path of straight runs
+proc point_along {points walked} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set run [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    if {$walked <= $run} {
+      set x [expr {[lindex $a 0] + ([lindex $b 0] > [lindex $a 0] ? 1 : -1) * min($walked, abs([lindex $b 0] - [lindex $a 0]))}]
+      set y [expr {[lindex $a 1] + ([lindex $b 1] > [lindex $a 1] ? 1 : -1) * max(0, $walked - abs([lindex $b 0] - [lindex $a 0]))}]
+      return [list $x $y]
+    }
+    set walked [expr {$walked - $run}]
+  }
+  return [lindex $points end]
+}
+
+if {[info exists region_tree_rebuild] && $region_tree_rebuild} {
+  set region_gate [[block] findInst $region_gate_instance.u_icg]
+  set gate_out [[$region_gate findITerm GCLK] getNet]
+  set old_nets [list $gate_out]
+  set old_buffers {}
+  set flop_sinks {}
+  set gate_sinks {}
+  set gate_from [$region_gate getLocation]
+  for {set index 0} {$index < [llength $old_nets]} {incr index} {
+    foreach term [[lindex $old_nets $index] getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend old_buffers $inst
+        lappend old_nets [[$inst findITerm Y] getNet]
+        continue
+      }
+      lassign [$term getAvgXY] found x y
+      if {!$found} {
+        lassign [$inst getLocation] x y
+      }
+      if {[string match SDFH* $master]} {
+        lappend flop_sinks [list $term $x $y]
+      } else {
+        lappend gate_sinks [list $term $x $y]
+      }
+    }
+  }
+  foreach item [concat $flop_sinks $gate_sinks] {
+    [lindex $item 0] disconnect
+  }
+  foreach inst $old_buffers {
+    odb::dbInst_destroy $inst
+  }
+  foreach net [lrange $old_nets 1 end] {
+    odb::dbNet_destroy $net
+  }
+
+  # The gate stands outside the fence on the edge nearest the middle of its flops, one row out
+  set sink_x [expr {[tcl::mathop::+ {*}[lmap item $flop_sinks {lindex $item 1}]] / [llength $flop_sinks]}]
+  set sink_y [expr {[tcl::mathop::+ {*}[lmap item $flop_sinks {lindex $item 2}]] / [llength $flop_sinks]}]
+  set box [region_box]
+  set row [[$region_gate getMaster] getHeight]
+  set edges [list \
+    [list [expr {$sink_y - [$box yMin]}] $sink_x [expr {[$box yMin] - 2 * $row}]] \
+    [list [expr {[$box yMax] - $sink_y}] $sink_x [expr {[$box yMax] + $row}]] \
+    [list [expr {$sink_x - [$box xMin]}] [expr {[$box xMin] - 2 * [dbu 1.0]}] $sink_y] \
+    [list [expr {[$box xMax] - $sink_x}] [expr {[$box xMax] + [dbu 1.0]}] $sink_y]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] distance gate_x gate_y
+  set gate_x [expr {round($gate_x)}]
+  set gate_y [expr {round($gate_y)}]
+  $region_gate setLocation $gate_x $gate_y
+  $region_gate setPlacementStatus PLACED
+
+  # Flops: leaves and middles under a trunk beside the gate
+  set leaf_inputs [drive_groups [split_by_place $flop_sinks $clock_cluster_size $region_leaf_diameter] \
+    region_clock_leaf $region_leaf_buffer]
+  set middle_inputs [drive_groups [split_by_place $leaf_inputs $region_middle_fanout $region_middle_diameter] \
+    region_clock_middle $region_middle_buffer]
+  set trunk [lindex [drive_groups [list $middle_inputs] region_clock_trunk $region_trunk_buffer] 0 3]
+  $trunk setLocation $gate_x $gate_y
+
+  # Clock gates: groups, each with a buffer, under a trunk of their own beside the gate
+  set feed_inputs [drive_groups [split_by_place $gate_sinks $region_gate_group $region_leaf_diameter] \
+    region_clock_gate_feed $region_gate_group_buffer]
+  set gate_trunk [lindex [drive_groups [list $feed_inputs] region_clock_gate_trunk $region_trunk_buffer] 0 3]
+  $gate_trunk setLocation $gate_x $gate_y
+
+  # Both trunks hang on the gate's output
+  [$gate_trunk findITerm A] connect $gate_out
+
+  # The flops' trunk takes the delay stages that bring the leaves' flops nearest those behind the
+  # clock gates
+  set leaf_pins {}
+  foreach item $leaf_inputs {
+    lappend leaf_pins {*}[flop_clock_pins [[[lindex $item 3] findITerm Y] getNet]]
+  }
+  set gated_pins [flop_clock_pins [[$gate_trunk findITerm Y] getNet]]
+  set leaf_stages {}
+  for {set stage 0} {$stage < $region_delay_stages_max} {incr stage} {
+    lappend leaf_stages [place_cell region_clock_leaf_delay_$stage $region_delay_buffer $gate_x $gate_y]
+  }
+  set best {}
+  for {set count 0} {$count <= [llength $leaf_stages]} {incr count} {
+    chain_to $gate_out [$trunk findITerm A] $leaf_stages $count
+    estimate_parasitics -placement
+    set balance [expr {[mean_of $leaf_pins] - [mean_of $gated_pins]}]
+    puts [format "region flops' trunk with %d delay stages: leaves' flops %+.1f ps from the gated flops" $count $balance]
+    if {$best eq "" || abs($balance) < abs([lindex $best 1])} {
+      set best [list $count $balance]
+    }
+  }
+  lassign $best leaf_delay leaf_balance
+  chain_to $gate_out [$trunk findITerm A] $leaf_stages $leaf_delay
+  destroy_cells [lrange $leaf_stages $leaf_delay end]
+
+  # The gate's feed: its own branch, or a net up the tree from the driver of which a chain of
+  # repeaters runs to the gate, and delay stages ahead of the gate, as bring the region's flops nearest
+  # the top's register mean within the slew bounds
+  set gate_clock [$region_gate findITerm CLK]
+  set gate_feeds [list [$gate_clock getNet]]
+  while {[llength $gate_feeds] <= $region_gate_levels_max} {
+    set driver [net_driver [lindex $gate_feeds end]]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend gate_feeds [[$driver findITerm A] getNet]
+  }
+  set gate_stages {}
+  for {set stage 0} {$stage < $region_delay_stages_max} {incr stage} {
+    lappend gate_stages [place_cell region_gate_delay_$stage $region_delay_buffer $gate_x $gate_y]
+  }
+  set repeaters {}
+  proc region_feed {up stages} {
+    global gate_clock gate_feeds gate_stages repeaters gate_x gate_y region_feed_buffer region_feed_spacing
+    chain_to [lindex $gate_feeds 0] $gate_clock $gate_stages 0
+    destroy_cells $repeaters
+    set repeaters {}
+    set net [lindex $gate_feeds $up]
+    if {$up > 0} {
+      lassign [[net_driver $net] getLocation] x0 y0
+      set points [path_around_region $x0 $y0 $gate_x $gate_y]
+      set length 0.0
+      foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+      }
+      set count [expr {max(1, int(ceil($length / [dbu $region_feed_spacing])))}]
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [point_along $points [expr {$length * $index / $count}]] x y
+        set repeater [place_cell region_gate_feed_$index $region_feed_buffer $x $y]
+        [$repeater findITerm A] connect $net
+        set net [[$repeater findITerm Y] getNet]
+        lappend repeaters $repeater
+      }
+    }
+    chain_to $net $gate_clock $gate_stages $stages
+  }
+  set best {}
+  for {set up 0} {$up < [llength $gate_feeds]} {incr up} {
+    for {set stages 0} {$stages <= $region_delay_stages_max} {incr stages} {
+      region_feed $up $stages
+      estimate_parasitics -placement
+      set trial [expr {[region_flop_mean] - [mean_arrival $top_clock_pins] - $region_target_offset}]
+      set gate_slew [get_property [get_pins $region_gate_instance.u_icg/CLK] slew_max]
+      set feed_slew $gate_slew
+      foreach repeater $repeaters {
+        set feed_slew [expr {max($feed_slew, [get_property [get_pins [$repeater getName]/A] slew_max])}]
+      }
+      puts [format "region gate feed: %d levels up, %d repeaters, %d delay stages: region %+.1f ps from the top's mean and the offset, slew %.1f ps at the feed, %.1f ps at the gate" \
+        $up [llength $repeaters] $stages $trial $feed_slew $gate_slew]
+      if {$feed_slew > $region_feed_slew || $gate_slew > $clock_gate_slew} continue
+      if {$best eq "" || abs($trial) < abs([lindex $best 2])} {
+        set best [list $up $stages $trial]
+      }
+    }
+  }
+  lassign $best up stages gap
+  region_feed $up $stages
+  destroy_cells [lrange $gate_stages $stages end]
+  # Buffers that fed the gate alone now drive nothing
+  set net [lindex $gate_feeds 0]
+  set gate_dropped 0
+  for {set level 0} {$level < $up} {incr level} {
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [net_driver $net]
+    if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr gate_dropped
+    set net $above
+  }
+  estimate_parasitics -placement
+  set region_report [open $reports/cts_region_tree.txt w]
+  puts $region_report [format "region branch rebuilt: %d flops in %d leaves under %d middle buffers and %d delay stages (leaves' flops %+.1f ps from the gated ones); %d clock gates in %d groups; %d buffers of the builder removed" \
+    [llength $flop_sinks] [llength $leaf_inputs] [llength $middle_inputs] $leaf_delay $leaf_balance \
+    [llength $gate_sinks] [llength $feed_inputs] [llength $old_buffers]]
+  puts $region_report [format "region gate moved from %.1f %.1f to %.1f %.1f, fed %d levels above its branch through %d repeaters (%d buffers removed), %d delay stages ahead of it" \
+    [microns [lindex $gate_from 0]] [microns [lindex $gate_from 1]] [microns $gate_x] [microns $gate_y] \
+    $up [llength $repeaters] $gate_dropped $stages]
+  puts $region_report [format "top register mean %.1f ps, region flop mean %+.1f ps from it and the target offset of %+.1f ps (placement estimate)" \
+    [mean_arrival $top_clock_pins] $gap $region_target_offset]
+  close $region_report
+}
+
 # Region tree: the nets from the region's clock gate down through buffers, with the driver of each
 set region_gate [[block] findInst $region_gate_instance.u_icg]
 if {$region_gate eq "NULL"} {

@@ -44,3 +44,32 @@ set tree_buffer_span 30.0
 # into the region took eleven hold buffers and missed setup by 9.0 ps at SS with +80 ps of hold to
 # spare at FF (t9): the placement estimate had the region's flops later at FF than the routes do.
 set hold_after_tree 0
+
+# The region's branch under its clock gate is built again by the tree stage (see cts.tcl). The tree
+# builder had set its inner buffers on the fence's edges and hung the region's flops five stages deep,
+# 64 ps after the top's register mean and 66 ps apart (t14). Leaves take the tree's cluster size within
+# 45 um, a middle buffer drives up to six leaves, the clock gates inside the region go in groups of up to
+# 12 with a buffer each, and each kind has a trunk beside the gate. The gate may be fed from up to four
+# levels above its own branch through repeaters 40 um apart that keep out of the region,
+# and delay stages may follow them.
+set region_tree_rebuild 1
+set region_leaf_buffer BUFx8_ASAP7_75t_L
+set region_leaf_diameter 45.0
+set region_middle_buffer BUFx12f_ASAP7_75t_L
+set region_middle_fanout 6
+set region_middle_diameter 60.0
+set region_trunk_buffer BUFx16f_ASAP7_75t_L
+set region_gate_group 12
+set region_gate_group_buffer BUFx12f_ASAP7_75t_L
+set region_gate_levels_max 4
+set region_feed_buffer BUFx12f_ASAP7_75t_L
+set region_feed_spacing 40.0
+# The repeaters' inputs are neither register nor gate clock pins. The tree's upper nets reach 45 ps of
+# slew at SS in places (placement estimate), and the sign-off holds clock pins to 60 ps at TT.
+set region_feed_slew 50.0
+set region_delay_buffer BUFx8_ASAP7_75t_L
+set region_delay_stages_max 3
+# The feed is chosen on the placement estimate, which puts the top's long tree nets later against the
+# routes than the region's short ones: in t16 the region's flops were aimed at +7.5 ps from the top's
+# register mean and came +39.4 ps from it once routed. The aim is that much earlier.
+set region_target_offset -32.0
