@@ -52,7 +52,14 @@ set hold_after_tree 0
 # 12 with a buffer each, and each kind has a trunk beside the gate. The gate may be fed from up to four
 # levels above its own branch through repeaters 40 um apart that keep out of the region,
 # and delay stages may follow them.
-set region_tree_rebuild 1
+#
+# Taken out again after t17. There the region's flops came 16 ps after the top's register mean in place
+# of 64 ps (routed, SS), and the region's port registers met the own skew bar; but the sign-off's setup
+# failed by 17.3 ps at the sync port (sync_req_data into u_sync_if, whose flops lie early at SS and late
+# at FF against the mean and took five hold buffers), flat timing missed by 28.7 ps there and by 12.3 ps
+# at the slice inputs, and the top's scan chain 18 changed. The grade stays at t14 until the sync port's
+# clocks are balanced across corners too (runs/grade_1250_closure.rst).
+set region_tree_rebuild 0
 set region_leaf_buffer BUFx8_ASAP7_75t_L
 set region_leaf_diameter 45.0
 set region_middle_buffer BUFx12f_ASAP7_75t_L
