@@ -1287,8 +1287,11 @@ cells and utilization is in *Closure of the 1.25 GHz grade* in ``runs/``.
 
 The grade's top is not closed. The peer region's flops hang five stages deep under the region's
 clock gate, and the sign-off puts the region's flit stage flops 70.2 ps after the port registers'
-mean at SS, against 40 ps. A region tree balanced to the top's mean at both corners is the open
-step.
+mean at SS, against 40 ps. The tree builder keeps the branch's inner buffers out of the region's
+fence. A branch built again inside the fence brought the region's flops within the bar (run t17),
+but then the sync port's gated capture flops, early at SS and late at FF against the mean, took
+hold padding that failed setup at SS by 17.3 ps. Both clocks balanced together across corners are
+the open step.
 
 
 Protocol models

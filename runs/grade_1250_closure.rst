@@ -266,6 +266,60 @@ repair fed from ``_03812_``, an inverter of the synthesized OAI22 ``_11001_`` (i
 passes, but the rewiring was not traced further. The chain description stands as a listed miss of
 ``make grade_handoff_checks``, which must fail there and nowhere else.
 
-The next step is the region's own tree: built as a subtree of its own, balanced to the top's mean
-at both corners, in place of the builder's branch under a leaf-level gate. With the top open, the
-grade is not released, and no ``make signoff_1250`` ran on a fresh clone.
+The region's branch rebuilt (t15 to t17)
+---------------------------------------
+
+The region's branch of t14 was read stage by stage on the routed database and again right after the
+tree builder, before legal placement. The builder places the leaves inside the fence but keeps every
+buffer above them out of it: they stood just outside the fence's top and bottom edges (y 280.3 and
+178.7 um), so that the branch ran from the gate at the fence's northeast corner 100 um down to the
+far edge and back, through chains of single-load BUFx4 and BUFx8 stages. The region's 467 flops came
+at 535.6 to 601.9 ps (mean 581.6) against the top's register mean of 517.4 ps. The region is not
+crowded: its standard cells fill 5% of its free area.
+
+Commit 2911bb9 lets the tree stage build the branch again (``region_tree_rebuild`` in the grade's
+settings; cts.tcl). The flops under the gate go in clusters of at most 20 within 45 um, each under a
+BUFx8 leaf at its middle, with BUFx12f middles over up to six leaves and a BUFx16f trunk beside the
+gate. The 34 clock gates inside the region (4 to 6 flops each, behind BUFx4 output buffers) go in
+groups with a BUFx12f each under a trunk of their own, and delay stages ahead of the flops' trunk
+balance the flops on leaves against those behind the gates (two stages, +4.9 ps by the placement
+estimate). The gate moves to the fence edge nearest its flops' middle, and is fed from its own branch
+or up to four levels up the top's tree through BUFx12f repeaters 40 um apart, with up to three delay
+stages, whichever brings the region's flop mean nearest the top's register mean.
+
+=====  ===========================================  ========  ========  =======  ==============
+run    change                                       setup GR  setup     hold FF  region flops
+                                                              final     final    from the top's
+                                                                                 register mean
+=====  ===========================================  ========  ========  =======  ==============
+t14    the builder's branch                         -2.1      +6.4      +7.2     +64.2 ps
+t15    branch rebuilt; repeaters on a straight                +2.1      +9.3     +55.5 ps
+       path to the gate
+t16    repeaters round the region                   -39.5     -5.3      +8.4     +39.4 ps
+t17    aim 32 ps earlier, as t16's estimate erred   +0.3      -19.4     +14.5    +16.3 ps
+=====  ===========================================  ========  ========  =======  ==============
+
+The last column is the routed mean at SS from the top's own session on the partitions' views. In t15
+the repeaters ran straight through the region, one of them was moved out of the fence by 60 um, and
+the feed came late. t16 routes them round the fence. Its choice was made on the placement estimate,
+which aimed the region 7.5 ps after the mean and put it 39.4 ps after once routed: the estimate puts
+the top's long tree nets about 97 ps later than the routes and the region's short ones about 65 ps.
+t17 aims 32 ps earlier (``region_target_offset``): the gate is fed four levels up through five
+repeaters, and the region's flops came at 494.4 to 556.1 ps against the top's mean of 520.4 ps.
+
+The own targets on t17 (``make grade_targets``): the flit stage's 277 flops lay -27.9 to +15.0 ps
+from the flat register mean at SS and -7.3 to +8.9 ps at FF (read from the flat session's clock pin
+table), inside the 40 ps bar; the farthest port register was ``u_fence.park_valid[6]``, 43.7 ps before
+the flat mean at SS, as in t14 (47.2 ps). Flat timing missed by 28.7 ps in ``func`` and 28.1 ps in ``peer_off``, at the sync port
+(``sync_req_data`` into ``u_sync_if``), and the slice inputs by 12.3 ps. The sign-off's slack check
+(run ``so-top-t17``, stopped after 13 checks had passed and slack had failed, before its clocks
+check, when t18 rewrote the layout) failed setup by 17.3 ps in ``func`` and 16.5 ps in ``peer_off``
+at SS, from ``sync_req_data[26]`` to ``u_sync_if.req_remote``. The sync port's capture flops sit behind
+a clock gate whose flops come 31 ps before the top's mean at SS and 21 ps after it at FF; hold repair
+gave each input five BUFx4 (206 ps at SS), and setup at SS then failed. The hand-off's chain check no
+longer stopped at chain 18, so that listed miss changed too.
+
+Commit 31c5fc5 turns the rebuild off again, and the grade's top is t14's settings; t18 is the top
+built from it. The branch's code and settings stay for the next round, which also has to balance the
+sync port's gated clock across corners, so that its hold repair does not cost setup at SS. With the
+top open, the grade is not released, and no ``make signoff_1250`` ran on a fresh clone.

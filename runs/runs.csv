@@ -77,3 +77,8 @@ t14,hanley_rsp_1250,3df3b0a,GDS and views,+6.4,0.0,+7.2,0,0,42.0%,equal to t10; 
 ci12-1,both grades,3df3b0a,"make ci on a clean clone, empty HOME",-,-,-,-,-,-,stopped in ci-grade after 79 min: the grade's hand-off chain description stops at 'chain 18 passes OAI22x1_ASAP7_75t_SL'; the 1.0 rebuild matched its checksums and the grade's netlists matched the working build's
 so-top-1,hanley_rsp_1250,3df3b0a,"sign-off without DRC, coverage, mutants and gate-level runs",+4.6 (sign-off),0.0,+0.9 (sign-off),-,-,41.95%,"SIGNOFF FAIL on clocks alone (port skew 70.2 ps at SS, 40 ps bar); IR 0.99 / 0.99 / 1.60%; 391.6 mW; 24 checks pass"
 ci12-2,both grades,6eee212,"make ci on a clean clone, empty HOME",-,-,-,-,-,-,passed in 85 min; 1.0 rebuilt to its checksums; the grade's chain 18 description failed as its listed miss
+t15,hanley_rsp_1250,2911bb9 (repeaters on a straight path),GDS and views,+2.1,0.0,+9.3,0,0,41.9%,"region branch rebuilt, gate fed 3 levels up; one repeater moved 60 um out of the fence; region flops +55.5 ps from the top's register mean (routed, SS)"
+t16,hanley_rsp_1250,2911bb9 (no target offset),GDS and views,-5.3,-87.4,+8.4,0,0,41.9%,"repeaters round the region; aimed +7.5 ps by the placement estimate, came +39.4 ps routed"
+t17,hanley_rsp_1250,2911bb9,GDS and views,-19.4,-434.7,+14.5,0,0,41.9%,"region flops +16.3 ps from the top's register mean, flit stage -27.9 to +15.0 ps from the flat mean at SS; flat timing -28.7 / -28.1 ps at the sync port, slice inputs -12.3 ps; chain 18 miss gone"
+so-top-t17,hanley_rsp_1250,2911bb9,"sign-off, stopped before clocks",-17.3 (sign-off),-,-,-,-,-,"slack FAIL: setup -17.3 ps func and -16.5 ps peer_off at SS, sync_req_data[26] to u_sync_if.req_remote; 13 checks passed; stopped when t18 rewrote the layout"
+t18,hanley_rsp_1250,31c5fc5,GDS and views,+6.4,0.0,+7.2,0,0,42.0%,"t14's settings with the rebuild code present and off: the same stage figures and cell count as t14"

@@ -6,7 +6,7 @@ Hanley-RSP is the remote-scope promotion controller that sits beside the L2 of o
 
 The picture is the routed top of release 1.0: the four partitions in a row along the south edge, the band above them, the top's logic in the northwest quarter, the peer region with its four queue register files, and the die-to-die PHY in the blocked northeast quarter. Release 1.1 changes it only by its spare cells and the six cells of the interlock, marked in [runs/hanley_rsp_eco_spares.png](runs/hanley_rsp_eco_spares.png) and [runs/rsp_partition_eco_spares.png](runs/rsp_partition_eco_spares.png). The partition is in [runs/rsp_partition_layout.png](runs/rsp_partition_layout.png).
 
-**Status of release 1.2, the 1.25 GHz grade: not released.** The grade is the 1.1 RTL built again at 800 ps in the same outlines (specification, Speed grades; [doc/release.rst](doc/release.rst)). Its partition `rsp_partition_1250` gives SIGNOFF PASS in a whole sign-off run (`so-part-rec2`, 28 checks, figures in [runs/signoff.csv](runs/signoff.csv)) on the layout that the current commit builds. Its top `hanley_rsp_1250` is routed clean and meets setup and hold in the sign-off (`so-top-1`, which left out DRC, coverage, mutants and the gate-level runs), but fails the sign-off's port skew check (70.2 ps against 40 ps, listed in [signoff/pending](signoff/pending)) and misses two own targets, flat timing and clock skew, listed in [flow/grade/misses](flow/grade/misses); the rounds are recorded in [runs/grade_1250_closure.rst](runs/grade_1250_closure.rst). No `make signoff_1250` has run on a fresh clone. The 1.12 GHz grade below is unchanged.
+**Status of release 1.2, the 1.25 GHz grade: not released.** The grade is the 1.1 RTL built again at 800 ps in the same outlines (specification, Speed grades; [doc/release.rst](doc/release.rst)). Its partition `rsp_partition_1250` gives SIGNOFF PASS in a whole sign-off run (`so-part-rec2`, 28 checks, figures in [runs/signoff.csv](runs/signoff.csv)) on the layout that the current commit builds. Its top `hanley_rsp_1250` is routed clean and meets setup and hold in the sign-off (`so-top-1`, which left out DRC, coverage, mutants and the gate-level runs), but fails the sign-off's port skew check (70.2 ps against 40 ps, listed in [signoff/pending](signoff/pending)) and misses two own targets, flat timing and clock skew, listed in [flow/grade/misses](flow/grade/misses); the rounds are recorded in [runs/grade_1250_closure.rst](runs/grade_1250_closure.rst). A rebuilt branch under the region's clock gate (t15 to t17, commit 2911bb9) brought the region's flops to the register mean, but the sign-off's setup then failed by 17.3 ps at the sync port, so the grade's top is back at t14's settings (31c5fc5). No `make signoff_1250` has run on a fresh clone. The 1.12 GHz grade below is unchanged.
 
 **Status: release 1.1, cut from commit dca9f4e.** Release 1.1 is release 1.0 (4282ae1) with the chiplet id interlock and spare cells at both levels, both added as an ECO on the routed 1.0 databases. `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of dca9f4e, with an empty build folder, rebuilt release 1.0 from the RTL with the checksums of its final DEF, netlists and GDS ([runs/release_1_0_checksums.txt](runs/release_1_0_checksums.txt)), applied both ECOs, ran the whole sign-off of each ECO level with the release bars and every own script on the ECO layouts, and collected the 1.1 hand-off. Both levels give SIGNOFF PASS: `rsp_partition` (30 checks passed) and `hanley_rsp` (31 checks passed, among them frozen on the 1.0 database, levels, goals and the record of [runs/signoff.csv](runs/signoff.csv)). [signoff/pending](signoff/pending) lists nothing of 1.1's levels. The release is described in [doc/release.rst](doc/release.rst) and the ECO in [runs/eco_1_1.rst](runs/eco_1_1.rst). The figures below come from that run (`release11`). The commits after dca9f4e add the 1.25 GHz grade, and change the 1.12 GHz grade's documents, run records and pictures and one more thing: 75af473 adds a directed part for the partition's mutant draw 20 to `eco/tb.patch`. That patch was run on its own: all twelve runs pass (`d20-bench2`), the mutant runs give 30 of 30 in the partition and 29 of 30 at the top (`d20-part-mutants`, `d20-top-mutants`), and the gate-level runs pass 24 of 24 at both levels (`d20-gatesim-part`, `d20-gatesim-top`). The grade's whole partition sign-off (`so-part-rec2`) ran the same bench with the same patch: 30 of 30 and 20 of 20 mutants. No whole `make signoff` of the 1.12 GHz grade has run with it. The grade's flow changes keep the 1.12 GHz commands as they were (`make -n` compared before and after), and CI still rebuilds 1.0 to its checksums.
 
@@ -74,7 +74,7 @@ Figures of the layouts that the current commit builds (partition g7, top t14), b
 Closed: the specification, interface and review table, with the ECO review's cases E1 to E5; the protocol models (`make model`, outside CI); the full-size RTL of both levels, frozen at 51aaf7c with one later change for a failing gate-level test ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) and locked as released since 1.0; the testbench of twelve runs over its mutant bars; constraints of every mode, with the shift mode's clock crossing timed; both levels through synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS, frozen at the outline of the locked goals; equivalence, IR drop, flat timing and the own target scripts ([doc/targets.rst](doc/targets.rst)); the hand-off with standalone constraints and scan chain descriptions ([doc/integration.rst](doc/integration.rst)); release 1.0; and release 1.1: the chiplet id interlock as an RTL and testbench patch in [eco/](eco/), applied as an ECO to the rebuilt 1.0 databases with spare cells at both levels, both levels at SIGNOFF PASS under the release bars, the interlock case failing on 1.0 and passing on 1.1, and the top's mutant draw 90 caught. Of release 1.2: the profile of 1.1 at 800 ps ([runs/grade_1250_profile.rst](runs/grade_1250_profile.rst)), the grade's constraints and budgets at 800 ps, its build, own targets, hand-off and sign-off targets, and its partition at SIGNOFF PASS inside the area budget.
 
 Open, or known weaknesses:
-- Release 1.2, the 1.25 GHz grade, is not released. Its partition is closed (SIGNOFF PASS in `so-part-rec2`), but its top misses two own targets, listed in [flow/grade/misses](flow/grade/misses): flat timing, -5.8 ps in `func` at the peer link's inputs into the region and -33.2 ps in `peer_off` in the collector, and clock skew, the region's flit stage flops 59.8 ps after the port registers' mean against a bar of 40 ps. The top's own timing and the sign-off's on the partitions' views meet both (setup +4.6 ps, hold +0.9 ps in `so-top-1`), but the sign-off's port skew check fails with 70.2 ps at SS, listed in [signoff/pending](signoff/pending). The cause is the region's clock branch, which hangs five stages deep under its clock gate: its flops are clocked later against the mean at FF than at SS, so hold padding on the link's inputs costs setup at SS. Eleven top rounds tried the tree's skew bound, sizing, holding the tree for repair, feeding the region's gate higher and the hold margins ([runs/grade_1250_closure.rst](runs/grade_1250_closure.rst)). The next step is a region tree balanced to the top's mean at both corners. The top's sign-off ran without DRC, mutants, coverage and the gate-level runs (`so-top-1`), and no `make signoff_1250` has run on a fresh clone. Its hold slack is +0.9 ps, on a slice port into a partition with the region off.
+- Release 1.2, the 1.25 GHz grade, is not released. Its partition is closed (SIGNOFF PASS in `so-part-rec2`), but its top misses two own targets, listed in [flow/grade/misses](flow/grade/misses): flat timing, -5.8 ps in `func` at the peer link's inputs into the region and -33.2 ps in `peer_off` in the collector, and clock skew, the region's flit stage flops 59.8 ps after the port registers' mean against a bar of 40 ps. The top's own timing and the sign-off's on the partitions' views meet both (setup +4.6 ps, hold +0.9 ps in `so-top-1`), but the sign-off's port skew check fails with 70.2 ps at SS, listed in [signoff/pending](signoff/pending). The cause is the region's clock branch, which hangs five stages deep under its clock gate: its flops are clocked later against the mean at FF than at SS, so hold padding on the link's inputs costs setup at SS. Eleven top rounds tried the tree's skew bound, sizing, holding the tree for repair, feeding the region's gate higher and the hold margins ([runs/grade_1250_closure.rst](runs/grade_1250_closure.rst)). The builder turned out to keep the branch's inner buffers out of the region's fence, on its edges. Three more rounds (t15 to t17) built the branch again in the tree stage, with leaves, middles and trunks inside the fence, the gate on the fence edge nearest its flops and fed through repeaters from higher up the tree: in t17 the flit stage's flops lay -27.9 to +15.0 ps from the flat register mean at SS, inside the bar. But the sign-off's setup failed by 17.3 ps at the sync port (`so-top-t17`, stopped before its clocks check), whose gated capture flops come early at SS and late at FF against the mean and took five hold buffers each, and flat timing missed by 28.7 ps there. That rebuild stays in the flow, turned off. The next step is the region's rebuilt branch together with the sync port's gated clock balanced across corners. The top's sign-off ran without DRC, mutants, coverage and the gate-level runs (`so-top-1`), and no `make signoff_1250` has run on a fresh clone. Its hold slack is +0.9 ps, on a slice port into a partition with the region off.
 - The grade's hand-off chain description stops at the top's scan chain 18: the input of the region's scan clamp comes through an OAI22 of synthesis that repair joined to it, which the description can't name. The scan shift simulation passes on that netlist and equivalence with scan off passes, but the rewiring was not traced. It is a listed miss of `make grade_handoff_checks` (the description must fail there and nowhere else), and `make grade_handoff` stops on it.
 - The grade's partition uses the tree's BUFx8 as the root of each gated clock net, where 1.1 used BUFx16f, to stay inside its area budget. Its four-state runs are at 800 ps; the bench period is a parameter of those benches.
 - Mutant survivors: draw 21 (all) and draw 106 (control) at the top, which change nothing at the ports ([runs/bench_survivors.rst](runs/bench_survivors.rst)). In the release run the partition also left draw 20 alive. 1.0's `power_cycle` had caught it, but the patched bench no longer did. The part `older_pass_first` of 75af473 catches it (`d20-part-mutants`, 30 of 30), but no whole `make signoff` has run with that patch yet.
