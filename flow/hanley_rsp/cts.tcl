@@ -165,6 +165,10 @@ foreach inst [[block] getInsts] {
 estimate_parasitics -placement
 set top_mean [mean_arrival $top_clock_pins]
 set pin_target [expr {$top_mean - $partition_clock_insertion}]
+# The level's settings may aim the pins off that mean, where the placement estimate is known to err
+if {[info exists partition_target_offset]} {
+  set pin_target [expr {$pin_target + $partition_target_offset}]
+}
 
 # Where the level's settings name a delay cell, the root may also take one stage of it at its input,
 # for a target later than the root alone reaches

@@ -2,7 +2,8 @@
 set clock_tree_built 1
 source flow/common.tcl
 source flow/$level/region.tcl
-open_stage 10_detail_route {slow fast}
+# The routed stage: detailed routing, or the route ECO where the level's build has one
+open_stage $::env(ROUTED_STAGE) {slow fast}
 
 set antennas [check_antennas -report_file $reports/antennas.txt]
 

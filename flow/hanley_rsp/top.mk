@@ -147,7 +147,14 @@ $(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/8_cts.odb $(call top_stamped,$(TOP
 $(TOP_BUILD)/10_detail_route.odb: $(TOP_BUILD)/9_global_route.odb $(call top_stamped,flow/detail_route.tcl) $(TOP_COMMON)
 	$(call layout_stage,10_detail_route,flow/detail_route.tcl)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/10_detail_route.odb $(call top_stamped,$(TOP_FLOW)/finish.tcl) $(TOP_COMMON)
+# The 1.25 GHz grade takes a route ECO between detailed routing and the finish (route_eco.tcl)
+TOP_ROUTED := $(if $(GRADE),10_1_route_eco,10_detail_route)
+
+$(TOP_BUILD)/10_1_route_eco.odb: $(TOP_BUILD)/10_detail_route.odb $(call top_stamped,$(TOP_FLOW)/route_eco.tcl) $(TOP_COMMON)
+	$(call layout_stage,10_1_route_eco,$(TOP_FLOW)/route_eco.tcl)
+
+$(TOP_BUILD)/final.odb: export ROUTED_STAGE := $(TOP_ROUTED)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_ROUTED).odb $(call top_stamped,$(TOP_FLOW)/finish.tcl) $(TOP_COMMON)
 	$(call layout_stage,final,$(TOP_FLOW)/finish.tcl)
 
 # GDS with the partitions' own layout merged in; the register files stay empty boxes
