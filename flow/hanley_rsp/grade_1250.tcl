@@ -52,14 +52,7 @@ set hold_after_tree 0
 # 12 with a buffer each, and each kind has a trunk beside the gate. The gate may be fed from up to four
 # levels above its own branch through repeaters 40 um apart that keep out of the region,
 # and delay stages may follow them.
-#
-# Taken out again after t17. There the region's flops came 16 ps after the top's register mean in place
-# of 64 ps (routed, SS), and the region's port registers met the own skew bar; but the sign-off's setup
-# failed by 17.3 ps at the sync port (sync_req_data into u_sync_if, whose flops lie early at SS and late
-# at FF against the mean and took five hold buffers), flat timing missed by 28.7 ps there and by 12.3 ps
-# at the slice inputs, and the top's scan chain 18 changed. The grade stays at t14 until the sync port's
-# clocks are balanced across corners too (runs/grade_1250_closure.rst).
-set region_tree_rebuild 0
+set region_tree_rebuild 1
 set region_leaf_buffer BUFx8_ASAP7_75t_L
 set region_leaf_diameter 45.0
 set region_middle_buffer BUFx12f_ASAP7_75t_L
@@ -80,3 +73,17 @@ set region_delay_stages_max 3
 # routes than the region's short ones: in t16 the region's flops were aimed at +7.5 ps from the top's
 # register mean and came +39.4 ps from it once routed. The aim is that much earlier.
 set region_target_offset -32.0
+
+# The partitions' pins are aimed at the top's register mean less their insertion delay, by the placement
+# estimate. In t19 the partitions' registers came 9.4 to 14.6 ps after the top's in flat timing at SS,
+# and the fence's park flags, the earliest port registers, 43.7 ps before the flat mean (bar 40 ps). The
+# pins are aimed 12 ps earlier.
+set partition_target_offset -12.0
+
+# Route ECO (route_eco.tcl): hold buffers on paths that miss setup by the extracted wires come out as
+# far as the fast corner's hold slack allows, less a margin. In t17 the sync port's inputs kept five
+# hold buffers each, 55 ps of hold slack at FF, and missed setup at SS by 17 ps.
+set route_eco_setup_target 20.0
+set route_eco_hold_margin 10.0
+# and what then still misses the target is sized on the extracted wires
+set route_eco_sizing 1
