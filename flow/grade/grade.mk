@@ -90,19 +90,14 @@ GRADE_HANDOFF = GRADE=1250 $(GRADE_SCAN) TARGETS_BUILD=$(GRADE_TARGETS_BUILD) HA
 grade_handoff: $(GRADE_SOURCES)/copied
 	$(MAKE) $(GRADE_HANDOFF) handoff
 
-# Constraints and chain descriptions alone, each check also on damaged copies. The top's chain
-# description is a listed miss of the grade: in its scan chain 18 the input of the region's scan
-# clamp comes through an OAI22 of synthesis that repair joined to it, which the description can't
-# name. The description must fail there, and only there, and the chain checks that need it wait.
-GRADE_SCAN_MISS := chain 18 passes OAI22x1_ASAP7_75t_SL
+# Constraints and chain descriptions alone, each check also on damaged copies
 grade_handoff_checks: $(GRADE_SOURCES)/copied | $(GRADE_CHECKS)
-	$(MAKE) $(GRADE_HANDOFF) handoff_constraints_check
+	$(MAKE) $(GRADE_HANDOFF) handoff_constraints_check handoff_scan_check
 	$(MAKE) $(GRADE_HANDOFF) handoff_constraints_fault > $(GRADE_CHECKS)/handoff_constraints_fault.log 2>&1 \
 	  || (tail -20 $(GRADE_CHECKS)/handoff_constraints_fault.log; exit 1)
-	grep -h 'failed as expected' $(GRADE_CHECKS)/handoff_constraints_fault.log
-	! $(MAKE) $(GRADE_HANDOFF) handoff_scan > $(GRADE_CHECKS)/handoff_scan.log 2>&1
-	grep -q '$(GRADE_SCAN_MISS)' $(GRADE_CHECKS)/handoff_scan.log || (tail -20 $(GRADE_CHECKS)/handoff_scan.log; exit 1)
-	@echo "listed miss: the top's chain description stops at '$(GRADE_SCAN_MISS)'"
+	$(MAKE) $(GRADE_HANDOFF) handoff_scan_fault > $(GRADE_CHECKS)/handoff_scan_fault.log 2>&1 \
+	  || (tail -20 $(GRADE_CHECKS)/handoff_scan_fault.log; exit 1)
+	grep -h 'failed as expected' $(GRADE_CHECKS)/handoff_constraints_fault.log $(GRADE_CHECKS)/handoff_scan_fault.log
 
 # Sign-off of the grade from a clean checkout: both levels to GDS and views with their own checks, the
 # sign-off of each level in turn, then the own scripts and the hand-off. SIGNOFF_FLAGS passes options to
