@@ -267,7 +267,7 @@ passes, but the rewiring was not traced further. The chain description stands as
 ``make grade_handoff_checks``, which must fail there and nowhere else.
 
 The region's branch rebuilt (t15 to t17)
----------------------------------------
+----------------------------------------
 
 The region's branch of t14 was read stage by stage on the routed database and again right after the
 tree builder, before legal placement. The builder places the leaves inside the fence but keeps every
@@ -319,7 +319,59 @@ a clock gate whose flops come 31 ps before the top's mean at SS and 21 ps after 
 gave each input five BUFx4 (206 ps at SS), and setup at SS then failed. The hand-off's chain check no
 longer stopped at chain 18, so that listed miss changed too.
 
-Commit 31c5fc5 turns the rebuild off again, and the grade's top is t14's settings; t18 is the top
-built from it. The branch's code and settings stay for the next round, which also has to balance the
-sync port's gated clock across corners, so that its hold repair does not cost setup at SS. With the
-top open, the grade is not released, and no ``make signoff_1250`` ran on a fresh clone.
+Commit 31c5fc5 turned the rebuild off again, and t18, built from it, gave t14's stage figures and
+cell count.
+
+Hold padding read again on the routes (t19, t20)
+------------------------------------------------
+
+The sync port was read path by path on t17 and t18 at SS and FF. Its inputs arrive 450 ps after the
+register mean, and the capture flops behind their clock gate lie 18 ps (t18) before the mean at SS.
+Setup there loses about 50 ps more to the 5% derates on the reference's and the capture's 500 ps of
+clock latency, for which no common path gives credit at a port. Hold repair on the global routes
+gave each input five buffers (168 ps at SS in t18, 206 ps in t17), and the routed design kept 34 ps
+(t18) and 55 ps (t17) of hold slack at FF on those paths: the estimate on the global routes had
+placed the capture clocks later at FF than the routes did. The padding, not the clock, cost the
+setup.
+
+Commit 3991d16 adds a route ECO stage to the grade's top (``flow/hanley_rsp/route_eco.tcl``, stage
+``10_1_route_eco`` between detailed routing and the finish). On the extracted wires of both corners
+it takes each path that misses a setup target, finds the chains of hold buffers on it (each driving
+the next alone), and takes buffers out, the slowest first, until the path meets the target or the
+chain's hold slack at FF, less a margin, is spent; delays and slacks are read once, before any
+change. A buffer goes by moving its loads onto its input net, so that a port net keeps its port; a
+held load such as a port buffer is released for that move alone. What still misses is then sized on
+the extracted wires, with the other cells held. The touched nets are routed again in both steps.
+
+=====  ==========================================  ==========  ==============  ========================
+run    change                                      flow setup  flow setup /    sign-off setup / hold;
+                                                   before ECO  hold after ECO  own flat timing
+=====  ==========================================  ==========  ==============  ========================
+t19b   t17, route ECO, target 10 ps, margin 5 ps   -19.4       -10.5 / +14.4   -6.7 / +9.1 ps
+       (the router's own buffer removal kept 19
+       buffers next to port buffers)
+t19c   as t19b, and sizing                         -19.4       +0.1 / +14.6
+t19d   own buffer removal, target 20 ps, margin    -19.4       +10.5 / +14.5   +13.5 / +6.1 ps; flat
+       10 ps                                                                   +2.1 ps, slice inputs
+                                                                               +8.2 ps
+t20    as t19d, partitions aimed 12 ps earlier     -20.5       +6.1 / +16.2    +7.1 / +8.1 ps; flat
+                                                                               +2.1 ps func, +2.5 ps
+                                                                               peer_off, hold +9.5 ps
+=====  ==========================================  ==========  ==============  ========================
+
+The sign-off columns are its slack and electrical checks alone (runs ``so-t19b``, ``so-t19d-slack``,
+``so-t20-slack``, each on a copy of the layout). ``so-t19b`` also ran the clocks check: the port skew
+passed at every corner and mode, 33.5 ps at SS (``u_fence.park_valid[6]``, 0 of 328 port registers
+over), 24.3 ps at TT and 19.3 ps at FF, and the three pending rows were then reported as stale. In
+t20 the ECO took out 64 hold buffers and routed 61 nets again, and sizing changed two cells.
+
+In t19 the own clock skew target missed only at the fence's park flags, 43.7 ps before the flat
+register mean at SS: the partitions' registers, nine tenths of all, came 9.4 to 14.6 ps after the
+top's, as the placement estimate had aimed their pins. t20 aims them 12 ps earlier
+(``partition_target_offset``): their means came -1.4 to +7.7 ps from the top's, the farthest port
+register 37.0 ps from the flat mean, and the band registers at most 29.4 ps from their partition's
+mean (budget 40 ps). Every own target but the IR sum, which waits for the sign-off's report of the
+same layout, passed on t20 (``make grade_targets``): SLVT, cells (353,637), utilization and
+channels, clock skew, and flat timing in every mode and corner. The hand-off's chain descriptions
+pass on t20's netlist and their fault cases fail as expected, so the listed chain 18 miss of t14 is
+taken out; what rewired t14's chain 18 was not traced.
