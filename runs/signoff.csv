@@ -16,6 +16,23 @@ hanley_rsp,setup_slack_ns,0.037712
 hanley_rsp,synth_cells,12770
 hanley_rsp,timed_endpoints,28231
 hanley_rsp,wire_length_um,147291
+hanley_rsp_1250,bench_drain_lines_per_kcycle,1973
+hanley_rsp_1250,bench_fence_grant_cycles_max,3
+hanley_rsp_1250,bench_flush_entries,20
+hanley_rsp_1250,cell_area_um2,3232.17
+hanley_rsp_1250,core_area_um2,240373
+hanley_rsp_1250,die_area_um2,242626
+hanley_rsp_1250,drain_per_entry_pct,98.65
+hanley_rsp_1250,excepted_endpoints,526
+hanley_rsp_1250,exceptions,24
+hanley_rsp_1250,hold_slack_ns,0.008071
+hanley_rsp_1250,max_delays_ns,0.8
+hanley_rsp_1250,period_ns,0.8
+hanley_rsp_1250,power_mw,391.77
+hanley_rsp_1250,setup_slack_ns,0.007104
+hanley_rsp_1250,synth_cells,12498
+hanley_rsp_1250,timed_endpoints,28233
+hanley_rsp_1250,wire_length_um,147789
 rsp_partition,bench_drain_lines_per_kcycle,1973
 rsp_partition,bench_fence_grant_cycles_max,3
 rsp_partition,bench_flush_entries,20
