@@ -303,7 +303,8 @@ with ``make model``.
        least IR margin.
      - minor
      - The grade's limits scale them to 1.7 and 2.8 mW.
-     - top sign-off ``so-top-1``: VDD_PEER 1.60% of 1.8%
+     - top sign-off ``so-top-rec20``: VDD_PEER 1.61% of 1.8%; 2.01% of 3%
+       in the IR sum (t20 targets)
    * - G4
      - A threshold swap in either clock tree moves the insertion delay
        differently at SS and FF, which the cross-level skew measures at SS
@@ -311,12 +312,14 @@ with ``make model``.
      - minor
      - Repair holds every clock gate after the tree is built, tree buffers
        stay LVT, and clock skew is judged at SS and FF.
-     - grade clock skew target at both corners (open at the top, see the
-       README)
+     - grade clock skew target at both corners on t20 (port registers
+       37.0 ps at SS, 20.0 ps at FF from the flat mean); the top's
+       sign-off port skew 33.9 ps at SS (``so-top-rec20``)
    * - G5
      - At 800 ps against 2.0 ns the bench's clocks repeat every 4 ns, and
        the bench is near its 40 s bar.
      - minor
      - None needed: the locked bench passes all twelve runs at 800 ps.
      - partition sign-off ``so-part-rec2`` (33.6 s), top ``so-top-1``
-       (31.5 s)
+       (31.5 s); both levels' bench passes in ``so-part-rel12`` and
+       ``so-top-rec20``

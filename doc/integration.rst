@@ -59,8 +59,9 @@ a typical view.
 The 1.25 GHz grade (release 1.2) has a hand-off of its own, ``make grade_handoff``, with the same
 files from ``build/rsp_partition_1250`` and ``build/hanley_rsp_1250`` and the grade's constraints,
 collected into ``build/grade/handoff``; the levels keep their names there, and the constraint
-files name the grade's sources in their first lines. It has not been collected from a signed-off
-grade, since the grade's top is not signed off (README). Its constraint and chain checks run in CI.
+files name the grade's sources in their first lines. It was collected from the signed-off layouts
+of the grade (partition g7, top t20; 81 files with a manifest), and its constraint and chain checks,
+with their fault cases, run in CI.
 
 Placement and supplies
 ----------------------

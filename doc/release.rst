@@ -1,31 +1,38 @@
-Release 1.2, the 1.25 GHz grade (not released)
-==============================================
+Release 1.2, the 1.25 GHz grade
+===============================
 
-Release 1.2 is to add a second speed grade of the 1.1 function, with ``clk_l2`` at 800 ps (SS,
-0.63 V, 100 C), built from synthesis to GDS in the outlines of 1.1 (specification, Speed grades).
-Its levels are ``rsp_partition_1250`` and ``hanley_rsp_1250``, with the configurations
+Release 1.2 adds a second speed grade of the 1.1 function, with ``clk_l2`` at 800 ps (SS, 0.63 V,
+100 C), built from synthesis to GDS in the outlines of 1.1 (specification, Speed grades). Its
+levels are ``rsp_partition_1250`` and ``hanley_rsp_1250``, with the configurations
 ``signoff/*_1250.toml`` and the locked limits ``signoff/*_1250.limits.toml``. ``make
 signoff_1250`` builds both levels, runs their own checks, signs off each level (``SIGNOFF_FLAGS``
 passes ``--release``), then runs every own script and collects the hand-off in
 ``build/grade/handoff``. Release 1.1 and its ``make signoff`` are unchanged.
 
-The grade is not released. Its partition is closed; its top is not.
+Both levels give SIGNOFF PASS in whole sign-off runs on copies of the working build's layouts at
+commit e7f5f64 (partition g7, top t20):
 
-* ``rsp_partition_1250``: SIGNOFF PASS in a whole sign-off run (``so-part-rec2``, 28 checks),
-  whose figures are the level's record in ``runs/signoff.csv``: setup +26.7 ps, hold +9.4 ps,
-  87.0 mW, 61.93% utilization on 1.1's outline and 82,707 standard cells (1.1: 80,766).
-* ``hanley_rsp_1250``: routed with no router violation and met by the flow's own figures (setup
-  +6.4 ps, hold +7.2 ps, run t10), but two own targets miss, listed in ``flow/grade/misses``:
-  flat timing (-5.8 ps in ``func`` at the peer link's inputs into the region, -33.2 ps in
-  ``peer_off`` in the collector) and clock skew (the region's flit stage flops 59.8 ps after the
-  port registers' mean, against 40 ps). The top's sign-off (``so-top-1``, without DRC, coverage,
-  mutants and the gate-level runs) passes 24 checks and fails the port skew of ``clocks``: 70.2 ps
-  at SS against 40 ps, listed in ``signoff/pending``. Its setup is +4.6 ps, hold +0.9 ps, IR drop
-  0.99%, 0.99% and 1.60% (VDD_PEER), and the chiplet takes 391.6 mW at the workload.
+* ``rsp_partition_1250`` (``so-part-rel12``, with the release bars): SIGNOFF PASS, 29 checks, its
+  record among them; mutants 30 of 30 and 20 of 20. Setup +26.7 ps, hold +9.4 ps, IR drop
+  0.50% and 0.49%, 61.93% utilization on 1.1's outline and 82,699 placed cells (1.1: 80,766).
+* ``hanley_rsp_1250`` (``so-top-rec20``, the whole run that wrote its record in ``runs/signoff.csv``):
+  SIGNOFF PASS, 29 checks; its run with the release bars (``so-top-rel12``) was not finished at
+  this commit. Its figures: setup +7.1 ps,
+  hold +8.1 ps, port skew 33.9 ps at SS against 40 ps, IR drop 0.99%, 0.99% and 1.61% (VDD_PEER),
+  and 391.8 mW for the chiplet at the workload.
 
-No ``make signoff_1250`` has run on a fresh clone. How the grade got here, round by round, is in
-*Closure of the 1.25 GHz grade* (``runs/``), and the profile of 1.1 at 800 ps that planned it in
-*Timing profile of release 1.1 at 800 ps*.
+Every own script passed on the same layouts: flat timing in every mode and corner (setup +2.1 ps,
+hold +9.5 ps), the IR sum at 1.25 times peak (VDD_PEER 2.01% against 3%), clock skew across
+levels, utilization and channels, SLVT share (4.39% over the chiplet), cells (353,637), the
+region supply check, scan shift through every chain, the four-state runs at 800 ps, equivalence
+of both final netlists with the patched RTL, and the hand-off's constraint and chain checks with
+their faults. ``signoff/pending`` and ``flow/grade/misses`` list nothing.
+
+The clean CI run ``ci14`` on 763fdf6, whose flow files are those of e7f5f64, rebuilt both levels'
+final netlists, DEF and GDS byte for byte equal to the layouts that were signed off. ``make
+signoff_1250`` has not run as one command on a fresh clone. The runs are recorded in *Release 1.2*
+(``runs/``), how the grade closed, round by round, in *Closure of the 1.25 GHz grade*, and the
+profile of 1.1 at 800 ps that planned it in *Timing profile of release 1.1 at 800 ps*.
 
 
 Release 1.1

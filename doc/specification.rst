@@ -1273,25 +1273,31 @@ closes with these changes, each a setting of the grade:
 * The top's tree aims the partitions' clock pins at its register mean less the partitions' own
   insertion delay, measured on the grade's routed partition (258.7 ps at SS against 247.3 ps in
   1.1). With a partition of 222.8 ps no root cell on the lowest branch came nearer than 20.7 ps
-  to the target, so the grade lets one LVT tree buffer stand ahead of the root; in the last round
-  the pins' mean lies 4.4 ps from the target. No useful skew is used.
+  to the target, so the grade lets one LVT tree buffer stand ahead of the root. The placement
+  estimate left the partitions' registers 9.4 to 14.6 ps after the top's once routed (run t19), so
+  the grade aims the pins 12 ps earlier: in the last round (t20) their means lie -1.4 to +7.7 ps
+  from the top's. No useful skew is used.
+* The tree builder keeps the buffers above a fence's leaves out of the fence, and left the peer
+  region's flops five stages under its gate, 64 ps after the top's register mean. The grade's tree
+  stage builds that branch again inside the fence (leaves, middles and two trunks beside the gate,
+  the gate on the fence edge nearest its flops, fed from higher up the tree through repeaters
+  round the fence), aimed at the top's mean (runs t15 to t17).
+* Hold is repaired on the global routes, whose estimate of the clocks can differ from the routes
+  by tens of ps at FF. A route ECO stage of the grade's top takes out hold buffers on paths that
+  miss a setup target of 20 ps by the extracted wires, as far as their hold slack at FF less 10 ps
+  allows, sizes what still misses, and routes the touched nets again (runs t19, t20).
 * The band's two stages were timed on the grade's routed top (``make GRADE=1250
-  top_band_paths``, last round t14). The longest hop, from the stage flops across the die to the
-  partition flops, takes 461 ps of data path with 44 ps of wire and has 246 ps of slack. The hop
-  into the partitions has 182 ps, and the done numbers' hops 194 ps or more.
+  top_band_paths``, last round t20). The hop across the die from the stage flops to the partition
+  flops has 251.5 ps of slack, the hop into the partitions 170.0 ps, and the done numbers' hops
+  190.4 ps or more.
 
 The area budget of each partition over 1.1 is 0.5 points of utilization and about 2,000 cells,
 shared by synthesis, hold repair and spares. The grade's partition (run g7) uses 61.93% and
 82,707 standard cells, against 61.93% and 80,766 in 1.1. How each closure round moved timing,
 cells and utilization is in *Closure of the 1.25 GHz grade* in ``runs/``.
 
-The grade's top is not closed. The peer region's flops hang five stages deep under the region's
-clock gate, and the sign-off puts the region's flit stage flops 70.2 ps after the port registers'
-mean at SS, against 40 ps. The tree builder keeps the branch's inner buffers out of the region's
-fence. A branch built again inside the fence brought the region's flops within the bar (run t17),
-but then the sync port's gated capture flops, early at SS and late at FF against the mean, took
-hold padding that failed setup at SS by 17.3 ps. Both clocks balanced together across corners are
-the open step.
+The grade's top closed in run t20; the figures of its sign-off are in the README and in
+*Closure of the 1.25 GHz grade*.
 
 
 Protocol models

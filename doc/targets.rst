@@ -199,15 +199,14 @@ passes on release 1.1's layouts. Band registers lie at most 18.0 ps from
 their partition's register mean at the slow corner and 14.5 ps at the fast
 corner, and port registers at most 20.7 ps from the chiplet's mean.
 
-On the grade's last round (partition g7, top t14, with the sign-off reports of
-``so-part-rec2`` and ``so-top-1``), ``make grade_targets`` passes SLVT (4.4%,
-5.9% and 4.5%), cells (354,456), utilization and channels (61.93%, 10.0 um)
-and the IR sum (VDD and VSS 1.86%, VDD_PEER 2.00% at 1.25 times peak), and
-misses flat timing (-5.8 ps in ``func``, -33.2 ps in ``peer_off``) and clock
-skew (a port register 59.8 ps from the mean), both listed in
-``flow/grade/misses``. The scripts expect the grade's netlists to keep the
-module names ``hanley_rsp`` and ``rsp_partition``, and a renamed module makes
-the sessions fail rather than pass.
+On the grade's released layouts (partition g7, top t20, with the sign-off reports of
+``so-part-rec2`` and ``so-top-rec20``), ``make grade_targets`` passes every target: SLVT (4.35%,
+5.08% and 4.39%), cells (353,637), utilization and channels (61.93%, 10.03 um), clock skew (port
+registers 37.0 ps from the flat mean at SS, band registers 29.4 ps from their partition's mean),
+the IR sum (VDD and VSS 1.86%, VDD_PEER 2.01% at 1.25 times peak) and flat timing (setup +2.1 ps,
+hold +9.5 ps). ``flow/grade/misses`` lists nothing. The scripts expect the grade's netlists to keep
+the module names ``hanley_rsp`` and ``rsp_partition``, and a renamed module makes the sessions fail
+rather than pass.
 
 Last run
 --------

@@ -82,3 +82,11 @@ t16,hanley_rsp_1250,2911bb9 (no target offset),GDS and views,-5.3,-87.4,+8.4,0,0
 t17,hanley_rsp_1250,2911bb9,GDS and views,-19.4,-434.7,+14.5,0,0,41.9%,"region flops +16.3 ps from the top's register mean, flit stage -27.9 to +15.0 ps from the flat mean at SS; flat timing -28.7 / -28.1 ps at the sync port, slice inputs -12.3 ps; chain 18 miss gone"
 so-top-t17,hanley_rsp_1250,2911bb9,"sign-off, stopped before clocks",-17.3 (sign-off),-,-,-,-,-,"slack FAIL: setup -17.3 ps func and -16.5 ps peer_off at SS, sync_req_data[26] to u_sync_if.req_remote; 13 checks passed; stopped when t18 rewrote the layout"
 t18,hanley_rsp_1250,31c5fc5,GDS and views,+6.4,0.0,+7.2,0,0,42.0%,"t14's settings with the rebuild code present and off: the same stage figures and cell count as t14"
+t19b,hanley_rsp_1250,"3991d16 (route ECO by the router's own buffer removal, target 10 ps, margin 5 ps)",GDS and views,-10.5,-,+14.4,0,0,-,"t17 with the route ECO: 41 hold buffers out, 19 kept by the router beside port buffers"
+so-t19b,hanley_rsp_1250,t19b layout,"sign-off slack, clocks, electrical",-6.7 (sign-off),-,+9.1 (sign-off),-,-,-,"slack FAIL at sync_req_valid to u_sync_if.sync_req_ready; clocks: port skew 33.5 / 24.3 / 19.3 ps at SS / TT / FF, the three pending rows stale"
+t19c,hanley_rsp_1250,3991d16 (sizing added),GDS and views,+0.1,0.0,+14.6,0,0,-,"route ECO and sizing of 11 cells"
+t19d,hanley_rsp_1250,"3991d16 (own buffer removal, target 20 ps, margin 10 ps)",GDS and views,+10.5,0.0,+14.5,0,0,-,"69 hold buffers out; sign-off slack +13.5 / +6.1 ps (so-t19d-slack); flat +2.1 ps, slice +8.2 ps; port register 43.7 ps from the flat mean"
+t20,hanley_rsp_1250,b57d0e8,GDS and views,+6.1,0.0,+16.2,0,0,41.9%,"partitions aimed 12 ps earlier; 64 hold buffers out, 2 cells sized; sign-off slack +7.1 / +8.1 ps (so-t20-slack); every own target passes"
+so-top-rec20,hanley_rsp_1250,e7f5f64 (t20),"whole sign-off, --record",+7.1 (sign-off),0.0,+8.1 (sign-off),-,0,-,"SIGNOFF PASS, 29 checks; port skew 33.9 ps at SS; IR 0.99 / 0.99 / 1.61%; 391.8 mW; 89 min"
+ci14,both grades,763fdf6,"make ci on a clean clone, empty HOME",-,-,-,-,-,-,"passed in 85 min; 1.0 rebuilt to its checksums; the grade's final netlists, DEF and GDS equal to the working build's"
+so-part-rel12,rsp_partition_1250,e7f5f64 (g7),"whole sign-off, --release",+26.7 (sign-off),0.0,+9.4 (sign-off),-,0,61.93%,"SIGNOFF PASS, 29 checks, record 17 of 17; mutants 30 of 30 and 20 of 20; IR 0.50 / 0.49%; 51 min"
