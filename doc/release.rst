@@ -9,15 +9,15 @@ signoff_1250`` builds both levels, runs their own checks, signs off each level (
 passes ``--release``), then runs every own script and collects the hand-off in
 ``build/grade/handoff``. Release 1.1 and its ``make signoff`` are unchanged.
 
-Both levels give SIGNOFF PASS in whole sign-off runs on copies of the working build's layouts at
-commit e7f5f64 (partition g7, top t20):
+Both levels give SIGNOFF PASS in whole sign-off runs with the release bars, on copies of the
+working build's layouts at commit e7f5f64 (partition g7, top t20):
 
 * ``rsp_partition_1250`` (``so-part-rel12``, with the release bars): SIGNOFF PASS, 29 checks, its
   record among them; mutants 30 of 30 and 20 of 20. Setup +26.7 ps, hold +9.4 ps, IR drop
   0.50% and 0.49%, 61.93% utilization on 1.1's outline and 82,699 placed cells (1.1: 80,766).
-* ``hanley_rsp_1250`` (``so-top-rec20``, the whole run that wrote its record in ``runs/signoff.csv``):
-  SIGNOFF PASS, 29 checks; its run with the release bars (``so-top-rel12``) was not finished at
-  this commit. Its figures: setup +7.1 ps,
+* ``hanley_rsp_1250`` (``so-top-rel12``, with the release bars): SIGNOFF PASS, 30 checks, its
+  record among them, whose rows the whole run ``so-top-rec20`` (SIGNOFF PASS, 29 checks) wrote in
+  ``runs/signoff.csv``. Its figures: setup +7.1 ps,
   hold +8.1 ps, port skew 33.9 ps at SS against 40 ps, IR drop 0.99%, 0.99% and 1.61% (VDD_PEER),
   and 391.8 mW for the chiplet at the workload.
 

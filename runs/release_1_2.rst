@@ -56,7 +56,10 @@ The release runs, one after the other, each a whole run with ``--release``. The 
     PASS  record       17 of 17 items passed
     SIGNOFF PASS rsp_partition_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's (``so-top-rel12``) was not finished at this commit.
+The top's (``so-top-rel12``, 56 min on 14 cores) passed with its record, read against the rows of
+``so-top-rec20``::
+
+    SIGNOFF PASS hanley_rsp_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Own scripts
 -----------

@@ -90,3 +90,4 @@ t20,hanley_rsp_1250,b57d0e8,GDS and views,+6.1,0.0,+16.2,0,0,41.9%,"partitions a
 so-top-rec20,hanley_rsp_1250,e7f5f64 (t20),"whole sign-off, --record",+7.1 (sign-off),0.0,+8.1 (sign-off),-,0,-,"SIGNOFF PASS, 29 checks; port skew 33.9 ps at SS; IR 0.99 / 0.99 / 1.61%; 391.8 mW; 89 min"
 ci14,both grades,763fdf6,"make ci on a clean clone, empty HOME",-,-,-,-,-,-,"passed in 85 min; 1.0 rebuilt to its checksums; the grade's final netlists, DEF and GDS equal to the working build's"
 so-part-rel12,rsp_partition_1250,e7f5f64 (g7),"whole sign-off, --release",+26.7 (sign-off),0.0,+9.4 (sign-off),-,0,61.93%,"SIGNOFF PASS, 29 checks, record 17 of 17; mutants 30 of 30 and 20 of 20; IR 0.50 / 0.49%; 51 min"
+so-top-rel12,hanley_rsp_1250,e7f5f64 (t20),"whole sign-off, --release",+7.1 (sign-off),0.0,+8.1 (sign-off),-,0,-,"SIGNOFF PASS, 30 checks, record 19 of 19; 56 min on 14 cores"

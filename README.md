@@ -6,7 +6,7 @@ Hanley-RSP is the remote-scope promotion controller that sits beside the L2 of o
 
 The picture is the routed top of release 1.0: the four partitions in a row along the south edge, the band above them, the top's logic in the northwest quarter, the peer region with its four queue register files, and the die-to-die PHY in the blocked northeast quarter. Release 1.1 changes it only by its spare cells and the six cells of the interlock, marked in [runs/hanley_rsp_eco_spares.png](runs/hanley_rsp_eco_spares.png) and [runs/rsp_partition_eco_spares.png](runs/rsp_partition_eco_spares.png). The partition is in [runs/rsp_partition_layout.png](runs/rsp_partition_layout.png).
 
-**Status of release 1.2, the 1.25 GHz grade: both levels signed off on the working build's layouts; the top's run with the release bars was not finished at this commit.** The grade is the 1.1 RTL built again at 800 ps in the same outlines (specification, Speed grades; [doc/release.rst](doc/release.rst)). `rsp_partition_1250` gives SIGNOFF PASS in a whole sign-off run with the release bars (`so-part-rel12`, 29 checks, record included), and `hanley_rsp_1250` in its whole recording run (`so-top-rec20`, 29 checks), whose figures are the level's rows in [runs/signoff.csv](runs/signoff.csv); the top's run with the release bars (`so-top-rel12`) was not finished at this commit. The runs judged copies of the working build's layouts at commit e7f5f64 (partition g7, top t20); the clean CI run `ci14` on 763fdf6, whose flow files are those of e7f5f64, rebuilt both levels' final netlists, DEF and GDS byte for byte. Every own script passes on those layouts, and [signoff/pending](signoff/pending) and [flow/grade/misses](flow/grade/misses) list nothing. The top closed after the peer region's clock branch was built again inside its fence and a route ECO took out hold padding that the extracted wires did not need ([runs/grade_1250_closure.rst](runs/grade_1250_closure.rst), t15 to t20); the release is recorded in [runs/release_1_2.rst](runs/release_1_2.rst). `make signoff_1250` has not run as one command on a fresh clone. The 1.12 GHz grade below is unchanged.
+**Status of release 1.2, the 1.25 GHz grade: both levels at SIGNOFF PASS with the release bars, on the working build's layouts.** The grade is the 1.1 RTL built again at 800 ps in the same outlines (specification, Speed grades; [doc/release.rst](doc/release.rst)). Both levels give SIGNOFF PASS in whole sign-off runs with the release bars: `rsp_partition_1250` (`so-part-rel12`, 29 checks) and `hanley_rsp_1250` (`so-top-rel12`, 30 checks), each with its record in [runs/signoff.csv](runs/signoff.csv), the top's rows written by its whole recording run `so-top-rec20`. The runs judged copies of the working build's layouts at commit e7f5f64 (partition g7, top t20); the clean CI run `ci14` on 763fdf6, whose flow files are those of e7f5f64, rebuilt both levels' final netlists, DEF and GDS byte for byte. Every own script passes on those layouts, and [signoff/pending](signoff/pending) and [flow/grade/misses](flow/grade/misses) list nothing. The top closed after the peer region's clock branch was built again inside its fence and a route ECO took out hold padding that the extracted wires did not need ([runs/grade_1250_closure.rst](runs/grade_1250_closure.rst), t15 to t20); the release is recorded in [runs/release_1_2.rst](runs/release_1_2.rst). `make signoff_1250` has not run as one command on a fresh clone. The 1.12 GHz grade below is unchanged.
 
 **Status: release 1.1, cut from commit dca9f4e.** Release 1.1 is release 1.0 (4282ae1) with the chiplet id interlock and spare cells at both levels, both added as an ECO on the routed 1.0 databases. `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of dca9f4e, with an empty build folder, rebuilt release 1.0 from the RTL with the checksums of its final DEF, netlists and GDS ([runs/release_1_0_checksums.txt](runs/release_1_0_checksums.txt)), applied both ECOs, ran the whole sign-off of each ECO level with the release bars and every own script on the ECO layouts, and collected the 1.1 hand-off. Both levels give SIGNOFF PASS: `rsp_partition` (30 checks passed) and `hanley_rsp` (31 checks passed, among them frozen on the 1.0 database, levels, goals and the record of [runs/signoff.csv](runs/signoff.csv)). [signoff/pending](signoff/pending) lists nothing of 1.1's levels. The release is described in [doc/release.rst](doc/release.rst) and the ECO in [runs/eco_1_1.rst](runs/eco_1_1.rst). The figures below come from that run (`release11`). The commits after dca9f4e add the 1.25 GHz grade, and change the 1.12 GHz grade's documents, run records and pictures and one more thing: 75af473 adds a directed part for the partition's mutant draw 20 to `eco/tb.patch`. That patch was run on its own: all twelve runs pass (`d20-bench2`), the mutant runs give 30 of 30 in the partition and 29 of 30 at the top (`d20-part-mutants`, `d20-top-mutants`), and the gate-level runs pass 24 of 24 at both levels (`d20-gatesim-part`, `d20-gatesim-top`). The grade's whole partition sign-off (`so-part-rec2`) ran the same bench with the same patch: 30 of 30 and 20 of 20 mutants. No whole `make signoff` of the 1.12 GHz grade has run with it. The grade's flow changes keep the 1.12 GHz commands as they were (`make -n` compared before and after), and CI still rebuilds 1.0 to its checksums.
 
@@ -48,7 +48,7 @@ Figures that rest on the register files' typical-only timing view, or on the sig
 
 ### The 1.25 GHz grade
 
-Figures of the layouts that the current commit builds (partition g7, top t20), both grades side by side. The 1.12 GHz column is the `release11` run above. The 1.25 GHz sign-off figures come from the partition's whole run with the release bars (`so-part-rel12`) and the top's whole recording run (`so-top-rec20`), all on copies of the working build's layouts, which the clean CI run `ci14` rebuilt byte for byte; the own scripts ran on the same layouts (`t20 targets`). Runs are recorded in [runs/release_1_2.rst](runs/release_1_2.rst), [runs/grade_1250_closure.rst](runs/grade_1250_closure.rst) and [runs/runs.csv](runs/runs.csv).
+Figures of the layouts that the current commit builds (partition g7, top t20), both grades side by side. The 1.12 GHz column is the `release11` run above. The 1.25 GHz sign-off figures come from the whole runs with the release bars (`so-part-rel12`, `so-top-rel12`) and the top's whole recording run (`so-top-rec20`), all on copies of the working build's layouts, which the clean CI run `ci14` rebuilt byte for byte; the own scripts ran on the same layouts (`t20 targets`). Runs are recorded in [runs/release_1_2.rst](runs/release_1_2.rst), [runs/grade_1250_closure.rst](runs/grade_1250_closure.rst) and [runs/runs.csv](runs/runs.csv).
 
 | figure | bar | 1.12 GHz (892 ps) | 1.25 GHz (800 ps) | run |
 |---|---|---|---|---|
@@ -58,7 +58,7 @@ Figures of the layouts that the current commit builds (partition g7, top t20), b
 | partition IR drop VDD / VSS (sign-off) | 0.6% | 0.45% / 0.44% | 0.50% / 0.49% | so-part-rel12 |
 | partition utilization / standard cells (own script) | 62% +- 0.5; about 2,000 over 1.1 | 61.93% / 80,766 | 61.93% / 82,699 | t20 targets |
 | partition mutants, all / control (sign-off) | 85% / 70% | 29 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | so-part-rel12 |
-| top sign-off | SIGNOFF PASS | PASS, 31 checks | PASS, 29 checks (the run with the release bars not finished at this commit) | so-top-rec20 |
+| top sign-off with the release bars | SIGNOFF PASS | PASS, 31 checks | PASS, 30 checks | so-top-rel12 |
 | top setup at SS / hold at FF, every mode (sign-off) | >= 0 | +37.7 / +10.1 ps | +7.1 / +8.1 ps | so-top-rec20 |
 | top port skew at SS / TT / FF (sign-off) | 5% of the period (40 ps) | 24.5 ps at SS | 33.9 / 24.5 / 19.4 ps | so-top-rec20 |
 | top IR drop VDD / VSS / VDD_PEER (sign-off) | 1.8% | 0.89 / 0.89 / 1.44% | 0.99 / 0.99 / 1.61% | so-top-rec20 |
