@@ -9,8 +9,12 @@ signoff_1250`` builds both levels, runs their own checks, signs off each level (
 passes ``--release``), then runs every own script and collects the hand-off in
 ``build/grade/handoff``. Release 1.1 and its ``make signoff`` are unchanged.
 
-Both levels give SIGNOFF PASS in whole sign-off runs with the release bars, on copies of the
-working build's layouts at commit e7f5f64 (partition g7, top t20):
+Release 1.2 is cut from commit 2d79a6c. ``make signoff_1250 SIGNOFF_FLAGS=--release`` on a fresh
+clone of that commit, with an empty build folder and an empty HOME (run ``fresh12``, 138 min), built
+both levels from the RTL, gave SIGNOFF PASS at both with the release bars, ran every own script and
+collected the hand-off. Its layouts were byte for byte those of the earlier release runs on the
+working build's layouts at commit e7f5f64 (partition g7, top t20), and its sign-off figures and own
+reports were equal to theirs but for the simulator's run time:
 
 * ``rsp_partition_1250`` (``so-part-rel12``, with the release bars): SIGNOFF PASS, 29 checks, its
   record among them; mutants 30 of 30 and 20 of 20. Setup +26.7 ps, hold +9.4 ps, IR drop
@@ -28,9 +32,9 @@ region supply check, scan shift through every chain, the four-state runs at 800 
 of both final netlists with the patched RTL, and the hand-off's constraint and chain checks with
 their faults. ``signoff/pending`` and ``flow/grade/misses`` list nothing.
 
-The clean CI run ``ci14`` on 763fdf6, whose flow files are those of e7f5f64, rebuilt both levels'
-final netlists, DEF and GDS byte for byte equal to the layouts that were signed off. ``make
-signoff_1250`` has not run as one command on a fresh clone. The runs are recorded in *Release 1.2*
+In ``fresh12`` the layouts and their own checks took 9 min, the partition's sign-off 49, the
+top's 70, and the own scripts and the hand-off 10. The clean CI run ``ci15`` on f8bb840, whose flow files are those of 2d79a6c, passed
+in 95 min beside it and rebuilt 1.0 to its checksums. The runs are recorded in *Release 1.2*
 (``runs/``), how the grade closed, round by round, in *Closure of the 1.25 GHz grade*, and the
 profile of 1.1 at 800 ps that planned it in *Timing profile of release 1.1 at 800 ps*.
 

@@ -1,15 +1,67 @@
 Release 1.2
 ===========
 
-Release 1.2 is the 1.25 GHz grade of the 1.1 function (``clk_l2`` at 800 ps), in the outlines of 1.1.
-The runs below judged the layouts of commit e7f5f64: partition g7 and top t20 of *Closure of the
-1.25 GHz grade*. Figures come from the runs named in each section.
+Release 1.2 is the 1.25 GHz grade of the 1.1 function (``clk_l2`` at 800 ps), in the outlines of 1.1,
+cut from commit 2d79a6c. The runs below judged the layouts of commit e7f5f64, partition g7 and top
+t20 of *Closure of the 1.25 GHz grade*, which 2d79a6c builds unchanged: first as copies of the
+working build's layouts, then in ``fresh12``, the release command on a fresh clone of 2d79a6c.
+Figures come from the runs named in each section.
+
+Fresh-clone release run
+-----------------------
+
+``fresh12``: ``make signoff_1250 SIGNOFF_FLAGS=--release`` on a fresh clone of 2d79a6c, with an
+empty build folder and an empty HOME, 138 min in all on 15 cores (the CI run ``ci15`` ran beside
+it). It built both levels from the RTL through GDS and views with their own checks (9 min), signed
+off the partition (49 min) and the top (70 min) with the release bars, ran every own script and
+collected the hand-off (10 min). The make ended without an error::
+
+    SIGNOFF PASS rsp_partition_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed
+    figures: ... power_mw=86.988 period_ns=0.8 setup_slack_ns=0.026713 hold_slack_ns=0.009391
+      timed_endpoints=67446 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS hanley_rsp_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       19 of 19 items passed
+    figures: ... power_mw=391.77 period_ns=0.8 setup_slack_ns=0.007104 hold_slack_ns=0.008071
+      timed_endpoints=28233 exceptions=24 excepted_endpoints=526
+    port_skew/func/SS/clk_l2 pass 0.033886 ns (at most 0.04), u_fence.park_valid[6]$_SDFF_PP0_/CLK
+    PASS SLVT share at most 35% at each level and in total
+    PASS 353637 cells lie within 263500 to 356500 (15% of 310000)
+    PASS utilization within 61.5% to 62.5%, every channel at most 12 um
+    PASS clock arrivals within the port bar and the skew budget between levels
+    PASS every rail within 3% at 1.25 times peak power
+    PASS no negative slack in any mode or corner
+    PASS every port within 0.01 ps at every level, mode and corner
+    PASS 35 chains: lengths and parity as the scan shift simulation expects
+
+Its final files were equal to those of the working build that the runs below judged (sha256,
+first 16 digits)::
+
+    build/hanley_rsp_1250/final.v        c7be45f9dbbf63dd  equal
+    build/hanley_rsp_1250/final.def      8d4bcbcc4427bcd0  equal
+    build/hanley_rsp_1250/final.spef     8471c6ad7736f80b  equal
+    build/hanley_rsp_1250/final.gds      2360fb709be852da  equal
+    build/rsp_partition_1250/final.v     9d8a257e7feb3552  equal
+    build/rsp_partition_1250/final.def   610af09131ae9de0  equal
+    build/rsp_partition_1250/final.spef  54275a1a7334b46c  equal
+    build/rsp_partition_1250/final.gds   13090e3e9d72c0f4  equal
+
+Compared with the README's figures, which come from ``so-part-rel12``, ``so-top-rel12``,
+``so-top-rec20`` and ``t20 targets``: the two levels' sign-off reports hold the same 89 and 110
+figures, all equal but ``rtl_simulation_s`` (the simulator's run time: 37.2 against 35.7 s in the
+partition, 40.2 against 29.7 s at the top, with CI running beside it), and every check item the
+same text but for the folder it names. The own scripts' reports (cells, clock skew, flat timing,
+floorplan, IR sum, SLVT share) are equal byte for byte, and the hand-off's manifest differs only in
+the two copied sign-off reports. So every figure in the README's grade table stands for ``fresh12``
+as well.
 
 Layouts
 -------
 
-The sign-off runs read copies of the working build's layouts, made after the last layout stage and
-before any sign-off run, in folders of their own. The clean CI run ``ci14`` (``make ci`` on a clone of
+Before ``fresh12``, the sign-off runs read copies of the working build's layouts, made after the
+last layout stage and before any sign-off run, in folders of their own. The clean CI run ``ci14`` (``make ci`` on a clone of
 763fdf6, whose flow files are those of e7f5f64, with an empty HOME, 85 min) rebuilt both levels from
 the RTL, and its final files were equal to those signed off (sha256, first 16 digits)::
 
@@ -19,7 +71,7 @@ the RTL, and its final files were equal to those signed off (sha256, first 16 di
     build/rsp_partition_1250/final.v   9d8a257e7feb3552  equal
     build/rsp_partition_1250/final.def 610af09131ae9de0  equal
 
-``make signoff_1250``, which does all of this in one command on a fresh clone, has not run.
+``fresh12`` above then did all of this in one command on a fresh clone.
 
 Sign-off
 --------

@@ -91,3 +91,5 @@ so-top-rec20,hanley_rsp_1250,e7f5f64 (t20),"whole sign-off, --record",+7.1 (sign
 ci14,both grades,763fdf6,"make ci on a clean clone, empty HOME",-,-,-,-,-,-,"passed in 85 min; 1.0 rebuilt to its checksums; the grade's final netlists, DEF and GDS equal to the working build's"
 so-part-rel12,rsp_partition_1250,e7f5f64 (g7),"whole sign-off, --release",+26.7 (sign-off),0.0,+9.4 (sign-off),-,0,61.93%,"SIGNOFF PASS, 29 checks, record 17 of 17; mutants 30 of 30 and 20 of 20; IR 0.50 / 0.49%; 51 min"
 so-top-rel12,hanley_rsp_1250,e7f5f64 (t20),"whole sign-off, --release",+7.1 (sign-off),0.0,+8.1 (sign-off),-,0,-,"SIGNOFF PASS, 30 checks, record 19 of 19; 56 min on 14 cores"
+ci15,both grades,f8bb840,"make ci on a clean clone, empty HOME",-,-,-,-,-,-,"passed in 95 min beside fresh12; 1.0 rebuilt to its checksums; starts with the free-space check (70 GB free)"
+fresh12,both grade levels,2d79a6c (g7 and t20 rebuilt),"make signoff_1250 SIGNOFF_FLAGS=--release on a fresh clone, empty build and HOME",+26.7 / +7.1 (sign-off),0.0,+9.4 / +8.1 (sign-off),-,0,61.93%,"SIGNOFF PASS at both levels (29 and 30 checks, records 17 of 17 and 19 of 19); every own script passes; hand-off collected; layouts and figures equal to so-part-rel12 / so-top-rel12 / t20 targets; 138 min"

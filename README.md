@@ -6,7 +6,7 @@ Hanley-RSP is the remote-scope promotion controller that sits beside the L2 of o
 
 The picture is the routed top of release 1.0: the four partitions in a row along the south edge, the band above them, the top's logic in the northwest quarter, the peer region with its four queue register files, and the die-to-die PHY in the blocked northeast quarter. Release 1.1 changes it only by its spare cells and the six cells of the interlock, marked in [runs/hanley_rsp_eco_spares.png](runs/hanley_rsp_eco_spares.png) and [runs/rsp_partition_eco_spares.png](runs/rsp_partition_eco_spares.png). The partition is in [runs/rsp_partition_layout.png](runs/rsp_partition_layout.png).
 
-**Status of release 1.2, the 1.25 GHz grade: both levels at SIGNOFF PASS with the release bars, on the working build's layouts.** The grade is the 1.1 RTL built again at 800 ps in the same outlines (specification, Speed grades; [doc/release.rst](doc/release.rst)). Both levels give SIGNOFF PASS in whole sign-off runs with the release bars: `rsp_partition_1250` (`so-part-rel12`, 29 checks) and `hanley_rsp_1250` (`so-top-rel12`, 30 checks), each with its record in [runs/signoff.csv](runs/signoff.csv), the top's rows written by its whole recording run `so-top-rec20`. The runs judged copies of the working build's layouts at commit e7f5f64 (partition g7, top t20); the clean CI run `ci14` on 763fdf6, whose flow files are those of e7f5f64, rebuilt both levels' final netlists, DEF and GDS byte for byte. Every own script passes on those layouts, and [signoff/pending](signoff/pending) and [flow/grade/misses](flow/grade/misses) list nothing. The top closed after the peer region's clock branch was built again inside its fence and a route ECO took out hold padding that the extracted wires did not need ([runs/grade_1250_closure.rst](runs/grade_1250_closure.rst), t15 to t20); the release is recorded in [runs/release_1_2.rst](runs/release_1_2.rst). `make signoff_1250` has not run as one command on a fresh clone. The 1.12 GHz grade below is unchanged.
+**Status: release 1.2, the 1.25 GHz grade, cut from commit 2d79a6c.** The grade is the 1.1 RTL built again at 800 ps in the same outlines (specification, Speed grades; [doc/release.rst](doc/release.rst)). `make signoff_1250 SIGNOFF_FLAGS=--release` on a fresh clone of 2d79a6c, with an empty build folder and an empty HOME (run `fresh12`, 138 min), built both levels from the RTL through GDS and views with their own checks, gave SIGNOFF PASS at both levels with the release bars, `rsp_partition_1250` (29 checks, its record 17 of 17) and `hanley_rsp_1250` (30 checks, its record 19 of 19, among them levels and goals), ran every own script on the grade with every target passing, and collected the grade's hand-off. Its layouts were byte for byte those of the working build's release runs `so-part-rel12` and `so-top-rel12` (final netlists, DEF, SPEF and GDS of both levels), and every sign-off figure and own-script report came out equal to them but the simulator's run time; the figures below are those of `fresh12` and of the runs named. [signoff/pending](signoff/pending) and [flow/grade/misses](flow/grade/misses) list nothing. The top closed after the peer region's clock branch was built again inside its fence and a route ECO took out hold padding that the extracted wires did not need ([runs/grade_1250_closure.rst](runs/grade_1250_closure.rst), t15 to t20); the release is recorded in [runs/release_1_2.rst](runs/release_1_2.rst). The commits after 2d79a6c change the CI script (a free-space check at its start) and documents only. The 1.12 GHz grade below is unchanged.
 
 **Status: release 1.1, cut from commit dca9f4e.** Release 1.1 is release 1.0 (4282ae1) with the chiplet id interlock and spare cells at both levels, both added as an ECO on the routed 1.0 databases. `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of dca9f4e, with an empty build folder, rebuilt release 1.0 from the RTL with the checksums of its final DEF, netlists and GDS ([runs/release_1_0_checksums.txt](runs/release_1_0_checksums.txt)), applied both ECOs, ran the whole sign-off of each ECO level with the release bars and every own script on the ECO layouts, and collected the 1.1 hand-off. Both levels give SIGNOFF PASS: `rsp_partition` (30 checks passed) and `hanley_rsp` (31 checks passed, among them frozen on the 1.0 database, levels, goals and the record of [runs/signoff.csv](runs/signoff.csv)). [signoff/pending](signoff/pending) lists nothing of 1.1's levels. The release is described in [doc/release.rst](doc/release.rst) and the ECO in [runs/eco_1_1.rst](runs/eco_1_1.rst). The figures below come from that run (`release11`). The commits after dca9f4e add the 1.25 GHz grade, and change the 1.12 GHz grade's documents, run records and pictures and one more thing: 75af473 adds a directed part for the partition's mutant draw 20 to `eco/tb.patch`. That patch was run on its own: all twelve runs pass (`d20-bench2`), the mutant runs give 30 of 30 in the partition and 29 of 30 at the top (`d20-part-mutants`, `d20-top-mutants`), and the gate-level runs pass 24 of 24 at both levels (`d20-gatesim-part`, `d20-gatesim-top`). The grade's whole partition sign-off (`so-part-rec2`) ran the same bench with the same patch: 30 of 30 and 20 of 20 mutants. No whole `make signoff` of the 1.12 GHz grade has run with it. The grade's flow changes keep the 1.12 GHz commands as they were (`make -n` compared before and after), and CI still rebuilds 1.0 to its checksums.
 
@@ -48,7 +48,7 @@ Figures that rest on the register files' typical-only timing view, or on the sig
 
 ### The 1.25 GHz grade
 
-Figures of the layouts that the current commit builds (partition g7, top t20), both grades side by side. The 1.12 GHz column is the `release11` run above. The 1.25 GHz sign-off figures come from the whole runs with the release bars (`so-part-rel12`, `so-top-rel12`) and the top's whole recording run (`so-top-rec20`), all on copies of the working build's layouts, which the clean CI run `ci14` rebuilt byte for byte; the own scripts ran on the same layouts (`t20 targets`). Runs are recorded in [runs/release_1_2.rst](runs/release_1_2.rst), [runs/grade_1250_closure.rst](runs/grade_1250_closure.rst) and [runs/runs.csv](runs/runs.csv).
+Figures of the layouts that the current commit builds (partition g7, top t20), both grades side by side. The 1.12 GHz column is the `release11` run above. The 1.25 GHz sign-off figures come from the whole runs with the release bars (`so-part-rel12`, `so-top-rel12`) and the top's whole recording run (`so-top-rec20`), all on copies of the working build's layouts; the own scripts ran on the same layouts (`t20 targets`). The fresh-clone release run `fresh12` rebuilt those layouts byte for byte and gave the same figures in every row, sign-off and own script alike (compared in [runs/release_1_2.rst](runs/release_1_2.rst)). Runs are recorded in [runs/release_1_2.rst](runs/release_1_2.rst), [runs/grade_1250_closure.rst](runs/grade_1250_closure.rst) and [runs/runs.csv](runs/runs.csv).
 
 | figure | bar | 1.12 GHz (892 ps) | 1.25 GHz (800 ps) | run |
 |---|---|---|---|---|
@@ -78,7 +78,6 @@ Closed: the specification, interface and review table, with the ECO review's cas
 Open, or known weaknesses:
 - The 1.25 GHz top has thin margins: setup +7.1 ps (the sync port's inputs into a clock gate's enable), hold +8.1 ps, port skew 33.9 ps against 40 (the fence's park flags, the earliest port registers), flat setup +2.1 ps. Two of its settings are calibrations read off one earlier run: the region's branch is aimed 32 ps earlier and the partitions' pins 12 ps earlier than the placement estimate says, since the routes came that far off it (t16, t19). A change upstream of the tree can move both.
 - The grade top's route ECO judges hold by the top's own timing on the partitions' views, as the sign-off does; flat timing gave +9.5 ps of hold at FF on the result. The router's own buffer removal would not take buffers beside a held port buffer, so the stage moves loads itself.
-- The release sign-off runs judged copies of the working build's layouts rather than a clone's; `make signoff_1250 SIGNOFF_FLAGS=--release` has not run as one command on a fresh clone (about three hours). The clean CI run rebuilt the same layouts byte for byte.
 - The grade's partition uses the tree's BUFx8 as the root of each gated clock net, where 1.1 used BUFx16f, to stay inside its area budget. Its four-state runs are at 800 ps; the bench period is a parameter of those benches.
 - Mutant survivors: draw 21 (all) and draw 106 (control) at the top, which change nothing at the ports ([runs/bench_survivors.rst](runs/bench_survivors.rst)). In the release run the partition also left draw 20 alive. 1.0's `power_cycle` had caught it, but the patched bench no longer did. The part `older_pass_first` of 75af473 catches it (`d20-part-mutants`, 30 of 30), but no whole `make signoff` has run with that patch yet.
 - The twelve runs took 28.3 s of simulator CPU time on a quiet machine with 75af473 (`d20-bench2`), but 39.3 s while other simulations ran (`d20-bench`), close to the 40 s bar.
@@ -88,7 +87,7 @@ Open, or known weaknesses:
 - The sign-off's DRC deck runs on a sample of windows per draw. No run covered every window.
 - The sign-off's frozen figure counts 749 and 387 cells added where our own count has 800 and 395: it leaves out the spare TIEHI cells, which connect to nothing.
 - In scan mode the shift constraints hold `pwr_peer_ack` high, as the test procedure must. Between the acknowledge and the region's first reset edge the clamps pass the region's start state, in test mode only.
-- CI takes 85 minutes (`ci14`), within the 180-minute bound but far from the 30-minute aim; the 1.25 GHz grade's layouts and checks add about 35.
+- CI takes 85 to 95 minutes (`ci14` alone, `ci15` beside the release run `fresh12`), within the 180-minute bound but far from the 30-minute aim; the 1.25 GHz grade's layouts and checks add about 35. It needs about 11 GB of build files and scratch space beside them, and stops at its start with less than 20 GB free (`CI_MIN_FREE_GB`): one submission's CI failed after 35 minutes when the disk filled up during the sign-off's mutant run.
 - No limit was found to misstate the requirements.
 
 ## Building and testing
@@ -97,7 +96,7 @@ The test command, run by CI on a clean checkout, is
 
     make ci
 
-It runs the sign-off's lock, design and bench checks (the top's on the patched RTL and testbench), takes the partition and then the top through routing, fill and GDS with their floorplan, route, region supply and equivalence checks, rebuilds the 1.0 layouts against their checksums and runs both ECO rounds with their route reports, own checks and equivalence, builds the 1.25 GHz grade's partition and top through routing with their floorplan, route, region supply, equivalence and hand-off checks, own targets and scan shift, runs the sign-off's early checks on every placed level, the scan shift and four-state simulations, flat timing and the own target scripts on the ECO layouts, each own check on a damaged input, and the sign-off's coverage and mutants at both levels. A clean run with an empty HOME passed in 85 minutes on 763fdf6 (`ci14`, with sign-off runs beside it); the commits after it change documents, run records, the tools' README and the picture only. It rebuilt 1.0 to its checksums, and the grade's final netlists, DEF and GDS came out byte for byte equal to the working build's, which the release sign-off judged. `make signoff` rebuilds release 1.0 from a clean checkout, applies the ECO (`make eco_layouts eco_checks`), runs the whole sign-off of each ECO level (`signoff/*_eco.toml`) and then every own script on the ECO layouts; `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and `make signoff_1_0` signs off release 1.0 as it was. `make signoff_1250` builds the 1.25 GHz grade (`make grade_layouts`, the patched RTL at 800 ps), runs its own checks (`make grade_checks`), signs off `signoff/rsp_partition_1250.toml` and `signoff/hanley_rsp_1250.toml`, runs every own script on the grade (`make grade_own`) and collects its hand-off in build/grade/handoff (`make grade_handoff`); `make GRADE=1250 LEVEL=rsp_partition all` and `make GRADE=1250 top_gds top_views` build its levels alone, and `make grade_profile` times two layouts at 800 ps against the profile of 1.1. `make model` runs the protocol models (apt package rumur). `make LEVEL=rsp_partition all` builds the 1.0 partition to GDS and views, `make top_gds top_views` the 1.0 top, and `make eco_src` the patched sources under build/eco/src. `make eco_handoff`, the last step of `make signoff`, collects both ECO levels' GDS, netlists, parasitics, LEF and Liberty views, constraints by mode, the UPF, the bump map, the sign-off's timing and IR reports and the ECO's own reports into build/handoff, with a manifest; [doc/integration.rst](doc/integration.rst) gives the integration notes.
+It runs the sign-off's lock, design and bench checks (the top's on the patched RTL and testbench), takes the partition and then the top through routing, fill and GDS with their floorplan, route, region supply and equivalence checks, rebuilds the 1.0 layouts against their checksums and runs both ECO rounds with their route reports, own checks and equivalence, builds the 1.25 GHz grade's partition and top through routing with their floorplan, route, region supply, equivalence and hand-off checks, own targets and scan shift, runs the sign-off's early checks on every placed level, the scan shift and four-state simulations, flat timing and the own target scripts on the ECO layouts, each own check on a damaged input, and the sign-off's coverage and mutants at both levels. A clean run with an empty HOME passed in 95 minutes on f8bb840 (`ci15`, beside the release run `fresh12`); the commits after it change documents and run records only. It rebuilt 1.0 to its checksums and the grade's layouts through routing. `.ci/run` first checks that at least 20 GB are free beside the checkout (`CI_MIN_FREE_GB`), and fails there otherwise. `make signoff` rebuilds release 1.0 from a clean checkout, applies the ECO (`make eco_layouts eco_checks`), runs the whole sign-off of each ECO level (`signoff/*_eco.toml`) and then every own script on the ECO layouts; `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and `make signoff_1_0` signs off release 1.0 as it was. `make signoff_1250` builds the 1.25 GHz grade (`make grade_layouts`, the patched RTL at 800 ps), runs its own checks (`make grade_checks`), signs off `signoff/rsp_partition_1250.toml` and `signoff/hanley_rsp_1250.toml`, runs every own script on the grade (`make grade_own`) and collects its hand-off in build/grade/handoff (`make grade_handoff`); `make GRADE=1250 LEVEL=rsp_partition all` and `make GRADE=1250 top_gds top_views` build its levels alone, and `make grade_profile` times two layouts at 800 ps against the profile of 1.1. `make model` runs the protocol models (apt package rumur). `make LEVEL=rsp_partition all` builds the 1.0 partition to GDS and views, `make top_gds top_views` the 1.0 top, and `make eco_src` the patched sources under build/eco/src. `make eco_handoff`, the last step of `make signoff`, collects both ECO levels' GDS, netlists, parasitics, LEF and Liberty views, constraints by mode, the UPF, the bump map, the sign-off's timing and IR reports and the ECO's own reports into build/handoff, with a manifest; [doc/integration.rst](doc/integration.rst) gives the integration notes.
 
 The project needs the installed `signoff` command (the sign-off; only SIGNOFF PASS signs off) and the tools listed in [tools/README.rst](tools/README.rst), which also says which tool runs each step. `build/` is a working folder and is never committed.
 
