@@ -233,7 +233,7 @@ done        the local passes and every expected peer finished
 local_only  the local passes finished, and at least one expected peer was
             left out because the peer region was not on when the peer phase
             started, or began to drain before the request to that peer was
-            sent
+            sent (picked by the collector for the broadcast engine)
 peer_lost   the local passes finished, and an expected peer had not answered
             when the peer wait time-out expired, or when the peer region
             powered down
@@ -271,7 +271,10 @@ Any request may need a place in the parking queue (16 promotions) or in the
 fence wait table (8 fences). Ready is low in reset, and whenever the parked
 requests, or the fence wait table with the fence in its compare stage, would
 be full with the requests already taken. A full set of 16 promotion slots
-does not lower it.
+does not lower it. Besides the wait table, the response port holds two
+answers (its output and skid registers). While ``sync_rsp_ready`` is held low
+and no promotion answer is pending, the port therefore takes ten fences that
+wait for no promotion, but only eight that each wait for one.
 
 **Ordering.** Responses can leave in a different order from their requests.
 
@@ -352,12 +355,14 @@ While the peer region is off, its outputs are clamped to zero:
 * While the region drains for a power-down, REQs from peers are still taken
   and answered as above.
 * A peer wait is bounded by ``PEER_TIMEOUT``, counted from the start of the
-  peer phase. When it expires for a slot, every slot that still waits for
-  the same peer gives that peer up and ends with ``peer_lost``, sets
-  ``ERROR`` bit 2, and the link to that peer is synchronized again with a
-  MARK of a new epoch, as after a power-up. This happens whether or not the
-  link to that peer was synchronized, and a wait on a peer that is not
-  synchronized can only end this way, since no REQ goes to it.
+  peer phase. When it expires for a slot, ``ERROR`` bit 2 is set, and every
+  slot that still waits for a peer that this slot waits for gives that peer
+  up, goes on waiting for its other expected peers until they answer or its
+  own time-out expires, and then ends with ``peer_lost``. The link to each
+  peer given up is synchronized again with a MARK of a new epoch, as after a
+  power-up. This happens whether or not that link was synchronized, and a
+  wait on a peer that is not synchronized can only end this way, since no
+  REQ goes to it.
 * At most one MARK to each peer is in the TX queue and the TX port register.
   A new MARK to a peer waits until the one before it has been sent, and
   then carries the newest epoch. Only the MARK_ACK of the newest MARK
@@ -418,8 +423,9 @@ They form a four-phase handshake:
    high.
 3. ``pwr_peer_req`` falls at the end of a power-down, when a power-up that
    still waits for the acknowledge is withdrawn, and in an L2 reset.
-4. The region counts as off, and a new power-up can start, only once the
-   synchronized ``pwr_peer_ack`` is low again.
+4. A new power-up can start only once the synchronized ``pwr_peer_ack`` is
+   low again. After a power-down, or a power-up that is withdrawn, the region
+   counts as off only then.
 
 ``peer_link_en`` rises one cycle after the region has come out of reset
 after a power-up, and falls at the end of a drain, in the cycle in which the
@@ -428,7 +434,9 @@ clamps close.
 An L2 reset switches the region off at once: the clamps close, the region
 reset is held, its clock gate closes, and ``peer_link_en`` and
 ``pwr_peer_req`` fall. No drain is made. After the reset the region stays off
-until software asks for power again, and rule 4 still applies.
+until software asks for power again. ``PEER_STATUS.state`` reads 0 from the
+reset on, also while ``pwr_peer_ack`` is still high, and a power request then
+waits until the synchronized acknowledge is low.
 
 While ``scan_mode`` is high, ``pwr_peer_req`` is high and the region's clock
 gate is open, driven directly from the pin. The clamps are transparent while
@@ -521,7 +529,9 @@ CTRL            [0]      enable              0 answers every remote-scope reques
 CTRL            [2:1]    chiplet_id          own chiplet id, 0 to 3, takes a write only in state 0
 CTRL            [6:4]    peer_mask           bit k set: peer index k is expected
 PEER_CTRL       [0]      power               1 asks for the peer region on, 0 off
-PEER_CTRL       [31:16]  drain_timeout       drain time-out in units of 16 cycles, 0 ends the drain at once
+PEER_CTRL       [31:16]  drain_timeout       drain time-out in units of 16 cycles, counted in ticks of
+                                             a free-running counter, so a time-out of N expires N-1 to
+                                             N units after the drain starts. 0 ends the drain at once
 PEER_STATUS     [2:0]    state               0 off, 1 powering up, 2 on, 3 draining, 4 powering down
 PEER_STATUS     [3]      pwr_req             ``pwr_peer_req``
 PEER_STATUS     [4]      pwr_ack             ``pwr_peer_ack`` after its synchronizer
@@ -529,11 +539,14 @@ PEER_STATUS     [5]      link_en             ``peer_link_en``
 PEER_STATUS     [8:6]    link_synced         bit k: MARK_ACK of the current epoch seen from peer index k
 PRECLEAN        [0]      enable              background flushes between passes
 PRECLEAN        [13:8]   limit               entries that background flushes may use in each slice
-PEER_TIMEOUT    [15:0]   timeout             peer wait time-out in units of 64 cycles, 0 disables it
+PEER_TIMEOUT    [15:0]   timeout             peer wait time-out in units of 64 cycles, counted in ticks
+                                             of a free-running counter, so a wait of N ends N-1 to N
+                                             units after it starts. 0 disables it
 ACTIVE_SLOTS    [15:0]   slots               bit s: promotion slot s in use
 CNT_*           [31:0]   count               wraps at 2^32
 ERROR           [0]      unexpected_flit     a flit was dropped as unexpected
-ERROR           [1]      drain_timeout       a drain ended by its time-out
+ERROR           [1]      drain_timeout       a drain ended by its time-out with work left. A time-out
+                                             of 0 with nothing to drain leaves the bit clear
 ERROR           [2]      peer_timeout        a peer wait ended by its time-out
 ==============  =======  ==================  ==================================================
 

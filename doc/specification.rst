@@ -417,9 +417,11 @@ it, and is not counted in ``CNT_INBOUND``.
 
 Each promotion slot carries a generation bit, which flips each time the slot
 is used. A peer wait is bounded by ``PEER_TIMEOUT``, counted from the start
-of the peer phase. When it expires, every slot still waiting for that peer
-gives it up and ends with ``peer_lost``, and the link to that peer is
-synchronized again (below). Giving up only the one slot would not be enough.
+of the peer phase. When it expires for a slot, every slot still waiting for
+a peer that this slot waits for gives that peer up, goes on waiting for its
+other expected peers until they answer or its own time-out expires, and then
+ends with ``peer_lost``. The link to each peer given up is synchronized again
+(below). Giving up only the one slot would not be enough.
 Its REQ is still at the peer, and the late ACK could meet the same slot two
 uses later, with the same generation, and count as the answer to a newer
 REQ.
@@ -522,8 +524,9 @@ Power-up:
 Power-down:
 
 1. Stop sending new REQs. Peer phases that start from now on, and REQs not
-   yet sent, leave their peers out and complete ``local_only``. Inbound REQs
-   are still taken and answered (above).
+   yet sent (picked by the collector for the broadcast engine), leave their
+   peers out and complete ``local_only``. Inbound REQs are still taken and
+   answered (above).
 2. Drain with ``peer_link_en`` still high and credits still flowing, until
    the RX queue is empty, every inbound slot has finished and its ACK has
    been sent, every expected ACK has arrived or its slot has timed out, and
@@ -540,7 +543,9 @@ Step 5 is the second half of a four-phase handshake. Without it, a power-up
 soon after a power-down could take the old acknowledge as new and open the
 clamps while the regulator is still removing the rail. An L2 reset closes the
 clock gate at once, with the clamps on and the region reset held, and lowers
-``pwr_peer_req`` without a drain. Step 5 then still applies.
+``pwr_peer_req`` without a drain. The region then counts as off at once,
+but a new power-up still waits until the synchronized acknowledge is low, as
+in step 5.
 
 While ``scan_mode`` is high, ``pwr_peer_req`` is forced high and the region's
 clock gate is open, directly from the pin. The clamps stay on until

@@ -96,7 +96,7 @@ reason = "the register bridge's request and answer toggles, through u_ahb.u_req_
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.hold_write*", "u_ahb.hold_addr*", "u_ahb.hold_wdata*"]
-reason = "the held access is stable from before the request toggle flips until its answer, and is taken on the synchronized toggle"
+reason = "hold_write and hold_addr are written on the clk_fab edge that flips the request toggle for a read, and hold_wdata on the edge that flips it for a write. All three stay unchanged until the answer. The L2 side takes them on the synchronized toggle, no earlier than the third clk_l2 edge after the flip, and the crossing is bounded to one L2 period, so they have settled by then"
 
 [[crossing]]
 scheme = "qualified"
