@@ -101,4 +101,4 @@ reason = "hold_write and hold_addr are written on the clk_fab edge that flips th
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.answer_rdata*"]
-reason = "the read data is held from before the answer toggle flips, and the fabric side takes it on the synchronized toggle"
+reason = "answer_rdata is written on the clk_l2 edge that flips the answer toggle and stays unchanged until the next access. The fabric side takes it on the synchronized toggle, no earlier than the third clk_fab edge after the flip, and the crossing is bounded to one L2 period, so it has settled by then"
