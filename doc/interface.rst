@@ -337,7 +337,7 @@ While the peer region is off, its outputs are clamped to zero:
 * A peer phase of promotion slot s sends one REQ, with slot s and the slot's
   generation, to each expected peer (``CTRL.peer_mask``, sampled when the
   phase starts). At most four REQs are unanswered to one peer. A fifth waits
-  until an ACK from that peer arrives.
+  until an ACK from that peer answers one of them.
 * A REQ from a peer takes one of the four inbound slots kept for that peer,
   starts a flush-and-invalidate pass in all 32 slices, and is answered with
   one ACK, with the same slot and generation, once the four partitions are
@@ -353,7 +353,9 @@ While the peer region is off, its outputs are clamped to zero:
   sent only once all of our inbound slots for peer k are idle, with their
   ACKs already in the TX queue ahead of it.
 * While the region drains for a power-down, REQs from peers are still taken
-  and answered as above.
+  and answered as above. The drain does not end until ``peer_rx_valid`` has
+  been low for two cycles, so every flit taken while ``peer_link_en`` is
+  high is handled before it falls.
 * A peer wait is bounded by ``PEER_TIMEOUT``, counted from the start of the
   peer phase. When it expires for a slot, ``ERROR`` bit 2 is set, and every
   slot that still waits for a peer that this slot waits for gives that peer
@@ -397,18 +399,22 @@ While the peer region is off, its outputs are clamped to zero:
   other. A drain that peers keep busy with new REQs ends by its time-out.
 * **A REQ whose pass outlasts the region.** If a drain ends by its time-out
   while an inbound slot's pass still runs, the pass completes, the slot is
-  freed without an ACK and ``CNT_INBOUND`` does not count it. The peer ends
-  its wait with its own time-out.
+  freed without an ACK and ``CNT_INBOUND`` does not count it. This holds also
+  when the region is on again by the time the pass ends. The peer ends its
+  wait with its own time-out.
 * **Unexpected flits.** These flits are dropped and set ``ERROR`` bit 0:
 
   * a flit whose dest is not our id, or whose source is our own id
   * a flit with bit 11 or any of bits 127:20 set
   * a REQ or ACK with a nonzero epoch
-  * an ACK from a synchronized peer to which no REQ is outstanding
+  * an ACK from a synchronized peer that answers no REQ outstanding to that
+    peer (slot and generation), a repeated ACK among them. It changes no
+    count and no slot.
 
   These are dropped without an error: an ACK from a peer that is not
-  synchronized, an ACK of an older generation or of a REQ given up, and a
-  MARK_ACK that does not answer the newest MARK to its peer.
+  synchronized, and a MARK_ACK that does not answer the newest MARK to its
+  peer. The ACKs of REQs given up arrive before the MARK_ACK of the new
+  epoch, while the peer is not synchronized.
 
 
 Peer power

@@ -162,9 +162,11 @@ Decisions
 4. When the drain starts, every peer phase whose REQ has not been sent ends
    ``local_only``. A MARK that arrives during the drain is still answered,
    and the drain waits for that answer.
-5. Once the link is synchronized, an ACK that matches no waiting slot and
-   generation cannot occur, and is reported as an unexpected flit. The
-   generation bit is then a second check, not the protection.
+5. Once the link is synchronized, an ACK that matches no REQ outstanding to
+   that peer (slot and generation) cannot come from a peer that keeps the
+   protocol. It is dropped, changes no count and no slot, and is reported as
+   an unexpected flit. The generation bit is then a second check, not the
+   protection.
 
 Counterexamples
 ~~~~~~~~~~~~~~~

@@ -411,9 +411,14 @@ A promotion that gave up a peer ends ``peer_lost``, and that status wins over
 ``local_only``, which wins over ``done``. An acquire whose peer phase ends
 ``peer_lost`` still runs its local flush-and-invalidate pass.
 
-An inbound slot whose pass finishes while the region is neither on nor
-draining frees itself without an ACK, since the region holds no queue for
-it, and is not counted in ``CNT_INBOUND``.
+An inbound slot that is busy in any cycle in which the region is neither on
+nor draining frees itself without an ACK once its pass finishes, and is not
+counted in ``CNT_INBOUND``. This holds also when the region has been powered
+up again by then, since the REQ came on a link that has since gone down, and
+its peer index may name another chiplet under a new ``CTRL.chiplet_id``. The
+slot stays busy until its pass finishes, so that the count of open starts and
+the order of ACKs ahead of a MARK_ACK still hold. Its peer ends its wait with
+its own time-out.
 
 Each promotion slot carries a generation bit, which flips each time the slot
 is used. A peer wait is bounded by ``PEER_TIMEOUT``, counted from the start
@@ -434,7 +439,10 @@ A peer phase sends one REQ flit to each expected peer, and an inbound REQ is
 answered with one ACK flit. Each queue holds 128 flits of 128 bits, in two
 128x64 macros side by side. The broadcast engine counts unanswered REQs per
 peer and holds a REQ while four are out to that peer, so the peer's four
-inbound slots for us always take what arrives. The path from the RX queue to
+inbound slots for us always take what arrives. The count falls only for an
+ACK that the collector matches to a REQ still outstanding to that peer, with
+the same slot and generation. Any other ACK from a synchronized peer is
+dropped, changes no count and no slot, and sets ``ERROR`` bit 0. The path from the RX queue to
 the collector still has a ready, so a REQ that finds its peer's slots busy
 waits at the head of the queue instead of being lost.
 
@@ -529,11 +537,14 @@ Power-down:
    answered (above).
 2. Drain with ``peer_link_en`` still high and credits still flowing, until
    the RX queue is empty, every inbound slot has finished and its ACK has
-   been sent, every expected ACK has arrived or its slot has timed out, and
-   the TX queue is empty. If the drain time-out (``PEER_CTRL``) expires
-   first, set ``ERROR`` bit 1 and go on.
-3. Lower ``peer_link_en`` and enable the clamps. A slot still waiting for a
-   peer completes with ``peer_lost``.
+   been sent, every expected ACK has arrived or its slot has timed out, the
+   TX queue is empty, and ``peer_rx_valid`` has been low for two cycles.
+   Every flit taken while ``peer_link_en`` is high is therefore handled
+   before it falls. If the drain time-out (``PEER_CTRL``)
+   expires first, set ``ERROR`` bit 1 and go on.
+3. Lower ``peer_link_en`` and enable the clamps, at the same edge. A slot
+   still waiting for a peer completes with ``peer_lost``. ``PEER_STATUS``
+   still reads state 3 in the cycle after that edge.
 4. Assert the region reset and clock it for 3 cycles, then close the clock
    gate and lower ``pwr_peer_req``.
 5. Wait until the synchronized ``pwr_peer_ack`` is low. Only then is the
@@ -1160,7 +1171,11 @@ each 64x64 macro and 2.5 mW to each 128x64 macro *(estimate)*. The peak
 workload runs back-to-back promotions with every slice storing at the rate
 the tracker accepts and flushing with all entries busy, and with both peer
 queues written and read: the peers keep four requests each outstanding and
-the adapter returns credits at once.
+the adapter returns credits at once. Power is taken over this peak phase of
+the testbench's ``workload`` run alone (3,000 cycles, marked by the figures
+``peak_start_ns`` and ``peak_end_ns``), not over the whole run. Each inbound
+REQ is answered only after a whole flush-and-invalidate pass, so with four
+REQs outstanding per peer each queue carries a flit in about 4% of cycles.
 
 Every metal layer of ASAP7 from M5 up is about 0.4 ohm a square, so the
 grid gets its conductance from width and density, not from thick top metal.

@@ -12,12 +12,14 @@ $(ECO_STAMPS)/%.md5: FORCE
 
 .PRECIOUS: $(ECO_STAMPS)/%.md5
 
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Patches in the order they apply: release 1.1's interlock and its tests, then the peer protocol
+# changes, their tests and the peak power phase of the workload
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/peer_rtl.patch eco/peer_tb.patch eco/peak_tb.patch
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/sram/*.sv tb/*.sv tb/*.f tb/*/*.sv tb/*/*.f tb/*/*.v))
 
 .PHONY: eco_src
 
-# Patched sources: a fresh copy of rtl/ and tb/ with every patch of eco/ applied in name order
+# Patched sources: a fresh copy of rtl/ and tb/ with every patch applied in turn
 eco_src: $(ECO_SRC)/applied
 
 $(ECO_SRC)/applied: $(call eco_stamped,$(ECO_PATCHES) $(ECO_SOURCES))

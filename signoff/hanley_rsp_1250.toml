@@ -102,3 +102,8 @@ reason = "hold_write and hold_addr are written on the clk_fab edge that flips th
 scheme = "qualified"
 from = ["u_ahb.answer_rdata*"]
 reason = "answer_rdata is written on the clk_l2 edge that flips the answer toggle and stays unchanged until the next access. The fabric side takes it on the synchronized toggle, no earlier than the third clk_fab edge after the flip, and the crossing is bounded to one L2 period, so it has settled by then"
+
+# Power, and the IR drop at it, over the workload run's peak phase (requirement 9), which the run marks
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

@@ -75,3 +75,8 @@ reason = "reserved fields of the slice port words (interface specification, dirt
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/sram/fakeregfile_128x64.sv"]
+
+# Power, and the IR drop at it, over the workload run's peak phase (requirement 9), which the run marks
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
