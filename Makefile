@@ -4,8 +4,9 @@ LEVEL ?= rsp_partition
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
-# Speed grade: empty for the 1.12 GHz grade, 1250 for the 1.25 GHz grade, whose levels, constraints,
-# settings and build folders carry the suffix _1250
+# Speed grade: empty for the 1.12 GHz grade as release 1.0 built it, 1250 for the 1.25 GHz grade, whose
+# levels, constraints, settings and build folders carry the suffix _1250. GRADE=1120 builds the 1.12 GHz
+# top again from the patched RTL, with the 1.12 GHz constraints and designs and the 1.1 partition.
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 LEVEL_BUILD := build/$(LEVEL)$(GRADE_SUFFIX)
@@ -15,17 +16,17 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/targets.mk
 
-DESIGN := designs/$(LEVEL)$(GRADE_SUFFIX).json
+DESIGN := $(firstword $(wildcard designs/$(LEVEL)$(GRADE_SUFFIX).json) designs/$(LEVEL).json)
 TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN))
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 CLOCK_PORTS := $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN))
-FUNC_SDC := constraints/$(LEVEL)$(GRADE_SUFFIX).func.sdc
+FUNC_SDC := $(firstword $(wildcard constraints/$(LEVEL)$(GRADE_SUFFIX).func.sdc) constraints/$(LEVEL).func.sdc)
 SETTINGS := flow/$(LEVEL)/settings.tcl $(if $(GRADE),flow/$(LEVEL)/grade_$(GRADE).tcl)
 COMMON := flow/common.tcl $(SETTINGS) $(FUNC_SDC) flow/asap7.mk $(LAYOUT_HOOK_FILES) $(if $(GRADE),flow/eco/spares.tcl)
 
 # Constraints that synthesis alone reads, where the grade has them
 SYNTH_SDC := $(if $(GRADE),$(wildcard constraints/$(LEVEL)$(GRADE_SUFFIX).synth.sdc))
-# The 1.25 GHz grade maps at high effort: the partition came out 107 um2 smaller at 800 ps
+# The patched builds map at high effort: the 1.25 GHz partition came out 107 um2 smaller at 800 ps
 SYNTH_EFFORT := $(if $(GRADE),high)
 export SYNTH_SDC SYNTH_EFFORT
 
@@ -159,10 +160,11 @@ include flow/grade/profile.mk
 include flow/grade/targets.mk
 include flow/grade/grade.mk
 
-# Sign-off of release 1.1 from a clean checkout: both levels of release 1.0 to GDS and views, checked
-# against the 1.0 checksums, both ECO rounds on them with the project's own ECO checks, the sign-off of
-# each ECO level in turn, then the own target scripts and simulations on the ECO files, and the
-# hand-off. SIGNOFF_FLAGS passes options to both runs, for example --release.
+# Sign-off of the 1.12 GHz grade from a clean checkout: both levels of release 1.0 to GDS and views,
+# checked against the 1.0 checksums, the partition's ECO on them, the top built from the patched RTL on
+# that partition, the project's own checks, the sign-off of each level in turn, then the own target
+# scripts and simulations, and the hand-off. SIGNOFF_FLAGS passes options to both runs, for example
+# --release.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff_1_0
 signoff:
@@ -172,7 +174,7 @@ signoff:
 	$(MAKE) eco_layouts
 	$(MAKE) eco_checks
 	signoff run signoff/rsp_partition_eco.toml --out build/eco/signoff/rsp_partition $(SIGNOFF_FLAGS)
-	signoff run signoff/hanley_rsp_eco.toml --out build/eco/signoff/hanley_rsp $(SIGNOFF_FLAGS)
+	signoff run signoff/hanley_rsp_1120.toml --out build/eco/signoff/hanley_rsp $(SIGNOFF_FLAGS)
 	$(MAKE) eco_own
 	$(MAKE) eco_handoff
 

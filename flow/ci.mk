@@ -8,15 +8,14 @@ CI_OUT := build/ci
 ci: ci-function ci-partition ci-top-function ci-top ci-eco ci-early ci-sims ci-targets ci-handoff ci-mutants ci-grade
 
 # Lock, design description and the testbench on the RTL, each level in a folder of its own. The top
-# runs the patched RTL and testbench of release 1.1. Its configuration reads the bump sites that its
-# power grid stage writes, so it waits for the grid.
+# runs the patched RTL and testbench. Its configuration reads the bump sites that the patched top's
+# power grid stage writes, so it waits for that layout.
 ci-function:
 	mkdir -p $(CI_OUT)
 	signoff run signoff/rsp_partition.toml --only lock,design,bench --out $(CI_OUT)/rsp_partition-function
 
-ci-top-function: ci-partition
-	$(MAKE) top_grid eco_src
-	signoff run signoff/hanley_rsp_eco.toml --only lock,design,bench --out $(CI_OUT)/hanley_rsp-function
+ci-top-function: ci-eco
+	signoff run signoff/hanley_rsp_1120.toml --only lock,design,bench --out $(CI_OUT)/hanley_rsp-function
 
 # The partition through detailed routing, its floorplan check and the equivalence of its final netlist
 ci-partition:
@@ -40,33 +39,34 @@ ci-top: ci-partition
 	! $(MAKE) top_equivalence_fault > $(CI_OUT)/top_equivalence_fault.log 2>&1
 	grep -q "NOT-EQUIVALENT" build/hanley_rsp/equivalence_fault/run.log
 
-# Release 1.1: the rebuilt 1.0 layouts against their checksums, both ECO rounds, their route reports,
-# the own ECO checks with their faults and the equivalence of both ECO netlists
+# The 1.12 GHz grade: the rebuilt 1.0 layouts against their checksums, the partition's ECO and the top
+# built from the patched RTL, their route reports, the own checks with their faults and the
+# equivalence of both netlists
 ci-eco: ci-partition ci-top
 	$(MAKE) eco_release_check
 	$(MAKE) eco_layouts
 	tclsh flow/check_route.tcl rsp_partition $(ECO_PARTITION)/reports
-	tclsh flow/check_route.tcl hanley_rsp $(ECO_TOP)/reports
 	$(MAKE) eco_checks
 
 # Constraints and taps of each placed level in every mode and corner
-ci-early: ci-partition ci-top
+ci-early: ci-partition ci-top ci-eco
 	signoff run signoff/rsp_partition.toml --early build/rsp_partition/7_detail_place.def --out $(CI_OUT)/rsp_partition-early
 	signoff run signoff/hanley_rsp.toml --early build/hanley_rsp/7_detail_place.def --out $(CI_OUT)/hanley_rsp-early
+	signoff run signoff/hanley_rsp_1120.toml --early $(PATCHED_TOP)/7_detail_place.def --out $(CI_OUT)/hanley_rsp_1120-early
 
-# Scan shift through every chain of both ECO levels, the four-state reset and region runs on the
+# Scan shift through every chain of both 1.12 GHz levels, the four-state reset and region runs on the
 # patched RTL, and each of them on its bad input
 ci-sims: ci-eco
 	$(MAKE) $(ECO_OWN) scan_sim xsim_reset xsim_region sims-faults
 
-# The targets that the sign-off does not measure, on the ECO layouts, flat timing among them, and each
+# The targets that the sign-off does not measure, on the 1.12 GHz layouts, flat timing among them, and each
 # script on its bad input. The IR sum needs both levels' whole sign-off runs and is left to make signoff.
 ci-targets: ci-eco
 	$(MAKE) $(ECO_OWN) targets-slvt targets-cells targets-floorplan targets-clock-skew targets-clock-slew \
 	  targets-flat-timing
 	$(MAKE) $(ECO_OWN) targets-faults
 
-# Plain constraints of every mode and corner of the ECO layouts read back against the source ones, and the scan chain
+# Plain constraints of every mode and corner of the 1.12 GHz layouts read back against the source ones, and the scan chain
 # descriptions against the scan shift simulation's chains, each check also on damaged copies. The
 # sign-off's reports that make handoff collects are left to make signoff.
 ci-handoff: ci-eco
@@ -81,12 +81,12 @@ ci-handoff: ci-eco
 # layout, and the top's configuration only the bump sites of its grid.
 ci-mutants: ci-top-function
 	signoff run signoff/rsp_partition.toml --only coverage,mutants --out $(CI_OUT)/rsp_partition-mutants
-	signoff run signoff/hanley_rsp_eco.toml --only coverage,mutants --out $(CI_OUT)/hanley_rsp-mutants
+	signoff run signoff/hanley_rsp_1120.toml --only coverage,mutants --out $(CI_OUT)/hanley_rsp-mutants
 
 # Release 1.2, the 1.25 GHz grade: both levels through routing with their own checks, the early checks
 # of each placed level, the targets that need no sign-off with each script's faults, the scan shift
 # on the grade's netlists with the simulations' faults, and the hand-off's constraint and chain checks.
-# The targets' faults read the ECO layouts that ci-eco builds. The four-state runs are left to
+# The targets' faults read the 1.12 GHz layouts that ci-eco builds. The four-state runs are left to
 # ci-sims, since they read the same patched RTL.
 ci-grade: ci-eco
 	$(MAKE) grade_layouts

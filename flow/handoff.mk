@@ -6,13 +6,13 @@
 
 HANDOFF := build/handoff
 # Levels' layouts and sign-off reports; an ECO names its own folders, and a speed grade the suffix of
-# its level folders
+# its level folders. HANDOFF_BUILD_level names one level's folder where it lies elsewhere.
 HANDOFF_ROOT ?= build
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_SUFFIX ?=
 HANDOFF_EXTRA ?=
 HANDOFF_BUMPS ?= build/hanley_rsp/bumps.csv
-handoff_build = $(HANDOFF_ROOT)/$(1)$(HANDOFF_SUFFIX)
+handoff_build = $(or $(HANDOFF_BUILD_$(1)),$(HANDOFF_ROOT)/$(1)$(HANDOFF_SUFFIX))
 handoff_signoff = $(HANDOFF_SIGNOFF)/$(1)$(HANDOFF_SUFFIX)
 # Source constraints, a file LEVEL.MODE.sdc for each mode of each level
 HANDOFF_SOURCES ?= constraints

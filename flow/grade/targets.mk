@@ -23,13 +23,13 @@ GRADE_OWN = $(GRADE_BARS) TARGET_TOP=$(GRADE_TOP) TARGET_PARTITION=$(GRADE_PARTI
 grade_targets:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(GRADE_OWN) targets
 
-# Faults of the grade. Every script runs on release 1.1's layouts with the grade's constraints and bars:
-# the damaged inputs of targets-faults, then the grade's own cases. Flat timing of the 1.1 layouts
-# must miss setup at 800 ps.
-include tests/cases/grade_flat_timing_1_1/inputs.mk
+# Faults of the grade. Every script runs on the 1.12 GHz grade's layouts with the grade's constraints and
+# bars: the damaged inputs of targets-faults, then the grade's own cases. Flat timing of the 1.12 GHz
+# layouts must miss setup at 800 ps.
+include tests/cases/grade_flat_timing_1120/inputs.mk
 
 GRADE_FAULTS_OWN = $(GRADE_BARS) TARGET_TOP=$(GRADE_FAULT_TOP) TARGET_PARTITION=$(GRADE_FAULT_PARTITION) \
-  TARGETS_BUILD=$(GRADE_TARGETS_BUILD)/release_1_1
+  TARGETS_BUILD=$(GRADE_TARGETS_BUILD)/grade_1120
 
 grade_targets_faults:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(GRADE_FAULTS_OWN) targets-faults grade-targets-cases

@@ -4,8 +4,9 @@ TOP_BUILD := build/hanley_rsp$(GRADE_SUFFIX)
 TOP_FLOW := flow/hanley_rsp
 
 # Partition views and layout, written by the partition's flow. The top reads them as they are and
-# never rebuilds them: make views gds in the partition's own run first.
-PARTITION_BUILD := build/rsp_partition$(GRADE_SUFFIX)
+# never rebuilds them: make views gds in the partition's own run first. The 1.12 GHz top built from the
+# patched RTL (GRADE=1120) takes the 1.1 partition with its spare cells (make eco_partition eco_views).
+PARTITION_BUILD := $(if $(filter 1120,$(GRADE)),build/eco/rsp_partition,build/rsp_partition$(GRADE_SUFFIX))
 PARTITION_LEF ?= $(PARTITION_BUILD)/rsp_partition.lef
 PARTITION_LIB ?= $(PARTITION_BUILD)/rsp_partition.lib
 PARTITION_LIB_FAST ?= $(PARTITION_BUILD)/rsp_partition_fast.lib
@@ -38,12 +39,13 @@ PARTITION_ONLY := rtl/rsp_partition.sv rtl/rsp_part_ctrl.sv rtl/rsp_slice.sv rtl
   rtl/rsp_tracker_ram.sv rtl/rsp_flush_table.sv rtl/rsp_walker.sv
 TOP_RTL := rtl/rsp_pkg.sv $(filter-out rtl/rsp_pkg.sv $(PARTITION_ONLY),$(wildcard rtl/*.sv))
 
-# The 1.25 GHz grade builds the RTL of release 1.1, with the patches of eco/ applied (make eco_src)
+# A grade build reads the RTL with the patches of eco/ applied (make eco_src). Constraints are the
+# grade's own where it has them, else those of 1.0.
 ifneq ($(GRADE),)
 TOP_RTL := $(patsubst rtl/%,build/eco/src/rtl/%,$(TOP_RTL))
 endif
-TOP_SDC := constraints/hanley_rsp$(GRADE_SUFFIX).func.sdc
-PARTITION_SDC := constraints/rsp_partition$(GRADE_SUFFIX).func.sdc
+TOP_SDC := $(firstword $(wildcard constraints/hanley_rsp$(GRADE_SUFFIX).func.sdc) constraints/hanley_rsp.func.sdc)
+PARTITION_SDC := $(firstword $(wildcard constraints/rsp_partition$(GRADE_SUFFIX).func.sdc) constraints/rsp_partition.func.sdc)
 
 # Content stamps of the top's inputs, the partition views among them. A stamp is rewritten only when
 # the content changes, and its rule never asks make to rebuild the file it reads.
@@ -148,7 +150,7 @@ $(TOP_BUILD)/10_detail_route.odb: $(TOP_BUILD)/9_global_route.odb $(call top_sta
 	$(call layout_stage,10_detail_route,flow/detail_route.tcl)
 
 # The 1.25 GHz grade takes a route ECO between detailed routing and the finish (route_eco.tcl)
-TOP_ROUTED := $(if $(GRADE),10_1_route_eco,10_detail_route)
+TOP_ROUTED := $(if $(filter 1250,$(GRADE)),10_1_route_eco,10_detail_route)
 
 $(TOP_BUILD)/10_1_route_eco.odb: $(TOP_BUILD)/10_detail_route.odb $(call top_stamped,$(TOP_FLOW)/route_eco.tcl) $(TOP_COMMON)
 	$(call layout_stage,10_1_route_eco,$(TOP_FLOW)/route_eco.tcl)
