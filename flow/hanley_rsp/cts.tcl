@@ -203,6 +203,14 @@ for {set index 0} {$index < [llength $feeds]} {incr index} {
       $partition_root swapMaster [[ord::get_db] findMaster $cell]
       feed_root $index $stage
       estimate_parasitics -placement
+      # The root's load on an upper branch delays the top's flops below it as well, so the target
+      # can follow the top's mean under each feed where the level's settings ask for it
+      if {[info exists partition_target_live] && $partition_target_live} {
+        set pin_target [expr {[mean_arrival $top_clock_pins] - $partition_clock_insertion}]
+        if {[info exists partition_target_offset]} {
+          set pin_target [expr {$pin_target + $partition_target_offset}]
+        }
+      }
       set gap [expr {abs([mean_arrival $partition_pins] - $pin_target)}]
       if {$best eq "" || $gap < [lindex $best 2]} {
         set best [list $index $cell $gap $stage]
@@ -237,6 +245,15 @@ while {$index > 0} {
   set net $above
 }
 estimate_parasitics -placement
+
+if {[info exists partition_target_live] && $partition_target_live} {
+  set top_mean [mean_arrival $top_clock_pins]
+  set pin_target [expr {$top_mean - $partition_clock_insertion}]
+  if {[info exists partition_target_offset]} {
+    set pin_target [expr {$pin_target + $partition_target_offset}]
+  }
+  set gap [expr {abs([mean_arrival $partition_pins] - $pin_target)}]
+}
 
 set pin_report [open $reports/cts_partition_pins.txt w]
 puts $pin_report [format "top register mean %.1f ps, partition insertion %.1f ps, target %.1f ps" $top_mean \

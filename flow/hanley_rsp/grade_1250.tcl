@@ -80,6 +80,18 @@ set region_target_offset -32.0
 # pins are aimed 12 ps earlier.
 set partition_target_offset -12.0
 
+# The root's target follows the top's register mean under each feed that is tried. With the peer
+# protocol changes the root was fed two levels above its branch, whose extra load moved the top's
+# register mean from 616.8 to 660.9 ps by the placement estimate after the root had been aimed: the
+# routed slice inputs into the partitions missed setup by 26.4 ps (t21).
+set partition_target_live 1
+
+# Hold that the extracted wires leave under 10 ps at FF is repaired once more after the route ECO. With
+# the root's target following the top's mean, the peer link's inputs into the flit stage kept 17.9 ps
+# of hold on the global routes and 5.7 ps once routed, and flat timing missed by 1.6 ps (t22). A
+# margin of 30 ps on the global routes instead ran into the repair's buffer limit (t23).
+set route_eco_hold_target 10.0
+
 # Route ECO (route_eco.tcl): hold buffers on paths that miss setup by the extracted wires come out as
 # far as the fast corner's hold slack allows, less a margin. In t17 the sync port's inputs kept five
 # hold buffers each, 55 ps of hold slack at FF, and missed setup at SS by 17 ps.

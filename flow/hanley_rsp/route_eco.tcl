@@ -248,6 +248,57 @@ if {[info exists route_eco_sizing] && $route_eco_sizing && [worst_setup] < $rout
   note [format "cells resized or moved: %d, nets routed again: %d" $changed [llength [lsort -unique $sized_nets]]]
   note [format "after sizing: setup %.1f ps, hold %.1f ps" [worst_setup] [worst_hold]]
 }
+
+# Then hold where the extracted wires leave less than the target at the fast corner: buffers go in on
+# the extracted wires with the setup target kept, are legalized with every other cell held, and the
+# nets they join are routed again
+if {[info exists route_eco_hold_target] && [worst_hold] < $route_eco_hold_target} {
+  set before [dict create]
+  foreach inst [[block] getInsts] {
+    dict set before $inst [$inst getPlacementStatus]
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $route_eco_hold_target -setup_margin $route_eco_setup_target
+  foreach inst [dict keys $before] {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  set added 0
+  set hold_nets {}
+  foreach inst [[block] getInsts] {
+    if {[dict exists $before $inst]} continue
+    incr added
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend hold_nets $net
+      }
+    }
+  }
+  dict for {inst status} $before {
+    $inst setPlacementStatus $status
+  }
+  check_placement
+  global_connect
+  connect_region_supply
+  foreach net [lsort -unique $hold_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/route_eco_hold_congestion.rpt
+  detailed_route -output_drc $reports/route_eco_hold_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit
+  hook detail_route
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/10_1_route_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/10_1_route_eco.spef
+  }
+  note [format "hold buffers added: %d, nets routed again: %d" $added [llength [lsort -unique $hold_nets]]]
+  note [format "after hold repair: setup %.1f ps, hold %.1f ps" [worst_setup] [worst_hold]]
+}
 close $report
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/route_eco_setup.txt
 report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/route_eco_hold.txt
