@@ -259,6 +259,9 @@ if {[info exists route_eco_hold_target] && [worst_hold] < $route_eco_hold_target
   }
   global_route -start_incremental
   repair_timing -hold -hold_margin $route_eco_hold_target -setup_margin $route_eco_setup_target
+  set claimed [claim_region_cells]
+  set evicted [evict_strangers]
+  connect_region_supply
   foreach inst [dict keys $before] {
     $inst setPlacementStatus LOCKED
   }
@@ -281,6 +284,7 @@ if {[info exists route_eco_hold_target] && [worst_hold] < $route_eco_hold_target
   check_placement
   global_connect
   connect_region_supply
+  set renamed [name_region_cells]
   foreach net [lsort -unique $hold_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -296,7 +300,8 @@ if {[info exists route_eco_hold_target] && [worst_hold] < $route_eco_hold_target
   foreach corner {slow fast} {
     read_spef -corner $corner $build/10_1_route_eco.spef
   }
-  note [format "hold buffers added: %d, nets routed again: %d" $added [llength [lsort -unique $hold_nets]]]
+  note [format "hold buffers added: %d (%d joined the region, %d moved out of it, %d renamed into it), nets routed again: %d" \
+    $added $claimed $evicted $renamed [llength [lsort -unique $hold_nets]]]
   note [format "after hold repair: setup %.1f ps, hold %.1f ps" [worst_setup] [worst_hold]]
 }
 close $report
