@@ -13,16 +13,18 @@ chip's own timing, power and test. The behaviour at the ports is in
 Hand-off
 --------
 
-The hand-off is release 1.1: the layouts of release 1.0 with the chiplet id
-interlock and spare cells added by an ECO (specification, Engineering
-changes). ``make signoff`` rebuilds release 1.0 from a clean checkout, checks
-it against the 1.0 checksums, applies the ECO to both levels, signs each ECO
-level off and then runs ``make eco_handoff``, which collects the files below
-from ``build/eco`` into ``build/handoff``. It rebuilds nothing and stops on a
-missing file. The folder also holds ``COMMIT`` (the commit and any changed
-tracked file), ``MANIFEST.sha256`` and an ``eco/`` folder with the 1.0
-checksum check, each level's list of added cells, the ECO targets and the
-compare of the partition's views with those of 1.0.
+The hand-off is release 1.3 of the 1.12 GHz grade: the partition of release
+1.1 (the 1.0 layout with spare cells added by an ECO) and a top built from the
+patched RTL with the peer protocol changes and spare cells (specification,
+Engineering changes). ``make signoff`` rebuilds release 1.0 from a clean
+checkout, checks it against the 1.0 checksums, applies the partition's ECO,
+builds the top on it, signs each level off and then runs ``make
+eco_handoff``, which collects the files below from ``build/eco`` and
+``build/hanley_rsp_1120`` into ``build/handoff``. It rebuilds nothing and
+stops on a missing file. The folder also holds ``COMMIT`` (the commit and any
+changed tracked file), ``MANIFEST.sha256`` and an ``eco/`` folder with the
+1.0 checksum check, the partition's list of added cells, its ECO targets and
+the compare of its views with those of 1.0.
 
 ======================================  ===========================================================
 File (per level, under LEVEL/)          Contents
@@ -56,12 +58,12 @@ register files' timing or power is an estimate, because their models have only
 a typical view.
 
 
-The 1.25 GHz grade (release 1.2) has a hand-off of its own, ``make grade_handoff``, with the same
+The 1.25 GHz grade has a hand-off of its own, ``make grade_handoff``, with the same
 files from ``build/rsp_partition_1250`` and ``build/hanley_rsp_1250`` and the grade's constraints,
 collected into ``build/grade/handoff``; the levels keep their names there, and the constraint
-files name the grade's sources in their first lines. It was collected from the signed-off layouts
-of the grade (partition g7, top t20; 81 files with a manifest), and its constraint and chain checks,
-with their fault cases, run in CI.
+files name the grade's sources in their first lines. Release 1.3 keeps the grade's partition
+(g7) and builds its top again from the patched RTL (t25). The grade's constraint and chain
+checks, with their fault cases, run in CI.
 
 Placement and supplies
 ----------------------
@@ -78,10 +80,10 @@ Supplies come in through bumps on a 50 um grid, VDD and VSS alternating:
 29 VDD, 32 VSS and 2 VDD_PEER, the last two only over the peer region.
 VSS is one net across the region's edge. The package must route VDD_PEER
 from a regulator output that can be switched off. The static IR drop summed
-over both levels at 1.25 times peak power is 1.67% on VDD and VSS and 1.80%
-on VDD_PEER, against the chip's 3%, with the bumps as the only sources
-(release 1.0, ``doc/targets.rst``). Drop in the package and bumps is not
-included.
+over both levels at 1.25 times peak power is 1.74% on VDD, 1.69% on VSS and 1.83% on VDD_PEER, against the chip's 3%,
+with the bumps as the only sources (release 1.3, power over the workload's
+peak window; ``doc/targets.rst``). At 1.25 GHz it is 1.93% on VDD, 1.88% on
+VSS and 2.03% on VDD_PEER. Drop in the package and bumps is not included.
 
 Both levels carry spare cells for later metal-only fixes, in clusters so
 that every standard cell lies within 40 um of one (specification, Spare
@@ -103,8 +105,8 @@ requirements: slice ports 360 ps, sync port 450 ps, peer flits 320 ps and
 AHB 1.0 ns of external delay. They count from the mean clock arrival at the
 block's port registers, so the chip's clock tree only has to deliver
 ``clk_l2`` with the insertion delay that it balances elsewhere. The port
-registers of the top stand within 24.5 ps of their mean (sign-off
-``hanley_rsp-release-2``). The constraint files in ``constraints/`` find
+registers of the top stand within 43.7 ps of their mean (sign-off
+``so-top1120-r13c``), and within 32.4 ps at 1.25 GHz (``so-top1250-r13``). The constraint files in ``constraints/`` find
 that register through a procedure of the sign-off installation, so the chip
 team reads the plain copies of the hand-off instead (next section).
 
@@ -300,14 +302,14 @@ Known limits
 
 * The register files have only a typical timing view and a power estimate,
   so slack through them and the IR figures are estimates.
-* Hold slack at FF is +10.1 ps at the top and +9.0 ps in flat timing over
-  both levels, with 8 ps of hold uncertainty in the constraints (release
-  1.1).
+* Flat setup slack over both levels is thin at 1.12 GHz, +0.2 ps at SS on a
+  slice input into a partition's flush table, and hold slack at FF is
+  +8.3 ps at the top and +9.0 ps in flat timing, with 8 ps of hold
+  uncertainty in the constraints (release 1.3).
 * The sign-off's DRC runs on a sample of windows. The figures in the README
   say which were drawn.
 * The top's clock tree stage reads the partitions' insertion delay from the
-  partition's routed layout (``build/rsp_partition/clock_insertion.txt``,
-  247.3 ps at SS). A rebuilt partition therefore moves the top's clock root
-  with it, and the top must be rebuilt from its clock tree stage on. The
-  1.1 ECO keeps both clock trees as built for 1.0; its partition views moved
-  by at most 0.37 ps.
+  partition's routed layout (``build/eco/rsp_partition/clock_insertion.txt``,
+  247.3 ps at SS, and 258.7 ps for the 1.25 GHz grade). A rebuilt partition
+  therefore moves the top's clock root with it, and the top must be rebuilt
+  from its clock tree stage on. Release 1.3 keeps both partitions' layouts.

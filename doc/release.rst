@@ -1,3 +1,36 @@
+Release 1.3, the peer protocol changes
+======================================
+
+Release 1.3 changes the peer protocol of both grades in three places (interface, Peer interface)
+and signs off power and IR drop at peak power:
+
+* An inbound slot that is busy in any cycle while the peer region is neither on nor draining
+  frees itself without an ACK when its pass ends, and is not counted in ``CNT_INBOUND``. In 1.1
+  such a slot sent its ACK after the next power-up, to whichever chiplet its peer index named
+  under the chiplet id then in use.
+* The broadcast engine's count of REQs unanswered to a peer falls only for an ACK that the
+  collector matches to a REQ outstanding to that peer. Any other ACK from a synchronized peer sets
+  ``ERROR`` bit 0 and changes no count or slot. In 1.1 a stray ACK used up the count, and the right
+  ACK was then dropped and the promotion never ended.
+* A drain that ends by its own conditions waits until ``peer_rx_valid`` has been low for two
+  cycles, so every flit taken while ``peer_link_en`` is high is answered. In 1.1 a REQ or MARK
+  taken in the last two cycles was lost.
+* The testbench's ``workload`` run ends with a 3,000-cycle peak phase between the figures
+  ``peak_start_ns`` and ``peak_end_ns``, and every level's configuration takes power and IR drop
+  over it. In 1.1 and 1.2 they averaged the whole run.
+
+The RTL and testbench changes are ``eco/peer_rtl.patch``, ``eco/peer_tb.patch`` and
+``eco/peak_tb.patch``, applied after the patches of 1.1. The partitions' RTL is unchanged and both
+partitions keep their layouts. Both tops are laid out again from the patched RTL, since the change
+adds 17 flops and their logic: the 1.12 GHz top with the settings of 1.0 and the spare cells of
+1.1 (``GRADE=1120``, ``signoff/hanley_rsp_1120.toml``), in place of the 1.1 top ECO, and the
+1.25 GHz top with two changes to its flow (``runs/release_1_3.rst``). ``make signoff`` and ``make
+signoff_1250`` build and sign off the two grades as before.
+
+The runs, the tests' failures on the 1.1 RTL and the closure of the 1.25 GHz top are recorded in
+*Release 1.3: peer protocol changes and IR drop at peak power* (``runs/``). All four levels gave SIGNOFF PASS in whole runs with ``--record`` on the layouts of commit b92cf40, and every own script passed on both grades. No run with the release bars has run on them yet, and release 1.3 is not cut.
+
+
 Release 1.2, the 1.25 GHz grade
 ===============================
 

@@ -605,11 +605,13 @@ register map is in the interface document.
 Engineering changes
 -------------------
 
-Release 1.0 is frozen. A later change reaches its layout only as an
-engineering change order (ECO) on the routed databases of 1.0, and the RTL
-and the 1.0 scripts stay as released, so make can still rebuild 1.0. Release
-1.1 is the first such change, the chiplet id interlock of the register block
-(the interface document gives the rule).
+Release 1.0 is frozen. The RTL and the 1.0 scripts stay as released, so
+make can still rebuild 1.0, and every later change to the RTL or the
+testbench is a patch. Release 1.1 is the first such change, the chiplet id
+interlock of the register block (the interface document gives the rule),
+made as an engineering change order (ECO) on the routed databases of 1.0.
+Release 1.3 changes the peer protocol (below) and is too large for the spare
+cells, so both tops are built again from the patched RTL.
 
 **Start.** An ECO starts from each level's release 1.0 final database as
 make rebuilds it from the committed RTL and scripts. Before the change is
@@ -619,9 +621,9 @@ record, so the change always lands on the layout that was signed off.
 
 **Sources.** ``rtl/`` is locked. The change to the RTL is ``eco/rtl.patch``
 and the change to the testbench is ``eco/tb.patch``. ``make eco_src`` copies
-``rtl/`` and ``tb/`` to ``build/eco/src`` and applies every patch of
-``eco/`` in name order. The ECO's equivalence reference and its testbench
-runs are built from that copy.
+``rtl/`` and ``tb/`` to ``build/eco/src`` and applies the patches in the
+order ``flow/eco.mk`` lists them, 1.1's first. Equivalence references,
+testbench runs and the builds from the patched RTL all read that copy.
 
 **Top.** The patched RTL is synthesized, but only as the equivalence
 reference. Once the two id flops load on a different condition from the
@@ -669,6 +671,18 @@ the unchanged RTL in the partition. The partition is tested where it stands,
 by the top's patched testbench on the patched top RTL. ``make signoff``
 rebuilds release 1.0, applies both ECOs and signs off the result, which is
 release 1.1.
+
+**Release 1.3.** The peer protocol changes (``eco/peer_rtl.patch``) add 17
+flops and their logic in the collector, the broadcast engine and the power
+controller, more than the top's spare cells can build. The 1.12 GHz top is
+therefore laid out again from the patched RTL (``GRADE=1120``, in
+``build/hanley_rsp_1120``) with the settings of 1.0 and the spare cells of
+1.1, on the 1.1 partition, whose RTL is unchanged and whose ECO layout stays.
+It is signed off with ``signoff/hanley_rsp_1120.toml``, which has no
+[frozen] table. The 1.1 top ECO (``flow/eco/interlock.tcl``,
+``signoff/hanley_rsp_eco.toml``) is no longer built; it last ran in
+``make signoff`` at commit 879d843. The 1.25 GHz grade is built from the same
+patched RTL and keeps its partition layout.
 
 
 Clocks and modes

@@ -93,3 +93,24 @@ so-part-rel12,rsp_partition_1250,e7f5f64 (g7),"whole sign-off, --release",+26.7 
 so-top-rel12,hanley_rsp_1250,e7f5f64 (t20),"whole sign-off, --release",+7.1 (sign-off),0.0,+8.1 (sign-off),-,0,-,"SIGNOFF PASS, 30 checks, record 19 of 19; 56 min on 14 cores"
 ci15,both grades,f8bb840,"make ci on a clean clone, empty HOME",-,-,-,-,-,-,"passed in 95 min beside fresh12; 1.0 rebuilt to its checksums; starts with the free-space check (70 GB free)"
 fresh12,both grade levels,2d79a6c (g7 and t20 rebuilt),"make signoff_1250 SIGNOFF_FLAGS=--release on a fresh clone, empty build and HOME",+26.7 / +7.1 (sign-off),0.0,+9.4 / +8.1 (sign-off),-,0,61.93%,"SIGNOFF PASS at both levels (29 and 30 checks, records 17 of 17 and 19 of 19); every own script passes; hand-off collected; layouts and figures equal to so-part-rel12 / so-top-rel12 / t20 targets; 138 min"
+p1120a,hanley_rsp (1.12 GHz),d5374e5 flow on the 1.1 RTL,GDS and views,+18.3,0.0,+14.7,0,0,-,"flow check of GRADE=1120 before the peer patches; sign-off slack, clocks and electrical pass (so-1120-a: setup +27.9 / hold +10.8 ps); every own target passes"
+p1120b,hanley_rsp (1.12 GHz),64f20e2,GDS and views,+20.7,0.0,+12.4,0,0,-,"patched RTL; route checks, equivalence, region supply with both faults and every own target pass (flat +1.1 ps setup func, +0.6 ps peer_off at SS, +9.0 ps hold at FF); 346,171 cells"
+t21,hanley_rsp_1250,04c8910 (t20's settings),GDS and views,-26.4,-420.6,-15.4,0,0,42.0%,"patched RTL; the partitions' root fed two levels up moved the top's register mean from 616.8 to 660.9 ps (placement estimate); slice inputs into the partitions miss setup"
+t22a,hanley_rsp_1250,root aimed after the region's branch,GDS and views,-26.8,-,-12.0,0,0,-,the root's own feed still moved the mean
+t22,hanley_rsp_1250,partition_target_live,GDS and views,+13.0,0.0,+5.7,0,0,-,"own flat timing hold -1.6 ps at FF on peer_rx_flit into the flit stage"
+t23,hanley_rsp_1250,t22 with hold margin 30 ps,GDS and views,+11.5,-,-28.2,0,0,-,"hold repair on the global routes stopped at its buffer limit (6,558 buffers)"
+t24,hanley_rsp_1250,d5374e5,GDS and views,+13.0,0.0,+18.3,0,0,42.0%,"route ECO hold repair at 10 ps: 923 hold buffers out, 932 in; sign-off slack, clocks, electrical pass (so-t24: +15.6 / +17.0 ps); own targets pass (flat +8.1 / +9.5 ps); region supply check failed: 930 misses, hold buffers in the region not named under u_peer"
+t25,hanley_rsp_1250,26f58b6,GDS and views,+13.0,0.0,+18.3,0,0,42.0%,"t24 with the route ECO's hold buffers joined to the region (310 renamed); region supply check, grade checks and every own target pass; 355,223 cells"
+so-part1250-r13,rsp_partition_1250,04c8910 (g7),"whole sign-off, --record",+26.7 (sign-off),0.0,+9.4 (sign-off),-,0,61.93%,"SIGNOFF PASS, 28 checks; peak window 7534 to 9934 ns: 91.2 mW, IR 0.50%; mutants 30 of 30 and 20 of 20; 40 min"
+so-parteco-r13,rsp_partition,04c8910 (1.1 ECO layout),"whole sign-off, --record",+16.4 (sign-off),0.0,+8.6 (sign-off),-,0,61.93%,"SIGNOFF PASS, 29 checks, frozen on the 1.0 database among them; peak window 8400 to 11076 ns: 82.6 mW, IR 0.45 / 0.44%; mutants 30 of 30 and 20 of 20; 40 min beside CI"
+peer-cases-11,hanley_rsp (bench),04c8910 patches on the 1.1 RTL,testbench runs,-,-,-,-,-,-,"the twelve runs with eco/peer_tb.patch on the 1.1 RTL (the simulator the sign-off uses): power_cycle, remote_burst and fast_peer fail at the new checks, the other nine pass; with eco/peer_rtl.patch all twelve pass"
+ci17,both grades,26f58b6,"make ci on a clean clone, empty HOME",-,-,-,-,-,-,"passed in 62 min beside whole sign-off runs; 1.0 rebuilt to its checksums; the 1.12 GHz top and t25 equal to the working build's by final DEF"
+so-top1250-r13,hanley_rsp_1250,26f58b6 (t25),"whole sign-off, --record",+15.6 (sign-off),0.0,+17.0 (sign-off),-,0,-,"SIGNOFF PASS, 29 checks; port skew 32.4 ps; peak window: chiplet 409.6 mW, IR 1.04 / 1.01 / 1.62% (VDD_PEER); mutants 28 of 30 and 18 of 20 (survivors 2, 21, 101, 107); coverage 97.7 / 97.8%; 45 min"
+t25-own,both levels of 1.25 GHz,26f58b6 (g7 and t25),own scripts and hand-off,-,-,-,-,-,-,"make grade_own grade_handoff: every target passes, IR sum at 1.25 x peak 1.93 / 1.88 / 2.03%; scan shift and four-state runs pass; 81 files handed off"
+so-top1120-r13,hanley_rsp,64f20e2 (p1120b),"whole sign-off, --record",-,-,-,-,-,-,"stopped after its clocks check failed: port skew 51.9 ps at SS and 45.7 ps at TT (bar 44.6 ps), u_peer.u_stage.peer_tx_flit[97] late, 51 of 330 port registers over; 17 checks had passed"
+p1120c,hanley_rsp (1.12 GHz),region branch rebuilt,GDS and views,-20.0,-,+12.2,0,0,-,"the region's flops at least 53.8 ps after their target from every feed; u_peer.u_bcast.ack_in_slot to u_collector.promo_state misses setup"
+p1120d,hanley_rsp (1.12 GHz),all of grade_1250.tcl,GDS and views,+20.3,0.0,+11.0,0,0,-,"own skew target fails: u_peer.u_stage.peer_tx_flit[4] +50.8 ps from the flat mean (bar 44.6 ps); flat setup +12.2 ps"
+p1120e,hanley_rsp (1.12 GHz),clock_max_skew 20,GDS and views,+20.7,0.0,+12.4,0,0,-,final DEF equal to p1120b
+p1120f,hanley_rsp (1.12 GHz),b92cf40,GDS and views,+20.7,0.0,+12.5,0,0,-,"five tree buffers sized up; own skew target passes (flit stage -33.4 ps from the flat mean); flat setup +0.2 ps, hold +9.0 ps"
+so-top1120-r13c,hanley_rsp,b92cf40 (p1120f),"whole sign-off, --record",+20.6 (sign-off),0.0,+8.3 (sign-off),-,0,-,"SIGNOFF PASS, 29 checks; port skew 43.7 ps (bar 44.6 ps); peak window: chiplet 370.3 mW, IR 0.94 / 0.91 / 1.47% (VDD_PEER); mutants 28 of 30 and 18 of 20 (survivors 2, 21, 101, 107); coverage 97.7 / 97.8%; 54 min beside CI"
+p1120f-own,both levels of 1.12 GHz,b92cf40 (1.1 partition and p1120f),own scripts and hand-off,-,-,-,-,-,-,"make eco_own eco_handoff: every target passes, IR sum at 1.25 x peak 1.74 / 1.69 / 1.83%; scan shift and four-state runs pass; 85 files handed off"

@@ -1,93 +1,63 @@
 # Hanley-RSP
 
-Hanley-RSP is the remote-scope promotion controller that sits beside the L2 of one chiplet in a four-chiplet GPU. It keeps one dirty bit for every L2 line, flushes this chiplet's dirty lines for a remote-scope acquire or release, asks the three peer chiplets to flush and invalidate theirs over the die-to-die link, and answers local-scope fences within four cycles. It is built in ASAP7 at 1.12 GHz (892 ps, SS, 0.63 V, 100 C) as a top level `hanley_rsp` and one partition `rsp_partition` placed four times, with 36 register-file macros. A second speed grade at 1.25 GHz (800 ps), the levels `hanley_rsp_1250` and `rsp_partition_1250`, is release 1.2. The peer region (broadcast engine, peer queues and flit staging) is a switched domain on VDD_PEER. The design is described in [doc/specification.rst](doc/specification.rst) and its ports and registers in [doc/interface.rst](doc/interface.rst).
+Hanley-RSP is the remote-scope promotion controller that sits beside the L2 of one chiplet in a four-chiplet GPU. It keeps one dirty bit for every L2 line, flushes this chiplet's dirty lines for a remote-scope acquire or release, asks the three peer chiplets to flush and invalidate theirs over the die-to-die link, and answers local-scope fences within four cycles. It is built in ASAP7 at 1.12 GHz (892 ps, SS, 0.63 V, 100 C) as a top level `hanley_rsp` and one partition `rsp_partition` placed four times, with 36 register-file macros. A second speed grade at 1.25 GHz (800 ps) has the levels `hanley_rsp_1250` and `rsp_partition_1250`. The peer region (broadcast engine, peer queues and flit staging) is a switched domain on VDD_PEER. The design is described in [doc/specification.rst](doc/specification.rst) and its ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![Routed top hanley_rsp](runs/hanley_rsp_layout.png)
+![Routed 1.12 GHz top hanley_rsp, p1120f](runs/hanley_rsp_1120_layout.png)
 
-The picture is the routed top of release 1.0: the four partitions in a row along the south edge, the band above them, the top's logic in the northwest quarter, the peer region with its four queue register files, and the die-to-die PHY in the blocked northeast quarter. Release 1.1 changes it only by its spare cells and the six cells of the interlock, marked in [runs/hanley_rsp_eco_spares.png](runs/hanley_rsp_eco_spares.png) and [runs/rsp_partition_eco_spares.png](runs/rsp_partition_eco_spares.png). The partition is in [runs/rsp_partition_layout.png](runs/rsp_partition_layout.png).
+The picture is the routed 1.12 GHz top that the current commit builds from the patched RTL (p1120f): the four partitions in a row along the south edge, the band above them, the top's logic in the northwest quarter, the peer region with its four queue register files, and the die-to-die PHY in the blocked northeast quarter. The 1.25 GHz top is in [runs/hanley_rsp_1250_layout.png](runs/hanley_rsp_1250_layout.png), the partitions in [runs/rsp_partition_layout.png](runs/rsp_partition_layout.png) and [runs/rsp_partition_1250_layout.png](runs/rsp_partition_1250_layout.png).
 
-**Status: release 1.2, the 1.25 GHz grade, cut from commit 2d79a6c.** The grade is the 1.1 RTL built again at 800 ps in the same outlines (specification, Speed grades; [doc/release.rst](doc/release.rst)). `make signoff_1250 SIGNOFF_FLAGS=--release` on a fresh clone of 2d79a6c, with an empty build folder and an empty HOME (run `fresh12`, 138 min), built both levels from the RTL through GDS and views with their own checks, gave SIGNOFF PASS at both levels with the release bars, `rsp_partition_1250` (29 checks, its record 17 of 17) and `hanley_rsp_1250` (30 checks, its record 19 of 19, among them levels and goals), ran every own script on the grade with every target passing, and collected the grade's hand-off. Its layouts were byte for byte those of the working build's release runs `so-part-rel12` and `so-top-rel12` (final netlists, DEF, SPEF and GDS of both levels), and every sign-off figure and own-script report came out equal to them but the simulator's run time; the figures below are those of `fresh12` and of the runs named. [signoff/pending](signoff/pending) and [flow/grade/misses](flow/grade/misses) list nothing. The top closed after the peer region's clock branch was built again inside its fence and a route ECO took out hold padding that the extracted wires did not need ([runs/grade_1250_closure.rst](runs/grade_1250_closure.rst), t15 to t20); the release is recorded in [runs/release_1_2.rst](runs/release_1_2.rst). The commits after 2d79a6c change the CI script (a free-space check at its start) and documents only. The 1.12 GHz grade below is unchanged.
+**Status: release 1.3 in work at b92cf40 (flow) and the commits after it (records and documents).** Release 1.3 changes the peer protocol in three places and signs off IR drop at peak power (run record [runs/release_1_3.rst](runs/release_1_3.rst)). An inbound REQ whose pass outlives the region is no longer answered after the next power-up, a stray ACK from a synchronized peer sets ERROR bit 0 and no longer uses up that peer's REQ count, and a drain no longer ends with a flit just taken at the RX port. These are RTL and testbench patches in [eco/](eco/) (`peer_rtl.patch`, `peer_tb.patch`), applied after those of 1.1; each of the three new checks fails on the 1.1 RTL and passes with the patch. The workload run ends with a 3,000-cycle peak phase (`peak_tb.patch`), and the sign-off takes power and IR drop over it at all four levels. Both partitions keep their layouts, since their RTL is unchanged. Both tops are laid out again from the patched RTL: the 1.12 GHz top (`GRADE=1120`) in place of the 1.1 top ECO, which is no longer built and last ran at 879d843, and the 1.25 GHz top (t25). All four levels gave SIGNOFF PASS in whole sign-off runs with `--record`, one at a time, on the layouts that the current commit builds (`so-part1250-r13` 28 checks, `so-parteco-r13` 29, `so-top1250-r13` 29, `so-top1120-r13c` 29), and every own script passed on both grades with their hand-offs collected. No run with the release bars has run yet (the sign-off does not combine them with `--record`), and release 1.3 is not cut. [signoff/pending](signoff/pending) lists nothing.
 
-**Status: release 1.1, cut from commit dca9f4e.** Release 1.1 is release 1.0 (4282ae1) with the chiplet id interlock and spare cells at both levels, both added as an ECO on the routed 1.0 databases. `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of dca9f4e, with an empty build folder, rebuilt release 1.0 from the RTL with the checksums of its final DEF, netlists and GDS ([runs/release_1_0_checksums.txt](runs/release_1_0_checksums.txt)), applied both ECOs, ran the whole sign-off of each ECO level with the release bars and every own script on the ECO layouts, and collected the 1.1 hand-off. Both levels give SIGNOFF PASS: `rsp_partition` (30 checks passed) and `hanley_rsp` (31 checks passed, among them frozen on the 1.0 database, levels, goals and the record of [runs/signoff.csv](runs/signoff.csv)). [signoff/pending](signoff/pending) lists nothing of 1.1's levels. The release is described in [doc/release.rst](doc/release.rst) and the ECO in [runs/eco_1_1.rst](runs/eco_1_1.rst). The figures below come from that run (`release11`). The commits after dca9f4e add the 1.25 GHz grade, and change the 1.12 GHz grade's documents, run records and pictures and one more thing: 75af473 adds a directed part for the partition's mutant draw 20 to `eco/tb.patch`. That patch was run on its own: all twelve runs pass (`d20-bench2`), the mutant runs give 30 of 30 in the partition and 29 of 30 at the top (`d20-part-mutants`, `d20-top-mutants`), and the gate-level runs pass 24 of 24 at both levels (`d20-gatesim-part`, `d20-gatesim-top`). The grade's whole partition sign-off (`so-part-rec2`) ran the same bench with the same patch: 30 of 30 and 20 of 20 mutants. No whole `make signoff` of the 1.12 GHz grade has run with it. The grade's flow changes keep the 1.12 GHz commands as they were (`make -n` compared before and after), and CI still rebuilds 1.0 to its checksums.
+Releases 1.0, 1.1 (the chiplet id interlock and spare cells as an ECO, cut from dca9f4e) and 1.2 (the 1.25 GHz grade, cut from 2d79a6c) are described in [doc/release.rst](doc/release.rst), with their run records in [runs/](runs/).
 
 ## Targets and measured results
 
-Figures that rest on the register files' typical-only timing view, or on the sign-off's macro power estimate, are estimates. Runs named `release11` are the sign-off runs and own scripts of the 1.1 `make signoff`; `*-release-2` are those of release 1.0.
-
-| target | limit | measured | run |
-|---|---|---|---|
-| clk_l2 setup at SS / hold at FF, partition (sign-off) | 892 ps, slack >= 0 | +16.4 ps / +8.6 ps | release11 |
-| setup / hold, top, func, peer_off and shift at SS, TT and FF (sign-off) | slack >= 0 | setup +37.7 ps (func, SS), hold +10.1 ps (FF); 63 of 63 items pass | release11 |
-| chain 17 hand-over in shift, fabric to L2 through its lockup latch (sign-off, FF) | slack >= 0 | setup +4.79 ns, hold +4.60 ns | release11 (`timing/shift/FF/sta.tsv`; [runs/shift_handover.rst](runs/shift_handover.rst)) |
-| flat timing over both levels, every mode, SS and FF (own script) | slack >= 0 | setup +12.2 ps (func and peer_off, SS), hold +9.0 ps (FF) | release11 targets |
-| static IR drop, partition (sign-off) | 0.6% | 0.45% VDD, 0.44% VSS | release11 |
-| static IR drop, top (sign-off) | 1.8% | 0.89% VDD, 0.89% VSS, 1.44% VDD_PEER | release11 |
-| static IR drop summed over levels at 1.25 x peak (own script) | 3% | VDD 1.67%, VSS 1.67%, VDD_PEER 1.80% | release11 targets |
-| power at the peak workload (sign-off, typical corner) | none | partition 78.1 mW, chiplet 351.7 mW | release11 |
-| port skew at the registers, partition / top (sign-off) | within 5% of the period (44.6 ps) of the mean | 8.7 ps / 24.5 ps | release11 |
-| clock skew across levels (own script) | band registers within 45 ps of their partition's mean | 18.0 ps; the partitions' register means lie 5.8 to 11.1 ps after the top's | release11 targets |
-| outline (sign-off goals) | partition 23,998 um2, top 242,626 um2 | 23,997.5 um2 (164.592 x 145.8 um), 242,625.8 um2 (696.6 x 348.3 um) | release11 |
-| ECO: start cells moved or removed, clock gates added (sign-off frozen and goals, own script) | 0 | 0 at both levels; placement, pins, pin order, outline and clock tree of 1.0 kept, and the partition's logic | release11 |
-| ECO: cells added, nets rerouted (sign-off figures) | recorded | partition 749 (800 spares with the 51 unconnected TIEHI), 93 nets; top 387 (6 interlock cells and 389 spares with 8 TIEHI), 95 nets | release11 ([runs/eco_1_1.rst](runs/eco_1_1.rst)) |
-| ECO: partition views written again against 1.0's (own script) | pins and size equal, arcs within 5 ps | equal pins and size; largest change 0.37 ps (slow), 0.18 ps (fast) | release11 |
-| spare cells within reach (own placement check) | every standard cell within about 40 um of a cluster | 32.5 um partition, 35.5 um top always-on, 34.5 um peer region | eco-spares-1 |
-| routing overflow, router DRC, DRC and LVS, both levels | 0, 0, clean | 0, 0, pass at both levels (the DRC deck on a sample of windows) | release11 |
-| equivalence of each level's routed netlist with its RTL, the top's with the patched RTL (own flow step and sign-off) | proved | proved | release11, CI |
-| partition utilization / channels (own script) | 62% / at most 12 um | 61.9% with the spares / 10.0 um | release11 targets |
-| SLVT share, partition / top / chiplet (own script) | at most 35% | 4.5% / 3.0% / 4.4% | release11 targets |
-| placed cells, chiplet (own script) | about 310,000 | 346,521 (within 15%) | release11 targets |
-| drain rate, fence grant, flush entries (bench FIGUREs) | at least 97 lines per kcycle per entry, at most 4 cycles, 20 to 48 | 1,973 lines per kcycle with 20 entries (98.7 per entry), 3 cycles, 20 | release11 |
-| testbench: runs, simulation time, coverage (sign-off) | at most 12 runs under 40 s | 12 runs; 32.0 s (partition), 34.4 s (top); lines and branches 100% (partition), 98.0% / 98.1% (top) | release11 |
-| mutants caught, partition / top (sign-off) | 85% (26 of 30); control 70% | 29 of 30 (control 20 of 20) / 29 of 30 (control 19 of 20); draw 90 caught; with 75af473 the partition 30 of 30 | release11, d20-part-mutants, d20-top-mutants ([runs/bench_survivors.rst](runs/bench_survivors.rst)) |
-| interlock case: fails on 1.0, passes on 1.1 (testbench) | as stated | fails on the 1.0 RTL (`CTRL.chiplet_id changed from 2 to 3 in power state 2`), passes on 1.1 | rtl10-bench-2, eco-bench-2 ([runs/eco_interlock_case.rst](runs/eco_interlock_case.rst)), release11 |
-| gate-level simulation (sign-off) | every run passes from any start state | partition 24 of 24, top 24 of 24 (12 runs on both netlists from four start states) | release11 |
-| scan shift through every chain, and the chain descriptions against it (own) | every chain, spare flops on none | pass, 16 + 19 chains; 62 and 12 spare flops off the chains | release11, CI |
-| plain constraints read back against the source ones (own) | every port within 0.01 ps | pass, every mode and corner of both levels | release11, CI |
-| four-state reset and region power cycling (own simulations) | no unknown control output, no unknown past a clamp | pass, on the patched RTL | release11, CI |
-| peer region supply: cells, spares, taps and fill on VDD_PEER (own script) | no miss | 0 misses; 349 always-on spares outside the box, 40 region spares on VDD_PEER | release11, CI |
-
-### The 1.25 GHz grade
-
-Figures of the layouts that the current commit builds (partition g7, top t20), both grades side by side. The 1.12 GHz column is the `release11` run above. The 1.25 GHz sign-off figures come from the whole runs with the release bars (`so-part-rel12`, `so-top-rel12`) and the top's whole recording run (`so-top-rec20`), all on copies of the working build's layouts; the own scripts ran on the same layouts (`t20 targets`). The fresh-clone release run `fresh12` rebuilt those layouts byte for byte and gave the same figures in every row, sign-off and own script alike (compared in [runs/release_1_2.rst](runs/release_1_2.rst)). Runs are recorded in [runs/release_1_2.rst](runs/release_1_2.rst), [runs/grade_1250_closure.rst](runs/grade_1250_closure.rst) and [runs/runs.csv](runs/runs.csv).
+Figures of the layouts that the current commit builds: the 1.1 partition and the top t1120 at 1.12 GHz, the partition g7 and the top t25 at 1.25 GHz. Sign-off figures come from the whole runs with `--record` named in the last column; the own scripts ran on the same layouts. Figures that rest on the register files' typical-only timing view, or on the sign-off's macro power estimate, are estimates. Runs are listed in [runs/runs.csv](runs/runs.csv).
 
 | figure | bar | 1.12 GHz (892 ps) | 1.25 GHz (800 ps) | run |
 |---|---|---|---|---|
-| partition sign-off with the release bars | SIGNOFF PASS | PASS, 30 checks | PASS, 29 checks | so-part-rel12 |
-| partition setup at SS / hold at FF (sign-off) | >= 0 | +16.4 / +8.6 ps | +26.7 / +9.4 ps | so-part-rel12 |
-| partition power at the workload, of which leakage (sign-off) | none | 78.1 / 1.13 mW | 87.0 / 1.11 mW | so-part-rec2 |
-| partition IR drop VDD / VSS (sign-off) | 0.6% | 0.45% / 0.44% | 0.50% / 0.49% | so-part-rel12 |
-| partition utilization / standard cells (own script) | 62% +- 0.5; about 2,000 over 1.1 | 61.93% / 80,766 | 61.93% / 82,699 | t20 targets |
-| partition mutants, all / control (sign-off) | 85% / 70% | 29 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | so-part-rel12 |
-| top sign-off with the release bars | SIGNOFF PASS | PASS, 31 checks | PASS, 30 checks | so-top-rel12 |
-| top setup at SS / hold at FF, every mode (sign-off) | >= 0 | +37.7 / +10.1 ps | +7.1 / +8.1 ps | so-top-rec20 |
-| top port skew at SS / TT / FF (sign-off) | 5% of the period (40 ps) | 24.5 ps at SS | 33.9 / 24.5 / 19.4 ps | so-top-rec20 |
-| top IR drop VDD / VSS / VDD_PEER (sign-off) | 1.8% | 0.89 / 0.89 / 1.44% | 0.99 / 0.99 / 1.61% | so-top-rec20 |
-| chiplet power at the workload, top leakage (sign-off) | none | 351.7 / 0.53 mW | 391.8 / 0.54 mW | so-top-rec20 |
-| top mutants, all / control; coverage lines / branches (sign-off) | 85% / 70%; 90% | 29 of 30 / 19 of 20; 98.0 / 98.1% | 29 of 30 / 19 of 20; 97.9 / 97.9% | so-top-rec20 |
-| flat timing, setup func / peer_off at SS, hold at FF (own script) | >= 0 | +12.2 / +12.2, +9.0 ps | +2.5 / +2.1, +9.5 ps | t20 targets |
-| port registers from the flat mean at SS; band registers from their partition's mean (own script) | 40 ps; 40 ps | 20.7 ps; 18.0 ps | 37.0 ps; 29.4 ps | t20 targets |
-| SLVT share, partition / top / chiplet (own script) | 35% | 4.5 / 3.0 / 4.4% | 4.35 / 5.08 / 4.39% | t20 targets |
-| IR drop summed over levels at 1.25 x peak, VDD / VSS / VDD_PEER (own script) | 3% | 1.67 / 1.67 / 1.80% | 1.86 / 1.86 / 2.01% | t20 targets |
-| placed cells, chiplet (own script) | 310,000 + 15% | 346,521 | 353,637 | t20 targets |
-| scan shift, four-state runs, hand-off constraints and chain descriptions (own) | pass | pass | pass, at 800 ps; chains 16 + 19 | t20 sims, t20 hand-off checks |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 28 checks | so-parteco-r13, so-part1250-r13 |
+| partition setup at SS / hold at FF (sign-off) | >= 0 | +16.4 / +8.6 ps | +26.7 / +9.4 ps | same |
+| partition power at the peak, of which leakage (sign-off) | none | 82.6 / 1.13 mW | 91.2 / 1.11 mW | same |
+| partition IR drop VDD / VSS at the peak (sign-off) | 0.6% | 0.45% / 0.44% | 0.50% / 0.49% | same |
+| partition mutants, all / control; coverage lines / branches (sign-off) | 85% / 70%; 90% | 30 of 30 / 20 of 20; 100 / 100% | 30 of 30 / 20 of 20; 100 / 100% | same |
+| partition utilization / placed cells | 62% +- 0.5 | 61.93% / 80,766 | 61.93% / 82,699 | same |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | so-top1120-r13c, so-top1250-r13 |
+| top setup at SS / hold at FF, every mode (sign-off) | >= 0 | +20.6 / +8.3 ps | +15.6 / +17.0 ps | same |
+| top port skew at SS (sign-off) | 5% of the period | 43.7 ps (bar 44.6 ps) | 32.4 ps (bar 40 ps) | same |
+| top IR drop VDD / VSS / VDD_PEER at the peak (sign-off) | 1.8% | 0.94 / 0.91 / 1.47% | 1.04 / 1.01 / 1.62% | same |
+| chiplet power at the peak, top leakage (sign-off) | none | 370.3 / 0.54 mW | 409.6 / 0.54 mW | same |
+| top mutants, all / control; coverage lines / branches (sign-off) | 85% / 70%; 90% | 28 of 30 / 18 of 20; 97.7 / 97.8% | 28 of 30 / 18 of 20; 97.7 / 97.8% | same |
+| testbench: runs, simulation time (sign-off) | 12 runs under 40 s | 12 runs, 12.1 s | 12 runs, 12.7 s | same |
+| gate-level simulation, top (sign-off) | every run passes | 24 of 24 | 24 of 24 | same |
+| flat timing, setup func / peer_off at SS, hold at FF (own script) | >= 0 | +0.2 / +1.5, +9.0 ps | +8.1 / +8.6, +9.5 ps | p1120f, t25 targets |
+| port registers from the flat mean at SS; band registers from their partition's mean (own script) | 5% of the period; 45 ps at 892 ps, 40 ps at 800 ps | 33.4 ps; 32.6 ps | 32.6 ps; 25.7 ps | same |
+| SLVT share, partition / top / chiplet (own script) | 35% | 4.47 / 3.36 / 4.40% | 4.35 / 6.32 / 4.48% | same |
+| IR drop summed over levels at 1.25 x peak, VDD / VSS / VDD_PEER (own script) | 3% | 1.74 / 1.69 / 1.83% | 1.93 / 1.88 / 2.03% | p1120f, t25 own scripts |
+| placed cells, chiplet (own script) | 310,000 + 15% | 346,090 | 355,223 | p1120f, t25 targets |
+| drain rate, fence grant, flush entries (bench FIGUREs) | 97 lines per kcycle per entry, 4 cycles, 20 to 48 | 1,973 lines per kcycle with 20 entries, 3 cycles, 20 | the same | sign-off runs |
+| the three peer cases: fail on 1.1, pass with the patch (testbench) | as stated | fail on the 1.1 RTL, pass on the patched RTL ([runs/release_1_3.rst](runs/release_1_3.rst)) | the same RTL | peer-cases-11, sign-off benches |
+| routing overflow, router DRC, DRC and LVS | 0, 0, clean | 0, 0, pass at both levels (DRC on a sample of windows) | the same | sign-off runs |
+| equivalence of each routed netlist with its RTL, the tops' with the patched RTL (own and sign-off) | proved | proved | proved | CI, sign-off runs |
+| scan shift, four-state reset and region runs, hand-off constraints and chain descriptions (own) | pass | pass, chains 16 + 19 | pass, at 800 ps | CI, p1120f, t25 own scripts |
+| peer region supply: cells, spares, taps and fill on VDD_PEER (own script) | no miss | 0 misses | 0 misses | CI |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table, with the ECO review's cases E1 to E5; the protocol models (`make model`, outside CI); the full-size RTL of both levels, frozen at 51aaf7c with one later change for a failing gate-level test ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) and locked as released since 1.0; the testbench of twelve runs over its mutant bars; constraints of every mode, with the shift mode's clock crossing timed; both levels through synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS, frozen at the outline of the locked goals; equivalence, IR drop, flat timing and the own target scripts ([doc/targets.rst](doc/targets.rst)); the hand-off with standalone constraints and scan chain descriptions ([doc/integration.rst](doc/integration.rst)); release 1.0; and release 1.1: the chiplet id interlock as an RTL and testbench patch in [eco/](eco/), applied as an ECO to the rebuilt 1.0 databases with spare cells at both levels, both levels at SIGNOFF PASS under the release bars, the interlock case failing on 1.0 and passing on 1.1, and the top's mutant draw 90 caught. Release 1.2: the profile of 1.1 at 800 ps ([runs/grade_1250_profile.rst](runs/grade_1250_profile.rst)), the grade's constraints and budgets at 800 ps, its build, own targets, hand-off and sign-off targets, its partition inside the area budget, and both levels at SIGNOFF PASS with the release bars, with every own script passing.
+Closed: the specification, interface and review table; the protocol models (`make model`, outside CI); the full-size RTL of both levels, locked as released since 1.0, with the changes of 1.1 and 1.3 as patches in [eco/](eco/); the testbench of twelve runs over its mutant bars; constraints of every mode, with the shift mode's clock crossing timed; both levels of both grades through synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS in the outlines of the locked goals; equivalence, IR drop, flat timing and the own target scripts ([doc/targets.rst](doc/targets.rst)); the hand-offs with standalone constraints and scan chain descriptions ([doc/integration.rst](doc/integration.rst)); releases 1.0, 1.1 and 1.2 ([doc/release.rst](doc/release.rst)). Release 1.3: the three peer protocol changes with their tests and documents, the peak phase of the workload and the power window in every configuration, the 1.12 GHz top built again from the patched RTL, the 1.25 GHz top closed again on it, and all four levels at SIGNOFF PASS in recording runs, with every own script passing.
 
 Open, or known weaknesses:
-- The 1.25 GHz top has thin margins: setup +7.1 ps (the sync port's inputs into a clock gate's enable), hold +8.1 ps, port skew 33.9 ps against 40 (the fence's park flags, the earliest port registers), flat setup +2.1 ps. Two of its settings are calibrations read off one earlier run: the region's branch is aimed 32 ps earlier and the partitions' pins 12 ps earlier than the placement estimate says, since the routes came that far off it (t16, t19). A change upstream of the tree can move both.
-- The grade top's route ECO judges hold by the top's own timing on the partitions' views, as the sign-off does; flat timing gave +9.5 ps of hold at FF on the result. The router's own buffer removal would not take buffers beside a held port buffer, so the stage moves loads itself.
-- The grade's partition uses the tree's BUFx8 as the root of each gated clock net, where 1.1 used BUFx16f, to stay inside its area budget. Its four-state runs are at 800 ps; the bench period is a parameter of those benches.
-- Mutant survivors: draw 21 (all) and draw 106 (control) at the top, which change nothing at the ports ([runs/bench_survivors.rst](runs/bench_survivors.rst)). In the release run the partition also left draw 20 alive. 1.0's `power_cycle` had caught it, but the patched bench no longer did. The part `older_pass_first` of 75af473 catches it (`d20-part-mutants`, 30 of 30), but no whole `make signoff` has run with that patch yet.
-- The twelve runs took 28.3 s of simulator CPU time on a quiet machine with 75af473 (`d20-bench2`), but 39.3 s while other simulations ran (`d20-bench`), close to the 40 s bar.
-- The draw 90 part of `remote_burst` is timed from events that the bench sees, but still rests on three offsets measured on this RTL (5, 44 and 7 cycles). The interlock case leaves about five cycles around the fall of the regulator acknowledge unjudged, and three of its writes land there in each run.
-- Hold slack at FF is thin but positive: +10.1 ps at the top and +9.0 ps in flat timing. Flat setup is +12.2 ps, inside the partitions' walker.
+- No whole run with the release bars has run on the release 1.3 layouts; the whole runs above were recording runs (`--record`), which the sign-off does not combine with `--release`.
+- The 1.12 GHz top's flat timing has +0.2 ps of setup at SS (func, +1.5 ps in peer_off), on a slice input into a partition's flush table that carries a hold buffer at each level; release 1.1 had +12.2 ps on its 1.0 layout. Its tree needed the grade's sizing of long tree nets (p1120f) before the flit stage's port registers came within the sign-off's port skew bar; the own skew target had passed on the layout that the sign-off failed (p1120b), since it measures against the flat mean.
+- The 1.25 GHz top's route ECO takes 923 hold buffers off paths that miss its setup target and its hold step then adds 932 on the extracted wires (t25), so much of the hold padding is placed twice. The partitions' root and the region's branch are still aimed with offsets read off earlier runs (-12 ps and -32 ps against the placement estimate).
+- The peak phase keeps each peer at four REQs outstanding, which the protocol allows, and each is answered only after a whole pass, so the peer queues carry a flit in about 4% of cycles, not in every cycle. The peak phase's rates were measured with a probe outside the bench.
+- The drain test relies on the clocks' phases repeating every 500 L2 cycles at 892 ps, tests the RX path only, with one flit per drain, and no test covers the TX hand-over path, which the RTL review found needed no change. A resynchronization MARK raised in the first cycle of a drain can still be lost at power-down; the next power-up sends MARKs to every peer.
+- `power_cycle` does not compare `CNT_INBOUND` with its model after `drain_behind_credits`, where the register counts ACKs that were queued but never sent before a drain time-out (75 against the model's 64). The item 1 check compares the register with its own earlier reading.
+- Mutant survivors at the top, in both grades' draw: 2 and 101 change what the ports show, and the item 1 part of `power_cycle` does not reach them, since its one REQ lands in one inbound slot. A longer part (all twelve inbound slots held through the drain, and ACKs held behind a full TX queue) caught both in a copy of the sign-off's mutant bench, but it is not in `eco/peer_tb.patch` yet, because every whole sign-off run would have to run again ([runs/release_1_3.rst](runs/release_1_3.rst)). 107 is argued, not proved, to change nothing at the ports, and 21 is the survivor of earlier releases ([runs/bench_survivors.rst](runs/bench_survivors.rst)). The draw 90 part still rests on offsets measured on the RTL, and the interlock case leaves about five cycles around the fall of the regulator acknowledge unjudged.
 - The register files have only a typical timing view and their power is the sign-off's macro estimate, so slack through them, power and every IR figure are estimates.
 - The sign-off's DRC deck runs on a sample of windows per draw. No run covered every window.
-- The sign-off's frozen figure counts 749 and 387 cells added where our own count has 800 and 395: it leaves out the spare TIEHI cells, which connect to nothing.
 - In scan mode the shift constraints hold `pwr_peer_ack` high, as the test procedure must. Between the acknowledge and the region's first reset edge the clamps pass the region's start state, in test mode only.
-- CI takes 85 to 95 minutes (`ci14` alone, `ci15` beside the release run `fresh12`), within the 180-minute bound but far from the 30-minute aim; the 1.25 GHz grade's layouts and checks add about 35. It needs about 11 GB of build files and scratch space beside them, and stops at its start with less than 20 GB free (`CI_MIN_FREE_GB`): one submission's CI failed after 35 minutes when the disk filled up during the sign-off's mutant run.
+- CI took 62 minutes (`ci17`, beside whole sign-off runs), within the 180-minute bound but far from the 30-minute aim. It needs about 11 GB of build files and scratch space, and stops at its start with less than 20 GB free (`CI_MIN_FREE_GB`).
 - No limit was found to misstate the requirements.
 
 ## Building and testing
@@ -96,7 +66,9 @@ The test command, run by CI on a clean checkout, is
 
     make ci
 
-It runs the sign-off's lock, design and bench checks (the top's on the patched RTL and testbench), takes the partition and then the top through routing, fill and GDS with their floorplan, route, region supply and equivalence checks, rebuilds the 1.0 layouts against their checksums and runs both ECO rounds with their route reports, own checks and equivalence, builds the 1.25 GHz grade's partition and top through routing with their floorplan, route, region supply, equivalence and hand-off checks, own targets and scan shift, runs the sign-off's early checks on every placed level, the scan shift and four-state simulations, flat timing and the own target scripts on the ECO layouts, each own check on a damaged input, and the sign-off's coverage and mutants at both levels. A clean run with an empty HOME passed in 95 minutes on f8bb840 (`ci15`, beside the release run `fresh12`); the commits after it change documents and run records only. It rebuilt 1.0 to its checksums and the grade's layouts through routing. `.ci/run` first checks that at least 20 GB are free beside the checkout (`CI_MIN_FREE_GB`), and fails there otherwise. `make signoff` rebuilds release 1.0 from a clean checkout, applies the ECO (`make eco_layouts eco_checks`), runs the whole sign-off of each ECO level (`signoff/*_eco.toml`) and then every own script on the ECO layouts; `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and `make signoff_1_0` signs off release 1.0 as it was. `make signoff_1250` builds the 1.25 GHz grade (`make grade_layouts`, the patched RTL at 800 ps), runs its own checks (`make grade_checks`), signs off `signoff/rsp_partition_1250.toml` and `signoff/hanley_rsp_1250.toml`, runs every own script on the grade (`make grade_own`) and collects its hand-off in build/grade/handoff (`make grade_handoff`); `make GRADE=1250 LEVEL=rsp_partition all` and `make GRADE=1250 top_gds top_views` build its levels alone, and `make grade_profile` times two layouts at 800 ps against the profile of 1.1. `make model` runs the protocol models (apt package rumur). `make LEVEL=rsp_partition all` builds the 1.0 partition to GDS and views, `make top_gds top_views` the 1.0 top, and `make eco_src` the patched sources under build/eco/src. `make eco_handoff`, the last step of `make signoff`, collects both ECO levels' GDS, netlists, parasitics, LEF and Liberty views, constraints by mode, the UPF, the bump map, the sign-off's timing and IR reports and the ECO's own reports into build/handoff, with a manifest; [doc/integration.rst](doc/integration.rst) gives the integration notes.
+It runs the sign-off's lock, design and bench checks (the top's on the patched RTL and testbench), takes the 1.0 partition and top through routing, fill and GDS with their floorplan, route, region supply and equivalence checks, checks them against the 1.0 checksums, runs the partition's ECO and builds the 1.12 GHz top from the patched RTL with their route reports, own checks and equivalence, builds the 1.25 GHz grade's partition and top through routing with their floorplan, route, region supply, equivalence and hand-off checks, own targets and scan shift, runs the sign-off's early checks on every placed level, the scan shift and four-state simulations, flat timing and the own target scripts on the 1.12 GHz layouts, each own check on a damaged input, and the sign-off's coverage and mutants at both levels. A clean run with an empty HOME passed in 62 minutes on 26f58b6 (`ci17`, beside whole sign-off runs); it rebuilt 1.0 to its checksums, and both tops came out equal to the working build's by final DEF. The commits after it change sign-off records and documents only. `.ci/run` first checks that at least 20 GB are free beside the checkout (`CI_MIN_FREE_GB`), and fails there otherwise.
+
+`make signoff` rebuilds release 1.0 from a clean checkout, applies the partition's ECO and builds the 1.12 GHz top from the patched RTL (`make eco_layouts eco_checks`), runs the whole sign-off of each level (`signoff/rsp_partition_eco.toml`, `signoff/hanley_rsp_1120.toml`), every own script (`make eco_own`) and collects the hand-off in build/handoff (`make eco_handoff`); `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and `make signoff_1_0` signs off release 1.0 as it was. `make signoff_1250` does the same for the 1.25 GHz grade (`make grade_layouts grade_checks`, `signoff/*_1250.toml`, `make grade_own grade_handoff`, into build/grade/handoff). `make GRADE=1120 top_gds top_views` and `make GRADE=1250 top_gds top_views` build one top alone, `make GRADE=1250 LEVEL=rsp_partition all` the grade's partition, `make LEVEL=rsp_partition all` and `make top_gds top_views` the 1.0 levels, and `make eco_src` the patched sources under build/eco/src. `make model` runs the protocol models (apt package rumur). [doc/integration.rst](doc/integration.rst) gives the integration notes.
 
 The project needs the installed `signoff` command (the sign-off; only SIGNOFF PASS signs off) and the tools listed in [tools/README.rst](tools/README.rst), which also says which tool runs each step. `build/` is a working folder and is never committed.
 
@@ -105,15 +77,15 @@ The project needs the installed `signoff` command (the sign-off; only SIGNOFF PA
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL of release 1.0, one module per file; rtl/sram/ holds the register-file models |
-| eco/ | the release 1.1 change: patches of the RTL and the testbench, applied to a copy under build/eco/src |
+| eco/ | the later changes as patches of the RTL and the testbench, applied in turn to a copy under build/eco/src: 1.1's interlock (`rtl.patch`, `tb.patch`), then 1.3's peer protocol changes, their tests and the peak phase |
 | tb/ | self-checking top-level testbench and reference model of release 1.0; tb/scan and tb/four_state hold the scan shift and four-state benches |
 | doc/ | specification, interface, integration notes, release notes, design review, protocol models, own targets |
 | model/ | Murphi models of the peer messages and the slice pipeline |
 | constraints/ | SDC by level and mode, the 1.25 GHz grade's with the suffix _1250, and its synthesis-only constraints |
 | upf/ | power intent of the top |
-| flow/ | layout stage scripts, per-level settings (flow/*/grade_1250.tcl for the 1.25 GHz grade), checks and target scripts; flow/eco/ holds the ECO stages, flow/grade/ the grade's profile, targets, checks and sign-off targets |
+| flow/ | layout stage scripts, per-level settings (flow/*/grade_1120.tcl and grade_1250.tcl for the builds from the patched RTL), checks and target scripts; flow/eco/ holds the ECO stages (the top's interlock ECO is kept but no longer built), flow/grade/ the 1.25 GHz grade's profile, targets, checks and sign-off targets |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configurations of every release and grade, the locked limits and the pending list |
-| designs/ | design descriptions of both levels, of the ECO's patched copy and of the 1.25 GHz grade |
-| runs/ | run table, run records, checksums of release 1.0 and layout pictures |
+| designs/ | design descriptions of both levels, of the patched copy and of the 1.25 GHz grade |
+| runs/ | run table, run records, sign-off record, checksums of release 1.0 and layout pictures |
 | tests/cases/ | inputs that the project's own checks are seen to fail on |
