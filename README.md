@@ -48,7 +48,7 @@ Closed: the specification, interface and review table; the protocol models (`mak
 
 Open, or known weaknesses:
 - No whole run with the release bars has run on the release 1.3 layouts; the whole runs above were recording runs (`--record`), which the sign-off does not combine with `--release`.
-- The 1.12 GHz top's flat timing has +0.2 ps of setup at SS (func, +1.5 ps in peer_off), on a slice input into a partition's flush table that carries a hold buffer at each level; release 1.1 had +12.2 ps on its 1.0 layout. Its tree needed the grade's sizing of long tree nets (p1120f) before the flit stage's port registers came within the sign-off's port skew bar; the own skew target had passed on the layout that the sign-off failed (p1120b), since it measures against the flat mean.
+- The 1.12 GHz top's margins are thin: the sign-off's port skew is 43.7 ps against 44.6 ps and its hold +8.3 ps at FF, and its flat timing has +0.2 ps of setup at SS (func, +1.5 ps in peer_off), on a slice input into a partition's flush table that carries a hold buffer at each level; release 1.1 had +12.2 ps on its 1.0 layout. Its tree needed the grade's sizing of long tree nets (p1120f) before the flit stage's port registers came within the sign-off's port skew bar; the own skew target had passed on the layout that the sign-off failed (p1120b), since it measures against the flat mean.
 - The 1.25 GHz top's route ECO takes 923 hold buffers off paths that miss its setup target and its hold step then adds 932 on the extracted wires (t25), so much of the hold padding is placed twice. The partitions' root and the region's branch are still aimed with offsets read off earlier runs (-12 ps and -32 ps against the placement estimate).
 - The peak phase keeps each peer at four REQs outstanding, which the protocol allows, and each is answered only after a whole pass, so the peer queues carry a flit in about 4% of cycles, not in every cycle. The peak phase's rates were measured with a probe outside the bench.
 - The drain test relies on the clocks' phases repeating every 500 L2 cycles at 892 ps, tests the RX path only, with one flit per drain, and no test covers the TX hand-over path, which the RTL review found needed no change. A resynchronization MARK raised in the first cycle of a drain can still be lost at power-down; the next power-up sends MARKs to every peer.
