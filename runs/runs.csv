@@ -114,3 +114,4 @@ p1120e,hanley_rsp (1.12 GHz),clock_max_skew 20,GDS and views,+20.7,0.0,+12.4,0,0
 p1120f,hanley_rsp (1.12 GHz),b92cf40,GDS and views,+20.7,0.0,+12.5,0,0,-,"five tree buffers sized up; own skew target passes (flit stage -33.4 ps from the flat mean); flat setup +0.2 ps, hold +9.0 ps"
 so-top1120-r13c,hanley_rsp,b92cf40 (p1120f),"whole sign-off, --record",+20.6 (sign-off),0.0,+8.3 (sign-off),-,0,-,"SIGNOFF PASS, 29 checks; port skew 43.7 ps (bar 44.6 ps); peak window: chiplet 370.3 mW, IR 0.94 / 0.91 / 1.47% (VDD_PEER); mutants 28 of 30 and 18 of 20 (survivors 2, 21, 101, 107); coverage 97.7 / 97.8%; 54 min beside CI"
 p1120f-own,both levels of 1.12 GHz,b92cf40 (1.1 partition and p1120f),own scripts and hand-off,-,-,-,-,-,-,"make eco_own eco_handoff: every target passes, IR sum at 1.25 x peak 1.74 / 1.69 / 1.83%; scan shift and four-state runs pass; 85 files handed off"
+ci18,both grades,b92cf40,"make ci on a clean clone, empty HOME",-,-,-,-,-,-,"passed in 61 min beside the whole run so-top1120-r13c; 1.0 rebuilt to its checksums; p1120f and t25 equal to the working build's by final DEF"

@@ -57,7 +57,7 @@ Open, or known weaknesses:
 - The register files have only a typical timing view and their power is the sign-off's macro estimate, so slack through them, power and every IR figure are estimates.
 - The sign-off's DRC deck runs on a sample of windows per draw. No run covered every window.
 - In scan mode the shift constraints hold `pwr_peer_ack` high, as the test procedure must. Between the acknowledge and the region's first reset edge the clamps pass the region's start state, in test mode only.
-- CI took 62 minutes (`ci17`, beside whole sign-off runs), within the 180-minute bound but far from the 30-minute aim. It needs about 11 GB of build files and scratch space, and stops at its start with less than 20 GB free (`CI_MIN_FREE_GB`).
+- CI took 61 minutes (`ci18`, beside a whole sign-off run), within the 180-minute bound but far from the 30-minute aim. It needs about 11 GB of build files and scratch space, and stops at its start with less than 20 GB free (`CI_MIN_FREE_GB`).
 - No limit was found to misstate the requirements.
 
 ## Building and testing
@@ -66,7 +66,7 @@ The test command, run by CI on a clean checkout, is
 
     make ci
 
-It runs the sign-off's lock, design and bench checks (the top's on the patched RTL and testbench), takes the 1.0 partition and top through routing, fill and GDS with their floorplan, route, region supply and equivalence checks, checks them against the 1.0 checksums, runs the partition's ECO and builds the 1.12 GHz top from the patched RTL with their route reports, own checks and equivalence, builds the 1.25 GHz grade's partition and top through routing with their floorplan, route, region supply, equivalence and hand-off checks, own targets and scan shift, runs the sign-off's early checks on every placed level, the scan shift and four-state simulations, flat timing and the own target scripts on the 1.12 GHz layouts, each own check on a damaged input, and the sign-off's coverage and mutants at both levels. A clean run with an empty HOME passed in 62 minutes on 26f58b6 (`ci17`, beside whole sign-off runs); it rebuilt 1.0 to its checksums, and both tops came out equal to the working build's by final DEF. The commits after it change sign-off records and documents only. `.ci/run` first checks that at least 20 GB are free beside the checkout (`CI_MIN_FREE_GB`), and fails there otherwise.
+It runs the sign-off's lock, design and bench checks (the top's on the patched RTL and testbench), takes the 1.0 partition and top through routing, fill and GDS with their floorplan, route, region supply and equivalence checks, checks them against the 1.0 checksums, runs the partition's ECO and builds the 1.12 GHz top from the patched RTL with their route reports, own checks and equivalence, builds the 1.25 GHz grade's partition and top through routing with their floorplan, route, region supply, equivalence and hand-off checks, own targets and scan shift, runs the sign-off's early checks on every placed level, the scan shift and four-state simulations, flat timing and the own target scripts on the 1.12 GHz layouts, each own check on a damaged input, and the sign-off's coverage and mutants at both levels. A clean run with an empty HOME passed in 61 minutes on b92cf40 (`ci18`, beside a whole sign-off run); it rebuilt 1.0 to its checksums, and both tops came out equal to the working build's by final DEF. The commits after it change sign-off records and documents only. `.ci/run` first checks that at least 20 GB are free beside the checkout (`CI_MIN_FREE_GB`), and fails there otherwise.
 
 `make signoff` rebuilds release 1.0 from a clean checkout, applies the partition's ECO and builds the 1.12 GHz top from the patched RTL (`make eco_layouts eco_checks`), runs the whole sign-off of each level (`signoff/rsp_partition_eco.toml`, `signoff/hanley_rsp_1120.toml`), every own script (`make eco_own`) and collects the hand-off in build/handoff (`make eco_handoff`); `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and `make signoff_1_0` signs off release 1.0 as it was. `make signoff_1250` does the same for the 1.25 GHz grade (`make grade_layouts grade_checks`, `signoff/*_1250.toml`, `make grade_own grade_handoff`, into build/grade/handoff). `make GRADE=1120 top_gds top_views` and `make GRADE=1250 top_gds top_views` build one top alone, `make GRADE=1250 LEVEL=rsp_partition all` the grade's partition, `make LEVEL=rsp_partition all` and `make top_gds top_views` the 1.0 levels, and `make eco_src` the patched sources under build/eco/src. `make model` runs the protocol models (apt package rumur). [doc/integration.rst](doc/integration.rst) gives the integration notes.
 
