@@ -1,88 +1,163 @@
 diff -ruN a/tb/hanley_rsp_tb.sv b/tb/hanley_rsp_tb.sv
---- a/tb/hanley_rsp_tb.sv	2026-12-27 05:10:14.540194453 +0000
-+++ b/tb/hanley_rsp_tb.sv	2026-12-27 05:10:14.543268763 +0000
-@@ -1126,6 +1126,8 @@
+--- a/tb/hanley_rsp_tb.sv	2026-12-27 08:35:02.655096085 +0000
++++ b/tb/hanley_rsp_tb.sv	2026-12-27 08:35:02.664361519 +0000
+@@ -1126,6 +1126,9 @@
      check_counters();
      stray_flits();
      drain_behind_credits();
 +    inbound_past_drain(1'b1);
 +    inbound_past_drain(1'b0);
++    acks_behind_full_queue();
    endtask
  
    // CTRL writes that change only the chiplet id, back to back through the
-@@ -1233,6 +1235,80 @@
+@@ -1233,6 +1236,154 @@
      check_peer_status(ST_ON);
    endtask
  
-+  // A REQ whose pass outlasts the region (interface, Meeting cases). The L2
-+  // holds its completions, so the pass of a REQ from peer index 1 is still
-+  // running when the drain ends by its time-out, and through the next
-+  // power-up, with the chiplet id changed or kept. Once the L2 lets go, the
-+  // pass ends with the region on, and the slot must free itself with no ACK
-+  // and no count in CNT_INBOUND.
++  // REQs whose passes outlast the region (interface, Meeting cases). The L2
++  // holds its completions, so the passes of four REQs from each peer, one in
++  // every inbound slot, are still running when the drain ends by its
++  // time-out, and through the next power-up, with the chiplet id changed or
++  // kept. Once the L2 lets go, the passes end with the region on, and every
++  // slot must free itself with no ACK and no count in CNT_INBOUND. Four more
++  // REQs from each peer are then answered, so every slot is free again.
 +  bit given_up_armed;
-+  logic [SLOT_W-1:0] given_up_slot;
-+  logic given_up_gen;
 +
 +  initial given_up_armed = 1'b0;
 +
-+  // Judged on the falling edge, ahead of the peer model, which takes the flit on the next rising edge
++  // Judged on the falling edge, ahead of the peer model, which takes the flit on the next rising edge.
++  // No REQ is open to us while this is armed, so any ACK answers one given up by the drain.
 +  always @(negedge clk_l2)
-+    if (given_up_armed && peer_tx_valid === 1'b1 && peer_tx_flit[FL_TYPE_LSB+:2] == FLIT_ACK &&
-+        peer_tx_flit[FL_SLOT_LSB+:SLOT_W] == given_up_slot && peer_tx_flit[FL_GEN_BIT] == given_up_gen)
-+      fail($sformatf("power_cycle: ACK to chiplet %0d for slot %0d generation %0d, %s", peer_tx_flit[FL_DST_LSB+:2],
-+                     given_up_slot, given_up_gen,
-+                     "a REQ whose pass outlasted a drain that timed out, which must end without an ACK (interface, Meeting cases)"));
++    if (given_up_armed && peer_tx_valid === 1'b1 && peer_tx_flit[FL_TYPE_LSB+:2] == FLIT_ACK)
++      fail($sformatf("power_cycle: ACK to chiplet %0d (peer index %0d) for slot %0d generation %0d, %s",
++                     peer_tx_flit[FL_DST_LSB+:2], peer_index(peer_tx_flit[FL_DST_LSB+:2]),
++                     peer_tx_flit[FL_SLOT_LSB+:SLOT_W], peer_tx_flit[FL_GEN_BIT],
++                     "while only REQs given up by a drain that timed out were open, which must end without an ACK (interface, Meeting cases)"));
 +
 +  task automatic inbound_past_drain(bit new_id);
 +    logic [31:0] value;
 +    logic [31:0] counted;
-+    logic [1:0] sender;
 +    logic [1:0] held_id;
-+    int slot = 0;
 +    int waited = 0;
 +    bit started;
 +    reg_read(A_CNT_INBOUND, counted);
 +    writeback_cycles = 20;
 +    u_l2.hold_completions = 1'b1;
-+    while (u_peers.mine_out[1][slot])
-+      slot++;
-+    u_peers.send_req(1);
++    for (int n = 0; n < INBOUND_PER_PEER; n++)
++      for (int p = 0; p < PEERS; p++)
++        u_peers.send_req(p);
 +    do begin
 +      @(posedge clk_l2);
 +      waited++;
-+      started = 1'b1;
++      started = !u_peers.peer_reqs_queued();
 +      for (int s = 0; s < SLICES; s++)
 +        if (u_l2.flushes[s].size() == 0)
 +          started = 1'b0;
 +    end while (!started && waited < 1000);
 +    if (!started)
-+      fail("power_cycle: the pass of a peer's REQ sent no flush");
++      fail("power_cycle: the peers' REQs were not all taken, or their passes sent no flush");
 +
-+    sender = peer_chiplet(1);
 +    held_id = reg_ctrl[2:1];
 +    reg_write(A_PEER_CTRL, 32'h0002_0001);
 +    power_down();
-+    if (lost_at_drain != 1)
-+      fail($sformatf("power_cycle: %0d inbound REQs given up by a drain time-out, expected the one held", lost_at_drain));
++    if (lost_at_drain != PEERS * INBOUND_PER_PEER)
++      fail($sformatf("power_cycle: %0d inbound REQs given up by a drain time-out, expected the %0d held", lost_at_drain,
++                     PEERS * INBOUND_PER_PEER));
 +    check_error(3'b010);
 +    if (new_id)
 +      configure(1'b1, reg_ctrl[2:1] + 2'd1, reg_ctrl[6:4]);
-+    given_up_slot = SLOT_W'(slot);
-+    given_up_gen = u_peers.mine_gen[1][slot];
 +    given_up_armed = 1'b1;
 +    power_up();
 +
 +    u_l2.hold_completions = 1'b0;
 +    wait_flushes();
-+    wait_cycles(100);
++    wait_cycles(200);
 +    given_up_armed = 1'b0;
 +    reg_read(A_CNT_INBOUND, value);
 +    if (value != counted)
 +      fail($sformatf("power_cycle: CNT_INBOUND reads %0d, expected %0d as before, %s", value, counted,
-+                     "once the pass of a REQ given up by a drain time-out has ended (interface, Meeting cases)"));
-+    $display("power_cycle: REQ of chiplet %0d given up by a drain time-out under chiplet id %0d, its pass ended under id %0d, CNT_INBOUND %0d",
-+             sender, held_id, reg_ctrl[2:1], value);
++                     "once the passes of REQs given up by a drain time-out have ended (interface, Meeting cases)"));
++    $display("power_cycle: %0d REQs given up by a drain time-out under chiplet id %0d, their passes ended under id %0d, CNT_INBOUND %0d",
++             lost_at_drain, held_id, reg_ctrl[2:1], value);
++
++    // Every slot free again
++    for (int n = 0; n < INBOUND_PER_PEER; n++)
++      for (int p = 0; p < PEERS; p++)
++        u_peers.send_req(p);
++    wait_inbound(4000);
++    reg_expect(A_CNT_INBOUND, counted + 32'(PEERS * INBOUND_PER_PEER));
++    writeback_cycles = WRITEBACK_CYCLES;
++    reg_write(A_PEER_CTRL, 32'h0100_0001);
++    check_peer_status(ST_ON);
++  endtask
++
++  // ACKs not yet sent when a drain ends by its time-out are lost with the
++  // region (specification, Resets), also those still in their inbound slots
++  // because the TX queue is full, and none may leave after the next
++  // power-up. The adapter stops forwarding, and MARK_ACKs use up its credits
++  // and then fill the TX queue. Their MARKs stand for the ones that the
++  // peers' wait time-outs send over a long stall, here sent back to back.
++  // Four REQs from each peer then finish their passes. The first ACK, of
++  // peer index 0, takes the broadcast engine's holding register, and the
++  // other eleven wait in their slots through the drain.
++  task automatic acks_behind_full_queue();
++    logic [31:0] value;
++    logic [31:0] counted;
++    int waited = 0;
++    writeback_cycles = 20;
++    adapter_forward_pct = 0;
++    while ((u_peers.tx_credits_held > 0 || u_peers.tx_credits_owed > 0) && waited < 2000) begin
++      for (int p = 0; p < PEERS; p++)
++        u_peers.send_mark(p);
++      do begin
++        @(posedge clk_l2);
++        waited++;
++      end while ((u_peers.own_mark_out[0] || u_peers.own_mark_out[1] || u_peers.own_mark_out[2]) &&
++                 u_peers.tx_credits_held > 0 && waited < 2000);
++    end
++    if (u_peers.tx_credits_held > 0 || u_peers.tx_credits_owed > 0) begin
++      fail("power_cycle: MARK_ACKs did not use up the adapter's credits");
++      return;
++    end
++
++    // The queue takes 128 flits, and one more waits in its read register
++    for (int n = 0; n < 48; n++)
++      for (int p = 0; p < PEERS; p++)
++        u_peers.send_mark(p);
++    while (u_peers.out_queue[0].size() + u_peers.out_queue[1].size() + u_peers.out_queue[2].size() > 0)
++      @(posedge clk_l2);
++    u_peers.send_req(0);
++    while (u_peers.peer_reqs_queued())
++      @(posedge clk_l2);
++    for (int n = 0; n < INBOUND_PER_PEER; n++)
++      for (int p = (n == 0) ? 1 : 0; p < PEERS; p++)
++        u_peers.send_req(p);
++    wait_cycles(20);
++    wait_flushes();
++    wait_cycles(100);
++    if (u_peers.inbound_open() != PEERS * INBOUND_PER_PEER)
++      fail($sformatf("power_cycle: %0d REQs open behind a full TX queue, expected %0d", u_peers.inbound_open(),
++                     PEERS * INBOUND_PER_PEER));
++
++    reg_write(A_PEER_CTRL, 32'h0002_0001);
++    power_down();
++    if (lost_at_drain != PEERS * INBOUND_PER_PEER)
++      fail($sformatf("power_cycle: %0d inbound REQs given up by a drain time-out, expected the %0d behind the full TX queue",
++                     lost_at_drain, PEERS * INBOUND_PER_PEER));
++    check_error(3'b010);
++    reg_read(A_CNT_INBOUND, counted);
++    for (int p = 0; p < PEERS; p++)
++      u_peers.own_mark_out[p] = 1'b0;
++    adapter_forward_pct = 100;
++    given_up_armed = 1'b1;
++    power_up();
++    wait_cycles(100);
++    given_up_armed = 1'b0;
++    reg_read(A_CNT_INBOUND, value);
++    if (value != counted)
++      fail($sformatf("power_cycle: CNT_INBOUND went from %0d to %0d over a power-up after ACKs were lost behind a full TX queue",
++                     counted, value));
 +    writeback_cycles = WRITEBACK_CYCLES;
 +    reg_write(A_PEER_CTRL, 32'h0100_0001);
 +    check_peer_status(ST_ON);
@@ -91,7 +166,7 @@ diff -ruN a/tb/hanley_rsp_tb.sv b/tb/hanley_rsp_tb.sv
    // Every table full: promotion slots, parking queue, fence wait table,
    // inbound slots and flush tables, with stalls on the flush and response ports
    task automatic run_full_tables();
-@@ -1719,6 +1795,8 @@
+@@ -1719,6 +1870,8 @@
      given_up_behind_acks(u_peers.last_mark[0] - MARK_AFTER_EXPIRY);
      quiesce();
      check_counters();
@@ -100,7 +175,7 @@ diff -ruN a/tb/hanley_rsp_tb.sv b/tb/hanley_rsp_tb.sv
    endtask
  
    // A peer given up while a REQ to it waits in the collector's output
-@@ -1793,6 +1871,83 @@
+@@ -1793,6 +1946,83 @@
      check_error(3'b100);
    endtask
  
@@ -184,7 +259,7 @@ diff -ruN a/tb/hanley_rsp_tb.sv b/tb/hanley_rsp_tb.sv
    // R4: one peer answers late while the others keep sending REQs, so that the
    // start numbers pass the waiting slot's by more than half their range. Then
    // the peer wait time-out.
-@@ -1952,6 +2107,116 @@
+@@ -1952,6 +2182,116 @@
      end
      quiesce();
      check_counters();
@@ -302,8 +377,8 @@ diff -ruN a/tb/hanley_rsp_tb.sv b/tb/hanley_rsp_tb.sv
  
    // R6 and R10: every slot taken, parked promotions, fences of other
 diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
---- a/tb/tb_peer_link.sv	2026-12-27 05:10:14.540986264 +0000
-+++ b/tb/tb_peer_link.sv	2026-12-27 05:10:14.544768871 +0000
+--- a/tb/tb_peer_link.sv	2026-12-27 08:35:02.655204748 +0000
++++ b/tb/tb_peer_link.sv	2026-12-27 08:35:02.664244164 +0000
 @@ -199,6 +199,15 @@
      strays_sent++;
    endfunction
