@@ -28,7 +28,7 @@ adds 17 flops and their logic: the 1.12 GHz top with the settings of 1.0 and the
 signoff_1250`` build and sign off the two grades as before.
 
 The runs, the tests' failures on the 1.1 RTL and the closure of the 1.25 GHz top are recorded in
-*Release 1.3: peer protocol changes and IR drop at peak power* (``runs/``). All four levels gave SIGNOFF PASS in whole runs with ``--record`` on the layouts of commit b92cf40, and every own script passed on both grades. No run with the release bars has run on them yet, and release 1.3 is not cut.
+*Release 1.3: peer protocol changes and IR drop at peak power* (``runs/``). All four levels gave SIGNOFF PASS in whole runs with ``--record`` on the layouts of commit b92cf40, and again with the release bars at commit d5f4c1d, whose testbench holds all twelve inbound slots through a drain time-out; every own script passed on both grades. Release 1.3 is not cut: no fresh clone has built and signed off both grades with the release bars.
 
 
 Release 1.2, the 1.25 GHz grade

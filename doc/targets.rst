@@ -201,14 +201,15 @@ corner, and port registers at most 20.7 ps from the chiplet's mean.
 
 In release 1.3 the 1.12 GHz top is built again from the patched RTL (p1120f) on the 1.1 partition.
 With the sign-off reports of ``so-parteco-r13`` and ``so-top1120-r13c``, which take power over the
-workload's peak window, ``make eco_own`` passes every target: SLVT (4.47%, 3.36% and 4.40%), cells
+workload's peak window, and again with those of the release-bar runs ``so-parteco-rel`` and
+``so-top1120-rel`` (commit d5f4c1d, the same figures), ``make eco_own`` passes every target: SLVT (4.47%, 3.36% and 4.40%), cells
 (346,090), utilization and channels, clock skew (port registers 33.4 ps from the flat mean at SS,
 band registers 32.6 ps from their partition's mean), the IR sum (VDD 1.74%, VSS 1.69%, VDD_PEER
 1.83% at 1.25 times peak) and flat timing (setup +0.2 ps, hold +9.0 ps).
 
 Release 1.3 keeps the 1.25 GHz partition g7 and builds the top again from the patched RTL (t25). With the
 sign-off reports of ``so-part1250-r13`` and ``so-top1250-r13``, which take power over the workload's
-peak window, ``make grade_own`` passes every target: SLVT (4.35%, 6.32% and 4.48%), cells
+peak window, and again with those of ``so-part1250-rel`` and ``so-top1250-rel`` (the same figures), ``make grade_own`` passes every target: SLVT (4.35%, 6.32% and 4.48%), cells
 (355,223), utilization and channels, clock skew (port registers 32.6 ps from the flat mean at SS,
 band registers 25.7 ps from their partition's mean), the IR sum (VDD 1.93%, VSS 1.88%, VDD_PEER
 2.03% at 1.25 times peak) and flat timing (setup +8.1 ps, hold +9.5 ps).

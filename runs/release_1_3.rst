@@ -49,9 +49,10 @@ the 1.1 RTL and passes with the patch:
 =================  =====================================================  ===========================================
 run                drives                                                  1.1 RTL
 =================  =====================================================  ===========================================
-``power_cycle``    a REQ given up by a drain time-out, its pass ended      ``BENCH FAIL cycle 17073: power_cycle: ACK to
-                   after a power-up with the id changed, then kept         chiplet 2 for slot 0 generation 0, a REQ whose
-                                                                           pass outlasted a drain that timed out``
+``power_cycle``    four REQs from every peer given up by a drain           ``BENCH FAIL cycle 17073: power_cycle: ACK to
+                   time-out, their passes ended after a power-up with      chiplet 1 (peer index 0) for slot 0 generation
+                   the id changed, then kept; twelve ACKs held behind a    0, while only REQs given up by a drain that
+                   full TX queue through a drain time-out                  timed out were open``
 ``remote_burst``   a wrong-generation ACK from peer index 1, and a         ``BENCH FAIL cycle 8382: remote_burst: ACK from
                    repeated ACK from peer index 2, both synchronized       synchronized peer index 1 ... did not set
                                                                            ERROR bit 0``
@@ -60,8 +61,8 @@ run                drives                                                  1.1 R
                                                                            answer when peer_link_en fell``
 =================  =====================================================  ===========================================
 
-With the patch the same runs print, among others, ``power_cycle: REQ of chiplet 1 given up by a
-drain time-out under chiplet id 3, its pass ended under id 0``, ``remote_burst: releases of slots 0
+With the patch the same runs print, among others, ``power_cycle: 12 REQs given up by a drain
+time-out under chiplet id 3, their passes ended under id 0``, ``remote_burst: releases of slots 0
 and 1 answered by cycle 8817, after two stray ACKs`` and ``fast_peer: REQ taken at edge E-0
 answered, peer_link_en high until edge 146``. The edge E is measured by a rehearsal drain in the
 same run, and the clocks' phases repeat every 500 L2 cycles at 892 ps, which the run relies on.
@@ -160,9 +161,12 @@ Pictures: ``runs/hanley_rsp_1120_layout.png`` and ``runs/hanley_rsp_1250_layout.
 Sign-off
 --------
 
-Each level ran one whole sign-off with ``--record``, one at a time, on the layouts above, and wrote
-its figures into ``runs/signoff.csv``. The sign-off does not combine ``--record`` with
-``--release``, and no run with the release bars has run on these layouts yet.
+Each level ran one whole sign-off with ``--record``, one at a time, on the layouts above (commit
+b92cf40), and wrote its figures into ``runs/signoff.csv``. The sign-off does not combine
+``--record`` with ``--release``. Once the longer ``power_cycle`` part was in ``eco/peer_tb.patch``
+(commit d5f4c1d), each level ran one whole sign-off again with the release bars (``--release``),
+one at a time, on the same layouts; their record check compared the main figures with the
+recording runs, and the configuration has no fault that only the release bars plant.
 
 ==================  ===============  ===========  ==================  =======================  ========
 level               run              verdict      setup / hold        mutants all / control    time
@@ -171,10 +175,33 @@ rsp_partition_1250  so-part1250-r13  PASS, 28     +26.7 / +9.4 ps     30 of 30 /
 rsp_partition       so-parteco-r13   PASS, 29     +16.4 / +8.6 ps     30 of 30 / 20 of 20      40 min
 hanley_rsp_1250     so-top1250-r13   PASS, 29     +15.6 / +17.0 ps    28 of 30 / 18 of 20      45 min
 hanley_rsp          so-top1120-r13c  PASS, 29     +20.6 / +8.3 ps     28 of 30 / 18 of 20      54 min
+hanley_rsp          so-top1120-rel   PASS, 30     +20.6 / +8.3 ps     29 of 30 / 19 of 20      53 min
+rsp_partition       so-parteco-rel   PASS, 30     +16.4 / +8.6 ps     30 of 30 / 20 of 20      40 min
+rsp_partition_1250  so-part1250-rel  PASS, 29     +26.7 / +9.4 ps     30 of 30 / 20 of 20      46 min
+hanley_rsp_1250     so-top1250-rel   PASS, 30     +15.6 / +17.0 ps    29 of 30 / 19 of 20      51 min
 ==================  ===============  ===========  ==================  =======================  ========
 
+The runs ending in ``-rel`` are those with the release bars, at commit d5f4c1d; each counts the
+record check among its passed checks, which a recording run leaves out. Their power, IR drop and
+slack equal the recording runs'. The top's coverage rose from 97.7 / 97.8% to 97.9 / 98.0% of
+lines and branches with the longer ``power_cycle`` part.
+
+The last lines of the four release-bar runs (excerpt of their logs)::
+
+    SIGNOFF PASS hanley_rsp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rsp_partition: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rsp_partition_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hanley_rsp_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and the mutant check of ``so-top1250-rel`` (``so-top1120-rel`` names the same two survivors)::
+
+    PASS  mutants      2 of 2 items passed, 2660 s
+            note: survivor 21 (all): .../rtl/rsp_reset_sync.sv:10: u_ahb.u_fab_reset_l2.stage1 is never reset
+            note: survivor 107 (control): .../rtl/rsp_collector.sv:587: the case match for 'if (slot_start_valid
+            && (slot_start_slot == SLOT_W'(s))) begin' stuck at 1, in the logic of u_collector.promo_peer_next
+
 ``rsp_partition`` still passes its frozen check against the 1.0 database, since its layout is the
-1.1 ECO's. At the 1.25 GHz top the port registers stand within 32.4 ps of their mean (bar 40 ps), at the 1.12 GHz top within 43.7 ps (bar 44.6 ps). Own scripts on both grades (``make eco_own eco_handoff``, ``make grade_own grade_handoff``) passed every target and collected 85 and 81 files.
+1.1 ECO's. At the 1.25 GHz top the port registers stand within 32.4 ps of their mean (bar 40 ps), at the 1.12 GHz top within 43.7 ps (bar 44.6 ps). Own scripts on both grades (``make eco_own eco_handoff``, ``make grade_own grade_handoff``) passed every target and collected 85 and 81 files, at b92cf40 on the recording runs' reports and again at d5f4c1d on the release-bar runs' reports, with the same figures (runs ``p1120f-own-rel``, ``t25-own-rel``).
 
 Power and IR drop, over the whole workload run before (release 1.1 ``release11`` and release 1.2
 ``so-part-rec2``, ``so-top-rec20``) and over the peak window now. The sum is the own script's, at
@@ -197,19 +224,20 @@ Power rises by 4 to 5% at the peak. The register files' fixed estimate (1.5 mW f
 2.5 mW for each 128x64 macro) is two thirds of the chiplet's power and does not move with activity,
 and the stores already ran at full rate for much of the old run. Every rail stays within its share.
 
-The top's mutant draw changed with its RTL. Of its survivors, 21 is the one of earlier releases
-(``runs/bench_survivors.rst``). Survivor 101 holds the new ``in_silent`` flag at 0 in one bit of the
-unrolled inbound slots, and would send the ACK that item 1 forbids from that slot. The ``power_cycle``
-part of item 1 drives one REQ into one slot, so it does not reach it. Survivor 2 inverts the reset in
-the logic of one slot's state and 107 forces a case match in the peer expectation of one promotion
-slot. Survivor 101 reaches only the flag of inbound slot 7 (``in_silent[4'h7]`` in
-the mutated netlist), and a REQ always takes the lowest free slot of its peer, so the test's one REQ
-from peer index 1 lands in slot 4. Survivor 2 reaches slot 4's drop of a waiting ACK when the region
-goes down, which only matters while the TX queue is full. A longer ``inbound_past_drain``, with four
-REQs from every peer held through the drain so that all twelve slots are used, and a new part that
-fills the TX queue behind withheld credits before a drain time-out, failed with each of the two
-mutants and passed with none, in a copy of the sign-off's mutant bench; all 52 drawn mutants were
-run again with it. It is not yet in ``eco/peer_tb.patch``, since every whole run above would have
-to run again. Survivor 107 lets a start for promotion slot 6 rewrite that slot while it is busy; the
-fence only starts a slot that its own table shows free and frees it only after the collector has,
-so by that argument (not a proof) the mutant changes nothing at the ports.
+The top's mutant draw changed with its RTL. Of its survivors in the recording runs, 21 is the one of
+earlier releases (``runs/bench_survivors.rst``). Survivor 101 held the new ``in_silent`` flag at 0
+in one bit of the unrolled inbound slots, and would send the ACK that item 1 forbids from that slot;
+it reaches only inbound slot 7 (``in_silent[4'h7]`` in the mutated netlist), and a REQ always
+takes the lowest free slot of its peer, so the first ``power_cycle`` part, whose one REQ from peer
+index 1 landed in slot 4, did not reach it. Survivor 2 inverts the reset in the logic of one
+slot's state, and reaches slot 4's drop of a waiting ACK when the region goes down, which only
+matters while the TX queue is full. The ``power_cycle`` part of item 1 now holds four REQs from
+every peer through the drain, so all twelve inbound slots are used, and a new part,
+``acks_behind_full_queue``, fills the TX queue behind withheld credits and ends a drain by its
+time-out with twelve ACKs waiting. In a bench built outside the sign-off from the mutated netlists
+of its draw (run ``tb-mut-r13``), each of the two mutants then failed ``power_cycle`` and all 52
+drawn mutants were run again; in the release-bar runs the sign-off's own mutant runs caught both
+with ``power_cycle`` at both tops, which leaves 21 and 107. Survivor 107 lets a start for
+promotion slot 6 rewrite that slot while it is busy; the fence only starts a slot that its own
+table shows free and frees it only after the collector has, so by that argument (not a proof)
+the mutant changes nothing at the ports.

@@ -115,3 +115,12 @@ p1120f,hanley_rsp (1.12 GHz),b92cf40,GDS and views,+20.7,0.0,+12.5,0,0,-,"five t
 so-top1120-r13c,hanley_rsp,b92cf40 (p1120f),"whole sign-off, --record",+20.6 (sign-off),0.0,+8.3 (sign-off),-,0,-,"SIGNOFF PASS, 29 checks; port skew 43.7 ps (bar 44.6 ps); peak window: chiplet 370.3 mW, IR 0.94 / 0.91 / 1.47% (VDD_PEER); mutants 28 of 30 and 18 of 20 (survivors 2, 21, 101, 107); coverage 97.7 / 97.8%; 54 min beside CI"
 p1120f-own,both levels of 1.12 GHz,b92cf40 (1.1 partition and p1120f),own scripts and hand-off,-,-,-,-,-,-,"make eco_own eco_handoff: every target passes, IR sum at 1.25 x peak 1.74 / 1.69 / 1.83%; scan shift and four-state runs pass; 85 files handed off"
 ci18,both grades,b92cf40,"make ci on a clean clone, empty HOME",-,-,-,-,-,-,"passed in 61 min beside the whole run so-top1120-r13c; 1.0 rebuilt to its checksums; p1120f and t25 equal to the working build's by final DEF"
+tb-mut-r13,hanley_rsp (bench),"the patch of d5f4c1d, on the draw of so-top1120-r13c",testbench runs on mutated netlists,-,-,-,-,-,-,"a bench built outside the sign-off from the mutated netlists of its top draw: with the longer power_cycle part, mutants 2 and 101 fail power_cycle at the no-ACK check after a drain time-out; 107 passes every run; all 52 drawn mutants were run again with it, and the twelve runs pass on the patched RTL at 0.8 and 0.892 ns"
+peer-cases-11b,hanley_rsp (bench),d5f4c1d patches on the 1.1 RTL,signoff --only bench,-,-,-,-,-,-,"every patch but eco/peer_rtl.patch: 13 of 16 items pass; power_cycle fails at cycle 17073 (ACK to chiplet 1 for slot 0 generation 0 while only REQs given up by a drain time-out were open), remote_burst at 8382 and fast_peer at 9014, each at its new check"
+so-top1120-rel,hanley_rsp,d5f4c1d (p1120f),"whole sign-off, --release",+20.6 (sign-off),0.0,+8.3 (sign-off),-,0,-,"SIGNOFF PASS, 30 checks with record; port skew 43.7 ps (bar 44.6 ps); peak window: chiplet 370.3 mW, IR 0.94 / 0.91 / 1.47% (VDD_PEER); mutants 29 of 30 and 19 of 20 (survivors 21, 107; 2 and 101 caught by power_cycle); coverage 97.9 / 98.0%; 53 min beside CI"
+so-parteco-rel,rsp_partition,d5f4c1d (1.1 ECO),"whole sign-off, --release",+16.4 (sign-off),0.0,+8.6 (sign-off),-,0,-,"SIGNOFF PASS, 30 checks with frozen and record; peak window 82.6 mW, IR 0.45 / 0.44%; mutants 30 of 30 and 20 of 20; 40 min"
+so-part1250-rel,rsp_partition_1250,d5f4c1d (g7),"whole sign-off, --release",+26.7 (sign-off),0.0,+9.4 (sign-off),-,0,-,"SIGNOFF PASS, 29 checks with record; peak window 91.2 mW, IR 0.50 / 0.49%; mutants 30 of 30 and 20 of 20; 46 min"
+so-top1250-rel,hanley_rsp_1250,d5f4c1d (t25),"whole sign-off, --release",+15.6 (sign-off),0.0,+17.0 (sign-off),-,0,-,"SIGNOFF PASS, 30 checks with record; port skew 32.4 ps (bar 40 ps); peak window: chiplet 409.6 mW, IR 1.04 / 1.01 / 1.62% (VDD_PEER); mutants 29 of 30 and 19 of 20 (survivors 21, 107; 2 and 101 caught by power_cycle); coverage 97.9 / 98.0%; 51 min"
+ci19,both grades,d5f4c1d,"make ci on a clean clone, empty HOME",-,-,-,-,-,-,passed in 60 min beside the whole run so-top1120-rel; 1.0 rebuilt to its checksums; the clone was removed without comparing its layouts with the working build's
+p1120f-own-rel,both levels of 1.12 GHz,d5f4c1d (1.1 partition and p1120f),own scripts and hand-off,-,-,-,-,-,-,"make eco_own eco_handoff on the reports of so-parteco-rel and so-top1120-rel: every target passes, IR sum at 1.25 x peak 1.74 / 1.69 / 1.83%, flat setup +0.2 ps; scan shift and four-state runs pass; 85 files handed off"
+t25-own-rel,both levels of 1.25 GHz,d5f4c1d (g7 and t25),own scripts and hand-off,-,-,-,-,-,-,"make grade_own grade_handoff on the reports of so-part1250-rel and so-top1250-rel: every target passes, IR sum at 1.25 x peak 1.93 / 1.88 / 2.03%, flat setup +8.1 ps; scan shift and four-state runs pass; 81 files handed off"
